@@ -1,0 +1,204 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Plan review findings and their covers
+.. ----------------------------------------------------------------------
+
+========================
+Jacana-FXR design review
+========================
+
+1 Review
+========
+
+The plan was reviewed before design work began, by reading it against
+the block's requirements and working concrete cases through it step by
+step. The cases covered area and pin counts against the floorplan,
+timing budgets across the boundaries and corners, the clock and power
+plans, and the design's own hazards. Findings DR-01 to DR-11 come from the first review, and
+R2-1 to R2-4 from a second review of the revised plan. Each fix below is
+in the plan or in the interface specification. Nothing was run at that
+point, so every cover is planned until its test or run has passed.
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix
+and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - At n = 1023 a loop that holds a crunched fill of 256 blocks makes
+       an instance with 10 available slots arrive 256 blocks (154 cycles)
+       after one with 20, the whole deskew depth. With one slot the lag
+       is about 4,860 blocks.
+     - serious
+     - The loop holds the latency, fill x R, at 256 positions. The
+       deskew depth is shared between residual skew, two latency bands
+       and jitter (plan, sections 3 and 4).
+     - bench run test=masks, masks 20/20/20/10 and 20/20/20/1, aligned
+       with no deskew overflow (planned)
+   * - DR-02
+     - A ratio of 20/k leaves out the overhead block. It runs 4.8% fast
+       at n = 1 and k = 10, 90% fast at k = 1 and is undefined at k = 0.
+       A locator that checks the spacing field on the crunched stream,
+       where overhead comes every kn+1 blocks, never locks.
+     - serious
+     - The divider computes (20n+1)/(kn+1). The locator expects kn+1
+       blocks, with k from the mask that the received C bit names. The
+       case k = 0 is specified (interface specification, section 4.3).
+     - bench run test=ratio at n = 1 and 1023 with k = 20, 10, 1 and 0,
+       lock and steady fill (planned)
+   * - DR-03
+     - A response cannot leave in its command's slot, because the
+       crossing into ``clk``, the register access and the crossing back
+       take three to four ring cycles. The ring has no backpressure, so a
+       second command to a busy stop overwrites the held fields or is
+       lost.
+     - serious
+     - The stop takes its own commands off the ring, one in flight. A
+       command to a busy stop gets BUSY in its own slot, and a response
+       waits for free slots. The interface specification, section 6.3,
+       gives the round trip and the master's rules.
+     - bench run test=ring, back-to-back words, two commands to one stop
+       and reads to every target (planned)
+   * - DR-04
+     - With a toggle handshake, a reset of one side alone leaves the
+       toggles unequal. A ring reset makes the core run a command with
+       cleared fields and return an unasked response, and a core reset
+       replays the last command (a mask-select write, for example).
+     - serious
+     - Four-phase handshake with levels idle low. After its own reset
+       each side waits for the other's level to be low. Each reset lasts
+       at least 30 ns.
+     - bench run test=reset, each reset alone at its minimum length, in
+       every cycle of a ring transfer, with an access in the first cycle
+       after release (planned)
+   * - DR-05
+     - The locator sees a multiframe start when the block is written,
+       but the mask acts when it leaves one buffer latency later.
+       Switching on the locator's signals applies the new mask to old
+       blocks, the read pointer slips, and an overhead position gets a
+       data block.
+     - serious
+     - The base netlist keeps read-side registers (STATUS.MF_NEXT and
+       STATUS.TX_C). The active select is one flop in
+       ``fxr_mask_select``, and the change's gates sit on its D input.
+     - bench run test=eco_switch on the changed RTL, boundary in lane 0
+       and lane 1, switch at k = 20 and k = 1, hitless, and equivalence
+       of the changed netlist to its RTL (planned)
+   * - DR-06
+     - Two facing macro pairs in the partition left channels of about
+       6 um, 2 um of rows after halos. Rows under 14 um beside a macro
+       get no well taps, so hold buffers there are illegal. A 5 um west
+       margin at the top fails the same way for the input buffers and
+       the clock trunk.
+     - serious
+     - Every gap beside a macro or partition is zero or at least 16 um,
+       and 18 um between facing pins. The top's west margin is 16 um, and
+       the die is about 204 x 262 um.
+     - signoff early tap rule on each placed level, and the floorplan
+       check of gaps, keep-outs and orientation (planned)
+   * - DR-07
+     - At k = 20 with a centred buffer, a demapper pause of 160 cycles
+       lets the read pointer reach the write pointer after 154 cycles.
+       One address is read and written in one cycle, and then a stale
+       lap is replayed whose parity still matches.
+     - moderate
+     - Registered fill compare every cycle, outside the one-cycle
+       update, against 8 and 504 blocks. A breach returns the read side
+       to IDLE with error control blocks, then it re-centres (interface
+       specification, section 4.3).
+     - bench run test=breach, pause and burst past each limit, no stale
+       block, recovery as specified (planned)
+   * - DR-08
+     - The emit count is 1 or 2 in every cycle, delivered or not, so a
+       throughput figure taken from ``dmx_count`` prints 5.000 even when
+       a block is lost every multiframe.
+     - moderate
+     - The workload counts, per instance, the blocks matched in order
+       against the model from one multiframe after ``dmx_aligned``,
+       stops at the first mismatch and prints the least of the four.
+     - bench run test=workload, its FIGURE line, and a mutant that drops
+       a block and lowers the figure (planned)
+   * - DR-09
+     - The 24 macros draw about 0.9 W/mm2 over the die and the block
+       near 2 W/mm2. With the two rails alternating every 50 um, each
+       rail's feed points are 100 um apart, and the top alone exceeds
+       its share of the drop.
+     - moderate
+     - Each rail's feed points are at most 50 um apart. The limit is
+       split 0.4% in the partition and 1.6% in the top. The mesh is sized
+       at the first floorplan.
+     - power grid analysis at the first floorplan, and the sign-off IR
+       check at both levels (planned)
+   * - DR-10
+     - The partition's units sum to 20,200 cells, leaving 800 under the
+       estimate for about 2,700 repair cells. The top comes to about
+       19,000 and the whole to about 110,000, close to the machine's
+       memory for one sign-off.
+     - moderate
+     - Estimates carry the repair cells, and the depth is decided on
+       the placed count. Macro clock pins join the register tree. The
+       top's sign-off runs alone with DRC last, and the four sign-offs
+       run in series.
+     - run record of the first placement with placed counts, and run
+       record of the top's sign-off with its peak memory (planned)
+   * - DR-11
+     - At a depth of 768 a bank has three macros, which the top address
+       bit cannot select, and the pointer would need a modulo wrap
+       inside the one-cycle update.
+     - minor
+     - EB_DEPTH is 512 or 1,024. A depth of 256 is excluded as well
+       (R2-4).
+     - elaboration check of EB_DEPTH in the package (planned)
+   * - R2-1
+     - A stop that puts a two-word response's header into a single empty
+       slot must forward an upstream header in the next slot. With one
+       forwarding register it either loses that header or splits its own
+       response.
+     - serious
+     - Two forwarding registers give one word of lookahead, and a
+       two-word response starts only in two consecutive empty slots
+       (interface specification, section 6.3).
+     - bench run test=ring with upstream words in the slot after every
+       empty one (planned)
+   * - R2-2
+     - If the divider restarts only on register writes, the functional
+       change's switch at a multiframe boundary keeps R at 1.0 where it
+       should be about 2.0 (n = 1023, k from 20 to 10). The loop then
+       holds 256 blocks as 256 positions, and the instance arrives 256
+       positions late.
+     - serious
+     - The base RTL restarts the divider on every change of the active
+       select, whatever its cause.
+     - bench run test=resize on the base RTL, and test=eco_switch on the
+       changed RTL, latency back within 256 +/- 40 positions (planned)
+   * - R2-3
+     - During a resize the rate word and the ratio belong to different
+       masks. From 20 to 10 slots, the new rate word with the old ratio
+       (5/6 x 1) gives the minimum rate, so the old blocks take 256
+       cycles instead of 154 and fall 171 positions behind. The old rate
+       word with the new ratio (5/3 x 2) saturates.
+     - serious
+     - From the change until the ratio and a new rate word both belong
+       to the new mask, the increment is held and the integral term
+       frozen (STATUS.RATE_HOLD, interface specification, section 4.5).
+     - bench run test=resize, output rate unchanged across the change
+       and latency within its band (planned)
+   * - R2-4
+     - At an EB_DEPTH of 256 the target is 128 positions, which at
+       n = 1023 and k = 1 is a fill of 6.4 blocks, below the low limit of
+       8. The instance re-centres for ever, while a test at n = 1 passes
+       with 12.2 blocks.
+     - moderate
+     - A depth of 256 is excluded, and EB_DEPTH is 512 or 1,024.
+     - bench run test=one_slot, a long run at n = 1023 and k = 1 holding
+       a fill of 12.8 blocks, and elaboration check of EB_DEPTH
+       (planned)

@@ -1,0 +1,707 @@
+.. ----------------------------------------------------------------------
+.. plan.rst    Design plan, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+======================
+Jacana-FXR design plan
+======================
+
+1 Design
+========
+
+Jacana-FXR restores four crunched 100G FlexE instances, received from an
+OTN demapper, to the full 100GBASE-R block rate and hands them to the
+FlexE demux aligned on the overhead multiframe. It is built in ASAP7 at
+937.5 MHz (1.06667 ns) as two levels. The partition ``fxr_recon``
+handles one instance and is placed four times as ``u_recon_0`` to
+``u_recon_3``. The top ``fxr_top`` contains the four partitions, the
+deskew buffers, the alignment logic and the register-ring stop. Ports,
+registers and behaviour at the boundary are given in the interface
+specification.
+
+1.1 Partition units
+-------------------
+
+Each cycle the demapper delivers up to two crunched blocks of one
+instance, and the partition emits one or two full-rate blocks, five every
+three cycles on average. The partition's units are listed below in the
+order of the data flow.
+
+==================== ===================== =========================================
+Unit                 Module                Job
+==================== ===================== =========================================
+input stage          ``fxr_input``         registers the two lanes, the count and the
+                                           rate word at the pins and adds an even
+                                           parity bit to each payload
+overhead locator     ``fxr_oh_locator``    finds overhead blocks in either lane, checks
+                                           their crunched spacing of kn+1 blocks, holds
+                                           frame and multiframe lock and extracts the
+                                           overhead fields
+elastic buffer       ``fxr_ebuf``          stores every received block in stream order
+                                           in an even and an odd bank of macros, with
+                                           sync header and parity in flops, and keeps a
+                                           flop prefetch queue of 6 blocks
+phase generator      ``fxr_phase``         sigma-delta accumulator that sets the emit
+                                           count (1 or 2), fed forward from the rate
+                                           word and the crunch ratio and trimmed by a
+                                           PI filter on the latency
+position predictor   ``fxr_position``      gives each output lane its calendar slot or
+                                           overhead position and advances the read
+                                           pointer, in one cycle
+mask select          ``fxr_mask_select``   holds the active A/B mask select as one flop
+output assembler     ``fxr_assembler``     fills each lane with a buffered block, the
+                                           buffered overhead block or the error control
+                                           block, and checks parity
+registers            ``fxr_regs``          register fields, status and event counters
+                                           on the core-domain register bus
+==================== ===================== =========================================
+
+Overhead blocks stay in the buffer with the data, so the fill, the read
+pointer and the overhead positions agree at any overhead spacing. The
+read pointer advances for an overhead position and for an available
+slot, and holds for an unavailable slot. Two blocks written in one cycle
+always go to different banks, and so do two blocks read in one cycle,
+so one write port and one read port per macro are enough.
+
+1.2 Top units
+-------------
+
+The top's units are listed below.
+
+==================== ===================== =========================================
+Unit                 Module                Job
+==================== ===================== =========================================
+deskew slice (4)     ``fxr_deskew``        writes one partition's output, 256 blocks in
+                                           two macros with sideband flops, and records
+                                           where a multiframe starts
+alignment            ``fxr_align``         starts the four read pointers on a common
+                                           multiframe start, reads the slices in
+                                           lockstep, measures skew and realigns
+ring stop            ``fxr_ring_stop``     ring protocol on ``ring_clk``, handshake
+                                           into ``clk`` and the register bus to the top
+                                           registers and the four partitions
+top registers        ``fxr_top_regs``      deskew control and status
+resets               ``fxr_reset_sync``    two reset synchronizers and one reset
+                                           retiming flop per partition
+==================== ===================== =========================================
+
+The ring stop forwards every word that it does not take through two
+registers (two ``ring_clk`` cycles). The second register gives the stop
+one word of lookahead, so it can see that two empty slots are passing
+before it starts a two-word response in them (the interface
+specification, section 6.3).
+
+1.3 Pipeline
+------------
+
+Every partition pin is registered, and every unit boundary is a register
+stage. The planned stages are listed below. Each is planned to fit in
+one period of 1.06667 ns at the slow corner.
+
+======= ================== ===================================================
+Stage   Unit               Work in the cycle
+======= ================== ===================================================
+W1      input stage        pin registers for lanes, count and rate word
+W2      input, locator     payload parity, overhead match in each lane,
+                           spacing counter
+W3      elastic buffer     bank steering by write pointer bit 0, macro and
+                           sideband write, write pointer update
+P       phase generator    accumulator carry gives the next emit count
+R1      position predictor slot, overhead count, read pointer and mask select
+R2      output assembler   lane select from the prefetch queue, error control
+                           or overhead block, parity and overhead check
+R3      output assembler   output registers at the pins
+F       elastic buffer     macro read ahead of the read pointer, data into the
+                           prefetch queue on the next cycle
+D1      deskew slice       partition output registered at the slice, macro
+                           and sideband write
+D2      alignment          common read count and read addresses
+D3      deskew slice       macro read data and parity check
+D4      alignment          ``dmx_`` output registers at the east edge
+======= ================== ===================================================
+
+The loops that close in one cycle are the pointer updates, the phase
+accumulator and the predictor's update (section 10). Only the last is
+long. The divider and the feed-forward multiplier of the phase generator
+are sequential and pipelined, because their results change only when the
+mask, the spacing or the rate word changes.
+
+2 Stream and crunch ratio
+=========================
+
+Over one overhead period the full-rate stream carries one overhead block
+and n rounds of 20 calendar slots, which is 20n+1 blocks. The crunched
+stream keeps the overhead block and the k available slots of each round,
+which is kn+1 blocks. The ratio of output to input blocks is therefore
+
+   R = (20n + 1) / (kn + 1)
+
+and it is exact over every overhead period. The phase generator's
+divider computes R from the SPACING register and the active mask. The
+ratio 20/k counts only the slots and leaves out the overhead blocks. At
+n = 1 and k = 10 it gives 2 where R is 21/11, a rate 22/21 of the true
+one and so 4.8% too high. At k = 1 (n = 1) it is 90% too high, and at
+k = 0 it is undefined while the stream still carries one overhead
+block a period.
+
+The ratio and the error of 20/k are listed below for the shortest and
+the reset spacing.
+
+====== ===== ============ ========== =================
+n      k     R            20/k       Error of 20/k
+====== ===== ============ ========== =================
+1      20    1            1          0
+1      10    1.9091       2          +4.8%
+1      1     10.5         20         +90.5%
+1      0     21           undefined  undefined
+1023   20    1            1          0
+1023   10    1.99990      2          +0.005%
+1023   1     19.981       20         +0.093%
+1023   0     20461        undefined  undefined
+====== ===== ============ ========== =================
+
+At the test spacing a feed-forward 4.8% too high drains a centred buffer
+(134 blocks at k = 10) by 0.042 blocks a cycle, which reaches the low
+limit in about 3,000 cycles unless the trim takes up the whole error.
+The error matters in every test, even where it is small at the reset
+spacing.
+
+3 Latency loop
+==============
+
+The partition holds the latency of its buffer, the fill counted in
+output positions (fill x R), at one target for every mask. Holding the
+fill instead would give each mask its own latency. At n = 1023 a fill of
+256 blocks is 256 positions at k = 20 and 512 positions at k = 10, so two
+instances with these masks would reach the top 256 blocks apart, which
+is the whole deskew depth before any transport skew.
+
+The target is half the buffer in positions, 256 at an EB_DEPTH of 512
+(153.6 cycles at five blocks every three cycles). The target fill is
+256 / R blocks. In RUN the fill must stay between a low limit of 8 and a
+high limit of 504 blocks, the prefetch depth of 6 plus two at each end.
+The PI trim holds the latency within 256 +/- 40 positions (the interface
+specification, section 4.5), which is 40 / R blocks of fill.
+
+Centring is refused, with STATUS.CENTRE_FAIL set, while the target fill
+is below 10 blocks. At the worst accepted case (k = 1, n = 1023) the
+band of 40 positions is 2.0 blocks, so a target of 10 keeps the fill at
+or above the low limit of 8. Only k = 0 with n > 1 is refused (at n = 2
+the target fill is 6.2 blocks).
+
+The target fill and the band are listed below for the planned depth and
+for a depth of 256, whose target would be 128 positions.
+
+====== ===== ======================= ======================= ==============
+n      k     Target fill at 512      Target fill at 256      Band (blocks)
+====== ===== ======================= ======================= ==============
+1      20    256                     128                     40
+1      10    134.1                   67.0                    21.0
+1      1     24.4                    12.2                    3.8
+1      0     12.2                    6.1                     1.9
+1023   20    256                     128                     40
+1023   10    128.0                   64.0                    20.0
+1023   1     12.8                    6.4                     2.0
+1023   0     0.013 (refused)         0.006 (refused)         0.002
+====== ===== ======================= ======================= ==============
+
+EB_DEPTH is 512 or 1,024. At 256 an instance with one available slot
+could never stay locked at the reset spacing, because its target fill of
+6.4 blocks is below the low limit. A depth of 768 would put three macros
+in a bank, which one address bit cannot select, and the pointer would
+need a modulo wrap inside the one-cycle update. At 1,024 the target
+becomes 512 positions and the high limit 1,016 blocks, and the interface
+specification, section 4.3, changes with it.
+
+4 Deskew budget
+===============
+
+Each deskew slice holds 256 blocks. The alignment reads every slice in
+lockstep at the pace of the least-filled one, so the slice of the
+earliest instance holds the residual skew between instances together
+with every other spread, and its fill must not exceed the overflow limit
+of 252 blocks. The latency of each partition can sit anywhere in its
+band of 256 +/- 40 positions, so two partitions can differ by 80
+positions, which are 80 blocks at the top.
+
+The budget is shared out as listed below. One block lasts 0.64 ns at the
+block rate of 1562.5 Mblock/s.
+
+================================================= ========= =========
+Share                                             Blocks    ns
+================================================= ========= =========
+Slice depth                                       256       163.8
+Overflow limit (256 - 252) and sigma-delta steps  8         5.1
+Pipelines and phase jitter                        8         5.1
+Latency bands of two partitions (2 x 40)          80        51.2
+Residual skew covered                             160       102.4
+================================================= ========= =========
+
+This agrees with the interface specification, section 6.2. The bands
+hold once the trim has settled (20,000 cycles after RUN is entered), so
+an alignment made earlier can meet the overflow limit and realign.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+The two clocks are listed below.
+
+============== ============ ============ ===========================================
+Clock          Frequency    Period       Domain
+============== ============ ============ ===========================================
+``clk``        937.5 MHz    1.06667 ns   every partition register, the deskew,
+                                         alignment, top registers, core side of the
+                                         ring stop
+``ring_clk``   100 MHz      10 ns        ring side of the ring stop, asynchronous
+                                         to ``clk``
+============== ============ ============ ===========================================
+
+937.5 MHz is three fifths of the 100GBASE-R block rate. The only crossing
+is inside ``fxr_ring_stop``. The timed modes are listed below. Both use
+the same ports, and capture is timed with the functional constraints.
+
+======== ============================= =================== ===============
+Mode     Clocks                        ``scan_en``         Use
+======== ============================= =================== ===============
+func     ``clk`` 1.06667 ns,           0                   operation
+         ``ring_clk`` 10 ns
+shift    every clock 10 ns             1                   scan shift
+======== ============================= =================== ===============
+
+5.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs of the
+top. Each passes through a two-stage synchronizer behind
+``fxr_reset_sync``, which asserts at once and releases on the second
+clock edge. The core reset then reaches each partition through one
+retiming flop placed near the partition's ``rst_n`` pin, so the partition
+reset is synchronous to ``clk``. Partition flops use a synchronous reset
+because the kit's scan flops have no asynchronous reset.
+
+A reset of one domain leaves the other running, and no port accepts a
+transfer while the logic behind it is in reset. The effect of each reset
+alone is listed below (the interface specification, section 2).
+
+============== =============================================== ================================
+Reset          Cleared                                         Other domain
+============== =============================================== ================================
+``rst_n``      every partition and top register, outputs held  ring keeps running and answers
+               at reset values until three cycles after        core accesses with ERROR until
+               release, ``dmp_`` inputs ignored                the core reports ready
+``ring_rst_n`` stop number, forwarding registers, a response   core keeps running with its
+               not yet sent, ``ring_out_valid`` at 0,          registers, a write already taken
+               ``ring_in_`` words dropped                      completes
+============== =============================================== ================================
+
+The minimum length of each reset is listed below with its derivation.
+
+============== ============================= ==============================================
+Reset          Minimum                       Derivation
+============== ============================= ==============================================
+``rst_n``      30 ns (29 ``clk`` cycles)     three ``ring_clk`` periods, so that the ring
+                                             side's two-stage synchronizer sees it and
+                                             answers with ERROR (30 / 1.06667 = 28.1,
+                                             rounded up)
+``ring_rst_n`` 30 ns (3 ``ring_clk`` cycles) three periods of its own clock, so that its
+                                             synchronizer and every synchronous-reset flop
+                                             behind it see the reset, and the request level
+                                             falls long enough for the core side
+============== ============================= ==============================================
+
+A level that lasts three periods of the sampling clock spans at least
+three rising edges. Only the first and the last can fall in the
+metastable window, so at least one sample in between is clean, and the
+first synchronizer stage captures the reset.
+
+5.3 Handshake
+-------------
+
+A taken ring command crosses into ``clk`` by a four-phase handshake. The
+request and the acknowledge are levels, idle low, each passed through a
+two-stage synchronizer behind ``fxr_sync``. The command and response
+fields are held stable while their level is high. After its own reset
+each side waits until the other side's level is low before it starts or
+accepts a transfer.
+
+A toggle handshake was rejected. A reset of one side alone clears its
+toggle and leaves the two toggles unequal. The other side then takes the
+difference as a new transfer, which replays the last command (after a
+core reset) or returns a response that nobody asked for (after a ring
+reset).
+
+6 Sizes
+=======
+
+The sizing parameter is EB_DEPTH in ``fxr_pkg``, 512 blocks, with 1,024
+allowed. The memories are listed below. Every macro is the kit's
+two-port ``fakeregfile_128x64`` behind ``fxr_sram_2p``.
+
+=============== ==================== ======== ==========================
+Level           Memory               Macros   Sideband flops
+=============== ==================== ======== ==========================
+partition       elastic buffer       4        1,536 (EB_DEPTH x 3)
+top             deskew, 4 slices     8        4 x 1,024 (256 x 4)
+whole block     both                 24       10,240
+=============== ==================== ======== ==========================
+
+A partition has EB_DEPTH / 128 macros (8 at 1,024). A deskew entry keeps
+its sync header, parity and multiframe start flag in flops.
+
+The first cell estimates are listed below. Repair covers the hold
+buffers on macro inputs, the hold buffers on scan shift paths and the
+clock tree.
+
+================================= ============ ============ =============
+Estimate                          Partition    Top          Whole
+================================= ============ ============ =============
+Units (section 1)                 20,200       14,300       95,100
+Repair cells                      2,700        4,700        15,500
+Placed cells                      about 23,000 about 19,000 about 110,000
+================================= ============ ============ =============
+
+The unit estimates behind these sums are listed below.
+
+==================== ========== ==================== ==========
+Partition unit       Cells      Top unit             Cells
+==================== ========== ==================== ==========
+input stage          900        deskew slices        4 x 2,300
+overhead locator     1,800      alignment            2,500
+elastic buffer       5,500      ring stop            1,500
+phase generator      4,500      top registers        1,000
+position predictor   1,500      resets               50
+output assembler     3,000
+registers            3,000
+==================== ========== ==================== ==========
+
+The specified estimates are 21,000 cells for the partition and 15,000
+for the top. The first synthesis sets the partition's count and takes
+the sizing decision. Because a depth of 256 is excluded (section 3), the
+parameter cannot bring the partition below its count at 512, so an
+overrun is recorded against the estimate and not trimmed. The top has no
+sizing parameter, since its depth is set by the skew it must cover.
+
+The merged top is a flat sign-off of about 110,000 cells, close to the
+memory of the build machine. The top's sign-off therefore runs alone, at
+reduced parallelism and with DRC after the other checks have passed.
+``make signoff`` runs its four sign-offs (base and functional change, at
+both levels) in series.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is a rectangle about 2.5 times as wide as tall, at 54%
+starting utilization (cells and macros over the core). The first
+estimate is derived below from the specified 21,000 cells at 0.14 um2 a
+cell. The first synthesis replaces it with its own area.
+
+========================================== ==============
+Item                                       Value
+========================================== ==============
+Cell area (21,000 x 0.14 um2)              2,940 um2
+Macro area (4 x 8.36 x 33.6 um)            1,124 um2
+Core at 54%                                7,525 um2
+Outline at 2.5 to 1                        137 x 55 um
+========================================== ==============
+
+At the 23,000 cells of section 6 the same rule gives about 142 x 57 um.
+
+A macro is 8.36 um wide and 33.6 um tall, with its signal pins on M4
+along one long edge. The four macros stand against the north edge in
+the middle of the partition as two back-to-back pairs. In each pair the
+macros abut on their pin-less edges. The pairs face each other across
+one 18 um pin channel, so the group is 2 x 16.72 + 18 = 51.4 um wide, and
+the two outer pin edges face open rows. Below the macros 21.4 um of full
+rows remain.
+
+Every gap beside a macro, measured along the rows, is zero or at least
+16 um, because row segments shorter than 14 um beside a macro get no well
+taps. A pin channel is 18 um, to leave room for about five hold buffers
+on each macro pin. The same rule holds at the top for partitions.
+
+The placement of the units follows the data flow, as listed below.
+
+============================== =============================================
+Units                          Place
+============================== =============================================
+input stage, locator           west edge
+elastic buffer macros          north edge, middle, 51.4 um group
+prefetch queue, predictor,     east of the macros
+assembler
+phase generator, registers     along the south edge, under the register pins
+============================== =============================================
+
+The partition's pins are listed below by edge, with the pitch that the
+edge length gives. West and east pins are on M4 and M6, south pins on M5.
+
+======== ============================================= ====== ========== =========
+Edge     Ports                                         Pins   Length     Pitch
+======== ============================================= ====== ========== =========
+west     ``dmp_block``, ``dmp_count``, ``dmp_rate``,   159    55 um      0.35 um
+         ``dmp_rate_valid``
+east     ``out_block``, ``out_count``,                 137    55 um      0.40 um
+         ``out_mf_start``, ``out_locked``
+south    ``clk`` (mid-width), ``rst_n``, register bus  86     137 um     1.6 um
+         (75 pins, east end), scan (9 pins)
+======== ============================================= ====== ========== =========
+
+A pitch of 0.35 um is 7 M4 tracks or 5 M6 tracks a pin. Signals route on
+M1 to M6. The supply grid ends on M6, whose straps are the partition's
+supply pins.
+
+7.2 Top
+-------
+
+The top is a rectangle about 1.3 times as tall as wide. The four
+partitions are stacked unrotated on the west side, with their west edges
+16 um from the die edge, which leaves tapped rows for the input buffers
+and the clock trunk. Channels of 10 um (at most 12 um) lie between them
+and below the lowest. Rows run along these channels, so the gap rule
+does not apply to them.
+
+East of the partitions a column 51 um wide holds the four deskew slices,
+each beside its partition. A slice's two macros stand back to back in
+the middle of the column, with about 17 um of rows on each side. The
+alignment logic sits at mid-height, the output registers along the east
+edge, and the ring stop and reset synchronizers at the south end of the
+column. The outline is derived below.
+
+========================================== ==============================
+Item                                       Value
+========================================== ==============================
+Width                                      16 + 137 + 51 = 204 um
+Height                                     4 x 55 + 4 x 10 + margin =
+                                           about 262 um
+Aspect                                     1.28
+Die area                                   0.053 mm2
+========================================== ==============================
+
+The top's pins are listed below by edge. Each instance's ``dmp_`` pins
+lie beside its partition, and its ``dmx_block`` pins beside its slice.
+
+======== ============================================= ====== ========== =========
+Edge     Ports                                         Pins   Length     Pitch
+======== ============================================= ====== ========== =========
+west     ``dmp_`` buses, four instances                636    262 um     0.41 um
+                                                                         (0.35 um
+                                                                         beside a
+                                                                         partition)
+east     ``dmx_`` buses                                533    262 um     0.49 um
+south    ``clk`` (southwest corner), ``rst_n``,        113    204 um     1.8 um
+         ``ring_clk``, ``ring_rst_n``, ring (68 pins,
+         east part), scan (41 pins)
+======== ============================================= ====== ========== =========
+
+Signals route on M1 to M7. M8 and M9 carry only power. The macros' M4
+supply pins are crossed by M5 straps.
+
+8 Timing budgets
+================
+
+8.1 Corners and ports
+---------------------
+
+Setup is met at SS, 0.63 V, 100 C, and hold at SS and at FF (0.77 V,
+0 C), with 5% OCV on cells and nets. The budgets are listed below. Port
+delays count from the mean clock arrival at the port registers, since
+the demapper, this block and the demux balance their insertion delays.
+
+================================ =====================================
+Item                             Value
+================================ =====================================
+``clk`` period                   1.06667 ns
+Setup uncertainty                32 ps
+Hold uncertainty                 8 ps
+Demapper inputs (``dmp_``)       430 ps input delay, neighbour abuts
+Demux outputs (``dmx_``)         530 ps output delay, across a channel
+Ring ports                       4.5 ns each way at 10 ns
+Minimum delay, every port        0
+Shift mode                       every port against the 10 ns clock
+================================ =====================================
+
+Macro read data is timed from the kit's typical view only (218 ps clock
+to output), so every figure on a macro path is an estimate.
+
+8.2 Partition pins
+------------------
+
+Every partition pin is registered, so a pin path inside the partition is
+one register and a short wire. Each partition pin gets 300 ps inside the
+partition, and the top gets the rest of the period after the setup
+uncertainty, 1,066.7 - 32 - 300 = 735 ps. The derived budgets are listed
+below.
+
+===================================== ================ ===================================
+Path                                  Partition pin    Top's share
+===================================== ================ ===================================
+demapper port to ``dmp_`` pin         735 ps input     735 - 430 = 305 ps for the port
+                                      delay            buffer and the 16 um margin
+register bus to ``reg_`` pins         735 ps input     735 ps from the ring stop register
+                                      delay
+``out_`` pins to a deskew slice       735 ps output    735 ps to the slice register,
+                                      delay            setup included
+``reg_ack``, ``reg_rdata`` to the     735 ps output    735 ps to the ring stop register
+ring stop                             delay
+reset retiming flop to ``rst_n`` pin  735 ps input     735 ps, the flop stands beside
+                                      delay            the pin
+===================================== ================ ===================================
+
+The clock skew between a top register and a partition register is taken
+from the partition's 300 ps share, and flat timing across the hierarchy
+checks every such path.
+
+8.3 Clock tree
+--------------
+
+The clock enters at the southwest corner, beside the chip's clock point
+that the demapper and demux share. The insertion delay is split as
+listed below. Skew is at most 100 ps over every register of both levels
+and the macros' clock pins.
+
+============================================== ===========
+Segment                                        Limit
+============================================== ===========
+Top port to each partition's ``clk`` pin       300 ps
+Partition ``clk`` pin to its registers         250 ps
+Margin                                         50 ps
+Insertion delay in all                         600 ps
+============================================== ===========
+
+The top's trunk runs north in the west margin. One branch runs along
+each channel to the partition's clock pin at mid-width of its south
+edge, and one along the south channel to the east column. The top's own
+registers and macros are balanced to the partitions' insertion delay.
+Macro clock pins join the register tree in both levels.
+
+9 Power and test
+================
+
+9.1 Power
+---------
+
+The static IR drop limit is 2% of 0.63 V on each rail. The drops of the
+two levels add, so the limit is shared as listed below.
+
+=================================== ========= ==========
+Level                               Share     Drop
+=================================== ========= ==========
+Partition, from its M6 pins         0.4%      2.5 mV
+Top, from the feed points to every  1.6%      10.1 mV
+cell and partition pin
+In all                              2.0%      12.6 mV
+=================================== ========= ==========
+
+Each macro draws 2 mW at full access, 48 mW for the 24 macros, which is
+0.9 W/mm2 over the die of 0.053 mm2. The whole block is estimated near
+2 W/mm2. The power analysis with the sustained workload's activity
+replaces that estimate. The top's M7 to M9 mesh is sized for it at the
+first floorplan. M8 and M9 are fed from the chip's bumps, with each
+rail's feed points at most 50 um apart, and are given to sign-off as
+pad-sized feed points. The top's M7 drops onto the partitions' M6 pins
+and onto the top's own grid.
+
+SLVT is at most 35% of cells. LVT is the first Vt given to synthesis, so
+flops and clock buffers are LVT, and SLVT is used by the repair where
+timing needs it.
+
+9.2 Test
+--------
+
+Every flop except the synchronizers is a scan flop (SDFH, whose QN
+output makes the chains inverting). Chains are stitched by location
+after the first global placement, each within one clock domain. Clock
+gates (ICG behind ``fxr_clock_gate``) take their test enable from
+``scan_en`` and sit on the wide enables (buffer sideband rows, deskew
+sideband, counters and register file). The chains are listed below.
+
+==================== ======= ==========================================
+Level                Chains  Top ports
+==================== ======= ==========================================
+partition i          4       ``scan_in[4i +: 4]``, ``scan_out[4i +: 4]``
+top, ``clk``         3       bits 16 to 18
+top, ``ring_clk``    1       bit 19
+In all               20      ``scan_in[19:0]``, ``scan_out[19:0]``
+==================== ======= ==========================================
+
+``scan_out`` is tied low in the RTL and driven by the stitched chain
+after layout. ``scan_en`` gets its own buffer tree.
+
+10 One-cycle update
+===================
+
+Each cycle the predictor takes the emit count (1 or 2) from the phase
+generator's register and walks one or two positions of the full-rate
+stream. For each position it decides whether it is an overhead position,
+an available slot or an unavailable slot, from the overhead count, the
+slot number and the active mask. From that it forms the next slot, the
+next overhead count and the next read pointer, which advances by 0, 1
+or 2. The loop of slot, overhead count, read pointer and mask select
+closes in one cycle and has no room for an added stage.
+
+The first RTL writes this loop plainly, with a binary slot, a 20-to-1
+mask multiplexer and a pointer adder. That version is kept unchanged in
+the repository as the reference. A restructured version (for example a
+one-hot slot, both mask copies rotated with the slot, and the three
+pointer sums formed in parallel) is used only if placed timing needs it.
+It must be cycle-identical to the reference at every output. A
+comparison testbench runs both beside each other over the sustained
+workload and compares every output in every cycle, and equivalence is
+proved where the registers correspond.
+
+11 Functional change
+====================
+
+The base revision switches the active mask when CTRL.MASK_SEL is
+written. The functional change defers the switch to the first multiframe
+boundary after the overhead reports a calendar switch, so that a
+transport resize is hitless. It is applied after netlist freeze, and
+both revisions ship.
+
+The mask acts where blocks leave the buffer, one buffer latency (256
+positions, about 154 cycles at every mask) after the locator sees them,
+and three flops cannot delay an event that far. The change must
+therefore use read-side signals, which the base netlist keeps as status
+registers of their own, listed below.
+
+================= ================================================================
+Signal            Meaning
+================= ================================================================
+STATUS.MF_NEXT    predictor flag, one cycle ahead, for the multiframe start in the
+                  next cycle's lane 0 or this cycle's lane 1
+STATUS.TX_C       C bit of the buffered overhead block as it leaves
+STATUS.ACTIVE_SEL the active select, one flop in ``fxr_mask_select``
+================= ================================================================
+
+The limits of the change are listed below.
+
+================================ ================================================
+Item                             Limit
+================================ ================================================
+Logic                            about 40 gates and 3 flops, on the D input of
+                                 the select flop, adding no depth to the loop
+Cells added or moved             at most 150 per partition
+Top                              untouched
+Clock tree                       frozen, new flops on existing clock leaves
+Scan                             new flops join existing chains
+================================ ================================================
+
+The base revision already carries what the change needs from the phase
+generator. The ratio divider restarts on every change of the active
+select, whatever its cause, so a switch made by the change at a
+multiframe boundary gets the new ratio (at n = 1023, from 1.0 to about
+2.0 when k goes from 20 to 10). From the change until the divider has
+finished and a rate word has been received for the new mask, the
+increment is held and the integral term frozen (STATUS.RATE_HOLD), so
+the output rate keeps its value from before the change (the interface
+specification, section 4.5).
+
+The change is delivered as an RTL patch applied to a copy of the frozen
+RTL, a script on the routed partition database, and a sign-off
+configuration of its own with the same limits. The frozen design's RTL
+and scripts stay as they are.
