@@ -45,4 +45,44 @@ package fxr_pkg;
   localparam logic [31:0] RECON_ID = 32'h4658_5231;
   localparam logic [31:0] TOP_ID   = 32'h4658_5430;
 
+  // Top level
+  localparam int RECON_COUNT   = 4;
+  localparam int DS_FILL_LIMIT = 252;
+
+  // Ring header codes
+  localparam logic [1:0] RING_OP_READ      = 2'b00;
+  localparam logic [1:0] RING_OP_WRITE     = 2'b01;
+  localparam logic [1:0] RING_OP_ENUMERATE = 2'b10;
+  localparam logic [1:0] RING_OP_RESPONSE  = 2'b11;
+  localparam logic [1:0] RING_OK           = 2'b00;
+  localparam logic [1:0] RING_ERROR        = 2'b01;
+  localparam logic [1:0] RING_BUSY         = 2'b10;
+  localparam int         RING_TARGETS      = 5;
+
+  // Prefetch queue slots, a power of two above PREFETCH
+  localparam int QUEUE_SLOTS = 8;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_SLOTS);
+
+  // Crunched blocks between two overhead blocks, up to 20 x 1023
+  localparam int GAP_BITS = 15;
+
+  // Crunch ratio, unsigned 15.16
+  localparam int RATIO_INT_BITS  = 15;
+  localparam int RATIO_FRAC_BITS = 16;
+  localparam int RATIO_BITS      = RATIO_INT_BITS + RATIO_FRAC_BITS;
+
+  // Rate word and phase accumulator
+  localparam int                    RATE_BITS     = 24;
+  localparam int                    PHASE_BITS    = 24;
+  localparam logic [PHASE_BITS-1:0] PHASE_DEFAULT = 24'hAA_AAAB;
+
+  // Latency loop gains and integral limit, as powers of two
+  localparam int LOOP_P_SHIFT = 9;
+  localparam int LOOP_I_SHIFT = 20;
+  localparam int LOOP_I_LIMIT = 7;
+
+  // Centring gives up below this target fill
+  localparam int CENTRE_MIN_FILL = 10;
+  localparam int CENTRE_MAX_RATIO = (LATENCY_TARGET << RATIO_FRAC_BITS) / CENTRE_MIN_FILL;
+
 endpackage
