@@ -51,8 +51,8 @@ three ``ring_clk`` cycles, so that the ring side always sees a core reset
 through its own two-stage synchronizer and answers core accesses during
 it with an error response.
 
-During a core reset and for three ``clk`` cycles after its release the
-outputs are held at their reset values (``dmx_count`` = 0,
+From the second ``clk`` edge after ``rst_n`` falls until three cycles
+after its release the outputs are held at their reset values (``dmx_count`` = 0,
 ``dmx_aligned`` = 0), inputs on the ``dmp_`` ports are ignored and every
 partition and top register returns to its reset value. The ring keeps
 running.
@@ -68,7 +68,9 @@ response that has not yet left. During it ``ring_out_valid`` is 0 and
 words on the ``ring_in_`` ports are dropped. The core keeps running and
 its registers keep their values. A write that the core side has already
 taken completes. No response is sent for a command whose response had not
-left the stop.
+left the stop. A data word whose header was dropped during the reset is
+forwarded by the unnumbered stop, so the master discards a data word that
+follows no header.
 
 2.3 First access after a reset
 ------------------------------
@@ -146,8 +148,9 @@ at n = 1 and k = 10, R = 21/11; at k = 0, R = 20n+1.
 4.1 Ports
 ---------
 
-The partition's ports are listed below. Every input is registered at the
-pin, and every output comes from a register.
+The partition's ports are listed below. Every input but ``rst_n``,
+``scan_en`` and ``scan_in`` is registered at the pin, and every output
+comes from a register.
 
 ==================== ===== ====== =====================================================
 Port                 Dir   Bits   Meaning
@@ -159,7 +162,7 @@ Port                 Dir   Bits   Meaning
 ``dmp_rate``         in    24     rate word (section 4.5)
 ``dmp_rate_valid``   in    1      rate word strobe, one cycle
 ``out_block``        out   132    two output blocks, lane 0 in [65:0]
-``out_count``        out   2      valid output lanes, 1 or 2 (0 in reset)
+``out_count``        out   2      valid output lanes, 1 or 2 (0 in reset and the cycle after)
 ``out_mf_start``     out   2      bit i: lane i carries the first overhead block of a multiframe
 ``out_locked``       out   1      multiframe lock held and buffer centred
 ``reg_req``          in    1      register request, one cycle
@@ -190,24 +193,32 @@ State       At the expected position               Elsewhere
 =========== ====================================== ===========================
 HUNT        (no expectation) an overhead block     ignored
             starts PRESYNC with one found
-PRESYNC     overhead block: one more found, three  ignored
-            in a row give LOCK; otherwise HUNT
+PRESYNC     overhead block: one more found; the        ignored
+            third found, counting the one from
+            HUNT, gives LOCK; otherwise HUNT
 LOCK        overhead block: misses cleared;        ignored
             otherwise one more miss, and three
             misses in a row give HUNT
 =========== ====================================== ===========================
 
 At a miss in LOCK the next position is taken from the last overhead block
-found. Frame lock (STATUS.FRAME_LOCK) is the LOCK state.
+found. Frame lock (STATUS.FRAME_LOCK) is the LOCK state. OH_FOUND counts
+the overhead blocks found at expected positions in LOCK, not the one
+that completes it. Writes of SPACING and the masks reach the locator
+from the fourth cycle after ``reg_req``.
 
-Multiframe lock needs frame lock. In frame lock every overhead block at
-an expected position advances an overhead index from 0 to 255. A block at
-an expected position that starts a multiframe (section 3.1) while the
-index is not yet synchronized sets the index to 0. When the index next
+Multiframe lock needs frame lock. In frame lock every expected position
+advances an overhead index from 0 to 255, whether its block is an
+overhead block or not. "The block with SF = 1 before it" (section 3.1)
+is the last overhead block with SF = 1 that the locator found. A block at
+an expected position that starts a multiframe while the index is not yet
+synchronized sets the index to 0. Before multiframe lock, a block at
+index 0 that does not start a multiframe clears the synchronization. When the index next
 returns to 0, and the block there again starts a multiframe, multiframe
 lock is set. In multiframe lock, two multiframe positions in a row whose
 block does not start a multiframe clear it. Loss of frame lock clears it
-at once. Each loss of frame or multiframe lock counts once in LOCK_LOSS.
+at once. Each loss of frame or multiframe lock counts once in LOCK_LOSS,
+and a loss of frame lock that also ends multiframe lock counts once.
 
 4.3 Elastic buffer and centring
 -------------------------------
@@ -224,11 +235,14 @@ states.
 
 IDLE
    ``out_locked`` is 0 and every output lane carries the error control
-   block. Once multiframe lock is held, the buffer address of the next
-   block that starts a multiframe is recorded. When the latency counted
-   from that block reaches the target of 256 output positions, the read
-   side starts at that block as overhead position 0 of a multiframe and
-   enters RUN.
+   block. Once multiframe lock is held, with RATIO_READY set and
+   CENTRE_FAIL clear, the buffer address of the next block that starts a
+   multiframe is recorded (the block that sets multiframe lock counts).
+   Blocks before it are discarded, so FILL counts from the recorded
+   block. When the latency counted from that block reaches the target of
+   EB_DEPTH/2 (256) output positions, and at least seven cycles after the
+   record, the read side starts at that block as overhead position 0 of
+   a multiframe and enters RUN two cycles later.
 
 RUN
    Output positions follow section 4.4. ``out_locked`` is 1 from the
@@ -236,17 +250,21 @@ RUN
 
 In RUN the fill is compared every cycle with a low limit of 8 blocks and a
 high limit of EB_DEPTH - 8 (504) blocks. The limits are the prefetch depth
-of 6 plus two. A fill outside them is a breach: the read side returns to
+of 6 plus two. A fill outside them, or a block needed by the output
+that is not yet back from the macros, is a breach: the read side returns to
 IDLE within three cycles and counts it once in BREACH. Loss of
 multiframe lock, an overhead position whose buffered block is not an
 overhead block (section 4.4) and a write of CTRL.RECENTRE also return it
 to IDLE. No block is repeated or emitted out of order in the output
 stream, and after a return to IDLE no block that was written before the
-return is emitted.
+return is emitted. Valid blocks can still leave for up to three cycles
+after the breach, before ``out_locked`` falls.
 
 The read side stays in IDLE, with STATUS.CENTRE_FAIL set, while the
 target fill, 256 / R blocks, is below 10. This happens only at k = 0 with
-n > 1. At n = 1023 and k = 1 the target fill is 12.8 blocks.
+n > 1. At n = 1023 and k = 1 the target fill is 12.8 blocks. LATENCY is
+fill x R, truncated, so one buffered block is R positions (about 20 at
+k = 1).
 
 4.4 Output positions
 --------------------
@@ -261,16 +279,21 @@ A buffered block is replaced by the error control block, and counted in
 PARITY, when its parity does not match its payload. A block taken at an
 overhead position that is not an overhead block is replaced by the error
 control block, counted in MISPLACE, and the read side returns to IDLE.
+From that block on every lane carries the error control block. PARITY
+and MISPLACE both count where both apply. Lane 1 of a cycle with
+``out_count`` = 1 carries the error control block.
 
 ``out_mf_start[i]`` is 1 when lane i carries overhead position 0 of a
 multiframe. The multiframe start predictor flag (STATUS.MF_NEXT) is 1 in
 the cycle before that, when either the next cycle's lane 0 or this
 cycle's lane 1 will carry it. STATUS.TX_C holds the C bit of the last
-overhead block emitted.
+overhead block emitted intact. ``out_mf_start`` stays 1 on a
+multiframe-start block that fails parity.
 
 In the base revision the active mask select follows CTRL.MASK_SEL: a
 write takes effect on the predictor from the third cycle after
-``reg_req``. The following positions use the new mask. A write that
+``reg_req``. Writes of MASK_A and MASK_B reach the predictor from the
+second cycle after ``reg_req``. The following positions use the new mask. A write that
 changes the select also restarts the ratio divider.
 
 4.5 Rate and phase
@@ -283,11 +306,15 @@ within 0.5%.
 The rate word on ``dmp_rate`` is the crunched input rate in blocks per
 ``clk`` cycle, unsigned with 22 fractional bits (5/3 is 24'h6A_AAAB). It
 is taken when ``dmp_rate_valid`` is 1. The feed-forward increment is the
-rate word times R, less one emit a cycle. Until the first rate word
-after reset it is 2/3 (five blocks every three cycles).
+rate word times R, less one emit a cycle, clamped to [0, 1 - 2^-24].
+Until the first rate word after reset it is 2/3 (five blocks every three
+cycles).
 
 A proportional-integral trim on the latency, active in RUN, holds the
-latency at 256 output positions. Within 20,000 cycles of entering RUN,
+latency at 256 output positions. The proportional gain is 2^-9 emits a
+cycle per position and the integral gain 2^-20, with the integral
+limited to +/- 2^-7 and the error to +/- 511 positions. In IDLE the trim
+is zero and the integral is frozen. Within 20,000 cycles of entering RUN,
 with an input rate within 100 ppm of its rate word, the latency stays
 within 256 +/- 40 positions (LATENCY field of FILL).
 
@@ -296,7 +323,9 @@ MASK_B, the ratio divider restarts (STATUS.RATIO_READY falls). From
 then until the divider has finished and a rate word has been received
 after the change, the increment is held at its last value and the
 integral term is frozen (STATUS.RATE_HOLD is 1). The output rate then
-stays at its value from before the change.
+stays at its value from before the change. RATIO_READY returns 35
+cycles after the change. A rate word in the same cycle as a change
+counts as received after it.
 
 5 Partition registers
 =====================
@@ -341,8 +370,8 @@ Addr    Name         Type  Reset      Fields
 0x0D    RX_BLOCKS    RW    0          counter: blocks received
 ======= ============ ===== ========== =============================================
 
-INJECT_PARITY inverts the stored parity bit of the next block written to
-the buffer, so that block leaves as an error control block and counts in
+INJECT_PARITY inverts the stored parity bit of the first block that
+reaches the buffer's write stage from the third cycle after ``reg_req``, so that block leaves as an error control block and counts in
 PARITY (section 4.4), unless it is written before a return to IDLE and
 never emitted.
 
@@ -412,7 +441,10 @@ with the sync header, parity and multiframe start flag of each.
 The alignment has three states. In WAIT it waits until all four
 partitions report ``out_locked``. It then clears the slices, and each
 slice records the address of the first multiframe start that it writes.
-When all four have recorded one, each read pointer starts at its
+A slice whose fill passes 252 blocks before all four have recorded
+one restarts the capture, without a count, because a capture that begins
+between the instances' multiframe starts misses one of them. When all four
+have recorded one, each read pointer starts at its
 slice's recorded address, SKEW records the largest fill minus the
 smallest, and the alignment enters READ. In READ every cycle reads the
 same number of blocks from each slice, the least of 2 and each slice's
@@ -422,8 +454,11 @@ multiframe starts.
 The group returns to WAIT, with ``dmx_aligned`` at 0 and one count in
 REALIGN, when a partition drops ``out_locked``, a slice's fill exceeds 252
 blocks, the four multiframe start flags of one lane differ, or
-CTRL.REALIGN is written. While ``dmx_aligned`` is 0, ``dmx_count`` and
-``dmx_mf_start`` are 0 and ``dmx_block`` is 0.
+CTRL.REALIGN is written in READ or during the capture. A write of
+CTRL.REALIGN in WAIT does nothing. While ``dmx_aligned`` is 0,
+``dmx_count`` and ``dmx_mf_start`` are 0 and ``dmx_block`` is 0. While
+aligned, a cycle with no read gives ``dmx_count`` = 0, and lanes at or
+above ``dmx_count`` carry zero.
 
 A block whose parity does not match is sent as the error control block
 and counted in the top's PARITY register.
@@ -452,13 +487,15 @@ Bits        Field     Meaning
 [7:0]       ADDR      word address in the target
 =========== ========= =================================================
 
-A write is a header and one data word. A read and an enumerate are a
-header alone. A response header copies TAG, TARGET and ADDR and carries
+A write is a header and one data word in the next slot. A read and an
+enumerate are a header alone. A write header whose next slot carries no
+data word is answered ERROR. A response header copies TAG, TARGET and ADDR and carries
 the stop's number. A read with status OK is followed by its data word;
 every other response is one word.
 
-An enumerate header gives its STOP field to the first stop it reaches,
-which forwards it with STOP increased by one. A stop with no number
+An enumerate header gives its STOP field to every stop it reaches in
+turn: each takes the number and forwards the header with STOP increased
+by one, modulo 16. A stop with no number
 forwards every other word. Every word that a stop does not take passes
 through it with a delay of two ``ring_clk`` cycles.
 
@@ -467,16 +504,19 @@ command at a time. A command that arrives while one is in flight, or
 while its response has not yet left, is answered at once in its own slot
 with a BUSY response, and the data word of a busy write is removed. A
 command to a core target while the core is in reset is answered the same
-way with ERROR, and so is a command to a target above 4.
+way with ERROR, and so is a command to a target above 4. Where more than
+one applies, a target above 4 gives ERROR, then a busy stop gives BUSY,
+then a core in reset gives ERROR.
 
 A taken command crosses into ``clk`` by a four-phase request and
 acknowledge, runs on the target's register bus and crosses back. The
 response then waits in the stop for free slots: a one-word response for
 one empty slot, a two-word response for two empty slots in a row. It
-enters the ring between 3 and 10 ``ring_clk`` cycles after the command's
-header reached the stop, if the ring has such slots then. The stop takes
-a new command once its response has left and the handshake has returned
-to idle, at most 14 cycles after the command's header.
+enters the ring between 6 and 10 ``ring_clk`` cycles (7 and 10 for a
+write) after the command's header reached the stop's input, if the ring
+has such slots then. The stop takes a new command once its response has
+left and the handshake has returned to idle, at most 14 cycles after the
+command's header.
 
 The master keeps one command in flight per stop, matches responses by
 stop and tag, retries a BUSY or ERROR response, and leaves at least two
@@ -523,8 +563,9 @@ Write of a mask or SPACING in RUN            Divider restarts, increment held (4
 Ring command while the stop is busy          BUSY response in the command's slot
 Two commands to one stop back to back        First taken, second answered BUSY
 Ring command during a core reset             ERROR response in the command's slot
-Core reset during a ring transfer            ERROR response; write may or may not
-                                             have taken effect
+Core reset during a ring transfer            OK if the access finished before the
+                                             reset was seen, else ERROR; a write may
+                                             or may not have taken effect
 Ring reset during a ring transfer            No response; a write handed to the core
                                              completes
 Two-word response and an upstream word       The response waits for two empty slots
