@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl    Partition outline, macros, pins and taps
+# ----------------------------------------------------------------------
+
+source flow/fxr_recon/setup.tcl
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The core is 2.5 times as wide as tall at 54% utilization, scan flops
+# counted. Its height is a whole number of 2.16 um steps (eight rows and
+# 45 M4 tracks), so that the SRAMs flush with the north edge keep their
+# pins on track.
+set utilization 0.54
+set aspect      2.5
+set margin      2.16
+set step        2.16
+set site_width  0.054
+
+set core_area   [expr {[design_area] / $utilization}]
+set core_height [snap [expr {sqrt($core_area / $aspect)}] $step]
+set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+puts "core $core_width x $core_height um for [format %.0f [design_area]] um2"
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_left $margin
+set core_top  [expr {$margin + $core_height}]
+
+# ----------------------------------------------------------------------
+# Elastic buffer macros
+# ----------------------------------------------------------------------
+
+# Two back-to-back pairs against the north edge, mid-width, with one
+# 18 um channel between them for the two inner pin edges. Pins sit on
+# the west edge in R0, so the outer pin edges face the input logic on
+# the west and the read logic on the east.
+set channel 18.0
+set macros  [instances_of fakeregfile_128x64]
+if {[llength $macros] != 4} {
+    error "expected four elastic buffer macros, found [llength $macros]"
+}
+set macro_width  [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
+set row_width    [expr {4 * $macro_width + $channel}]
+set macro_y      [expr {$core_top - $macro_height}]
+set macro_x      [snap [expr {$core_left + ($core_width - $row_width) / 2}] $site_width]
+
+set offsets [list 0 $macro_width [expr {2 * $macro_width + $channel}] [expr {3 * $macro_width + $channel}]]
+foreach macro $macros offset $offsets orientation {R0 MY R0 MY} {
+    place_macro -macro_name [$macro getName] -exact \
+        -location [list [expr {$macro_x + $offset}] $macro_y] -orientation $orientation
+    $macro setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------
+
+# A row keep-out of 1.08 um round each macro still leaves tapped rows in
+# the 18 um channel and below the macros.
+set keep_out 1.08
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $keep_out -halo_width_y $keep_out
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set bottom_layer M2
+set top_layer    M6
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+set die_width  [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set clock_x    [snap [expr {$die_width / 2}] 0.048]
+
+# Register bus at the east end of the south edge, reset and scan west
+# of the clock.
+set reg_start [format %.2f [expr {$die_width * 0.70}]]
+set_io_pin_constraint -region left:*   -pin_names [port_names {dmp_*}]
+set_io_pin_constraint -region right:*  -pin_names [port_names {out_*}]
+set_io_pin_constraint -region bottom:$reg_start-[format %.2f [expr {$die_width - 2}]] \
+    -pin_names [port_names {reg_*}]
+set_io_pin_constraint -region bottom:[format %.2f [expr {$die_width * 0.25}]]-[format %.2f [expr {$clock_x - 2}]] \
+    -pin_names [port_names {rst_n scan_*}]
+
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# ----------------------------------------------------------------------
+# Scan flops and grid
+# ----------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+source flow/fxr_recon/pdn.tcl
+
+record_settings [list \
+    level        fxr_recon \
+    utilization  $utilization \
+    aspect       $aspect \
+    keep_out     $keep_out \
+    bottom_layer $bottom_layer \
+    top_layer    $top_layer \
+    supply_layer M6 \
+    scan_chains  4]
+record_figures floorplan 0
+write_db  $results/floorplan.odb
+write_def $results/floorplan.def

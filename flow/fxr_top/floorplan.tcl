@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl    Top outline, partitions, SRAMs, pins and taps
+# ----------------------------------------------------------------------
+
+source flow/fxr_top/setup.tcl
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Partitions stack on the west, 16 um from the die edge for the input
+# buffers and the clock trunk, with 10.8 um channels between them and
+# below the lowest. East of them an 18 um channel faces the partitions'
+# outputs to the SRAM pins, then each deskew slice's back-to-back SRAM
+# pair, then 16 um of read logic and output registers. Heights are whole
+# steps of 2.16 um (eight rows, 45 M4 tracks), and the partitions' west
+# edge is a whole step of 0.432 um (sites, M3 and M5 tracks), so that
+# their pins stay on the top's tracks.
+set margin      2.16
+set step        2.16
+set west        [expr {ceil(16.0 / 0.432) * 0.432}]
+set channel     [snap 10.0 $step]
+set pin_channel 18.0
+set east        16.0
+
+set partitions [instances_of fxr_recon]
+set srams      [instances_of fakeregfile_128x64]
+if {[llength $partitions] != 4 || [llength $srams] != 8} {
+    error "expected four partitions and eight SRAMs, found [llength $partitions] and [llength $srams]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width  [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set sram_master      [[lindex $srams 0] getMaster]
+set sram_width       [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height      [ord::dbu_to_microns [$sram_master getHeight]]
+
+set die_width  [expr {ceil(($west + $partition_width + $pin_channel + 2 * $sram_width + $east + $margin) / $step) * $step}]
+set die_height [snap [expr {$margin + 4 * ($channel + $partition_height) + $margin}] $step]
+puts "die $die_width x $die_height um"
+
+# The core starts at the die's west edge, so that the whole west margin
+# holds tapped rows.
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------
+# Partitions and deskew SRAMs
+# ----------------------------------------------------------------------
+
+# Partition i is u_recon_i, and the SRAMs of its deskew slice lie under
+# u_deskew_i. Each pair is centred on its partition, the west SRAM (R0)
+# with pins facing the partition, the east one (MY) with pins facing the
+# output registers.
+set sram_x [expr {$west + $partition_width + $pin_channel}]
+for {set index 0} {$index < 4} {incr index} {
+    set partition [[ord::get_db_block] findInst u_recon_$index]
+    if {$partition eq "NULL"} {
+        error "no partition u_recon_$index"
+    }
+    set y [expr {$margin + $channel + $index * ($partition_height + $channel)}]
+    place_macro -macro_name u_recon_$index -exact -location [list $west $y] -orientation R0
+    $partition setPlacementStatus FIRM
+
+    set pair [lmap sram $srams {
+        expr {[string match u_deskew_$index* [$sram getName]] ? $sram : [continue]}
+    }]
+    if {[llength $pair] != 2} {
+        error "expected two SRAMs under u_deskew_$index, found [llength $pair]"
+    }
+    set sram_y [snap_down [expr {$y + ($partition_height - $sram_height) / 2}] 0.048]
+    foreach sram $pair offset [list 0 $sram_width] orientation {R0 MY} {
+        place_macro -macro_name [$sram getName] -exact \
+            -location [list [expr {$sram_x + $offset}] $sram_y] -orientation $orientation
+        $sram setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------
+
+set keep_out 1.08
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $keep_out -halo_width_y $keep_out
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set bottom_layer M2
+set top_layer    M7
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Each instance's demapper inputs sit beside its partition.
+for {set index 0} {$index < 4} {incr index} {
+    set names {}
+    foreach {bus width} {dmp_block 132 dmp_count 2 dmp_rate 24 dmp_rate_valid 1} {
+        for {set bit [expr {$index * $width}]} {$bit < ($index + 1) * $width} {incr bit} {
+            lappend names "$bus\[$bit\]"
+        }
+    }
+    set low  [expr {$margin + $channel + $index * ($partition_height + $channel)}]
+    set_io_pin_constraint -region left:[format %.2f $low]-[format %.2f [expr {$low + $partition_height}]] \
+        -pin_names $names
+}
+
+set_io_pin_constraint -region right:* -pin_names [port_names {dmx_*}]
+set_io_pin_constraint -region bottom:[format %.2f [expr {$die_width * 0.55}]]-[format %.2f [expr {$die_width - 4}]] \
+    -pin_names [port_names {ring_*}]
+set_io_pin_constraint -region bottom:[format %.2f [expr {$west + 4}]]-[format %.2f [expr {$die_width * 0.5}]] \
+    -pin_names [port_names {rst_n scan_*}]
+
+# The clock enters at the southwest corner, at the foot of the trunk in
+# the west margin.
+place_pin -pin_name clk -layer M5 -location [list [snap [expr {$west / 2}] 0.048] 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+record_settings [list \
+    level        fxr_top \
+    keep_out     $keep_out \
+    bottom_layer $bottom_layer \
+    top_layer    $top_layer \
+    supply_layer M9 \
+    scan_chains  4]
+
+# ----------------------------------------------------------------------
+# Scan flops and grid
+# ----------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+source flow/fxr_top/pdn.tcl
+
+record_figures floorplan 0
+write_db  $results/floorplan.odb
+write_def $results/floorplan.def

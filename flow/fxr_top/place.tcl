@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# place.tcl    Top placement, scan chains, repair and grid drop
+# ----------------------------------------------------------------------
+
+set start_db $::env(RESULTS)/floorplan.odb
+source flow/fxr_top/setup.tcl
+
+# ----------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -virtual_cts -density 0.62
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# The partitions' chains reach the top's ports through the RTL. The top
+# stitches its own: three on clk and one on ring_clk.
+set scan_chains {{clk 16} {clk 17} {clk 18} {ring_clk 19}}
+source flow/scan_stitch.tcl
+
+global_placement -incremental -timing_driven -virtual_cts -density 0.62
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} > $results/place.setup.rpt
+report_checks -path_delay min -group_path_count 5 > $results/place.hold.rpt
+report_tns
+report_wns
+
+record_figures place
+write_db      $results/place.odb
+write_def     $results/place.def
+write_verilog $results/place.v
+
+# ----------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance; these are the extraction
+# rules' values. Each SRAM draws 2 mW at full access, and each partition
+# at least its four SRAMs' 8 mW; other cells take their computed power.
+# Bumps sit on a 25 um checkerboard, VDD and VSS alternating, so each
+# rail is fed every 50 um, by 16 um pads on the M9 straps.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+foreach sram [instances_of fakeregfile_128x64] {
+    set_pdnsim_inst_power -inst [$sram getName] -power 0.002
+}
+foreach partition [instances_of fxr_recon] {
+    set_pdnsim_inst_power -inst [$partition getName] -power 0.008
+}
+
+set die [[ord::get_db_block] getDieArea]
+set die_width  [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+foreach {supply parity volts} {VDD 0 0.63 VSS 1 0} {
+    set bumps [open $results/bumps.$supply.csv w]
+    for {set column 0} {12.5 + 25 * $column < $die_width} {incr column} {
+        for {set row 0} {12.5 + 25 * $row < $die_height} {incr row} {
+            if {($column + $row) % 2 == $parity} {
+                puts $bumps "[expr {12.5 + 25 * $column}],[expr {12.5 + 25 * $row}],16,$volts"
+            }
+        }
+    }
+    close $bumps
+    analyze_power_grid -net $supply -vsrc $results/bumps.$supply.csv \
+        -voltage_file $results/drop.$supply.csv
+}
