@@ -264,11 +264,15 @@ module fxr_align
     end
   end
 
-  // Block registers need no reset: their lane enables are cleared by it
+  // Block registers clear with the count, in the same cycle of a reset
   for (genvar slice = 0; slice < 4; slice++) begin : g_out
     always_ff @(posedge clk) begin
-      dmx_block[slice*132+:66]    <= lane0_out ? lane_block[slice][65:0] : 66'd0;
-      dmx_block[slice*132+66+:66] <= lane1_out ? lane_block[slice][131:66] : 66'd0;
+      if (!rst_n) begin
+        dmx_block[slice*132+:132] <= '0;
+      end else begin
+        dmx_block[slice*132+:66]    <= lane0_out ? lane_block[slice][65:0] : 66'd0;
+        dmx_block[slice*132+66+:66] <= lane1_out ? lane_block[slice][131:66] : 66'd0;
+      end
     end
   end
 

@@ -38,6 +38,8 @@ module fxr_phase
   localparam logic signed [16:0]         TARGET   = 17'(LATENCY_TARGET);
   localparam logic signed [I_BITS:0]     I_HIGH   = (I_BITS+1)'(1 << (LOOP_I_SHIFT - LOOP_I_LIMIT));
   localparam logic signed [I_BITS:0]     I_LOW    = -I_HIGH;
+  localparam logic signed [TRIM_BITS:0]  T_HIGH   = (TRIM_BITS+1)'(1 << (LOOP_I_SHIFT - LOOP_TRIM_LIMIT));
+  localparam logic signed [TRIM_BITS:0]  T_LOW    = -T_HIGH;
   localparam logic signed [SUM_BITS-1:0] SUM_HIGH = SUM_BITS'({PHASE_BITS{1'b1}});
 
   // ----------------------------------------------------------------------
@@ -156,6 +158,7 @@ module fxr_phase
   logic signed [I_BITS-1:0]     integral;
   logic signed [I_BITS:0]       integral_sum;
   logic signed [TRIM_BITS-1:0]  trim;
+  logic signed [TRIM_BITS:0]    trim_sum;
 
   assign error_wide = signed'({1'b0, latency}) - TARGET;
 
@@ -171,6 +174,7 @@ module fxr_phase
 
   assign proportional = P_BITS'(error) <<< (LOOP_I_SHIFT - LOOP_P_SHIFT);
   assign integral_sum = (I_BITS+1)'(integral) + (I_BITS+1)'(error);
+  assign trim_sum     = (TRIM_BITS+1)'(proportional) + (TRIM_BITS+1)'(integral);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,13 +190,19 @@ module fxr_phase
     end
   end
 
+  // The trim is kept within 0.23% of the rate, so a demapper burst
+  // fills the buffer to its limit instead of speeding up the output.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trim <= '0;
-    end else if (read_run) begin
-      trim <= TRIM_BITS'(proportional) + TRIM_BITS'(integral);
-    end else begin
+    end else if (!read_run) begin
       trim <= '0;
+    end else if (trim_sum > T_HIGH) begin
+      trim <= T_HIGH[TRIM_BITS-1:0];
+    end else if (trim_sum < T_LOW) begin
+      trim <= T_LOW[TRIM_BITS-1:0];
+    end else begin
+      trim <= trim_sum[TRIM_BITS-1:0];
     end
   end
 

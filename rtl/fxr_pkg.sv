@@ -76,10 +76,11 @@ package fxr_pkg;
   localparam int                    PHASE_BITS    = 24;
   localparam logic [PHASE_BITS-1:0] PHASE_DEFAULT = 24'hAA_AAAB;
 
-  // Latency loop gains and integral limit, as powers of two
-  localparam int LOOP_P_SHIFT = 9;
-  localparam int LOOP_I_SHIFT = 20;
-  localparam int LOOP_I_LIMIT = 7;
+  // Latency loop gains, integral limit and trim limit, as powers of two
+  localparam int LOOP_P_SHIFT    = 9;
+  localparam int LOOP_I_SHIFT    = 20;
+  localparam int LOOP_I_LIMIT    = 8;
+  localparam int LOOP_TRIM_LIMIT = 8;
 
   // Centring gives up below this target fill
   localparam int CENTRE_MIN_FILL = 10;
