@@ -75,9 +75,12 @@ follows no header.
 2.3 First access after a reset
 ------------------------------
 
-After ``ring_rst_n`` rises, the stop is unnumbered and forwards every word
-until an enumerate command reaches it (section 6.3). The first ring
-``clk`` cycle after release may carry a word. After ``rst_n`` rises, a
+Each reset ends for the logic behind it when its synchronizer releases,
+at the second edge of its clock after the pin rises, and every port
+is judged from then on. After ``ring_rst_n`` rises, a word sampled at
+the first two ``ring_clk`` edges is dropped and the word sampled at the
+third edge is taken. The stop is then unnumbered and forwards every word
+until an enumerate command reaches it (section 6.3). After ``rst_n`` rises, a
 command to a core target that reaches the stop before the core side
 reports ready (at most four ``ring_clk`` cycles after release) gets an
 ERROR response. A later command is served. A partition register request
@@ -313,8 +316,10 @@ cycles).
 A proportional-integral trim on the latency, active in RUN, holds the
 latency at 256 output positions. The proportional gain is 2^-9 emits a
 cycle per position and the integral gain 2^-20, with the integral
-limited to +/- 2^-7 and the error to +/- 511 positions. In IDLE the trim
-is zero and the integral is frozen. Within 20,000 cycles of entering RUN,
+limited to +/- 2^-8 and the error to +/- 511 positions. In IDLE the trim
+is zero and the integral is frozen. The trim is limited to +/- 2^-8
+emits a cycle (0.23% of the rate), so a demapper burst fills the buffer
+up to its high limit instead of speeding the output past the bound below. Within 20,000 cycles of entering RUN,
 with an input rate within 100 ppm of its rate word, the latency stays
 within 256 +/- 40 positions (LATENCY field of FILL).
 
