@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# cases.py    Layouts and reports that the target check must refuse
+# ----------------------------------------------------------------------
+
+import glob
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from check_floorplan import read_lef  # noqa: E402
+
+CHECK = os.path.join(ROOT, "scripts", "check_targets.py")
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+MACRO = "fakeregfile_128x64"
+CELL = "BUFx16f_ASAP7_75t_"
+UNITS = 1000
+
+
+# ----------------------------------------------------------------------
+# Writers
+# ----------------------------------------------------------------------
+
+def write_def(path, name, die, core, components):
+    width, height = die
+    x1, y1, x2, y2 = core
+    rows = [(x1, y1), (x1, y2 - 0.27)]
+    lines = ["VERSION 5.8 ;", f"DESIGN {name} ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
+             f"DIEAREA ( 0 0 ) ( {round(width * UNITS)} {round(height * UNITS)} ) ;"]
+    for index, (x, y) in enumerate(rows):
+        sites = round((x2 - x1) / 0.054)
+        lines.append(f"ROW ROW_{index} asap7sc7p5t {round(x * UNITS)} {round(y * UNITS)} N DO {sites} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for instance, master, (x, y) in components:
+        lines.append(f"- {instance} {master} + PLACED ( {round(x * UNITS)} {round(y * UNITS)} ) N ;")
+    lines += ["END COMPONENTS", "END DESIGN"]
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def cells(count, slvt_share, prefix, origin):
+    slvt = round(count * slvt_share)
+    return [(f"{prefix}{index}", CELL + ("SL" if index < slvt else "L"), origin) for index in range(count)]
+
+
+def partition(masters, utilization=0.54, slvt=0.20, die=(137.0, 55.0)):
+    core = (2.16, 2.16, die[0] - 2.16, die[1] - 2.16)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macro_area = 4 * masters[MACRO]["size"][0] * masters[MACRO]["size"][1]
+    cell_area = masters[CELL + "L"]["size"][0] * masters[CELL + "L"]["size"][1]
+    count = round((utilization * core_area - macro_area) / cell_area)
+    components = [(f"u_sram_{index}", MACRO, (20.0 + 9 * index, 18.0)) for index in range(4)]
+    return die, core, components + cells(count, slvt, "cell_", (3.0, 3.0))
+
+
+def top(channel=10.8, die=(204.12, 261.36), raise_partition=0.0):
+    core = (0.0, 2.16, die[0] - 2.16, die[1] - 2.16)
+    components = []
+    for index in range(4):
+        y = 2.16 + channel + index * (55.0 + channel) + (raise_partition if index == 2 else 0.0)
+        components.append((f"u_recon_{index}", "fxr_recon", (16.0, y)))
+    return die, core, components + cells(2000, 0.05, "top_cell_", (170.0, 3.0))
+
+
+def write_flat(folder, insertion=480.0, skew=60.0, stage="final", verdict="PASS", slews=None):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "flat_timing.rpt"), "w") as summary:
+        summary.write(f"figure insertion_ps {insertion:.2f}\nfigure skew_ps {skew:.2f}\n"
+                      f"stage {stage}\nverdict {verdict}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            rows = (slews or {}).get(f"{mode}.{corner}", [("u_recon_0/u_a/CLK", "register", "clk", 40.0),
+                                                          ("u_cts_0/Y", "buffer", "clk", 45.0),
+                                                          ("u_ring/r/CLK", "register", "ring_clk", 30.0)])
+            with open(os.path.join(folder, f"{mode}.{corner}.clock_slew.tsv"), "w") as table:
+                table.write("pin\tkind\tclocks\tslew_ps\n")
+                for pin, kind, clocks, slew in rows:
+                    table.write(f"{pin}\t{kind}\t{clocks}\t{slew:.2f}\n")
+
+
+def write_sdc(folder, line="set_max_transition 60 -clock_path [all_clocks]"):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "fxr_recon.ports.sdc"), "w") as sdc:
+        sdc.write("# Clock tree slew\n" + line + "\n")
+    with open(os.path.join(folder, "fxr_top.func.sdc"), "w") as sdc:
+        sdc.write("create_clock -name clk -period 1066.67 [get_ports clk]\n")
+
+
+def write_lef(path):
+    with open(path, "w") as lef:
+        lef.write("MACRO fxr_recon\n  CLASS BLOCK ;\n  SIZE 137.0 BY 55.0 ;\nEND fxr_recon\n")
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+def build(folder, masters, case):
+    levels = os.path.join(folder, "build")
+    recon = partition(masters, **case.get("partition", {}))
+    recon_final = partition(masters, **case.get("partition_final", case.get("partition", {})))
+    design = top(**case.get("top", {}))
+    write_def(os.path.join(levels, "fxr_recon", "floorplan.def"), "fxr_recon", *recon)
+    write_def(os.path.join(levels, "fxr_recon", "final.def"), "fxr_recon", *recon_final)
+    write_def(os.path.join(levels, "fxr_top", "floorplan.def"), "fxr_top", *design)
+    if not case.get("no_top_final"):
+        write_def(os.path.join(levels, "fxr_top", "final.def"), "fxr_top", *design)
+    write_lef(os.path.join(folder, "fxr_recon.lef"))
+    if not case.get("no_flat"):
+        write_flat(os.path.join(folder, "flat"), **case.get("flat", {}))
+    write_sdc(os.path.join(folder, "constraints"), **case.get("sdc", {}))
+    return levels
+
+
+CASES = {
+    "good": ({}, None),
+    "low_utilization": ({"partition": {"utilization": 0.45}}, "fxr_recon utilization"),
+    "square_partition": ({"partition": {"die": (90.0, 84.0)}}, "fxr_recon aspect"),
+    "wide_top": ({"top": {"die": (261.36, 204.12)}}, "fxr_top aspect"),
+    "wide_channel": ({"top": {"raise_partition": 3.0}}, "channel u_recon_1 to u_recon_2"),
+    "slvt_heavy": ({"partition_final": {"slvt": 0.40}}, "fxr_recon SLVT share"),
+    "insertion_over": ({"flat": {"insertion": 640.0}}, "clk insertion delay"),
+    "skew_over": ({"flat": {"skew": 110.0}}, "clk skew"),
+    "flat_missing": ({"no_flat": True}, "flat timing"),
+    "flat_trial": ({"flat": {"stage": "place", "verdict": "TRIAL"}}, "flat timing"),
+    "slew_over": ({"flat": {"slews": {"func.FF": [("u_recon_1/u_b/CLK", "register", "clk", 75.0)]}}},
+                  "clock tree slew func FF"),
+    "slew_limit_unread": ({"sdc": {"line": "set_max_transition $limit -clock_path [all_clocks]"}},
+                          "clock path slew limit"),
+    "final_missing": ({"no_top_final": True}, "fxr_top final layout"),
+}
+
+
+def main():
+    out, lef_dir = sys.argv[1], sys.argv[2]
+    shutil.rmtree(out, ignore_errors=True)
+    masters = {}
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        read_lef(path, masters)
+
+    misses = 0
+    for name, (case, expected) in CASES.items():
+        folder = os.path.join(out, name)
+        levels = build(folder, masters, case)
+        command = [sys.executable, CHECK, "--levels", levels, "--lef-dir", lef_dir,
+                   "--partition-lef", os.path.join(folder, "fxr_recon.lef"), "--flat", os.path.join(folder, "flat"),
+                   "--sdc", *sorted(glob.glob(os.path.join(folder, "constraints", "*.sdc"))),
+                   "--report", os.path.join(folder, "targets.rpt")]
+        result = subprocess.run(command, capture_output=True, text=True)
+        refused = [line for line in result.stdout.splitlines() if line.rstrip().endswith(("FAIL", "MISSING"))]
+        if expected is None:
+            good = result.returncode == 0 and not refused
+            print(f"{'ok   ' if good else 'MISS '} {name:<18} {'passes' if good else 'refused: ' + '; '.join(refused)}")
+        else:
+            hit = [line for line in refused if line.startswith(expected)]
+            good = result.returncode != 0 and bool(hit)
+            print(f"{'ok   ' if good else 'MISS '} {name:<18} " +
+                  (f"refused: {' '.join(hit[0].split())}" if good else f"not refused as expected ({expected})"))
+        misses += not good
+    print(f"{len(CASES) - misses} passed, {misses} failed")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
