@@ -4,7 +4,8 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
-export PLATFORM_DIR
+LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+export PLATFORM_DIR LAYOUT_HOOKS
 
 # ----------------------------------------------------------------------
 # Synthesis
