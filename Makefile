@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# Makefile    Jacana-FXR build, synthesis to placement
+# Makefile    Jacana-FXR build, synthesis to GDS
 # ----------------------------------------------------------------------
 
 BUILD  ?= build
@@ -10,13 +10,15 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE help ci-flow equivalence place check-floorplan check-floorplan-cases check-ci-cases \
+.PHONY: FORCE help ci-flow equivalence equivalence-final place layout images power-sources check-floorplan check-floorplan-cases check-ci-cases \
         abstract-fxr_recon tool-versions
 
 help:
-	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL (LEVEL fxr_recon or fxr_top)"
-	@echo "         abstract-fxr_recon, place (the top on the partition's abstract)"
-	@echo "checks:  ci-flow equivalence check-floorplan check-floorplan-cases check-ci-cases"
+	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL global-LEVEL route-LEVEL"
+	@echo "         final-LEVEL (GDS), LEVEL fxr_recon or fxr_top"
+	@echo "         abstract-fxr_recon (from the routed partition), place (the top on it)"
+	@echo "         layout (both levels to GDS), images, power-sources"
+	@echo "checks:  ci-flow equivalence equivalence-final check-floorplan check-floorplan-cases check-ci-cases"
 	@echo "BUILD=$(B) THREADS=$(THREADS)"
 
 # ----------------------------------------------------------------------
@@ -36,6 +38,7 @@ SDC_fxr_top   := constraints/fxr_top.func.sdc constraints/fxr_top.shift.sdc cons
 ABSTRACT           := $(B)/fxr_recon/abstract
 BLOCK_LIBS_fxr_top := $(ABSTRACT)/fxr_recon.SS.lib
 BLOCK_LEFS_fxr_top := $(ABSTRACT)/fxr_recon.lef
+BLOCK_VIEWS_fxr_top := $(ABSTRACT)/fxr_recon.lef $(foreach corner,SS TT FF,$(ABSTRACT)/fxr_recon.$(corner).lib)
 CHECK_LEFS_fxr_top := $(BLOCK_LEFS_fxr_top)
 
 FLOW_COMMON        := flow/lib.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
@@ -97,21 +100,87 @@ place-%: $(B)/%/place.odb ;
 place: place-fxr_top
 
 # ----------------------------------------------------------------------
+# Clock tree, global route and detailed route
+# ----------------------------------------------------------------------
+
+# $(call staged,stage,previous,more inputs)
+define staged
+$(B)/%/$(1).sum: FORCE $(B)/%/$(2).odb
+	$$(call stamp,$$@,$(B)/$$*/$(2).odb $(FLOW_COMMON) $(3) $$(SDC_$$*) $$(BLOCK_VIEWS_$$*) flow/$$*/setup.tcl flow/$$*/$(1).tcl,)
+
+$(B)/%/$(1).odb: $(B)/%/$(1).sum
+	$$(call layout,flow/$$*/$(1).tcl,$(B)/$$*,$(1))
+endef
+
+$(eval $(call staged,clock,place,flow/sram_clocks.tcl tools/hooks/clock_tree.tcl))
+$(eval $(call staged,global,clock,))
+$(eval $(call staged,route,global,))
+
+clock-%: $(B)/%/clock.odb ;
+global-%: $(B)/%/global.odb ;
+route-%: $(B)/%/route.odb ;
+
+# ----------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------
+
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The SRAM model has no layout and is streamed as an empty cell. The top
+# takes each partition's layout from the partition's own GDS.
+GDS_EMPTY          := fakeregfile_*
+BLOCK_GDS_fxr_top  := $(B)/fxr_recon/final.gds
+
+$(B)/%/final.sum: FORCE $(B)/%/route.odb
+	$(call stamp,$@,$(B)/$*/route.odb $(FLOW_COMMON) $(SDC_$*) $(BLOCK_VIEWS_$*) $(BLOCK_GDS_$*) flow/$*/setup.tcl flow/$*/finish.tcl flow/stream.py,)
+
+$(B)/%/final.gds: $(B)/%/final.sum
+	$(call layout,flow/$*/finish.tcl,$(B)/$*,finish)
+	klayout -zz -r flow/stream.py -rd design=$(B)/$*/final.def -rd output=$(B)/$*/final.gds \
+	    -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS_$*)" -rd cell_gds="$(CELL_GDS) $(BLOCK_GDS_$*)" \
+	    -rd allow_empty="$(GDS_EMPTY)" > $(B)/$*/stream.log 2>&1 || { tail -20 $(B)/$*/stream.log; exit 1; }
+	grep -h "^stream: wrote" $(B)/$*/stream.log
+
+final-%: $(B)/%/final.gds ;
+
+# Both levels to GDS; the top takes the routed partition's views.
+layout: final-fxr_recon final-fxr_top
+
+# ----------------------------------------------------------------------
+# Pictures and feed points
+# ----------------------------------------------------------------------
+
+doc/images/%.png: $(B)/%/final.gds scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd png=$@ \
+	    -rd lefs="$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd width=800
+
+images: doc/images/fxr_recon.png doc/images/fxr_top.png
+
+# The [power] table of signoff/fxr_top.toml, from the routed top.
+power-sources: $(B)/fxr_top/final.gds
+	$(PYTHON) scripts/power_sources.py $(B)/fxr_top/final.def
+
+# ----------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own, from
-# constraints without the port drivers, which the timing model would
-# otherwise count into every arc.
-$(ABSTRACT)/abstract.sum: FORCE $(B)/fxr_recon/place.odb
-	$(call stamp,$@,$(B)/fxr_recon/place.odb flow/lib.tcl flow/fxr_recon/abstract.tcl $(SDC_fxr_recon),)
+# Each corner's view is written from the routed partition in a session
+# of its own, from constraints without the port drivers, which the
+# timing model would otherwise count into every arc.
+$(ABSTRACT)/abstract.sum: FORCE $(B)/fxr_recon/final.gds
+	$(call stamp,$@,$(B)/fxr_recon/final.odb $(B)/fxr_recon/final.spef flow/lib.tcl flow/fxr_recon/abstract.tcl $(SDC_fxr_recon),)
 
 $(ABSTRACT)/fxr_recon.SS.lib: $(ABSTRACT)/abstract.sum
 	mkdir -p $(ABSTRACT)/constraints
 	for file in $(SDC_fxr_recon); do sed '/set_driving_cell/d' $$file > $(ABSTRACT)/$$file; done
-	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.SS,CORNER=SS PLACED=$(B)/fxr_recon/place.odb)
-	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.TT,CORNER=TT PLACED=$(B)/fxr_recon/place.odb)
-	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.FF,CORNER=FF PLACED=$(B)/fxr_recon/place.odb)
+	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.SS,CORNER=SS ROUTED=$(B)/fxr_recon)
+	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.TT,CORNER=TT ROUTED=$(B)/fxr_recon)
+	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.FF,CORNER=FF ROUTED=$(B)/fxr_recon)
 
 abstract-fxr_recon: $(ABSTRACT)/fxr_recon.SS.lib ;
 
@@ -152,6 +221,15 @@ check-ci-cases: $(B)/fxr_recon/place.odb
 equivalence: $(B)/fxr_recon/place.odb
 	$(call equivalence,fxr_recon,$(B)/fxr_recon/place.eq.v,$(realpath $(B))/fxr_recon/equivalence,$(abspath $(RTL_fxr_recon)),$(B)/fxr_recon/stages)
 
+# The routed partition's netlist against the RTL.
+equivalence-final: $(B)/fxr_recon/final.gds
+	$(call equivalence,fxr_recon,$(B)/fxr_recon/final.eq.v,$(realpath $(B))/fxr_recon/equivalence_final,$(abspath $(RTL_fxr_recon)),$(B)/fxr_recon/stages)
+
 tool-versions:
 	$(tool_versions)
 
+
+include ci.mk
+include checks.mk
+include signoff.mk
+include compare.mk

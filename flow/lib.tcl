@@ -9,9 +9,10 @@
 # Cells and views
 # ----------------------------------------------------------------------
 
-# Technology, cells and SRAM of one corner (SS or FF). Block views of a
-# hardened partition follow the SRAM.
-proc read_cells {corner {block_lefs {}} {block_libs {}}} {
+# Technology, cells and SRAM of one corner (SS, TT or FF) or of several,
+# each then a timing corner of its own. Block views of a hardened
+# partition follow the SRAM, each named with %s in place of the corner.
+proc read_cells {corners {block_lefs {}} {block_libs {}}} {
     set lef_dir $::platform/lef
     set lib_dir $::platform/lib/NLDM
 
@@ -23,16 +24,31 @@ proc read_cells {corner {block_lefs {}} {block_libs {}}} {
         read_lef $lef
     }
 
-    foreach vt {LVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
-    read_liberty $lib_dir/fakeregfile_128x64.lib
-    foreach lib $block_libs {
-        read_liberty $lib
+    foreach corner $corners {
+        set files {}
+        foreach vt {LVT SLVT} {
+            lappend files \
+                $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        }
+        lappend files $lib_dir/fakeregfile_128x64.lib
+        foreach template $block_libs {
+            lappend files [format $template $corner]
+        }
+        foreach file $files {
+            if {$several} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
     }
 }
 
@@ -46,6 +62,14 @@ proc set_flow_dont_use {} {
     }
 }
 
+# The flow times shift and capture together, so that shift paths get
+# hold repair, and sign-off holds scan_en per mode. Setup from scan_en is
+# left out here because it counts only in shift mode, at 10 ns.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------
@@ -56,6 +80,34 @@ proc snap {value grid} {
 
 proc snap_down {value grid} {
     expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# The least x from the given one at which an R0 SRAM's west pin edge
+# (0.024 um wide on M4) lies between two M3 tracks, 10 nm past one. An MY
+# SRAM abutting it then has its east pin edge 2 nm past a track. With a
+# track inside a pin the router drops a via there whose M4 enclosure
+# breaks corner spacing to the SRAM's own M4 rails.
+proc clear_of_tracks {x} {
+    set pitch 0.036
+    set phase [expr {0.009 + 0.010}]
+    expr {ceil(($x - $phase) / $pitch - 1e-6) * $pitch + $phase}
+}
+
+# An M5 obstruction over the pin edge of each SRAM keeps the router from
+# dropping vias onto the pins from above: the enclosure of such a via on
+# M4 reaches the SRAM's own M4 rails, 24 nm past the pins.
+proc keep_vias_off_sram_pins {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M5]
+    set strip [ord::microns_to_dbu 0.1]
+    foreach sram [instances_of fakeregfile_128x64] {
+        set box [$sram getBBox]
+        if {[$sram getOrient] eq "MY"} {
+            odb::dbObstruction_create $block $layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+        } else {
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+        }
+    }
 }
 
 # Area of cells and macros in um2, each flop counted as its scan twin.
@@ -135,7 +187,10 @@ proc record_figures {stage {timed 1}} {
             set fixed [expr {$fixed + $size}]
             continue
         }
-        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+        if {[string match FILLER* [$master getName]]} {
+            continue
+        }
+        if {[string match TAPCELL* [$master getName]]} {
             set fixed [expr {$fixed + $size}]
             continue
         }

@@ -10,3 +10,13 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-25,efa1cb3 with flow files in the working tree,fxr_recon,place,15.7,0.0,9.1,not routed,not run,15701,2626.9,56.2,8.1,first_full_flow
 2026-12-25,efa1cb3 with flow files in the working tree,fxr_top,synth,,,,,,18177,19983.4,,,first_full_flow
 2026-12-25,efa1cb3 with flow files in the working tree,fxr_top,place,48.7,0.0,26.6,not routed,not run,23489,3836.3,66.9,3.8,first_full_flow
+2026-12-25,5ae2ab2 with flow files in the working tree (SRAM pins on nearest tree net),fxr_recon,clock,-58.3,-5721.6,8.8,not routed,not run,19391,2988.9,61.6,3.6,partition_clock_tree
+2026-12-25,5ae2ab2 with flow files in the working tree (SRAM buffer on the leaf net),fxr_recon,clock,11.9,0.0,12.0,not routed,not run,17983,2814.0,59.0,1.8,partition_clock_tree
+2026-12-25,5ae2ab2 with flow files in the working tree (SRAM buffer one level up),fxr_recon,clock,66.2,0.0,12.0,not routed,not run,17916,2804.2,58.8,1.4,partition_clock_tree
+2026-12-25,5ae2ab2 with flow files in the working tree (track inside SRAM pins),fxr_recon,route,62.1,0.0,12.0,1,430,18336,2829.2,59.2,1.6,partition_route
+2026-12-25,5ae2ab2 with flow files in the working tree (SRAM pins clear of tracks),fxr_recon,final,62.7,0.0,10.0,0,0,18345,2831.3,59.2,2.4,partition_power_grid
+2026-12-25,5ae2ab2 with flow files in the working tree (M5 straps 1.35 um),fxr_recon,final,51.5,0.0,9.7,0,0,18413,2833.3,59.3,2.6,partition_power_grid
+2026-12-25,5ae2ab2 with flow files in the working tree (vias dropped on SRAM pins),fxr_top,route,116.3,0.0,12.0,0,2959,28359,4139.2,67.5,2.4,top_route
+2026-12-25,5ae2ab2 with flow files in the working tree (M5 obstruction on SRAM pins),fxr_top,final,148.6,0.0,10.9,0,0,28413,4136.0,67.5,2.3,top_route
+2026-12-25,74cc259 with flow files in the working tree,fxr_recon,final,76.8,0.0,7.9,0,0,17959,2811.0,59.0,2.0,partition_clock_tree
+2026-12-25,74cc259 with flow files in the working tree (M9 straps 25 um),fxr_top,final,179.7,0.0,7.6,0,0,28795,4181.2,67.5,2.3,top_route

@@ -38,8 +38,9 @@ set core_top  [expr {$margin + $core_height}]
 # Two back-to-back pairs against the north edge, mid-width, with one
 # 18 um channel between them for the two inner pin edges. Pins sit on
 # the west edge in R0, so the outer pin edges face the input logic on
-# the west and the read logic on the east.
-set channel 18.0
+# the west and the read logic on the east. The channel is 18.02 um, so
+# that the second pair stands on the M3 tracks as the first does.
+set channel 18.02
 set macros  [instances_of fakeregfile_128x64]
 if {[llength $macros] != 4} {
     error "expected four elastic buffer macros, found [llength $macros]"
@@ -48,7 +49,7 @@ set macro_width  [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 set row_width    [expr {4 * $macro_width + $channel}]
 set macro_y      [expr {$core_top - $macro_height}]
-set macro_x      [snap [expr {$core_left + ($core_width - $row_width) / 2}] $site_width]
+set macro_x      [clear_of_tracks [expr {$core_left + ($core_width - $row_width) / 2}]]
 
 set offsets [list 0 $macro_width [expr {2 * $macro_width + $channel}] [expr {3 * $macro_width + $channel}]]
 foreach macro $macros offset $offsets orientation {R0 MY R0 MY} {

@@ -7,7 +7,11 @@ source flow/lib.tcl
 set platform $::env(PLATFORM_DIR)
 set results  $::env(RESULTS)
 
-read_cells SS
+# Placement times the slow corner alone; later stages name their own.
+if {![info exists corners]} {
+    set corners SS
+}
+read_cells $corners
 
 # A stage starts from the netlist or from the last stage's database.
 if {[info exists start_db]} {
@@ -19,9 +23,7 @@ if {[info exists start_db]} {
 
 read_sdc constraints/fxr_recon.func.sdc
 
-# The flow times shift and capture together, so that shift paths get
-# hold repair, and sign-off holds scan_en per mode.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 source $platform/setRC.tcl
 set_flow_dont_use

@@ -53,8 +53,8 @@ source $platform/openRoad/make_tracks.tcl
 # Partition i is u_recon_i, and the SRAMs of its deskew slice lie under
 # u_deskew_i. Each pair is centred on its partition, the west SRAM (R0)
 # with pins facing the partition, the east one (MY) with pins facing the
-# output registers.
-set sram_x [expr {$west + $partition_width + $pin_channel}]
+# output registers. The pairs stand clear of the M3 tracks.
+set sram_x [clear_of_tracks [expr {$west + $partition_width + $pin_channel}]]
 for {set index 0} {$index < 4} {incr index} {
     set partition [[ord::get_db_block] findInst u_recon_$index]
     if {$partition eq "NULL"} {
@@ -77,6 +77,8 @@ for {set index 0} {$index < 4} {incr index} {
         $sram setPlacementStatus FIRM
     }
 }
+
+keep_vias_off_sram_pins
 
 # ----------------------------------------------------------------------
 # Rows and taps

@@ -18,7 +18,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 carry power only, fed from the bumps; M7 takes it down to
 # the top's own M5/M6 straps and to the partitions' M6 pins. Cuts above
-# M6 follow the kit's via spacing, which the default arrays break.
+# M6 follow the kit's via spacing, which the default arrays break. The
+# bumps stand on a 25 um checkerboard from 12.5 um, so each M9 pair is
+# centred on a bump column and every 16 um pad covers a strap of its
+# own net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -26,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.2   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.2   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.2   -pitch 25.0 -offset 9.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

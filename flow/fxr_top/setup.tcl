@@ -7,10 +7,13 @@ source flow/lib.tcl
 set platform $::env(PLATFORM_DIR)
 set results  $::env(RESULTS)
 
-# The partition stands as a block: the LEF of its placed layout and its
-# slow-corner timing view.
+# The partition stands as a block: the LEF of its routed layout and its
+# timing view at each corner read.
 set abstract $results/../fxr_recon/abstract
-read_cells SS [list $abstract/fxr_recon.lef] [list $abstract/fxr_recon.SS.lib]
+if {![info exists corners]} {
+    set corners SS
+}
+read_cells $corners [list $abstract/fxr_recon.lef] [list $abstract/fxr_recon.%s.lib]
 
 # A stage starts from the netlist or from the last stage's database.
 if {[info exists start_db]} {
@@ -22,9 +25,7 @@ if {[info exists start_db]} {
 
 read_sdc constraints/fxr_top.func.sdc
 
-# The flow times shift and capture together, so that shift paths get
-# hold repair, and sign-off holds scan_en per mode.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 source $platform/setRC.tcl
 set_flow_dont_use
