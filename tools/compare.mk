@@ -38,3 +38,7 @@ define reference_equivalence
 	  echo "log_file: equivalence.log"; } > $(5)/job.yaml
 	cd $(5) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; tail -5 run.log; exit $$status
 endef
+
+# A proof that found a difference, and the register it points at
+EQUIV_DIFFERS      := 1
+equivalence_suspect = grep -m 1 'diagnosis: suspect' $(1)/run.log | sed 's/.*diagnosis: //'
