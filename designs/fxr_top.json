@@ -92,7 +92,8 @@
   "spec": "doc/interface.rst",
   "model": "model/fxr_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fxr_recon"
   ],
   "platform": "asap7",
   "goal": {
