@@ -20,3 +20,6 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-25,5ae2ab2 with flow files in the working tree (M5 obstruction on SRAM pins),fxr_top,final,148.6,0.0,10.9,0,0,28413,4136.0,67.5,2.3,top_route
 2026-12-25,74cc259 with flow files in the working tree,fxr_recon,final,76.8,0.0,7.9,0,0,17959,2811.0,59.0,2.0,partition_clock_tree
 2026-12-25,74cc259 with flow files in the working tree (M9 straps 25 um),fxr_top,final,179.7,0.0,7.6,0,0,28795,4181.2,67.5,2.3,top_route
+2026-12-25,2508401 with flow files in the working tree (M7 5.4 um and M8 10 um),fxr_top,final,175.2,0.0,8.4,0,0,28833,4182.6,67.5,2.3,top_power_grid
+2026-12-25,2508401 with flow files in the working tree (M8 5 um),fxr_top,final,171.4,0.0,8.4,0,0,28833,4182.6,67.5,2.3,top_power_grid
+2026-12-25,2508401 with flow files in the working tree (M7 2.7 um over the partitions),fxr_top,final,170.4,0.0,8.5,0,0,28731,4178.5,67.5,2.4,top_power_grid
