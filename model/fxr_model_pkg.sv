@@ -159,7 +159,8 @@ package fxr_model_pkg;
     // Taken at the next overhead block
     int          next_spacing;
     bit          next_calendar;
-    int          corrupt_left;
+    logic [31:0] spoil_pattern;
+    logic [7:0]  omf_pattern;
 
     function new(int stream_id, int spacing, logic [19:0] mask_a, logic [19:0] mask_b,
                  longint first_overhead = 0);
@@ -175,7 +176,8 @@ package fxr_model_pkg;
       period_position = 0;
       next_spacing    = spacing;
       next_calendar   = 1'b0;
-      corrupt_left    = 0;
+      spoil_pattern   = '0;
+      omf_pattern     = '0;
     endfunction
 
     // Next block of the full-rate stream, and whether the crunched stream keeps it
@@ -184,9 +186,15 @@ package fxr_model_pkg;
         spacing  = next_spacing;
         calendar = next_calendar;
         block    = overhead_block(stream_id, overheads, calendar, request, acknowledge);
-        if (corrupt_left > 0 && (overheads % OH_PER_MULTIFRAME) inside {[8:240]}) begin
-          block[35:32] = 4'h6;
-          corrupt_left--;
+        if (spoil_pattern != '0 && (overheads % OH_PER_MULTIFRAME) inside {[8:240]}) begin
+          if (spoil_pattern[0])
+            block[35:32] = 4'h6;
+          spoil_pattern = spoil_pattern >> 1;
+        end
+        if (omf_pattern != '0 && overheads % OH_PER_MULTIFRAME == OH_PER_MULTIFRAME - OH_PER_FRAME) begin
+          if (omf_pattern[0])
+            block[9] = 1'b0;
+          omf_pattern = omf_pattern >> 1;
         end
         overheads++;
         kept = 1'b1;
@@ -220,9 +228,17 @@ package fxr_model_pkg;
       next_calendar = select;
     endfunction
 
-    // Spoils the O code of the next overhead blocks, away from multiframe starts
-    function void corrupt_overheads(int count);
-      corrupt_left = count;
+    // Spoils the O code of the coming overhead blocks whose bits are set,
+    // the first in bit 0, away from multiframe starts
+    function void corrupt_overheads(logic [31:0] pattern);
+      spoil_pattern = pattern;
+    endfunction
+
+    // Clears OMF in the first overhead block of frame 31 of the coming
+    // multiframes whose bits are set, the first in bit 0, so that the
+    // locator does not take the multiframe start after each for one
+    function void clear_omf(logic [7:0] pattern);
+      omf_pattern = pattern;
     endfunction
 
   endclass

@@ -489,6 +489,9 @@ module fxr_recon_long_tb;
   task automatic run_buffer();
     logic [31:0] value;
     logic [31:0] breaches;
+    real         fill;
+    longint      burst_pushed;
+    longint      burst_cycle;
     reg_write_word(SPACING, 32'd1);
     feeds[0].setup(1, '0, '0, 252);
     feeds[0].running     = 1'b1;
@@ -503,15 +506,29 @@ module fxr_recon_long_tb;
     check_fill(1, 20, "before the burst");
     check_start_flag();
 
+    // The burst ends at the breach, so that the demapper's catch-up idle
+    // comes while the read side waits for a multiframe start. The fill at
+    // the fall of out_locked follows from the blocks sent and the output
+    // rate with the trim at its limit.
     reg_read(BREACH, breaches);
-    feeds[0].pacer.burst_left = 1000;
-    for (int k = 0; k < 10; k++) begin
-      repeat (100)
-        @(posedge clk);
-      reg_read(FILL, value);
-      $display("  burst: fill %0d latency %0d", value[10:0], value[31:16]);
-    end
-    reg_expect(BREACH, breaches + 1, "BREACH after a burst");
+    reg_read(FILL, value);
+    fill         = real'(value[10:0]);
+    burst_pushed = feeds[0].expected.pushed;
+    burst_cycle  = cycle;
+    feeds[0].pacer.burst_left = 3000;
+    while (out_locked === 1'b1 && cycle - burst_cycle < 3000)
+      @(posedge clk);
+    feeds[0].pacer.burst_left = 0;
+    fill += real'(feeds[0].expected.pushed - burst_pushed) -
+            (5.0 / 3.0 + 1.0 / 256.0) * real'(cycle - burst_cycle);
+    $display("  burst: out_locked fell after %0d cycles at an estimated fill of %0.1f",
+             cycle - burst_cycle, fill);
+    if (fill < real'(FILL_HIGH) - 4.0 || fill > real'(FILL_HIGH) + 10.0)
+      fail($sformatf("burst breach at an estimated fill of %0.1f", fill));
+    reg_expect(BREACH, breaches + 1, "BREACH right after a burst");
+    repeat (1000)
+      @(posedge clk);
+    reg_expect(BREACH, breaches + 1, "BREACH after the catch-up idle");
     wait_status(OUT_LOCKED, 1'b1, 20_000, "centred after the burst");
     repeat (6000)
       @(posedge clk);
