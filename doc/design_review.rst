@@ -16,7 +16,8 @@ timing budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. Findings DR-01 to DR-11 come from the first review, and
 R2-1 to R2-4 from a second review of the revised plan. Each fix below is
 in the plan or in the interface specification. Nothing was run at that
-point, so every cover is planned until its test or run has passed.
+point. The cover column gives each test or run and its result on the
+commits of the first sign-off and the runs after it.
 
 2 Findings
 ==========
@@ -42,8 +43,9 @@ and cover.
      - The loop holds the latency, fill x R, at 256 positions. The
        deskew depth is shared between residual skew, two latency bands
        and jitter (plan, sections 3 and 4).
-     - bench run test=masks, masks 20/20/20/10 and 20/20/20/1, aligned
-       with no deskew overflow (planned)
+     - bench runs test=mixed10 and test=mixed1 (20/20/20/10 and
+       20/20/20/1 at n = 1, aligned, no REALIGN after alignment, streams
+       matched): pass
    * - DR-02
      - A ratio of 20/k leaves out the overhead block. It runs 4.8% fast
        at n = 1 and k = 10, 90% fast at k = 1 and is undefined at k = 0.
@@ -53,8 +55,9 @@ and cover.
      - The divider computes (20n+1)/(kn+1). The locator expects kn+1
        blocks, with k from the mask that the received C bit names. The
        case k = 0 is specified (interface specification, section 4.3).
-     - bench run test=ratio at n = 1 and 1023 with k = 20, 10, 1 and 0,
-       lock and steady fill (planned)
+     - bench run test=fill (k = 20, 10, 1 and 0 at n = 1, lock and a
+       steady FILL) and the long partition bench at n = 1023 (k20, k1):
+       pass
    * - DR-03
      - A response cannot leave in its command's slot, because the
        crossing into ``clk``, the register access and the crossing back
@@ -66,8 +69,8 @@ and cover.
        command to a busy stop gets BUSY in its own slot, and a response
        waits for free slots. The interface specification, section 6.3,
        gives the round trip and the master's rules.
-     - bench run test=ring, back-to-back words, two commands to one stop
-       and reads to every target (planned)
+     - bench run test=ring (every target and register, back-to-back
+       words, two commands to one stop, target 5): pass
    * - DR-04
      - With a toggle handshake, a reset of one side alone leaves the
        toggles unequal. A ring reset makes the core run a command with
@@ -77,9 +80,9 @@ and cover.
      - Four-phase handshake with levels idle low. After its own reset
        each side waits for the other's level to be low. Each reset lasts
        at least 30 ns.
-     - bench run test=reset, each reset alone at its minimum length, in
-       every cycle of a ring transfer, with an access in the first cycle
-       after release (planned)
+     - bench runs test=reset_core, test=reset_ring and test=reset_both
+       (30 ns resets swept over a ring transfer, access after release):
+       pass
    * - DR-05
      - The locator sees a multiframe start when the block is written,
        but the mask acts when it leaves one buffer latency later.
@@ -90,9 +93,9 @@ and cover.
      - The base netlist keeps read-side registers (STATUS.MF_NEXT and
        STATUS.TX_C). The active select is one flop in
        ``fxr_mask_select``, and the change's gates sit on its D input.
-     - bench run test=eco_switch on the changed RTL, boundary in lane 0
-       and lane 1, switch at k = 20 and k = 1, hitless, and equivalence
-       of the changed netlist to its RTL (planned)
+     - read-side registers in the base RTL, STATUS.MF_NEXT checked by the
+       long bench's buffer run (pass); the functional change and its
+       bench are not built yet (open)
    * - DR-06
      - Two facing macro pairs in the partition left channels of about
        6 um, 2 um of rows after halos. Rows under 14 um beside a macro
@@ -103,8 +106,9 @@ and cover.
      - Every gap beside a macro or partition is zero or at least 16 um,
        and 18 um between facing pins. The top's west margin is 16 um, and
        the die is about 204 x 262 um.
-     - signoff early tap rule on each placed level, and the floorplan
-       check of gaps, keep-outs and orientation (planned)
+     - sign-off placement tap rule on both routed levels and the early
+       run in CI, and the floorplan check with its twelve refused cases:
+       pass
    * - DR-07
      - At k = 20 with a centred buffer, a demapper pause of 160 cycles
        lets the read pointer reach the write pointer after 154 cycles.
@@ -115,8 +119,8 @@ and cover.
        update, against 8 and 504 blocks. A breach returns the read side
        to IDLE with error control blocks, then it re-centres (interface
        specification, section 4.3).
-     - bench run test=breach, pause and burst past each limit, no stale
-       block, recovery as specified (planned)
+     - bench run test=buffer (pause and burst past each limit, BREACH
+       counts, no stale block): pass
    * - DR-08
      - The emit count is 1 or 2 in every cycle, delivered or not, so a
        throughput figure taken from ``dmx_count`` prints 5.000 even when
@@ -125,8 +129,8 @@ and cover.
      - The workload counts, per instance, the blocks matched in order
        against the model from one multiframe after ``dmx_aligned``,
        stops at the first mismatch and prints the least of the four.
-     - bench run test=workload, its FIGURE line, and a mutant that drops
-       a block and lowers the figure (planned)
+     - bench run test=workload (FIGURE 5.000); a repeated, a skipped and
+       a lost-flag block injected into a scratch copy each gave 0.000
    * - DR-09
      - The 24 macros draw about 0.9 W/mm2 over the die and the block
        near 2 W/mm2. With the two rails alternating every 50 um, each
@@ -136,8 +140,8 @@ and cover.
      - Each rail's feed points are at most 50 um apart. The limit is
        split 0.4% in the partition and 1.6% in the top. The mesh is sized
        at the first floorplan.
-     - power grid analysis at the first floorplan, and the sign-off IR
-       check at both levels (planned)
+     - sign-off ir: partition 0.25% against 0.4%, top 1.49% against 1.6%
+       after the grid change (runs/top_power_grid.rst)
    * - DR-10
      - The partition's units sum to 20,200 cells, leaving 800 under the
        estimate for about 2,700 repair cells. The top comes to about
@@ -148,8 +152,8 @@ and cover.
        the placed count. Macro clock pins join the register tree. The
        top's sign-off runs alone with DRC last, and the four sign-offs
        run in series.
-     - run record of the first placement with placed counts, and run
-       record of the top's sign-off with its peak memory (planned)
+     - run records first_full_flow (placed counts) and first_signoff (top
+       run 28 min, 7.0 GB peak): done
    * - DR-11
      - At a depth of 768 a bank has three macros, which the top address
        bit cannot select, and the pointer would need a modulo wrap
@@ -157,7 +161,8 @@ and cover.
      - minor
      - EB_DEPTH is 512 or 1,024. A depth of 256 is excluded as well
        (R2-4).
-     - elaboration check of EB_DEPTH in the package (planned)
+     - elaboration check of EB_DEPTH, refused at 256 and 768 by the depth
+       cases in CI: pass
    * - R2-1
      - A stop that puts a two-word response's header into a single empty
        slot must forward an upstream header in the next slot. With one
@@ -167,8 +172,8 @@ and cover.
      - Two forwarding registers give one word of lookahead, and a
        two-word response starts only in two consecutive empty slots
        (interface specification, section 6.3).
-     - bench run test=ring with upstream words in the slot after every
-       empty one (planned)
+     - bench run test=ring with upstream words after every empty slot,
+       and the ring checker that predicts every slot: pass
    * - R2-2
      - If the divider restarts only on register writes, the functional
        change's switch at a multiframe boundary keeps R at 1.0 where it
@@ -178,8 +183,9 @@ and cover.
      - serious
      - The base RTL restarts the divider on every change of the active
        select, whatever its cause.
-     - bench run test=resize on the base RTL, and test=eco_switch on the
-       changed RTL, latency back within 256 +/- 40 positions (planned)
+     - bench run test=masks (RATIO_READY falls and rises on a change of
+       the select): pass; the functional change's own run is not built
+       yet
    * - R2-3
      - During a resize the rate word and the ratio belong to different
        masks. From 20 to 10 slots, the new rate word with the old ratio
@@ -190,8 +196,8 @@ and cover.
      - From the change until the ratio and a new rate word both belong
        to the new mask, the increment is held and the integral term
        frozen (STATUS.RATE_HOLD, interface specification, section 4.5).
-     - bench run test=resize, output rate unchanged across the change
-       and latency within its band (planned)
+     - bench run test=masks (RATE_HOLD until a new rate word) and the
+       long bench's k1 run (rate held within its bound): pass
    * - R2-4
      - At an EB_DEPTH of 256 the target is 128 positions, which at
        n = 1023 and k = 1 is a fill of 6.4 blocks, below the low limit of
@@ -199,6 +205,5 @@ and cover.
        with 12.2 blocks.
      - moderate
      - A depth of 256 is excluded, and EB_DEPTH is 512 or 1,024.
-     - bench run test=one_slot, a long run at n = 1023 and k = 1 holding
-       a fill of 12.8 blocks, and elaboration check of EB_DEPTH
-       (planned)
+     - EB_DEPTH 512 and the depth cases in CI; the long bench's k1 run at
+       n = 1023 holds a fill of 13 blocks for a target of 12.8: pass

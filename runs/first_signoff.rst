@@ -82,7 +82,18 @@ analysis charges that partition's whole power. The top's own cells
 also exceed the 1.6% share, at worst 2.8% beside the deskew SRAMs in
 the east column. The record of the top's power grid follows up.
 
-4 Not checked here
+4 Second partition run
+======================
+
+After the bench's reset runs were settled (commit 4c75b8d), the partition
+was run whole again with ``--record``. It gave SIGNOFF PASS: 28 checks
+passed, and frozen, antenna, rebuilt, levels and faults do not apply.
+Mutants passed both bars, and the figures went into
+``runs/signoff.csv``. The top's static drop was taken up by the record
+of its power grid; a second whole run of the top was started and is not
+recorded here.
+
+5 Not checked here
 ==================
 
 Flat timing across both levels and the other own checks ran separately

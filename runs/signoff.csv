@@ -1,0 +1,14 @@
+name,figure,value
+fxr_recon,bench_blocks_per_3_cycles,5
+fxr_recon,cell_area_um2,2811.01
+fxr_recon,core_area_um2,6724.06
+fxr_recon,die_area_um2,7527.01
+fxr_recon,excepted_endpoints,0
+fxr_recon,exceptions,2
+fxr_recon,hold_slack_ns,0.007877
+fxr_recon,period_ns,1.06667
+fxr_recon,power_mw,34.4603
+fxr_recon,setup_slack_ns,0.076753
+fxr_recon,synth_cells,14484
+fxr_recon,timed_endpoints,17092
+fxr_recon,wire_length_um,100322
