@@ -89,9 +89,16 @@ After the bench's reset runs were settled (commit 4c75b8d), the partition
 was run whole again with ``--record``. It gave SIGNOFF PASS: 28 checks
 passed, and frozen, antenna, rebuilt, levels and faults do not apply.
 Mutants passed both bars, and the figures went into
-``runs/signoff.csv``. The top's static drop was taken up by the record
-of its power grid; a second whole run of the top was started and is not
-recorded here.
+``runs/signoff.csv``. The top was then run whole again with ``--record`` on the grid of the
+record of its power grid, alone on the machine with eight jobs, in
+20 min 0 s at 7.5 GB peak. It gave SIGNOFF OPEN: 28 checks passed
+(setup slack +169.2 ps, hold slack +8.4 ps, static drop within its
+share, DRC, LVS, gate simulation, levels), and the only open item is
+the mutant score::
+
+   OPEN  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF OPEN fxr_top (not signed off): 28 passed; open: mutants
 
 5 Not checked here
 ==================

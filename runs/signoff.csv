@@ -12,3 +12,17 @@ fxr_recon,setup_slack_ns,0.076753
 fxr_recon,synth_cells,14484
 fxr_recon,timed_endpoints,17092
 fxr_recon,wire_length_um,100322
+fxr_top,bench_blocks_per_3_cycles,5
+fxr_top,cell_area_um2,4178.45
+fxr_top,core_area_um2,54382.2
+fxr_top,die_area_um2,55847.2
+fxr_top,excepted_endpoints,368
+fxr_top,exceptions,8
+fxr_top,hold_slack_ns,0.00837
+fxr_top,max_delays_ns,1
+fxr_top,period_ns,1.06667
+fxr_top,power_mw,204.187
+fxr_top,setup_slack_ns,0.169177
+fxr_top,synth_cells,18321
+fxr_top,timed_endpoints,26178
+fxr_top,wire_length_um,175478
