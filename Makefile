@@ -233,3 +233,4 @@ include ci.mk
 include checks.mk
 include signoff.mk
 include compare.mk
+include eco.mk
