@@ -1,0 +1,64 @@
+.. ----------------------------------------------------------------------
+.. cell_classes.rst    Placed cells of both levels by class
+.. ----------------------------------------------------------------------
+
+==============================
+Placed cells by class
+==============================
+
+1 Run
+=====
+
+The routed DEF files of both levels, the layouts that the recorded
+sign-off runs read (runs/first_signoff.rst, built from commit f33e0c3),
+were counted by ``scripts/cell_classes.py``. The table below is that
+script's output, made with::
+
+   python3 scripts/cell_classes.py --rst fxr_recon=build/fxr_recon/final.def fxr_top=build/fxr_top/final.def
+
+A component is classed by its master and by the name that the flow gave
+it. Clock tree counts the tree's buffers, the SRAM clock buffers and the
+clock gates. Repair and ports counts the rebuffered, slew and length
+buffers and the port buffers. Fill, taps, end caps and macros are not in
+the sign-off command's placed-cell count, which the last row repeats.
+
+======================= ========= =======
+class                   fxr_recon fxr_top
+======================= ========= =======
+fill                    90756     542070
+taps and end caps       1192      5669
+macros                  4         12
+clock tree              295       621
+sequential              4001      5487
+hold and delay          2271      4042
+repair and ports        749       5299
+repair remapped         93        8
+tie cells               256       516
+combinational           10294     12758
+placed (sign-off count) 17959     28731
+======================= ========= =======
+
+2 Reading
+=========
+
+Taps and end caps do not explain the top's count, because the sign-off
+count leaves them out (5,669 at the top). The top synthesizes to 18,321
+cells without its macros (5,487 of them flops, most of them the deskew
+sideband), already 3,300 over the estimate of 15,000. Layout then adds
+4,042 hold and delay cells and 5,299 repair and port buffers. Of the
+buffers, 1,263 are port buffers on the 1,100 or so top ports and 3,361
+are rebuffers, most of them small buffers on the long nets between the
+partitions' east edges and the deskew column. The hold cells sit mainly
+on the macro inputs and the scan shift paths, as planned, but there are
+about twice the 2,000 that the plan allowed at the top.
+
+The partition synthesizes to 14,484 cells and gains 2,271 hold cells and
+749 repair and port buffers, which leaves it at 17,959 against its
+estimate of 21,000.
+
+3 Not checked
+=============
+
+The classes rest on the flow's naming of the cells it inserts. A cell
+that repair resized keeps its synthesized name and class. No count was
+made before the tree and after it separately.
