@@ -46,11 +46,10 @@ count leaves them out (5,669 at the top). The top synthesizes to 18,321
 cells without its macros (5,487 of them flops, most of them the deskew
 sideband), already 3,300 over the estimate of 15,000. Layout then adds
 4,042 hold and delay cells and 5,299 repair and port buffers. Of the
-buffers, 1,263 are port buffers on the 1,100 or so top ports and 3,361
-are rebuffers, most of them small buffers on the long nets between the
-partitions' east edges and the deskew column. The hold cells sit mainly
-on the macro inputs and the scan shift paths, as planned, but there are
-about twice the 2,000 that the plan allowed at the top.
+buffers, 1,263 are port buffers on the top's 1,284 pins and 3,361 are
+rebuffers from timing repair (1,086 of them BUFx2 and 665 HB1xp67).
+Where the rebuffers and hold cells sit was not mapped. The plan allowed
+4,700 repair cells at the top in all, and layout added about 9,960.
 
 The partition synthesizes to 14,484 cells and gains 2,271 hold cells and
 749 repair and port buffers, which leaves it at 17,959 against its
