@@ -363,6 +363,27 @@ Repair cells                      2,700        4,700        15,500
 Placed cells                      about 23,000 about 19,000 about 110,000
 ================================= ============ ============ =============
 
+The routed layouts of the first sign-off came out as listed below, from
+the count by class in the run record of placed cells. Layout cells are
+the hold and delay cells, the repair and port buffers and the clock
+tree. Taps and end caps are outside the placed count.
+
+================================= ============ ============ =============
+Measured                          Partition    Top          Whole
+================================= ============ ============ =============
+Synthesized cells                 14,484       18,321       76,257
+Hold and delay cells              2,271        4,042        13,126
+Repair and port buffers           842          5,307        8,675
+Placed cells                      17,959       28,731       100,567
+Taps and end caps                 1,192        5,669        10,437
+================================= ============ ============ =============
+
+The partition's units came out smaller than estimated and its repair
+larger. The top synthesized 4,000 cells over its unit estimate (4,096
+of its 5,487 flops are the deskew sideband), and its layout cells came
+to about twice the estimate, mainly because timing repair added 3,361
+rebuffers that the plan did not foresee.
+
 The unit estimates behind these sums are listed below.
 
 ==================== ========== ==================== ==========
