@@ -1,6 +1,6 @@
 --- a/rtl/fxr_mask_select.sv
 +++ b/rtl/fxr_mask_select.sv
-@@ -8,18 +8,52 @@
+@@ -8,18 +8,57 @@
  
    input  logic mask_sel,
  
@@ -19,18 +19,23 @@
 +  // multiframe start whose C bit names the armed copy.
 +  logic armed;
 +  logic report;
++  logic report_c;
 +  logic pending;
 +  logic take;
 +
 +  assign armed = (mask_sel != active_sel);
 +  assign take  = armed && pending && mf_next;
 +
-+  // Report of a calendar switch
++  // Report of a multiframe start and its C bit. The C bit is compared
++  // with the select in the same cycle as armed, so that a write landing
++  // next to an old-calendar report cannot arm on it.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      report <= 1'b0;
++      report   <= 1'b0;
++      report_c <= 1'b0;
 +    end else begin
-+      report <= (|mf_mark) && (rx_c == mask_sel);
++      report   <= |mf_mark;
++      report_c <= rx_c;
 +    end
 +  end
 +
@@ -39,7 +44,7 @@
 +    if (!rst_n) begin
 +      pending <= 1'b0;
 +    end else begin
-+      pending <= armed && mf_lock && !take && (pending || report);
++      pending <= armed && mf_lock && !take && (pending || (report && (report_c == mask_sel)));
 +    end
 +  end
 +
