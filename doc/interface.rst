@@ -297,7 +297,8 @@ In the base revision the active mask select follows CTRL.MASK_SEL: a
 write takes effect on the predictor from the third cycle after
 ``reg_req``. Writes of MASK_A and MASK_B reach the predictor from the
 second cycle after ``reg_req``. The following positions use the new mask. A write that
-changes the select also restarts the ratio divider.
+changes the select also restarts the ratio divider. Section 8 gives the
+ECO revision's rule for the select.
 
 4.5 Rate and phase
 ------------------
@@ -564,6 +565,7 @@ Buffer read and write near one address       Never in one cycle: reads trail wri
 Counter write and counter event, same cycle  The write wins; the event is lost
 Mask-select write                            The predictor uses the new mask from the
                                              third cycle after reg_req; divider restarts
+                                             (base revision, section 8.4 for the ECO)
 Write of a mask or SPACING in RUN            Divider restarts, increment held (4.5)
 Ring command while the stop is busy          BUSY response in the command's slot
 Two commands to one stop back to back        First taken, second answered BUSY
@@ -577,3 +579,136 @@ Two-word response and an upstream word       The response waits for two empty sl
 Access in the first cycle after a reset      Served (ring: after ready, section 2.3)
 INJECT_PARITY and RECENTRE in one write      Both act; the marked block may be dropped
 ============================================ ==========================================
+
+8 Revisions
+===========
+
+The block ships in two revisions. They differ only in when the active
+mask select follows CTRL.MASK_SEL, and everything else in this document
+holds for both. The base revision switches at the register write
+(section 4.4). The ECO revision holds the switch until the multiframe at
+which the transport changes calendar, so that a resize of the transport
+is hitless.
+
+8.1 Deferred mask switch
+------------------------
+
+In the ECO revision a write of CTRL.MASK_SEL arms the switch and leaves
+the active select alone. The switch is armed while CTRL.MASK_SEL differs
+from STATUS.ACTIVE_SEL. The last write counts, so a later write of the
+active copy disarms the switch.
+
+The overhead reports the switch in its C bit. A report is one
+multiframe-start block (section 3.1) that the locator finds at its
+expected position in multiframe lock, with a C bit that names the copy
+in CTRL.MASK_SEL. This is the block that the locator marks for the
+elastic buffer (section 4.3). One such block is a complete report, and
+no other overhead field is read. A report while the switch is armed
+makes it pending. The pending state is cleared when the switch is taken,
+when the switch is disarmed and when multiframe lock is lost.
+
+A pending switch is taken in a cycle in which STATUS.MF_NEXT is 1 and the
+switch is still armed. STATUS.ACTIVE_SEL changes in the next cycle. The
+new mask therefore applies from slot 0 of the first round after the
+multiframe-start overhead position, which is the first slot that the
+transport crunched with the new calendar. Taking the switch restarts the
+ratio divider, as a select change does in the base revision (section
+4.5). MF_NEXT is also 1 in the cycle in which the read side starts from
+IDLE, so a switch that is pending then is taken at the recorded
+multiframe start.
+
+The first read-side boundary after a report is the boundary of the
+reported block itself, because the buffer holds less than one
+multiframe. A multiframe has 256(20n + 1) output positions, at least
+5,376, against a latency of 256 +/- 40 positions (section 4.5). In
+crunched blocks a multiframe has 256(kn + 1), at least 512 for k >= 1,
+against a high fill limit of 504. At k = 0 a fill above 256 blocks holds
+more than one multiframe, and a resize away from an empty calendar is
+hitless only while the fill stays below that.
+
+8.2 Cycle rules
+---------------
+
+The rules below count cycles in one partition. A write request is in
+cycle r when ``reg_req`` is 1 in that cycle. A multiframe-start block is
+in cycle p when it is on ``dmp_block`` in that cycle. A boundary is in
+cycle m when STATUS.MF_NEXT is 1 in that cycle.
+
+=============================================== ==========================================
+Event                                           Rule
+=============================================== ==========================================
+Write of CTRL.MASK_SEL                          Arms or disarms from cycle r + 2
+Report of a block in cycle p                    Counts for a write with r <= p + 2
+Switch taken at a boundary in cycle m           STATUS.ACTIVE_SEL changes in cycle m + 1
+Disarming write before a boundary in cycle m    Cancels the switch when r <= m - 2
+=============================================== ==========================================
+
+A write that misses a report waits for the next one. A disarming write
+with r >= m - 1 comes after the switch and arms a switch back to the copy
+that it wrote, because the active select then differs from
+CTRL.MASK_SEL.
+
+8.3 Hitless resize
+------------------
+
+At a resize the demapper's stream changes calendar at a multiframe
+start. From that overhead block on, its C bit names the new calendar and
+the crunched stream keeps the available slots of the new mask. CR and CA
+may follow the FlexE calendar negotiation, and the partition reports them
+in STATUS only. The locator follows the C bit with either mask, so frame
+and multiframe lock hold through the change.
+
+Software writes the new calendar into the inactive mask register, then
+writes CTRL.MASK_SEL to name it. Both writes must be done before the
+multiframe at which the transport switches begins (section 8.2). The
+output then changes mask at exactly the block at which the crunched
+stream changed calendar, and the latency in output positions is
+unchanged.
+
+The rate word of the new calendar must be taken after STATUS.ACTIVE_SEL
+has changed, because a rate word is multiplied by the ratio of the active
+mask (section 4.5). Until the switch reaches the output, the input carries
+the new calendar while the output still runs on the old one. This lasts
+the buffer latency, at most 296 positions (178 cycles). A demapper that
+sends the new rate word from 200 cycles after the first multiframe start
+of the new calendar meets the rule. The increment is held at its old
+value from the switch until that rate word arrives, and the output rate
+stays within its bound meanwhile.
+
+8.4 Events that meet
+--------------------
+
+The outcome in the ECO revision wherever a write, a report, a boundary,
+a loss of lock or a reset meet is given below.
+
+=============================================== ==========================================
+Case                                            Outcome
+=============================================== ==========================================
+Second write of the armed copy                  No change: the switch stays armed, and
+                                                pending if it was reported
+Write of the active copy while armed            Disarms, and clears a pending switch, with
+                                                the timing of section 8.2
+Write of the active copy with nothing armed     No effect; the divider does not restart
+Report with nothing armed                       Ignored: the output keeps the active mask,
+                                                and a later write takes effect at the next
+                                                report
+Write in the cycle of a report                  Section 8.2: r <= p + 2 takes this report,
+                                                a later write waits one multiframe
+Write in the cycle of a boundary                Section 8.2: r <= m - 2 cancels, a later
+                                                write re-arms after the switch
+Write of MASK_A or MASK_B while armed           Arm and pending unchanged; the divider
+                                                restarts (section 4.5)
+Loss of multiframe lock while armed             Pending cleared, arm kept; the read side
+                                                restarts at a multiframe start found in
+                                                lock and switches there if its C bit
+                                                names the armed copy
+Breach, misplaced overhead or RECENTRE while    Pending kept; the read side restarts at a
+pending                                         later multiframe start and switches there
+Core reset while armed                          Arm and pending cleared; CTRL and STATUS
+                                                read 0 and mask A is active
+Ring reset while armed                          Arm and pending kept, and the switch goes
+                                                ahead; a CTRL write cut by the reset
+                                                follows section 2.2
+Read of CTRL and STATUS while armed             CTRL.MASK_SEL reads the written copy and
+                                                STATUS.ACTIVE_SEL the active one
+=============================================== ==========================================
