@@ -66,7 +66,8 @@
       "+test=reset_both",
       "+test=buffer",
       "+test=lock",
-      "+test=masks"
+      "+test=masks",
+      "+test=spacing"
     ],
     "instance": "dut.u_recon_0",
     "timescale": "1ns/1ps"

@@ -78,7 +78,8 @@
       "+test=reset_both",
       "+test=buffer",
       "+test=lock",
-      "+test=masks"
+      "+test=masks",
+      "+test=spacing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -191,7 +191,8 @@ package fxr_model_pkg;
             block[35:32] = 4'h6;
           spoil_pattern = spoil_pattern >> 1;
         end
-        if (omf_pattern != '0 && overheads % OH_PER_MULTIFRAME == OH_PER_MULTIFRAME - OH_PER_FRAME) begin
+        if (omf_pattern != '0 &&
+            overheads % OH_PER_MULTIFRAME == OH_PER_MULTIFRAME - OH_PER_FRAME) begin
           if (omf_pattern[0])
             block[9] = 1'b0;
           omf_pattern = omf_pattern >> 1;
