@@ -234,3 +234,4 @@ include checks.mk
 include signoff.mk
 include compare.mk
 include eco.mk
+include eco_flow.mk

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------
+# eco_flow.mk    ECO revision, from the routed base databases
+# ----------------------------------------------------------------------
+
+ECO          := $(B)/eco
+ECO_RECON    := $(ECO)/fxr_recon
+ECO_TOP      := $(ECO)/fxr_top
+ECO_ABSTRACT := $(ECO_RECON)/abstract
+
+# The patch edits files of the base RTL and adds none, so the ECO's
+# sources are the base lists taken from the patched copy.
+ECO_RTL_fxr_recon := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_fxr_recon))
+
+.PHONY: eco eco-synth eco-fxr_recon eco-abstract eco-fxr_top equivalence-eco
+
+eco: eco-fxr_recon eco-fxr_top
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+
+# The same script and settings as the base, so that every register keeps
+# its name and the changed cones can be matched by register.
+$(ECO_RECON)/synth.sum: FORCE $(ECO_SRC)/.applied
+	$(call stamp,$@,$(ECO_RTL_fxr_recon) $(SDC_fxr_recon) tools/synth.tcl tools/tools.mk,)
+
+$(ECO_RECON)/synth.v: $(ECO_RECON)/synth.sum
+	$(call synthesize,fxr_recon,$(ECO_RECON),constraints/fxr_recon.func.sdc,$(ECO_RTL_fxr_recon),)
+
+eco-synth: $(ECO_RECON)/synth.v
+	@cat $(ECO_RECON)/synth.results.rpt
+
+# ----------------------------------------------------------------------
+# Changed cones
+# ----------------------------------------------------------------------
+
+# Every register of the mask select is taken, with its fan-in back to
+# registers and ports. The cones of the others are unchanged.
+ECO_REGISTERS := u_mask_select.*
+ECO_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
+
+$(ECO_RECON)/cones.tcl: $(ECO_RECON)/synth.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --netlist $< --top fxr_recon $(foreach lef,$(ECO_CELL_LEFS),--lef $(lef)) \
+	    $(foreach pattern,$(ECO_REGISTERS),--registers '$(pattern)') --output $@
+
+# ----------------------------------------------------------------------
+# Edit, route and GDS
+# ----------------------------------------------------------------------
+
+$(ECO_RECON)/eco.sum: FORCE $(ECO_RECON)/cones.tcl $(B)/fxr_recon/final.gds
+	$(call stamp,$@,$(B)/fxr_recon/final.odb $(B)/fxr_recon/scan_chains.txt $(ECO_RECON)/cones.tcl \
+	    $(FLOW_COMMON) $(SDC_fxr_recon) flow/fxr_recon/setup.tcl flow/fxr_recon/eco.tcl flow/stream.py,)
+
+$(ECO_RECON)/final.gds: $(ECO_RECON)/eco.sum
+	$(call layout,flow/fxr_recon/eco.tcl,$(ECO_RECON),eco,BASE=$(B)/fxr_recon)
+	klayout -zz -r flow/stream.py -rd design=$(ECO_RECON)/final.def -rd output=$@ \
+	    -rd lefs="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	    -rd allow_empty="$(GDS_EMPTY)" > $(ECO_RECON)/stream.log 2>&1 || { tail -20 $(ECO_RECON)/stream.log; exit 1; }
+	grep -h "^stream: wrote" $(ECO_RECON)/stream.log
+	grep -h "^eco:" $(ECO_RECON)/eco.log
+
+eco-fxr_recon: $(ECO_RECON)/final.gds ;
+
+# The routed ECO netlist against the patched RTL, by the base's recipe
+equivalence-eco: $(ECO_RECON)/final.gds
+	$(call equivalence,fxr_recon,$(ECO_RECON)/final.eq.v,$(realpath $(B))/eco/fxr_recon/equivalence,$(abspath $(ECO_RTL_fxr_recon)),$(ECO_RECON)/stages)
+
+# ----------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------
+
+# As at the base: one corner a session, from constraints without the
+# port drivers.
+$(ECO_ABSTRACT)/abstract.sum: FORCE $(ECO_RECON)/final.gds
+	$(call stamp,$@,$(ECO_RECON)/final.odb $(ECO_RECON)/final.spef flow/lib.tcl flow/fxr_recon/abstract.tcl $(SDC_fxr_recon),)
+
+$(ECO_ABSTRACT)/fxr_recon.SS.lib: $(ECO_ABSTRACT)/abstract.sum
+	mkdir -p $(ECO_ABSTRACT)/constraints
+	for file in $(SDC_fxr_recon); do sed '/set_driving_cell/d' $$file > $(ECO_ABSTRACT)/$$file; done
+	$(call layout,flow/fxr_recon/abstract.tcl,$(ECO_ABSTRACT),abstract.SS,CORNER=SS ROUTED=$(ECO_RECON))
+	$(call layout,flow/fxr_recon/abstract.tcl,$(ECO_ABSTRACT),abstract.TT,CORNER=TT ROUTED=$(ECO_RECON))
+	$(call layout,flow/fxr_recon/abstract.tcl,$(ECO_ABSTRACT),abstract.FF,CORNER=FF ROUTED=$(ECO_RECON))
+
+eco-abstract: $(ECO_ABSTRACT)/fxr_recon.SS.lib ;
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+# The top keeps the base's netlist, placement, tree and routes, and takes
+# the ECO partition's views and layout. Its GDS is streamed again with
+# the ECO partition's GDS merged in.
+ECO_TOP_COPIES := final.def final.v synth.v scan_chains.txt
+
+$(ECO_TOP)/final.sum: FORCE $(B)/fxr_top/final.gds $(ECO_ABSTRACT)/fxr_recon.SS.lib
+	$(call stamp,$@,$(addprefix $(B)/fxr_top/,$(ECO_TOP_COPIES)) $(ECO_RECON)/final.gds $(ECO_ABSTRACT)/fxr_recon.lef flow/stream.py,)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.sum
+	mkdir -p $(ECO_TOP)
+	cp $(addprefix $(B)/fxr_top/,$(ECO_TOP_COPIES)) $(ECO_TOP)/
+	klayout -zz -r flow/stream.py -rd design=$(ECO_TOP)/final.def -rd output=$@ \
+	    -rd lefs="$(CELL_LEFS) $(ECO_ABSTRACT)/fxr_recon.lef" -rd cell_gds="$(CELL_GDS) $(ECO_RECON)/final.gds" \
+	    -rd allow_empty="$(GDS_EMPTY)" > $(ECO_TOP)/stream.log 2>&1 || { tail -20 $(ECO_TOP)/stream.log; exit 1; }
+	grep -h "^stream: wrote" $(ECO_TOP)/stream.log
+
+eco-fxr_top: $(ECO_TOP)/final.gds ;
