@@ -59,11 +59,13 @@ check-targets-cases:
 # Four-state simulation from reset
 # ----------------------------------------------------------------------
 
-XPROP       := $(CHECKS)/xprop
-XPROP_BENCH := sim/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_L.sv tests/xprop/fxr_xprop_tb.sv
+XPROP        := $(CHECKS)/xprop
+XPROP_BENCH  := sim/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_L.sv tests/xprop/fxr_xprop_tb.sv
+XPROP_DESIGN ?= designs/fxr_top.json
+XPROP_CASES  ?= tests/cases/xprop/cases.txt
 
 xprop:
-	$(PYTHON) scripts/sim_file_list.py --design designs/fxr_top.json --output $(XPROP)/files.f $(XPROP_BENCH)
+	$(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --output $(XPROP)/files.f $(XPROP_BENCH)
 	$(call check_sim,$(XPROP)/files.f,fxr_xprop_tb,$(CHECK_SEED),$(XPROP)/run.log) \
 	    || { grep -m 20 'xprop: ' $(XPROP)/run.log; tail -1 $(XPROP)/run.log; exit 1; }
 	tail -1 $(XPROP)/run.log
@@ -72,10 +74,10 @@ xprop:
 # Each case leaves one register of a copy of the RTL without its reset,
 # and the simulation must report an unknown value.
 xprop-cases:
-	@grep -v '^#' tests/cases/xprop/cases.txt | while read name file register; do \
+	@grep -v '^#' $(XPROP_CASES) | while read name file register; do \
 	    dir=$(CHECKS)/cases/xprop/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
 	    $(PYTHON) tests/cases/xprop/drop_reset.py $$file $$register $$copy || exit 1; \
-	    $(PYTHON) scripts/sim_file_list.py --design designs/fxr_top.json --replace $$file=$$copy \
+	    $(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --replace $$file=$$copy \
 	        --output $$dir/files.f $(XPROP_BENCH) || exit 1; \
 	    if $(call check_sim,$$dir/files.f,fxr_xprop_tb,$(CHECK_SEED),$$dir/run.log); then \
 	        echo "MISS  $$name passed"; exit 1; \
@@ -124,9 +126,11 @@ endef
 SCAN_PARTITION := $(call scan_netlist_$(CHECK_STAGE),fxr_recon)
 SCAN_TOP       := $(call scan_netlist_$(CHECK_STAGE),fxr_top)
 
+SCAN_PARTITION_CHAINS ?= $(CHECK_LEVELS)/fxr_recon/scan_chains.txt
+
 # $(call scan_setup,level,folder,netlists)
 scan_setup = $(PYTHON) scripts/scan_shift_setup.py --level $(1) $(foreach netlist,$(3),--netlist $(netlist)) \
-    --partition-chains $(CHECK_LEVELS)/fxr_recon/scan_chains.txt --top-chains $(CHECK_LEVELS)/fxr_top/scan_chains.txt \
+    --partition-chains $(SCAN_PARTITION_CHAINS) --top-chains $(CHECK_LEVELS)/fxr_top/scan_chains.txt \
     --cell-models $(SCAN)/cells.v $(foreach model,$(SCAN_MODELS),--model $(model)) \
     --bench tests/scan/scan_shift_tb.sv --out $(2)
 

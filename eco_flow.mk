@@ -104,3 +104,41 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.sum
 	grep -h "^stream: wrote" $(ECO_TOP)/stream.log
 
 eco-fxr_top: $(ECO_TOP)/final.gds ;
+
+# ----------------------------------------------------------------------
+# Own checks of the ECO revision
+# ----------------------------------------------------------------------
+
+# The same checks on the ECO's patched RTL and its layouts, with results
+# under their own folder.
+ECO_CHECKS      := $(CHECKS)/eco
+ECO_XPROP_CASES := tests/cases/xprop/eco_cases.txt
+
+.PHONY: checks-eco checks-eco-cases xprop-eco xprop-eco-cases scan-shift-eco scan-shift-eco-cases
+
+checks-eco: xprop-eco scan-shift-eco
+
+checks-eco-cases: xprop-eco-cases scan-shift-eco-cases
+
+xprop-eco: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json
+
+xprop-eco-cases: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory xprop-cases CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json \
+	    XPROP_CASES=$(ECO_XPROP_CASES)
+
+scan-shift-eco: $(ECO_TOP)/final.gds
+	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) CHECK_STAGE=final
+
+# The ECO partition's netlist with the base's chain list, which lacks the
+# new flops, must fail.
+scan-shift-eco-cases: $(ECO_TOP)/final.gds
+	mkdir -p $(ECO_CHECKS)
+	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS)/cases/stale_chains CHECK_LEVELS=$(ECO) \
+	    CHECK_STAGE=final SCAN_PARTITION_CHAINS=$(B)/fxr_recon/scan_chains.txt > $(ECO_CHECKS)/stale_chains.log 2>&1 \
+	    && { echo "MISS  stale_chains passed"; exit 1; } || true
+	@if grep -q "^SCAN SHIFT FAIL" $(ECO_CHECKS)/cases/stale_chains/scan/fxr_recon/run.log; then \
+	    echo "ok    stale_chains refused: $$(grep -m 1 'scan: ' $(ECO_CHECKS)/cases/stale_chains/scan/fxr_recon/run.log | sed 's/.*scan: //')"; \
+	else \
+	    echo "MISS  stale_chains did not finish"; tail -5 $(ECO_CHECKS)/stale_chains.log; exit 1; \
+	fi
