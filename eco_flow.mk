@@ -11,7 +11,7 @@ ECO_ABSTRACT := $(ECO_RECON)/abstract
 # sources are the base lists taken from the patched copy.
 ECO_RTL_fxr_recon := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_fxr_recon))
 
-.PHONY: eco eco-synth eco-fxr_recon eco-abstract eco-fxr_top equivalence-eco
+.PHONY: eco eco-synth eco-fxr_recon eco-abstract eco-fxr_top equivalence-eco equivalence-eco-case
 
 eco: eco-fxr_recon eco-fxr_top
 
@@ -62,8 +62,23 @@ $(ECO_RECON)/final.gds: $(ECO_RECON)/eco.sum
 eco-fxr_recon: $(ECO_RECON)/final.gds ;
 
 # The routed ECO netlist against the patched RTL, by the base's recipe
+EQUIV_ECO_RTL  ?= $(abspath $(ECO_RTL_fxr_recon))
+EQUIV_ECO_WORK ?= $(realpath $(B))/eco/fxr_recon/equivalence
+
 equivalence-eco: $(ECO_RECON)/final.gds
-	$(call equivalence,fxr_recon,$(ECO_RECON)/final.eq.v,$(realpath $(B))/eco/fxr_recon/equivalence,$(abspath $(ECO_RTL_fxr_recon)),$(ECO_RECON)/stages)
+	$(call equivalence,fxr_recon,$(ECO_RECON)/final.eq.v,$(EQUIV_ECO_WORK),$(EQUIV_ECO_RTL),$(ECO_RECON)/stages)
+
+# Against the base RTL, the same netlist must differ.
+equivalence-eco-case: $(ECO_RECON)/final.gds
+	@work=$(realpath $(B))/eco/fxr_recon/equivalence_base_rtl; \
+	if $(MAKE) --no-print-directory equivalence-eco EQUIV_ECO_RTL="$(abspath $(RTL_fxr_recon))" EQUIV_ECO_WORK=$$work \
+	        > $(ECO_RECON)/equivalence_base_rtl.log 2>&1; then \
+	    echo "MISS  base_rtl proved equivalent"; exit 1; \
+	elif suspect=$$($(call equivalence_suspect,$$work)) && [ -n "$$suspect" ]; then \
+	    echo "ok    base_rtl not equivalent: $$suspect"; \
+	else \
+	    echo "MISS  base_rtl gave no verdict"; tail -10 $(ECO_RECON)/equivalence_base_rtl.log; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------
 # Partition views
@@ -142,3 +157,16 @@ scan-shift-eco-cases: $(ECO_TOP)/final.gds
 	else \
 	    echo "MISS  stale_chains did not finish"; tail -5 $(ECO_CHECKS)/stale_chains.log; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ----------------------------------------------------------------------
+
+.PHONY: signoff-fxr_recon_eco signoff-fxr_top_eco
+
+# The partition first, since the ECO top's levels check reads its report
+signoff-fxr_recon_eco:
+	/usr/bin/time -v signoff run signoff/fxr_recon_eco.toml -j $(SIGNOFF_JOBS_RECON) 2> $(B)/signoff-fxr_recon_eco.time
+
+signoff-fxr_top_eco:
+	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top_eco.time
