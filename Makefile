@@ -235,3 +235,4 @@ include signoff.mk
 include compare.mk
 include eco.mk
 include eco_flow.mk
+include handoff.mk

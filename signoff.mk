@@ -20,13 +20,3 @@ signoff-fxr_recon:
 
 signoff-fxr_top:
 	/usr/bin/time -v signoff run signoff/fxr_top.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top.time
-
-# Views for chip integration, collected from the layouts of both levels
-handoff: layout
-	mkdir -p $(HANDOFF)/fxr_recon $(HANDOFF)/fxr_top
-	cp $(B)/fxr_recon/final.gds $(B)/fxr_recon/final.v $(B)/fxr_recon/final.spef $(HANDOFF)/fxr_recon/
-	cp $(B)/fxr_recon/abstract/fxr_recon.lef $(B)/fxr_recon/abstract/fxr_recon.*.lib $(HANDOFF)/fxr_recon/
-	cp constraints/fxr_recon.*.sdc $(HANDOFF)/fxr_recon/
-	cp $(B)/fxr_top/final.gds $(B)/fxr_top/final.v $(B)/fxr_top/final.spef $(HANDOFF)/fxr_top/
-	cp constraints/fxr_top.*.sdc $(HANDOFF)/fxr_top/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256

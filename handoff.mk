@@ -1,0 +1,275 @@
+# ----------------------------------------------------------------------
+# handoff.mk    Hand-off views of both revisions and both levels
+# ----------------------------------------------------------------------
+
+HANDOFF         ?= $(B)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_LEVELS  := fxr_recon fxr_top
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_JOBS    ?= 4
+HANDOFF_CASES   := $(basename $(notdir $(wildcard tests/cases/handoff/*.sed)))
+
+# The checks read each SDC in a fresh session of the open timer, as chip
+# integration would, one corner a session.
+TIMING_SESSION = openroad -no_splash -no_init -threads 1 -exit
+
+.PHONY: handoff handoff-views handoff-revision handoff-pins handoff-cases
+
+# ----------------------------------------------------------------------
+# Inputs by revision
+# ----------------------------------------------------------------------
+
+# Each level's layout (GDS, DEF, netlist) and its database with
+# parasitics. The ECO top keeps the base top's database, placement and
+# routes, and takes the ECO partition's views and GDS.
+LAYOUT_base_fxr_recon   := $(B)/fxr_recon
+LAYOUT_base_fxr_top     := $(B)/fxr_top
+LAYOUT_eco_fxr_recon    := $(ECO_RECON)
+LAYOUT_eco_fxr_top      := $(ECO_TOP)
+DATABASE_base_fxr_recon := $(B)/fxr_recon
+DATABASE_base_fxr_top   := $(B)/fxr_top
+DATABASE_eco_fxr_recon  := $(ECO_RECON)
+DATABASE_eco_fxr_top    := $(B)/fxr_top
+VIEWS_base              := $(ABSTRACT)
+VIEWS_eco               := $(ECO_ABSTRACT)
+
+handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(LAYOUT_$(1)_$(level))/,final.gds final.def final.v) \
+    $(addprefix $(DATABASE_$(1)_$(level))/,final.odb final.spef)) \
+    $(VIEWS_$(1))/fxr_recon.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_$(1))/fxr_recon.$(corner).lib)
+
+# ----------------------------------------------------------------------
+# Cell views of the timing sessions
+# ----------------------------------------------------------------------
+
+# Run-time copies of the kit's sequential Liberty, in which the clock
+# arcs of the clock gates carry no condition. With the kit's condition
+# the timer passes no edge through a gate whose test enable is held at
+# 1, and every gated register would go untimed in shift mode.
+HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
+CELL_LIBERTY    := $(PLATFORM_DIR)/lib/NLDM
+
+$(HANDOFF_LIBERTY)/%.lib: $(CELL_LIBERTY)/%.lib
+	mkdir -p $(dir $@)
+	sed '/timing_type : combinational_\(rise\|fall\);/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^<')" -eq "$$(grep -c 'cell (ICG' $<)"
+	mv $@.new $@
+
+# $(call handoff_liberty,corner)
+handoff_liberty = $(foreach vt,LVT SLVT,$(CELL_LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(CELL_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(CELL_LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(CELL_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(CELL_LIBERTY)/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------
+# Both revisions
+# ----------------------------------------------------------------------
+
+# The layouts and the ECO are built first. handoff-views then takes the
+# built revisions as they stand, each in a make of its own with its
+# timing sessions side by side.
+handoff: layout abstract-fxr_recon eco eco-abstract
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=base THREADS=1
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=eco THREADS=1
+	$(MAKE) --no-print-directory handoff-pins
+	cd $(HANDOFF) && for revision in base eco; do \
+	    (cd $$revision && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256); \
+	done
+	grep -h "^HANDOFF SDC\|PIN ORDER" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt $(HANDOFF)/eco/pin_order.txt
+
+# The ECO revision's pins must stand exactly where the base's do.
+handoff-pins:
+	rm -f $(HANDOFF)/eco/pin_order.txt
+	mkdir -p $(HANDOFF_WORK)
+	for level in $(HANDOFF_LEVELS); do \
+	    $(PYTHON) scripts/pin_order.py compare $(HANDOFF)/base/$$level/$$level.pins.txt \
+	        $(HANDOFF)/eco/$$level/$$level.pins.txt > $(HANDOFF_WORK)/pin_order.$$level.txt \
+	        || { cat $(HANDOFF_WORK)/pin_order.$$level.txt; exit 1; }; \
+	done
+	for level in $(HANDOFF_LEVELS); do sed "s/^/$$level: /" $(HANDOFF_WORK)/pin_order.$$level.txt; done \
+	    > $(HANDOFF)/eco/pin_order.txt
+	cat $(HANDOFF)/eco/pin_order.txt
+
+# ----------------------------------------------------------------------
+# One revision
+# ----------------------------------------------------------------------
+
+ifneq ($(REVISION),)
+
+OUT  := $(HANDOFF)/$(REVISION)
+WORK := $(HANDOFF_WORK)/$(REVISION)
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
+    $(addprefix $(OUT)/$(level)/$(level),.gds .v .lef .pins.txt \
+        $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef) \
+        $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(WORK)/$(level)/check.$(mode).txt))
+
+handoff-revision: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+	cat $(HANDOFF_CHECKS) > $(OUT)/checks.txt
+	grep -h "^HANDOFF SDC" $(OUT)/checks.txt
+
+# A revision that is not built stops here, before any session starts.
+HANDOFF_INPUTS  := $(call handoff_inputs,$(REVISION))
+HANDOFF_MISSING := $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
+ifneq ($(HANDOFF_MISSING),)
+$(error handoff: the $(REVISION) revision is not built, missing $(HANDOFF_MISSING) (make layout and make eco build both revisions))
+endif
+
+# The views follow the sums of the revision's inputs, not the inputs'
+# own rules, so that this make never starts a layout stage.
+INPUTS := $(WORK)/inputs.sum
+
+$(INPUTS): FORCE
+	$(call stamp,$@,$(HANDOFF_INPUTS),)
+
+# ----------------------------------------------------------------------
+# Copied views
+# ----------------------------------------------------------------------
+
+# One extraction serves every corner, as in sign-off: the kit has a
+# single set of RC rules, so each corner's SPEF is the same file.
+define copied_views
+$(OUT)/$(1)/$(1).gds: $(INPUTS)
+	mkdir -p $$(dir $$@)
+	cp $(LAYOUT_$(REVISION)_$(1))/final.gds $$@
+
+$(OUT)/$(1)/$(1).v: $(INPUTS)
+	mkdir -p $$(dir $$@)
+	cp $(LAYOUT_$(REVISION)_$(1))/final.v $$@
+
+$(OUT)/$(1)/$(1).%.spef: $(INPUTS)
+	mkdir -p $$(dir $$@)
+	cp $(DATABASE_$(REVISION)_$(1))/final.spef $$@
+
+$(OUT)/$(1)/$(1).pins.txt: $(INPUTS) scripts/pin_order.py
+	mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/pin_order.py write --def $(LAYOUT_$(REVISION)_$(1))/final.def --output $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call copied_views,$(level))))
+
+# The partition's views are those that the revision's top was built and
+# timed with.
+$(OUT)/fxr_recon/fxr_recon.lef: $(INPUTS)
+	mkdir -p $(dir $@)
+	cp $(VIEWS_$(REVISION))/fxr_recon.lef $@
+
+$(OUT)/fxr_recon/fxr_recon.%.lib: $(INPUTS)
+	mkdir -p $(dir $@)
+	cp $(VIEWS_$(REVISION))/fxr_recon.$*.lib $@
+
+# ----------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------
+
+# Written as the partition's are: one corner a session, from the routed
+# top with its constraints less the port drivers, reading the
+# partition's views of the same corner.
+TOP_VIEWS := $(WORK)/fxr_top/views
+
+$(TOP_VIEWS)/constraints.ok: $(SDC_fxr_top)
+	mkdir -p $(TOP_VIEWS)/constraints
+	for file in $(SDC_fxr_top); do sed '/set_driving_cell/d' $$file > $(TOP_VIEWS)/$$file; done
+	touch $@
+
+$(TOP_VIEWS)/fxr_top.%.lib: $(TOP_VIEWS)/constraints.ok flow/fxr_top/abstract.tcl flow/lib.tcl \
+        $(INPUTS) $(OUT)/fxr_recon/fxr_recon.lef $(OUT)/fxr_recon/fxr_recon.%.lib
+	$(call layout,flow/fxr_top/abstract.tcl,$(TOP_VIEWS),abstract.$*,CORNER=$* \
+	    ROUTED=$(DATABASE_$(REVISION)_fxr_top) BLOCK_VIEWS=$(OUT)/fxr_recon)
+
+$(TOP_VIEWS)/fxr_top.lef: $(TOP_VIEWS)/fxr_top.SS.lib ;
+
+$(OUT)/fxr_top/fxr_top.lef: $(TOP_VIEWS)/fxr_top.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(OUT)/fxr_top/fxr_top.%.lib: $(TOP_VIEWS)/fxr_top.%.lib
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------
+
+# $(call timing_session,level,corner,sdc,role,log[,arrivals])
+# The log is judged afterwards, so a session that stops still leaves
+# one, and the judgement fails on what it lacks.
+timing_session = LEVEL=$(1) CORNER=$(2) SDC=$(3) ROLE=$(4) ARRIVALS=$(6) \
+    NETLIST=$(OUT)/$(1)/$(1).v SPEF=$(OUT)/$(1)/$(1).$(2).spef BLOCK_VIEWS=$(OUT)/fxr_recon \
+    LIBERTY="$(call handoff_liberty,$(2)) $(level_liberty_$(1))" \
+    $(TIMING_SESSION) scripts/handoff_timing.tcl > $(5) 2>&1
+
+level_views_fxr_recon :=
+level_views_fxr_top   := $(OUT)/fxr_recon/fxr_recon.lef $(foreach corner,$(HANDOFF_CORNERS),$(OUT)/fxr_recon/fxr_recon.$(corner).lib)
+level_liberty_fxr_recon =
+level_liberty_fxr_top   = $(OUT)/fxr_recon/fxr_recon.$*.lib
+
+# $(call constraints,level,mode)
+define constraints
+$(WORK)/$(1)/arrivals.$(2).%.txt: $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1).%.spef $(level_views_$(1)) \
+        $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_LVT_%_nldm_220123.lib $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_SLVT_%_nldm_220123.lib \
+        $(SDC_$(1)) scripts/handoff_timing.tcl
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	$$(call timing_session,$(1),$$*,constraints/$(1).$(2).sdc,reference,$(WORK)/$(1)/reference.$(2).$$*.log,$$@) \
+	    || { tail -20 $(WORK)/$(1)/reference.$(2).$$*.log; exit 1; }
+	test -s $$@
+
+$(OUT)/$(1)/$(1).$(2).sdc: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt) \
+        $(INPUTS) $(level_views_$(1)) scripts/handoff_sdc.tcl
+	$$(call layout,scripts/handoff_sdc.tcl,$(WORK)/$(1),writer.$(2),LEVEL=$(1) MODE=$(2) \
+	    LAYOUT=$(DATABASE_$(REVISION)_$(1)) BLOCK_VIEWS=$(OUT)/fxr_recon OUTPUT=$$@ \
+	    ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt)")
+	grep -h "^handoff_sdc:" $(WORK)/$(1)/writer.$(2).log
+
+$(WORK)/$(1)/standalone.$(2).%.log: $(OUT)/$(1)/$(1).$(2).sdc scripts/handoff_timing.tcl
+	-$$(call timing_session,$(1),$$*,$$<,standalone,$$@)
+
+$(WORK)/$(1)/check.$(2).txt: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/standalone.$(2).$(corner).log) \
+        scripts/check_handoff_sdc.py
+	$(PYTHON) scripts/check_handoff_sdc.py --name "$(REVISION) $(1) $(2)" --output $$@.new \
+	    $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(WORK)/$(1)/reference.$(2).$(corner).log \
+	        $(WORK)/$(1)/standalone.$(2).$(corner).log) > /dev/null || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call constraints,$(level),$(mode)))))
+
+endif
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+# Each case breaks a copy of the base partition's functional SDC, and the
+# check must refuse it at the slow corner.
+CASE_WORK := $(HANDOFF_WORK)/cases
+
+handoff-cases: $(foreach vt,LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	@test -f $(HANDOFF)/base/fxr_recon/fxr_recon.func.sdc || { echo "handoff-cases: run make handoff first"; exit 1; }
+	@mkdir -p $(CASE_WORK)
+	@for name in $(HANDOFF_CASES); do \
+	    sdc=$(CASE_WORK)/$$name.sdc; log=$(CASE_WORK)/$$name.SS.log; \
+	    sed -f tests/cases/handoff/$$name.sed $(HANDOFF)/base/fxr_recon/fxr_recon.func.sdc > $$sdc; \
+	    if cmp -s $$sdc $(HANDOFF)/base/fxr_recon/fxr_recon.func.sdc; then echo "MISS  $$name changed nothing"; exit 1; fi; \
+	    LEVEL=fxr_recon CORNER=SS SDC=$$sdc ROLE=standalone ARRIVALS= LIBERTY="$(call handoff_liberty,SS)" \
+	        NETLIST=$(HANDOFF)/base/fxr_recon/fxr_recon.v SPEF=$(HANDOFF)/base/fxr_recon/fxr_recon.SS.spef \
+	        $(TIMING_SESSION) scripts/handoff_timing.tcl > $$log 2>&1; \
+	    if $(PYTHON) scripts/check_handoff_sdc.py --name "case $$name" \
+	            --pair SS $(HANDOFF_WORK)/base/fxr_recon/reference.func.SS.log $$log > $(CASE_WORK)/$$name.txt; then \
+	        echo "MISS  $$name passed"; exit 1; \
+	    else \
+	        echo "ok    $$name refused: $$(grep -m 1 '^fault' $(CASE_WORK)/$$name.txt | cut -c7-)"; \
+	    fi; \
+	done
+	@pins=$(CASE_WORK)/moved_pin.pins.txt; \
+	sed -f tests/cases/handoff/pins/moved_pin.sed $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt > $$pins; \
+	if $(PYTHON) scripts/pin_order.py compare $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt $$pins > $(CASE_WORK)/moved_pin.txt; then \
+	    echo "MISS  moved_pin passed"; exit 1; \
+	else \
+	    echo "ok    moved_pin refused: $$(grep -m 1 '^fault' $(CASE_WORK)/moved_pin.txt | cut -c7-)"; \
+	fi

@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# pin_order.py    Pin order of a level, and its comparison
+# ----------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+EDGES = ("west", "south", "east", "north")
+
+# DEF orientation of a pin: its shape's offset as seen from the placement
+TURNS = {
+    "N":  lambda x, y: (x, y),
+    "S":  lambda x, y: (-x, -y),
+    "W":  lambda x, y: (-y, x),
+    "E":  lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    if not (units and die and section and design):
+        sys.exit(f"pin order: {path} lacks UNITS, DIEAREA, DESIGN or PINS")
+
+    scale = float(units.group(1))
+    box = [int(value) for value in die.groups()]
+    entries = [entry for entry in section.group(2).split(";") if entry.strip()]
+    if len(entries) != int(section.group(1)):
+        sys.exit(f"pin order: {path} declares {section.group(1)} pins and holds {len(entries)}")
+    return design.group(1), scale, box, entries
+
+
+def pin_rows(path):
+    design, scale, (x0, y0, x1, y1), entries = read_def(path)
+    rows = []
+    supplies = []
+    for entry in entries:
+        name = re.search(r"-\s+(\S+)", entry)
+        use = re.search(r"\+ USE (\w+)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        if not name:
+            sys.exit(f"pin order: unreadable pin entry in {path}: {entry.strip()[:80]}")
+        name = name.group(1).replace("\\", "")
+        if use and use.group(1) in ("POWER", "GROUND"):
+            layers = sorted(set(re.findall(r"\+ LAYER (\S+)", entry)))
+            supplies.append((name, use.group(1).lower(), " ".join(layers)))
+            continue
+
+        layer = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if len(layer) != 1 or not placed:
+            sys.exit(f"pin order: {name} in {path} has {len(layer)} shapes or no placement")
+        layer_name, *corners = layer[0]
+        lx0, ly0, lx1, ly1 = (int(value) for value in corners)
+        dx, dy = TURNS[placed.group(3)]((lx0 + lx1) / 2, (ly0 + ly1) / 2)
+        x = int(placed.group(1)) + dx
+        y = int(placed.group(2)) + dy
+
+        gaps = {"west": x - x0, "south": y - y0, "east": x1 - x, "north": y1 - y}
+        edge = min(EDGES, key=lambda side: gaps[side])
+        along = y if edge in ("west", "east") else x
+        rows.append({
+            "edge": edge, "layer": layer_name, "name": name,
+            "direction": direction.group(1).lower() if direction else "unknown",
+            "x": x / scale, "y": y / scale, "along": along,
+        })
+    return design, (x1 - x0) / scale, (y1 - y0) / scale, rows, supplies
+
+
+def write(path, output):
+    design, width, height, rows, supplies = pin_rows(path)
+    lines = [
+        f"# Pin order of {design}, {width:.3f} x {height:.3f} um, from its final DEF.",
+        "# West and east edges count from south to north, south and north",
+        "# edges from west to east. Positions are pin centres in um.",
+        "#",
+        f"# {'edge':<6} {'order':>5} {'layer':<5} {'x':>9} {'y':>9} {'direction':<9} pin",
+    ]
+    for edge in EDGES:
+        placed = sorted((row for row in rows if row["edge"] == edge), key=lambda row: (row["along"], row["name"]))
+        for order, row in enumerate(placed, 1):
+            lines.append(f"  {edge:<6} {order:>5} {row['layer']:<5} {row['x']:>9.3f} {row['y']:>9.3f} "
+                         f"{row['direction']:<9} {row['name']}")
+    for name, use, layers in sorted(supplies):
+        lines.append(f"  {'grid':<6} {'-':>5} {layers:<5} {'-':>9} {'-':>9} {use:<9} {name}")
+    with open(output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"pin order: {len(rows)} signal pins and {len(supplies)} supplies of {design} to {output}")
+
+
+def compare(base, other):
+    def rows(path):
+        with open(path) as handle:
+            found = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        if not found:
+            sys.exit(f"pin order: no pins in {path}")
+        return found
+
+    first, second = rows(base), rows(other)
+    faults = []
+    names = {row[-1]: row for row in first}
+    others = {row[-1]: row for row in second}
+    for name in sorted(set(names) | set(others)):
+        if name not in others:
+            faults.append(f"{name} missing from {other}")
+        elif name not in names:
+            faults.append(f"{name} not in {base}")
+        elif names[name] != others[name]:
+            faults.append(f"{name}: {' '.join(names[name][:-1])} against {' '.join(others[name][:-1])}")
+    for fault in faults[:20]:
+        print(f"fault {fault}")
+    if faults:
+        print(f"PIN ORDER DIFFERS: {len(faults)} pins")
+        return 1
+    print(f"PIN ORDER EQUAL: {len(first)} pins")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    written = commands.add_parser("write")
+    written.add_argument("--def", dest="def_file", required=True)
+    written.add_argument("--output", required=True)
+    compared = commands.add_parser("compare")
+    compared.add_argument("base")
+    compared.add_argument("other")
+    arguments = parser.parse_args()
+
+    if arguments.command == "write":
+        write(arguments.def_file, arguments.output)
+        return 0
+    return compare(arguments.base, arguments.other)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
