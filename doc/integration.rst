@@ -1,0 +1,459 @@
+.. ----------------------------------------------------------------------
+.. integration.rst    Hand-off views and integration notes
+.. ----------------------------------------------------------------------
+
+==============================
+Jacana-FXR integration notes
+==============================
+
+1 Hand-off views
+================
+
+Jacana-FXR is placed in the chip as one hard block, the top
+``fxr_top``. The top contains four placed copies of the partition
+``fxr_recon`` (``u_recon_0`` to ``u_recon_3``), whose layout is merged
+into the top's GDS. The partition's own views are handed over as well,
+for flat timing and for review of the merged layout. Chip integration
+places only the top.
+
+The block ships in two revisions. The base revision is built from the
+frozen RTL. The ECO revision applies the deferred mask switch (the
+interface specification, section 8) as an ECO on the routed partition.
+The ECO top is the base top's database, placement and routing, with the
+ECO partition's views and GDS. Both revisions are written by
+``make handoff`` into ``build/handoff/base/`` and ``build/handoff/eco/``,
+one folder for each level.
+
+1.1 Files
+---------
+
+Each level's folder holds the files listed below (``LEVEL`` is
+``fxr_recon`` or ``fxr_top``).
+
+========================= ===================================================================
+File                      Contents
+========================= ===================================================================
+``LEVEL.gds``             layout from the final DEF, the SRAMs as empty cells (section 8);
+                          the top's holds the partition's layout of the same revision
+``LEVEL.lef``             abstract with pins and obstructions, from the final database
+``LEVEL.SS.lib``          timing model at SS (0.63 V, 100 C), written in a session of its own
+``LEVEL.TT.lib``          timing model at TT, written in a session of its own
+``LEVEL.FF.lib``          timing model at FF (0.77 V, 0 C), written in a session of its own
+``LEVEL.v``               final netlist, flat, with the SRAMs (and at the top the partitions)
+                          as cells
+``LEVEL.SS.spef``         parasitics of the final layout, one extraction for all corners
+``LEVEL.TT.spef``         the same extraction as ``LEVEL.SS.spef``
+``LEVEL.FF.spef``         the same extraction as ``LEVEL.SS.spef``
+``LEVEL.func.sdc``        stand-alone constraints, functional mode (section 3.3)
+``LEVEL.shift.sdc``       stand-alone constraints, scan shift mode (section 3.3)
+``LEVEL.pins.txt``        pin order: edge, order along the edge, layer and position of each pin
+========================= ===================================================================
+
+Each revision's folder also holds ``checks.txt`` with the results of
+the constraint checks, and ``MANIFEST.sha256`` with the SHA-256 sum of
+every file in it. The ECO folder holds ``pin_order.txt``, the
+comparison of its pin orders with the base's.
+
+The timing models are written from the final database, with the
+project's functional constraints less the port drivers and with
+``scan_en`` left free, on the built clock tree, so that each model
+carries its insertion delay. Each corner is written in a session of its
+own, because with several corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses. The top's models read
+the partition's model of the same corner.
+
+The kit has a single set of RC rules, so one extraction serves every
+corner. Sign-off extracts once as well and times SS, TT and FF on the
+same parasitics (its SS, TT and FF files are identical). The three SPEF
+files of a level are therefore the same file under three names, as the
+manifest shows. Sign-off extracts the layout again with its own via
+resistances, so its slack differs from that on the hand-off SPEF by a
+few ps (section 3.2).
+
+1.2 Sources of each revision
+----------------------------
+
+The databases from which each revision's views are taken are listed
+below.
+
+=================== ======================================= =======================================
+Level               Base                                    ECO
+=================== ======================================= =======================================
+Partition layout    routed partition                        ECO database of the routed partition
+Partition views     written from the routed partition       written from the ECO database
+Top database, SPEF  routed top                              the base's routed top
+Top layout, GDS     routed top, with the base partition     the base's DEF streamed again with the
+                                                            ECO partition's GDS
+Top netlist         routed top                              the base's (the top is unchanged)
+=================== ======================================= =======================================
+
+2 Clock
+=======
+
+``clk`` enters on M5 at the top's southwest corner, 8.22 um from the
+west edge on the south edge, beside the chip's clock point that the
+demapper and the demux share. ``ring_clk`` enters on the south edge at
+129.3 um. The tree runs north in the west margin and along each channel
+to the partitions' clock pins at mid-width of their south edges. The
+top's own registers and SRAMs are balanced to the partitions' insertion
+delay.
+
+The insertion delay and skew of ``clk`` are listed below, so that the
+demapper and the demux can be balanced to the block. Insertion counts
+from the ``clk`` pin of the top to the clock pins of every register and
+SRAM of both levels. The flat figures come from the flat timing of
+``make checks`` on the layouts that the recorded sign-off runs read
+(``runs/signoff.csv``). The mean arrivals come from the timing sessions
+of ``make handoff`` on the base revision.
+
+============================================ ========= ========= ========= ===========
+Figure                                       SS        TT        FF        Limit
+============================================ ========= ========= ========= ===========
+Insertion delay, flat, latest register       371.0 ps  not run   224.7 ps  600 ps
+Skew, flat, every register and SRAM          42.6 ps   not run   28.3 ps   100 ps
+Top ``clk`` pin to a partition's clock pin   186.8 ps  not run   115.6 ps  300 ps
+Partition clock pin to its registers         177.5 ps  not run   105.3 ps  250 ps
+Mean arrival at the top's registers          333.3 ps  249.4 ps  201.8 ps
+Mean arrival, ``ring_clk``                   107.7 ps  79.9 ps   64.0 ps
+============================================ ========= ========= ========= ===========
+
+The demapper's and the demux's registers should see ``clk`` about
+333 ps after the chip's clock point at SS (202 ps at FF), so that the
+port budgets of section 3 hold as written. An offset between the three
+comes straight off the port budgets, since the budgets count from the
+block's own clock arrival.
+
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+Every port budget counts from the mean arrival of its clock at the top's
+registers, not from the clock pin. The demapper, this block and the
+demux balance their insertion delays (section 2), so a budget is the
+time that the neighbour's register and wire may take. The budgets are
+listed below. Minimum delays are 0 on every port, so the whole hold
+check lies inside the block.
+
+=========================== ============ ============= ========================================
+Ports                       Clock        Budget        Where measured
+=========================== ============ ============= ========================================
+``dmp_*``                   ``clk``      430 ps in     neighbour abuts on the west edge
+``dmx_*``                   ``clk``      530 ps out    across a channel on the east edge
+``ring_in_*``               ``ring_clk`` 4.5 ns in     south edge, east part
+``ring_out_*``              ``ring_clk`` 4.5 ns out    south edge, east part
+``scan_en``, chains 0 to 18 ``clk``      430 ps in,    south edge, the demapper's and the
+                                         530 ps out    demux's budgets
+chain 19                    ``ring_clk`` 4.5 ns each   south edge, the ring's budget
+``rst_n``, ``ring_rst_n``   none         1.0 ns bound  assertion skew to the synchronizers only
+=========================== ============ ============= ========================================
+
+In the shift mode every clock runs at 10 ns and the same budgets apply.
+The resets are asynchronous inputs. Their only bound is a
+``set_max_delay`` of 1,000 ps that ignores clock latency, so that the
+assertion reaches both synchronizer flops within one ``clk`` period.
+
+3.2 Slack at the ports
+----------------------
+
+The worst slack of the port paths of the top is listed below for both
+revisions, setup at SS and hold at the worst corner (FF for every
+group), from the project's constraints on the hand-off netlist and SPEF
+(``make handoff`` at commit 44a0195, the sessions
+``work/REVISION/fxr_top/reference.func.CORNER.log``).
+
+=================== ============ ============ ============ ============
+Ports               Setup, base  Setup, ECO   Hold, base   Hold, ECO
+=================== ============ ============ ============ ============
+``dmp_*``           +362.2 ps    +362.0 ps    +19.4 ps     +19.4 ps
+``dmx_*``           +278.5 ps    +278.5 ps    +43.0 ps     +43.0 ps
+``ring_in_*``       +5,234.0 ps  +5,234.0 ps  +11.9 ps     +11.9 ps
+``ring_out_*``      +5,307.2 ps  +5,307.2 ps  +45.9 ps     +45.9 ps
+``scan_in``         +167.2 ps    +167.3 ps    +8.8 ps      +8.8 ps
+``scan_out``        +229.9 ps    +229.8 ps    +50.6 ps     +50.6 ps
+``rst_n``           +630.0 ps    +630.0 ps    none         none
+``ring_rst_n``      +884.3 ps    +884.3 ps    none         none
+=================== ============ ============ ============ ============
+
+The worst setup path of the top starts at a scan input, timed in the
+functional mode against the demapper's budget, and the worst hold path
+ends at the first flop of a chain. The resets have no hold check. The
+sign-off run of the top reported a worst setup slack of +169.2 ps at SS
+and a worst hold slack of +8.4 ps at FF on its own extraction.
+
+3.3 Stand-alone constraints
+---------------------------
+
+The project's constraints place the port budgets with procedures of the
+sign-off command, which measures the built tree and names the register
+nearest the mean clock arrival as the budgets' reference. The hand-off
+SDC files stand alone: each names its reference register by
+``-reference_pin`` and gives every budget as a number. The project's
+constraints choose the register anew at each corner, so a single file
+takes the register whose early and late arrivals lie nearest those of
+every corner's choice. The largest deviation was 0.89 ps (top, ``clk``).
+
+``make handoff`` checks each file by reading it in a fresh session of
+the open timer against the hand-off netlist and SPEF, at SS, TT and FF.
+A file passes when it reads with no warning or error, check_setup
+reports nothing (no unconstrained endpoint, no unclocked register), and
+the worst setup and hold slack of all paths, of the paths from the
+inputs, of the paths to the outputs and of each port bus equal those of
+the project's constraints on the same netlist and SPEF within 1 ps. The
+results are listed below.
+
+============ =========== ============== ============== ===========
+Revision     Level       func, largest  shift, largest Result
+                         gap            gap
+============ =========== ============== ============== ===========
+base         fxr_recon   0.67 ps        0.67 ps        pass
+base         fxr_top     0.90 ps        0.90 ps        pass
+ECO          fxr_recon   0.24 ps        0.24 ps        pass
+ECO          fxr_top     0.90 ps        0.90 ps        pass
+============ =========== ============== ============== ===========
+
+Every file read without a warning, and check_setup reported nothing in
+any session. The pin orders of the ECO revision equal the base's at both
+levels (384 and 1,284 pins), and so do both levels' LEF views. Each
+check was also run on broken input (``make handoff-cases``): an unmatched
+port, a missing output budget, an ideal clock, a 2 ps larger setup
+margin and an unknown option were each refused, and so was a pin order
+with one pin moved. Note that check_setup does not report an output
+that has only a minimum delay. The missing budget was refused by its
+slack, which the comparison of each port bus catches.
+
+The kit's clock-gate cells carry a condition on their clock arc that
+makes the open timer pass no edge through a gate whose test enable is
+held at 1. With the kit's Liberty, shift mode therefore leaves every
+gated register untimed (2,338 endpoints in the partition). The checks
+read a run-time copy of the sequential Liberty without that condition,
+and a chip-level timer must do the same, or time shift mode with
+``scan_en`` free.
+
+4 Resets
+========
+
+The block has two asynchronous, active-low resets, each released
+through a two-stage synchronizer on its own clock. Their minimum lengths
+and the effect of each alone are listed below (the interface
+specification, section 2).
+
+============== ========================= ================================= ===============================
+Reset          Minimum                   Clears                            Other domain
+============== ========================= ================================= ===============================
+``rst_n``      30 ns (29 ``clk``         every partition and top register; ring keeps running and answers
+               cycles)                   outputs held at reset values      core commands with ERROR until
+                                         until three cycles after release, the core reports ready
+                                         ``dmp_`` inputs ignored
+``ring_rst_n`` 30 ns (3 ``ring_clk``     stop number, forwarding           core keeps running with its
+               cycles)                   registers, a response not yet     registers; a write already taken
+                                         sent; ``ring_out_valid`` at 0,    completes
+                                         ``ring_in_`` words dropped
+============== ========================= ================================= ===============================
+
+The core reset's minimum is three ``ring_clk`` periods, so that the ring
+side always sees it through its own synchronizer. Each reset ends for
+the logic behind it at the second edge of its clock after the pin rises.
+After ``ring_rst_n`` rises, the word sampled at the third ``ring_clk``
+edge is the first one taken, and the stop is unnumbered until the next
+enumeration (section 5). A command to a core target that reaches the
+stop within four ``ring_clk`` cycles of the release of ``rst_n`` can
+get an ERROR response, which the master retries.
+
+5 Ring-stop numbering
+=====================
+
+The block holds one stop of the register ring, and it has no number
+after a ring reset. The master numbers the stops by an enumerate
+command, a header word alone with the fields below (the interface
+specification, section 6.3).
+
+=========== ========= ================================================
+Bits        Field     Value
+=========== ========= ================================================
+[31:30]     OP        10 (enumerate)
+[29:26]     STOP      number of the first stop on the ring
+[25:22]     TAG       any
+[21:0]      --        0
+=========== ========= ================================================
+
+Each stop takes the STOP field as its number and forwards the header
+with STOP increased by one, modulo 16. An enumerate header with STOP = 0
+and TAG = 0 is ``32'h8000_0000``, and it leaves the last stop with STOP
+equal to the number of stops. A stop without a number forwards every
+other word, so the enumeration must come first after a ring reset. A
+ring can hold at most 16 numbered stops. Every word that a stop does not
+take passes it in two ``ring_clk`` cycles, and the master must leave at
+least two consecutive empty slots in every 16 for responses.
+
+6 Scan
+======
+
+Every flop but the synchronizers is a scan flop, and the chains are
+inverting, since the kit's scan flop has only an inverted output. The
+chains are listed below, with their lengths from the chain lists of the
+final layouts.
+
+========= ============ ===================== ================= =============
+Chains    Clock        Top ports             Length, base      Length, ECO
+========= ============ ===================== ================= =============
+0 to 15   ``clk``      ``scan_in[4i+c]``,    1,000, 1,000,     1,000, 1,003,
+          (partition   ``scan_out[4i+c]``    1,000 and 1,001   1,000 and
+          i, chain c)  for partition i       for c = 0 to 3    1,001
+16 to 18  ``clk``      bits 16 to 18         1,769, 1,770,     as base
+                                             1,770
+19        ``ring_clk`` bit 19                168               as base
+========= ============ ===================== ================= =============
+
+Shift mode holds ``scan_en`` at 1, which opens every clock gate, with
+both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
+timed with the functional constraints. The scan shift check of
+``make checks`` flushed all 20 chains of the base netlists in 2,026
+cycles (SCAN SHIFT PASS, longest chain 1,770). The ECO partition's
+three new flops sit in chain 1 of each partition, and a flush of the
+ECO revision's chains is not recorded (not measured).
+
+7 Power
+=======
+
+M8 and M9 of the top carry power only, and are fed from the chip's
+bumps. The bump pattern assumed in the top's sign-off is a checkerboard
+of 16 um bumps on a 25 um grid, offset 12.5 um from the die's corner,
+VDD and VSS alternating, so that each rail's bumps stand 50 um apart
+along a row and 35 um apart on the diagonal. Sign-off is given each bump
+as the points of its net's straps under the pad, 352 points a net. The
+top's grid is listed below.
+
+======= ================ ============ ==========================================
+Layer   Width            Pitch        Use
+======= ================ ============ ==========================================
+M9      1.6 um           25 um        straps fed from the bumps
+M8      1.4 um           5 um         straps
+M7      0.544 um         5.4 um       straps; 2.7 um over the partitions
+M6      0.288 um         5.4 um       top's core straps; the partitions' M6
+                                      straps are their supply pins
+M5      0.12 um          5.4 um       straps; 2.7 um over the SRAMs, joined to
+                                      their M4 rails
+======= ================ ============ ==========================================
+
+The currents and the static drop of each level are listed below. The
+power comes from the sign-off runs with the sustained workload's
+activity at the typical corner (0.70 V), where sign-off judges the drop,
+and the current is that power over 0.70 V. The drop limit of 2% is
+shared between the levels because their drops add.
+
+================= =============== ============ ============= ======================
+Level             Power           Current a    Drop share    Drop measured
+                                  rail
+================= =============== ============ ============= ======================
+Partition         34.46 mW        49.2 mA      0.4%          0.25% (1.74 mV)
+Top, all          204.19 mW       292 mA       1.6%          1.49% VDD (10.4 mV),
+                                                             1.32% VSS (9.23 mV)
+================= =============== ============ ============= ======================
+
+The SRAMs draw 2 mW each at full access, 48 mW for the 24 of them. The
+top's worst drop lies at the centre column of the partitions' pins,
+where sign-off charges a partition's whole current. The top's own cells
+read at most 3.3 mV on VDD (run record top_power_grid). Current density
+was not judged, because the kit's LEF gives no limit.
+
+8 SRAM model
+============
+
+The 24 SRAMs are the kit's ``fakeregfile_128x64``. Its Liberty is a
+typical view only, read unchanged at every corner, and its layout is an
+empty cell in the GDS. The constraints give the SRAM twice the derate
+of other cells (0.90 early, 1.10 late) for that reason. The following
+figures rest on that model and are estimates:
+
+- every timing figure through an SRAM (its clock-to-output is 218 ps at
+  every corner);
+- the SRAMs' power (2 mW each) and so the drop figures of section 7;
+- DRC and LVS, which take the SRAM as a black box with its LEF pins.
+
+The GDS holds an empty cell named ``fakeregfile_128x64`` at each SRAM,
+which chip integration must replace with the real macro.
+
+9 Revisions at the registers
+============================
+
+The two revisions differ only in when the active mask select follows
+CTRL.MASK_SEL. Their register maps, ports, pin orders and the top are
+the same. The difference is listed below.
+
+================================ ================================= ===================================
+Item                             Base                              ECO
+================================ ================================= ===================================
+Write of CTRL.MASK_SEL           the predictor uses the new mask   arms the switch and leaves the
+                                 from the third cycle after        active select alone
+                                 ``reg_req``; the divider restarts
+Active select changes            at the write                      at the first multiframe boundary
+                                                                   after the overhead reports the
+                                                                   calendar switch in its C bit
+STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in the cycle after the
+                                                                   boundary (STATUS.MF_NEXT = 1)
+Write of the active copy         no change                         disarms a pending switch
+Partition cells                  17,959 placed                     18 added, 1 removed, 37 nets
+                                                                   rerouted (3 flops in chain 1)
+================================ ================================= ===================================
+
+Software that writes the mask and then CTRL.MASK_SEL works with both
+revisions. With the ECO revision the output changes mask at the block
+at which the crunched stream changed calendar, so a resize of the
+transport is hitless (the interface specification, section 8.3). The
+partition's ECO figures come from the ECO stage's report (``make eco``).
+
+10 Not checked
+==============
+
+The following items were not run or not judged for the hand-off:
+
+- The ECO revision has no recorded sign-off run, and no recorded scan
+  flush. Its figures in this document are those of the ECO stage and of
+  ``make handoff``.
+- The top's timing models leave out the timing exceptions with ``-to``
+  (the ring crossings), so the models may be tighter than the block.
+  The models were not compared with flat timing of the block.
+- The hand-off SPEF is the flow's extraction. Sign-off extracts again
+  with its own via resistances, and its slack differs by a few ps
+  (section 3.2). The two extractions were not compared net by net.
+- The stand-alone SDC files were checked in the open timer only, and
+  against the project's constraints on the hand-off SPEF, not on
+  sign-off's extraction.
+- Shift-mode timing needs the clock-gate Liberty change of section 3.3.
+- The LEF views were not compared with the GDS, and the merged GDS of
+  the ECO top was not run through DRC or LVS.
+- The top's sign-off is OPEN on its mutant score (25 of 30 against 26),
+  so the block is not signed off (``signoff/pending``).
+- Clock slew is not limited by any SDC, so none is handed over.
+
+11 Closure decisions
+====================
+
+The decisions that shaped the hand-off layouts are listed below, each
+with the record in which it was taken.
+
+========================================= ========================================= ===============================
+Decision                                  Effect                                    Record
+========================================= ========================================= ===============================
+Partition budgets from the top's first    ``dmp_`` 470 ps in, ``out_`` 400 ps out,  runs/top_first_placement.rst
+placement, not from an assumed wire cost  ``reg_`` 400 in and 450 out
+Synthesis with 40 ps of extra setup       placed partition from -5.0 to +4.7 ps     runs/partition_synthesis_margin.rst
+margin
+SRAM clock buffer one level up the        partition setup from -58.3 to +66.2 ps    runs/partition_clock_tree.rst
+partition's tree                          at the tree
+SRAM pins clear of M3 tracks              430 router violations to 0                runs/partition_route.rst
+Partition M5 straps at 1.35 um            partition drop from 0.92% to 0.25%        runs/partition_power_grid.rst
+M5 obstruction on the top's SRAM pins     2,959 router violations to 0              runs/top_route.rst
+Partition views written one corner a      the fast view keeps its own               runs/top_route.rst
+session                                   clock-to-output, so hold at the top is
+                                          not hidden
+Top grid strengthened (M7 2.7 um over     top drop from 5.54% to 1.49%              runs/top_power_grid.rst
+the partitions, M8 at 5 um)
+EB_DEPTH of 512 blocks                    four macros a partition; 1,024 would      runs/first_full_flow.rst
+                                          need eight
+Latency trim and integral clamped to      the trim holds the latency band at low    runs/reference_compare.rst
+2^-8 emits a cycle                        slot counts
+One-cycle update kept as first written    routed timing met without restructuring   runs/reference_compare.rst
+========================================= ========================================= ===============================
