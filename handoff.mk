@@ -78,7 +78,8 @@ handoff-views:
 	cd $(HANDOFF) && for revision in base eco; do \
 	    (cd $$revision && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256); \
 	done
-	grep -h "^HANDOFF SDC\|PIN ORDER" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt $(HANDOFF)/eco/pin_order.txt
+	grep -h "^HANDOFF SDC\|^LEF PINS\|PIN ORDER" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt \
+	    $(HANDOFF)/eco/pin_order.txt
 
 # The ECO revision's pins must stand exactly where the base's do.
 handoff-pins:
@@ -106,11 +107,23 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
     $(addprefix $(OUT)/$(level)/$(level),.gds .v .lef .pins.txt \
         $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef) \
         $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
-HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(WORK)/$(level)/check.$(mode).txt))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(WORK)/$(level)/lef_pins.txt \
+    $(foreach mode,$(HANDOFF_MODES),$(WORK)/$(level)/check.$(mode).txt))
 
 handoff-revision: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 	cat $(HANDOFF_CHECKS) > $(OUT)/checks.txt
-	grep -h "^HANDOFF SDC" $(OUT)/checks.txt
+	grep -h "^HANDOFF SDC\|^LEF PINS" $(OUT)/checks.txt
+
+# Every signal pin of the abstract where the layout has it
+define lef_pins
+$(WORK)/$(1)/lef_pins.txt: $(OUT)/$(1)/$(1).lef $(OUT)/$(1)/$(1).pins.txt scripts/pin_order.py
+	mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/pin_order.py lef --lef $(OUT)/$(1)/$(1).lef --pins $(OUT)/$(1)/$(1).pins.txt > $$@.new \
+	    || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call lef_pins,$(level))))
 
 # A revision that is not built stops here, before any session starts.
 HANDOFF_INPUTS  := $(call handoff_inputs,$(REVISION))
@@ -266,6 +279,14 @@ handoff-cases: $(foreach vt,LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS
 	        echo "ok    $$name refused: $$(grep -m 1 '^fault' $(CASE_WORK)/$$name.txt | cut -c7-)"; \
 	    fi; \
 	done
+	@lef=$(CASE_WORK)/moved_lef_pin.lef; \
+	sed -f tests/cases/handoff/pins/moved_lef_pin.sed $(HANDOFF)/base/fxr_recon/fxr_recon.lef > $$lef; \
+	if $(PYTHON) scripts/pin_order.py lef --lef $$lef --pins $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt \
+	        > $(CASE_WORK)/moved_lef_pin.txt; then \
+	    echo "MISS  moved_lef_pin passed"; exit 1; \
+	else \
+	    echo "ok    moved_lef_pin refused: $$(grep -m 1 '^fault' $(CASE_WORK)/moved_lef_pin.txt | cut -c7-)"; \
+	fi
 	@pins=$(CASE_WORK)/moved_pin.pins.txt; \
 	sed -f tests/cases/handoff/pins/moved_pin.sed $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt > $$pins; \
 	if $(PYTHON) scripts/pin_order.py compare $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt $$pins > $(CASE_WORK)/moved_pin.txt; then \

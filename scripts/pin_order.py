@@ -127,6 +127,66 @@ def compare(base, other):
     return 0
 
 
+def read_pin_order(path):
+    with open(path) as handle:
+        text = handle.read()
+    size = re.search(r"^# Pin order of (\S+), ([0-9.]+) x ([0-9.]+) um", text, re.M)
+    if not size:
+        sys.exit(f"pin order: {path} has no heading")
+    rows = [line.split() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+    return size.group(1), float(size.group(2)), float(size.group(3)), rows
+
+
+def read_lef(path):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(r"^MACRO (\S+)\s.*?SIZE ([0-9.]+) BY ([0-9.]+) ;", text, re.M | re.S)
+    if not macro:
+        sys.exit(f"pin order: {path} has no MACRO with a SIZE")
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        use = re.search(r"USE (\w+) ;", body)
+        shapes = []
+        layer = None
+        for word, rest in re.findall(r"(LAYER|RECT)\s+([^;]*);", body):
+            if word == "LAYER":
+                layer = rest.split()[0]
+            else:
+                x0, y0, x1, y1 = (float(value) for value in rest.split()[-4:])
+                shapes.append((layer, (x0 + x1) / 2, (y0 + y1) / 2))
+        pins[name] = (use.group(1) if use else "SIGNAL", shapes)
+    return macro.group(1), float(macro.group(2)), float(macro.group(3)), pins
+
+
+# The abstract must place every signal pin where the layout has it.
+def check_lef(lef, order):
+    design, width, height, rows = read_pin_order(order)
+    macro, lef_width, lef_height, pins = read_lef(lef)
+    faults = []
+    if macro != design:
+        faults.append(f"LEF macro {macro} against {design}")
+    if abs(lef_width - width) > 0.001 or abs(lef_height - height) > 0.001:
+        faults.append(f"LEF size {lef_width} x {lef_height} against {width} x {height}")
+    signals = [row for row in rows if row[0] != "grid"]
+    for edge, order_number, layer, x, y, direction, name in signals:
+        if name not in pins:
+            faults.append(f"{name} missing from the LEF")
+            continue
+        if not any(shape[0] == layer and abs(shape[1] - float(x)) < 0.0015 and abs(shape[2] - float(y)) < 0.0015
+                   for shape in pins[name][1]):
+            faults.append(f"{name}: no {layer} shape at ({x}, {y}) in the LEF")
+    extra = sorted(name for name, (use, shapes) in pins.items()
+                   if use not in ("POWER", "GROUND") and name not in {row[-1] for row in signals})
+    faults += [f"{name} in the LEF only" for name in extra]
+    for fault in faults[:20]:
+        print(f"fault {fault}")
+    if faults:
+        print(f"LEF PINS DIFFER: {len(faults)} faults")
+        return 1
+    print(f"LEF PINS EQUAL: {len(signals)} signal pins of {design}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -136,11 +196,16 @@ def main():
     compared = commands.add_parser("compare")
     compared.add_argument("base")
     compared.add_argument("other")
+    abstract = commands.add_parser("lef")
+    abstract.add_argument("--lef", required=True)
+    abstract.add_argument("--pins", required=True)
     arguments = parser.parse_args()
 
     if arguments.command == "write":
         write(arguments.def_file, arguments.output)
         return 0
+    if arguments.command == "lef":
+        return check_lef(arguments.lef, arguments.pins)
     return compare(arguments.base, arguments.other)
 
 
