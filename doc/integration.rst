@@ -214,12 +214,14 @@ ECO          fxr_top     0.90 ps        0.90 ps        pass
 ============ =========== ============== ============== ===========
 
 Every file read without a warning, and check_setup reported nothing in
-any session. The pin orders of the ECO revision equal the base's at both
-levels (384 and 1,284 pins), and so do both levels' LEF views. Each
-check was also run on broken input (``make handoff-cases``): an unmatched
-port, a missing output budget, an ideal clock, a 2 ps larger setup
-margin and an unknown option were each refused, and so was a pin order
-with one pin moved. Note that check_setup does not report an output
+any session. Every signal pin of each LEF view lies on the layer and at
+the position that the final DEF gives it (382 and 1,282 signal pins).
+The pin orders of the ECO revision equal the base's at both levels (384
+and 1,284 pins with the supplies), and so do both levels' LEF views.
+Each check was also run on broken input (``make handoff-cases``): an
+unmatched port, a missing output budget, an ideal clock, a 2 ps larger
+setup margin and an unknown option were each refused, and so were a LEF
+view and a pin order with one pin moved. Note that check_setup does not report an output
 that has only a minimum delay. The missing budget was refused by its
 slack, which the comparison of each port bus catches.
 
@@ -422,8 +424,9 @@ The following items were not run or not judged for the hand-off:
   against the project's constraints on the hand-off SPEF, not on
   sign-off's extraction.
 - Shift-mode timing needs the clock-gate Liberty change of section 3.3.
-- The LEF views were not compared with the GDS, and the merged GDS of
-  the ECO top was not run through DRC or LVS.
+- The LEF views' pins were compared with the final DEF, not with the
+  GDS, and their obstructions were not checked. The merged GDS of the
+  ECO top was not run through DRC or LVS.
 - The top's sign-off is OPEN on its mutant score (25 of 30 against 26),
   so the block is not signed off (``signoff/pending``).
 - Clock slew is not limited by any SDC, so none is handed over.
