@@ -354,6 +354,14 @@ Top, all          204.19 mW       292 mA       1.6%          1.49% VDD (10.4 mV)
                                                              1.32% VSS (9.23 mV)
 ================= =============== ============ ============= ======================
 
+Sign-off gives the drop as a share of 0.70 V, the supply of the corner
+at which it analyses. The design plan (section 9.1) states the shares of
+0.63 V, the slow corner's supply, as 2.5 mV for the partition and 10.1 mV
+for the top.
+Against those, the top's 10.4 mV on VDD is 1.66% and lies 0.3 mV over
+its share, while the two levels together (12.2 mV) stay within the 2%
+limit of 12.6 mV.
+
 The SRAMs draw 2 mW each at full access, 48 mW for the 24 of them. The
 top's worst drop lies at the centre column of the partitions' pins,
 where sign-off charges a partition's whole current. The top's own cells
