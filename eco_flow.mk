@@ -131,9 +131,9 @@ ECO_XPROP_CASES := tests/cases/xprop/eco_cases.txt
 
 .PHONY: checks-eco checks-eco-cases xprop-eco xprop-eco-cases scan-shift-eco scan-shift-eco-cases
 
-checks-eco: xprop-eco scan-shift-eco
+checks-eco: xprop-eco scan-shift-eco compare-top-eco
 
-checks-eco-cases: xprop-eco-cases scan-shift-eco-cases
+checks-eco-cases: xprop-eco-cases scan-shift-eco-cases compare-top-eco-case equivalence-eco-case
 
 xprop-eco: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json
@@ -170,3 +170,26 @@ signoff-fxr_recon_eco:
 
 signoff-fxr_top_eco:
 	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top_eco.time
+
+# The ECO top's GDS against the base top's: equal outside the partition,
+# and a different partition inside. The layout check of sign-off cannot
+# judge a top whose database is the base's, byte for byte.
+ECO_GDS_COMPARE = klayout -zz -r scripts/compare_top_gds.py -rd base=$(B)/fxr_top/final.gds -rd block=fxr_recon
+
+.PHONY: compare-top-eco compare-top-eco-case
+
+compare-top-eco: $(ECO_TOP)/final.gds
+	$(ECO_GDS_COMPARE) -rd eco=$(ECO_TOP)/final.gds
+
+# A copy with one top-level cell moved a site must fail.
+compare-top-eco-case: $(ECO_TOP)/final.gds
+	mkdir -p $(ECO_CHECKS)/cases/moved_cell
+	klayout -zz -r tests/cases/eco/move_instance.py -rd gds=$(ECO_TOP)/final.gds -rd block=fxr_recon \
+	    -rd output=$(ECO_CHECKS)/cases/moved_cell/final.gds
+	@if $(ECO_GDS_COMPARE) -rd eco=$(ECO_CHECKS)/cases/moved_cell/final.gds > $(ECO_CHECKS)/cases/moved_cell/run.log 2>&1; then \
+	    echo "MISS  moved_cell passed"; exit 1; \
+	elif grep -q "instances only in the base" $(ECO_CHECKS)/cases/moved_cell/run.log; then \
+	    echo "ok    moved_cell refused: $$(grep -m 1 '^compare_top_gds' $(ECO_CHECKS)/cases/moved_cell/run.log | cut -c18-)"; \
+	else \
+	    echo "MISS  moved_cell failed for another reason"; tail -3 $(ECO_CHECKS)/cases/moved_cell/run.log; exit 1; \
+	fi
