@@ -50,23 +50,31 @@ proc output_net {iterm} {
     return $net
 }
 
-# Of the port's net and the nets behind its buffers (hold buffers too,
-# as the port buffer itself became one), the one whose
-# driver is nearest to the place given.
+# Of the nets that carry a port's value through its buffer tree, the one
+# whose driver is nearest to the place given. The tree is walked through
+# buffers and inverters alike, and only nets of the port's own polarity
+# count. Nets driven by hold buffers are passed over, because the port
+# buffer is one and a load on it slowed every path from the port.
 proc port_copy {port place} {
     set net  [[$::block findBTerm $port] getNet]
     set best $net
     set best_distance ""
-    set queue [list $net]
+    set queue [list $net 0]
     while {[llength $queue]} {
-        set queue [lassign $queue current]
+        set queue [lassign $queue current parity]
         foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} {
                 continue
             }
             set copy [[$inst findITerm Y] getNet]
             if {$copy eq "NULL"} {
+                continue
+            }
+            set copy_parity [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+            lappend queue $copy $copy_parity
+            if {$copy_parity || [string match HB* $master]} {
                 continue
             }
             set gap [distance [centre $inst] $place]
@@ -74,7 +82,6 @@ proc port_copy {port place} {
                 set best $copy
                 set best_distance $gap
             }
-            lappend queue $copy
         }
     }
     return $best
