@@ -1,0 +1,717 @@
+--- a/tb/fxr_tb.sv
++++ b/tb/fxr_tb.sv
+@@ -1601,6 +1601,8 @@
+     end
+   endtask
+ 
++`include "fxr_tb_eco.svh"
++
+   // ====================================================================
+   // Run control
+   // ====================================================================
+@@ -1676,8 +1678,10 @@
+       "reset_both": test_reset(1'b1, 1'b1, "reset_both");
+       "buffer":     test_buffer();
+       "lock":       test_lock();
+-      "masks":      test_masks();
++      "masks":      test_masks_deferred();
+       "spacing":    test_spacing();
++      "resize":     test_resize();
++      "eco_cases":  test_eco_cases();
+       default:      fail($sformatf("unknown run %s", test));
+     endcase
+     finish_bench();
+--- a/tb/fxr_tb_pkg.sv
++++ b/tb/fxr_tb_pkg.sv
+@@ -69,6 +69,8 @@
+       expected   = new(stream_id, spacing, mask_a, mask_b);
+       stream.switch_calendar(calendar);
+       expected.active = calendar;
++      expected.select    = calendar;
++      expected.projected = calendar;
+       pacer.set_rate(spacing, available_slots(mask), ppm);
+       rate_value = rate_word(spacing, available_slots(mask));
+       sent           = 0;
+--- a/tb/fxr_tb_eco.svh
++++ b/tb/fxr_tb_eco.svh
+@@ -0,0 +1,680 @@
++// ----------------------------------------------------------------------
++// fxr_tb_eco.svh    ECO revision runs of the top-level testbench
++// ----------------------------------------------------------------------
++
++  // ====================================================================
++  // Demapper side log
++  // ====================================================================
++
++  // Rate word of the new calendar, sent this long after the first block
++  // of the new calendar so that it lands after the switch at the output
++  localparam int RATE_FOLLOW = 220;
++
++  typedef struct {
++    longint      cycle;
++    logic [65:0] block;
++  } presented_t;
++
++  // Cycle numbers of the demapper ports. A block logged with cycle p was
++  // on dmp_block in cycle p, and reg_req in cycle p counts from there.
++  longint     dmp_cycle;
++  bit         logging   [4];
++  presented_t presented [4][$];
++
++  initial begin
++    dmp_cycle = 0;
++    foreach (logging[p])
++      logging[p] = 1'b0;
++  end
++
++  always @(posedge clk) begin
++    dmp_cycle++;
++    for (int p = 0; p < 4; p++) begin
++      if (logging[p] && rst_n) begin
++        for (int lane = 0; lane < int'(dmp_count[p * 2 +: 2] == 2'd3 ? 2'd2 : dmp_count[p * 2 +: 2]); lane++)
++          presented[p].push_back('{dmp_cycle, dmp_block[p * 132 + lane * 66 +: 66]});
++      end
++    end
++  end
++
++  // Model time follows the bench's register writes
++  task automatic select_model(input int p, input bit value, input bit open = 1'b0);
++    feeds[p].expected.write_select(value, open);
++  endtask
++
++  // ====================================================================
++  // Transport resize
++  // ====================================================================
++
++  // The chosen streams change calendar at their next multiframe start.
++  // The pacer follows at once and the rate word RATE_FOLLOW cycles later.
++  // The cycle in which the first block of the new calendar was sent is
++  // kept for each.
++  longint switched [4];
++
++  task automatic transport_switch(input bit [3:0] chosen, input bit select);
++    bit [3:0] waiting;
++    bit [3:0] sending;
++    int       slots    [4];
++    longint   follow   [4];
++    waiting = chosen;
++    follow  = '{default: 0};
++    sending = chosen;
++    while (sending != '0 || waiting != '0) begin
++      @(posedge clk);
++      #0.2;
++      for (int p = 0; p < 4; p++) begin
++        if (waiting[p] && feeds[p].stream.overheads % OH_PER_MULTIFRAME == 0) begin
++          feeds[p].stream.switch_calendar(select);
++          waiting[p] = 1'b0;
++        end else if (!waiting[p] && sending[p] && feeds[p].stream.calendar == select &&
++                     follow[p] == 0) begin
++          switched[p] = dmp_cycle + 1;
++          follow[p]   = dmp_cycle + RATE_FOLLOW;
++          slots[p]    = available_slots(feeds[p].stream.mask[select]);
++          feeds[p].pacer.set_rate(spacing, slots[p], ppm[p]);
++        end else if (sending[p] && follow[p] != 0 && dmp_cycle >= follow[p]) begin
++          feeds[p].rate_value = rate_word(spacing, slots[p]);
++          feeds[p].rate_now   = feeds[p].rate_enable;
++          sending[p] = 1'b0;
++        end
++      end
++    end
++  endtask
++
++  // Waits until the output of an instance has passed the multiframe start
++  // at which its stream changed calendar, and some blocks after it
++  task automatic wait_switch_out(input int p, input int switches, input string what);
++    int waited;
++    waited = 0;
++    while (feeds[p].expected.switches < switches && waited < 4 * int'(multiframe_blocks(spacing))) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (feeds[p].expected.switches < switches)
++      fail($sformatf("%s: instance %0d made %0d switches, expected %0d", what, p,
++                     feeds[p].expected.switches, switches));
++  endtask
++
++  task automatic check_select(input int p, input bit written, input bit active, input string what);
++    logic [31:0] value;
++    reg_read(p + 1, CTRL, value);
++    if (value[0] !== written)
++      fail($sformatf("%s: partition %0d CTRL %h, MASK_SEL expected %b", what, p, value, written));
++    reg_read(p + 1, STATUS, value);
++    if (value[ACTIVE_SEL] !== active)
++      fail($sformatf("%s: partition %0d STATUS %h, ACTIVE_SEL expected %b", what, p, value, active));
++  endtask
++
++  // ====================================================================
++  // Hitless resize
++  // ====================================================================
++
++  // Every instance resizes at a multiframe start and back again: the C
++  // bit, the crunched slots, the pacing and then the rate word change
++  // together, and software armed the switch a multiframe before.
++  task automatic test_resize();
++    logic [31:0] first_realign;
++    logic [31:0] value;
++    int          falls;
++    int          waited;
++    longint      least;
++
++    spacing = 1;
++    mask_a  = '{20'h00000, 20'hAAAAA, 20'hFFF7F, 20'h00810};
++    mask_b  = '{20'hAAAAA, 20'h00000, 20'h0F0F0, 20'hFFFFE};
++    skew    = '{0, 25, 55, 90};
++    ppm     = '{0, 40, -40, 0};
++    bring_up(1'b0, 1'b0);
++    wait_aligned(45000, "resize");
++    wait_blocks(2000, "resize");
++    reg_read(0, TOP_REALIGN, first_realign);
++    falls = u_scoreboard.falls;
++
++    for (int round = 0; round < 2; round++) begin
++      bit select;
++      select = round == 0;
++
++      // Armed: CTRL names the new copy and the output keeps the old one
++      for (int p = 0; p < 4; p++) begin
++        reg_write(p + 1, CTRL, select ? MASK_SEL : '0);
++        select_model(p, select);
++      end
++      for (int p = 0; p < 4; p++)
++        check_select(p, select, !select, "resize armed");
++
++      // The throughput window spans the second resize
++      if (round == 1) begin
++        u_scoreboard.arm_measure(20000);
++        while (!u_scoreboard.measuring)
++          @(posedge clk);
++      end
++      transport_switch(4'b1111, select);
++      for (int p = 0; p < 4; p++)
++        wait_switch_out(p, round + 1, "resize");
++      wait_blocks(3000, "resize");
++      for (int p = 0; p < 4; p++) begin
++        check_select(p, select, select, "resize switched");
++        check_locked(p, "resize switched");
++      end
++      wait_clocks(1000);
++      for (int p = 0; p < 4; p++) begin
++        check_fill(p, "resize switched");
++        check_status_bit(p, RATE_HOLD, 1'b0, "resize rate word");
++        reg_expect(p + 1, RATE, rate_word(spacing, available_slots(select ? mask_b[p] : mask_a[p])),
++                   "RATE after a resize");
++      end
++    end
++
++    waited = 0;
++    while (!u_scoreboard.measure_done && waited < 30000) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (!u_scoreboard.measure_done)
++      fail("resize: throughput window did not complete");
++    least = u_scoreboard.least_measured();
++    $display("  blocks matched in %0d cycles: %0d %0d %0d %0d", u_scoreboard.measure_window,
++             u_scoreboard.measured[0], u_scoreboard.measured[1], u_scoreboard.measured[2],
++             u_scoreboard.measured[3]);
++    $display("FIGURE blocks_per_3_cycles %0.3f", 3.0 * least / u_scoreboard.measure_window);
++
++    if (u_scoreboard.falls != falls)
++      fail("resize: alignment lost in a resize");
++    reg_expect(0, TOP_REALIGN, first_realign, "REALIGN after the resizes");
++    for (int p = 0; p < 4; p++) begin
++      for (int address = BREACH; address <= MISPLACE; address++)
++        reg_expect(p + 1, address, '0, "counter after the resizes");
++    end
++  endtask
++
++  // ====================================================================
++  // Directed cases of the deferred switch
++  // ====================================================================
++
++  // Cycles from a command issued just after a ring edge to reg_req at
++  // the partition, refined from each landing that the bench measures
++  int landing_delay;
++
++  // Steps of the demapper of one instance until it sends the next
++  // multiframe start, from a copy of its stream and pacer
++  function automatic int steps_to_multiframe(input int p, input int at_least);
++    fxr_stream   stream;
++    fxr_pacer    pacer;
++    logic [65:0] block;
++    int          seen;
++    stream = new feeds[p].stream;
++    pacer  = new feeds[p].pacer;
++    seen   = 0;
++    for (int step = 0; step < 4 * int'(multiframe_blocks(spacing)); step++) begin
++      int count;
++      count = pacer.next();
++      for (int lane = 0; lane < count; lane++) begin
++        block = stream.next_crunched();
++        if (starts_multiframe(block) && step >= at_least)
++          return step;
++      end
++    end
++    return -1;
++  endfunction
++
++  // A write of CTRL that also marks a block for a parity error lands at a
++  // chosen offset from a multiframe start. The first block sent in a cycle
++  // at or after reg_req is marked, which bounds the landing cycle.
++  task automatic landed_write(input int p, input logic [31:0] value, input int offset,
++                              output longint start_cycle, output longint low, output longint high);
++    int          steps;
++    longint      target;
++    longint      issued;
++    int          delay;
++    logic [3:0]  tag;
++    int          status;
++    logic [31:0] ignored;
++    longint      marked;
++
++    // Multiframe start far enough ahead for the ring
++    @(posedge clk);
++    #0.2;
++    steps       = steps_to_multiframe(p, 120);
++    start_cycle = dmp_cycle + 2 + steps;
++    target      = start_cycle + offset;
++
++    // Issue at the first ring edge that lands at or after the target, then
++    // hold the stream back by the excess so that the start meets it
++    forever begin
++      @(posedge ring_clk);
++      #1.0;
++      if (dmp_cycle + 1 + landing_delay >= target)
++        break;
++    end
++    issued = dmp_cycle + 1;
++    feeds[p].expected.parity_allowance = 1;
++    presented[p].delete();
++    logging[p] = 1'b1;
++    u_ring.issue(1'b1, p + 1, CTRL, value | INJECT_PARITY, tag);
++    delay = int'(issued + landing_delay - target);
++    if (delay > 0) begin
++      do begin
++        @(posedge clk);
++        #0.2;
++      end while (steps_to_multiframe(p, 0) != 0);
++      feeds[p].pacer.pause_left = delay;
++      start_cycle += delay;
++    end
++    u_ring.await_result(tag, 60, status, ignored);
++    if (status != int'(STATUS_OK))
++      fail($sformatf("landed write: partition %0d answered %0d", p, status));
++
++    // Marked block and the cycle before it that sent a block
++    while (feeds[p].expected.parity_seen == 0 && dmp_cycle < start_cycle + 2000)
++      @(posedge clk);
++    logging[p] = 1'b0;
++    marked = -1;
++    low    = -1;
++    foreach (presented[p][i]) begin
++      if (presented[p][i].block === feeds[p].expected.parity_block && marked < 0)
++        marked = presented[p][i].cycle;
++      else if (marked < 0)
++        low = presented[p][i].cycle + 1;
++    end
++    feeds[p].expected.parity_seen      = 0;
++    feeds[p].expected.parity_allowance = 0;
++    high = marked;
++    foreach (presented[p][i]) begin
++      if (starts_multiframe(presented[p][i].block)) begin
++        start_cycle = presented[p][i].cycle;
++        break;
++      end
++    end
++    if (marked < 0 || low < 0)
++      fail($sformatf("landed write: partition %0d, marked block not found", p));
++    else if (high - low <= 2)
++      landing_delay = int'((low + high) / 2 - issued);
++  endtask
++
++  // Outputs have passed the multiframe starts of a transport switch
++  task automatic settle_outputs();
++    wait_clocks(1500);
++    wait_blocks(2000, "eco cases");
++  endtask
++
++  task automatic test_eco_cases();
++    logic [31:0] value;
++    logic [31:0] first_realign;
++    logic [3:0]  tag;
++    int          status;
++    int          falls;
++    bit          either;
++    longint      mark;
++    longint      start_cycle;
++    longint      low;
++    longint      high;
++    int          offsets [12] = '{2, 3, 2, 1, 2, 3, 2, 2, 2, 3, 2, 1};
++    int          decided [2];
++    int          hits;
++
++    // Both copies keep 18 slots, so that an output that does not follow
++    // a resize still has the overhead at its positions and stays
++    // predictable. They first differ at slot 16, past the block that a
++    // write landing next to the multiframe start marks.
++    spacing = 1;
++    mask_a  = '{default: 20'hC0000};
++    mask_b  = '{default: 20'h30000};
++    skew    = '{0, 30, 60, 15};
++    ppm     = '{default: 0};
++    landing_delay = 30;
++    bring_up(1'b0, 1'b0);
++    wait_aligned(45000, "eco cases");
++    wait_blocks(2000, "eco cases");
++    reg_read(0, TOP_REALIGN, first_realign);
++    falls = u_scoreboard.falls;
++
++    // ------------------------------------------------------------------
++    // Arm, rewrite, disarm, no arm and a ring reset while armed
++    // ------------------------------------------------------------------
++
++    reg_write(4, CTRL, MASK_SEL);
++    select_model(3, 1'b1);
++    pulse_reset(1'b0, 1'b1, 30.0);
++    renumber();
++    u_ring.wait_cycles(16);
++    check_select(3, 1'b1, 1'b0, "ring reset while armed");
++
++    reg_write(1, CTRL, MASK_SEL);
++    select_model(0, 1'b1);
++    check_select(0, 1'b1, 1'b0, "armed");
++    reg_write(1, CTRL, MASK_SEL);
++    select_model(0, 1'b1);
++    reg_write(1, MASK_B, mask_b[0]);
++
++    feeds[1].rate_enable = 1'b0;
++    wait_clocks(20);
++    reg_write(2, CTRL, '0);
++    select_model(1, 1'b0);
++    check_status_bit(1, RATE_HOLD, 1'b0, "write of the active copy");
++    feeds[1].rate_enable = 1'b1;
++
++    reg_write(3, CTRL, MASK_SEL);
++    select_model(2, 1'b1);
++    reg_write(3, CTRL, '0);
++    select_model(2, 1'b0);
++
++    transport_switch(4'b1111, 1'b1);
++    wait_switch_out(0, 1, "second write of the armed copy");
++    wait_switch_out(3, 1, "ring reset while armed");
++    settle_outputs();
++    check_select(0, 1'b1, 1'b1, "second write of the armed copy");
++    check_select(1, 1'b0, 1'b0, "report with nothing armed");
++    check_select(2, 1'b0, 1'b0, "report after a disarm");
++    check_select(3, 1'b1, 1'b1, "ring reset while armed");
++    for (int p = 1; p <= 2; p++)
++      if (feeds[p].expected.switches != 0)
++        fail($sformatf("eco cases: instance %0d switched with nothing armed", p));
++
++    // A write after the report takes the next one
++    for (int p = 1; p <= 2; p++) begin
++      reg_write(p + 1, CTRL, MASK_SEL);
++      select_model(p, 1'b1);
++    end
++    wait_switch_out(1, 1, "write after a report");
++    wait_switch_out(2, 1, "write after a report");
++    check_select(1, 1'b1, 1'b1, "write after a report");
++
++    // ------------------------------------------------------------------
++    // Disarm between the report and the boundary, and near the boundary
++    // ------------------------------------------------------------------
++
++    reg_write(1, CTRL, '0);
++    select_model(0, 1'b0);
++    reg_write(4, CTRL, '0);
++    select_model(3, 1'b0);
++    switched = '{default: 0};
++    fork
++      transport_switch(4'b1001, 1'b0);
++      begin
++        while (switched[0] == 0)
++          @(posedge clk);
++        u_ring.issue(1'b1, 1, CTRL, MASK_SEL, tag);
++        select_model(0, 1'b1);
++        u_ring.await_result(tag, 60, status, value);
++        if (status != int'(STATUS_OK))
++          fail($sformatf("eco cases: disarm answered %0d", status));
++      end
++      begin
++        while (switched[3] == 0)
++          @(posedge clk);
++        do begin
++          @(posedge ring_clk);
++          #1.0;
++        end while (dmp_cycle + 1 + landing_delay < switched[3] + 154);
++        u_ring.issue(1'b1, 4, CTRL, MASK_SEL, tag);
++        select_model(3, 1'b1, 1'b1);
++      end
++    join
++    settle_outputs();
++    check_select(0, 1'b1, 1'b1, "disarm after a report");
++    if (feeds[0].expected.switches != 1)
++      fail("eco cases: switch taken after a disarm");
++    either = feeds[3].expected.open_taken;
++    $display("  disarm near the boundary: switch %s", either ? "taken" : "cancelled");
++    check_select(3, 1'b1, !either, "disarm near the boundary");
++
++    // Back to calendar A on both
++    select_model(0, 1'b0);
++    reg_write(1, CTRL, '0);
++    select_model(3, 1'b0);
++    reg_write(4, CTRL, '0);
++    wait_switch_out(0, 2, "disarm after a report");
++    if (!either)
++      wait_switch_out(3, 2, "disarm near the boundary");
++    settle_outputs();
++
++    // ------------------------------------------------------------------
++    // Writes landing next to a multiframe start
++    // ------------------------------------------------------------------
++
++    // Even attempts land next to a start of the old calendar and the
++    // transport switches one multiframe later. Odd ones land next to the
++    // start at which the transport switches. The landing is bounded by
++    // the block that the write marks for a parity error.
++    decided = '{default: 0};
++    hits    = 0;
++    foreach (offsets[k]) begin
++      int p;
++      int earlier;
++      bit next;
++      p       = k % 4;
++      next    = !feeds[p].expected.active;
++      earlier = feeds[p].expected.switches;
++      if (k % 2 == 0) begin
++        select_model(p, next);
++        fork
++          landed_write(p, next ? MASK_SEL : '0, offsets[k], start_cycle, low, high);
++          begin
++            wait_clocks(400);
++            transport_switch(4'b0001 << p, next);
++          end
++        join
++        wait_switch_out(p, earlier + 1, "write next to an old start");
++        if (high - start_cycle >= 2 && low - start_cycle <= 2)
++          hits++;
++        $display("  attempt %0d: instance %0d landed %0d to %0d after an old start", k, p,
++                 low - start_cycle, high - start_cycle);
++      end else begin
++        select_model(p, next, 1'b1);
++        fork
++          landed_write(p, next ? MASK_SEL : '0, offsets[k], start_cycle, low, high);
++          begin
++            wait_clocks(50);
++            transport_switch(4'b0001 << p, next);
++          end
++        join
++        settle_outputs();
++        if (feeds[p].expected.switches == earlier)
++          wait_switch_out(p, earlier + 1, "write next to the switching start");
++        either = feeds[p].expected.open_taken;
++        $display("  attempt %0d: instance %0d landed %0d to %0d after the start, switch %s", k, p,
++                 low - start_cycle, high - start_cycle, either ? "taken there" : "one multiframe late");
++        if (high - start_cycle <= 2 && !either)
++          fail($sformatf("eco cases: write landing by %0d missed the report", high - start_cycle));
++        else if (low - start_cycle > 2 && either)
++          fail($sformatf("eco cases: write landing from %0d took the report", low - start_cycle));
++        else if (high - start_cycle <= 2 || low - start_cycle > 2)
++          decided[either]++;
++      end
++    end
++    $display("  writes next to a report: %0d taken, %0d late, %0d next to an old start", decided[1],
++             decided[0], hits);
++    if (decided[0] == 0 || decided[1] == 0)
++      fail("eco cases: the landings did not reach both sides of the report");
++
++    // ------------------------------------------------------------------
++    // Loss of lock and a recentre while armed
++    // ------------------------------------------------------------------
++
++    // Instance 1 loses frame lock and the transport switches while it
++    // relocks. The read side restarts at the multiframe start that brings
++    // multiframe lock back, which names the armed copy.
++    begin
++      bit next;
++      int earlier;
++      next    = !feeds[1].expected.active;
++      earlier = feeds[1].expected.switches;
++      reg_write(2, CTRL, next ? MASK_SEL : '0);
++      select_model(1, next);
++      spoil_overheads(4'b0010, LOSS_PATTERN, 100, "eco cases loss of lock");
++      transport_switch(4'b0010, next);
++      wait_aligned(50000, "eco cases after a loss of lock");
++      wait_switch_out(1, earlier + 1, "loss of lock while armed");
++      wait_blocks(2000, "eco cases after a loss of lock");
++      check_select(1, next, next, "loss of lock while armed");
++    end
++
++    // Instance 2 recentres after the report and before its boundary, and
++    // switches where the read side restarts
++    begin
++      bit next;
++      int earlier;
++      next    = !feeds[2].expected.active;
++      earlier = feeds[2].expected.switches;
++      reg_write(3, CTRL, next ? MASK_SEL : '0);
++      select_model(2, next);
++      switched = '{default: 0};
++      fork
++        transport_switch(4'b0100, next);
++        begin
++          while (switched[2] == 0)
++            @(posedge clk);
++          mark = feeds[2].expected.pushed;
++          reg_write(3, CTRL, RECENTRE | (next ? MASK_SEL : '0));
++          feeds[2].expected.discard_until(mark);
++        end
++      join
++      wait_aligned(50000, "eco cases after a recentre");
++      wait_switch_out(2, earlier + 1, "recentre while armed");
++      wait_blocks(2000, "eco cases after a recentre");
++      check_select(2, next, next, "recentre while armed");
++    end
++
++    // ------------------------------------------------------------------
++    // Core reset while armed
++    // ------------------------------------------------------------------
++
++    for (int p = 0; p < 4; p++) begin
++      reg_write(p + 1, CTRL, feeds[p].expected.active ? '0 : MASK_SEL);
++      select_model(p, !feeds[p].expected.active);
++    end
++    stop_feeds();
++    pulse_reset(1'b1, 1'b0, 30.0);
++    u_ring.wait_cycles(16);
++    for (int p = 0; p < 4; p++) begin
++      check_select(p, 1'b0, 1'b0, "core reset while armed");
++      feeds[p].expected.reset_select();
++    end
++    configure_partitions();
++    restart_feeds();
++    wait_aligned(50000, "eco cases after a core reset");
++    wait_blocks(3000, "eco cases after a core reset");
++    for (int p = 0; p < 4; p++) begin
++      check_select(p, 1'b0, 1'b0, "core reset while armed");
++      if (feeds[p].expected.active)
++        fail($sformatf("eco cases: instance %0d switched after a core reset", p));
++    end
++  endtask
++
++  // ====================================================================
++  // Mask select run of the ECO revision
++  // ====================================================================
++
++  // A select write arms the switch, the transport resizes at its next
++  // multiframe start and the output follows there
++  task automatic select_deferred(input int p, input bit select, input string what);
++    int          switches;
++    logic [31:0] value;
++    switches = feeds[p].expected.switches;
++    reg_write(p + 1, CTRL, select ? MASK_SEL : '0);
++    select_model(p, select);
++    check_select(p, select, !select, what);
++    transport_switch(4'b0001 << p, select);
++    wait_switch_out(p, switches + 1, what);
++    check_status_bit(p, ACTIVE_SEL, select, what);
++    wait_blocks(2000, what);
++    reg_read(p + 1, MISPLACE, value);
++    if (value !== '0)
++      fail($sformatf("%s: MISPLACE %0d", what, value));
++  endtask
++
++  // The base run with the select taken at the resize
++  task automatic test_masks_deferred();
++    logic [31:0] value;
++
++    spacing = 1;
++    mask_a  = '{20'h00008, 20'h00000, 20'h00020, 20'h00000};
++    mask_b  = '{20'h00010, 20'h00000, 20'h00040, 20'h00001};
++    skew    = '{0, 12, 24, 36};
++    ppm     = '{default: 0};
++    bring_up(1'b0, 1'b0);
++    wait_aligned(50000, "masks");
++    wait_blocks(2000, "masks");
++
++    // Select write and resize: new positions from the multiframe start,
++    // increment held until a rate word
++    feeds[0].rate_enable = 1'b0;
++    wait_clocks(20);
++    select_deferred(0, 1'b1, "masks select");
++    reg_read(1, STATUS, value);
++    if (value[RATE_HOLD] !== 1'b1 || value[RATIO_READY] !== 1'b1)
++      fail($sformatf("masks: STATUS %h with no rate word since the select write", value));
++    check_rate(0, "masks select hold");
++    check_status_bit(0, RATE_HOLD, 1'b1, "masks select hold");
++    feeds[0].rate_now = 1'b1;
++    wait_clocks(60);
++    reg_read(1, STATUS, value);
++    if (value[RATE_HOLD] !== 1'b0 || value[RATIO_READY] !== 1'b1 || value[TX_C] !== 1'b1)
++      fail($sformatf("masks: STATUS %h after a rate word", value));
++    feeds[0].rate_enable = 1'b1;
++    check_fill(0, "masks select");
++    select_deferred(0, 1'b0, "masks select back");
++
++    // Active mask written with its own value restarts the divider
++    feeds[0].rate_enable = 1'b0;
++    wait_clocks(20);
++    reg_write(1, MASK_A, mask_a[0]);
++    check_status_bit(0, RATE_HOLD, 1'b1, "masks MASK_A write");
++    feeds[0].rate_now = 1'b1;
++    wait_clocks(60);
++    check_status_bit(0, RATE_HOLD, 1'b0, "masks after a rate word");
++    feeds[0].rate_enable = 1'b1;
++
++    // Inactive mask write restarts the divider
++    feeds[1].rate_enable = 1'b0;
++    wait_clocks(20);
++    reg_write(2, MASK_B, 32'h0000_0400);
++    check_status_bit(1, RATE_HOLD, 1'b1, "masks MASK_B write");
++    check_rate(1, "masks MASK_B hold");
++    feeds[1].rate_now = 1'b1;
++    wait_clocks(60);
++    check_status_bit(1, RATE_HOLD, 1'b0, "masks after a rate word");
++
++    wait_clocks(20);
++    reg_write(2, MASK_A, mask_a[1]);
++    check_status_bit(1, RATE_HOLD, 1'b1, "masks MASK_A write");
++    feeds[1].rate_now = 1'b1;
++    wait_clocks(60);
++    check_status_bit(1, RATE_HOLD, 1'b0, "masks after a rate word");
++
++    // Spacing write, same value
++    wait_clocks(20);
++    reg_write(2, SPACING, 32'd1);
++    check_status_bit(1, RATE_HOLD, 1'b1, "masks SPACING write");
++    check_rate(1, "masks SPACING hold");
++    feeds[1].rate_now = 1'b1;
++    wait_clocks(60);
++    check_status_bit(1, RATE_HOLD, 1'b0, "masks after a rate word");
++    feeds[1].rate_enable = 1'b1;
++    check_fill(1, "masks");
++
++    // Transport switch to calendar B, with request and acknowledge, and
++    // nothing armed: the output keeps mask A until the select is written
++    feeds[2].stream.request = 1'b1;
++    wait_clocks(200);
++    feeds[2].stream.acknowledge = 1'b1;
++    feeds[2].stream.switch_calendar(1'b1);
++    wait_clocks(200);
++    reg_read(3, STATUS, value);
++    if (value[RX_C] !== 1'b1 || value[RX_CR] !== 1'b1 || value[RX_CA] !== 1'b1 ||
++        value[ACTIVE_SEL] !== 1'b0)
++      fail($sformatf("masks: STATUS %h after a calendar switch", value));
++    wait_blocks(1000, "masks calendar switch");
++    check_status_bit(2, TX_C, 1'b1, "masks calendar switch");
++    feeds[2].stream.request     = 1'b0;
++    feeds[2].stream.acknowledge = 1'b0;
++    select_deferred(2, 1'b1, "masks select after a calendar switch");
++    reg_read(3, STATUS, value);
++    if (value[RX_CR] !== 1'b0 || value[RX_CA] !== 1'b0 || value[RX_C] !== 1'b1)
++      fail($sformatf("masks: STATUS %h after request and acknowledge ended", value));
++
++    check_top_aligned("masks");
++    for (int p = 0; p < 4; p++)
++      check_locked(p, "masks end");
++  endtask
