@@ -1,0 +1,165 @@
+.. ----------------------------------------------------------------------
+.. eco.rst    Deferred mask switch as an ECO on the routed partition
+.. ----------------------------------------------------------------------
+
+=========================================
+Run record: partition ECO
+=========================================
+
+1 Edit
+======
+
+The ECO revision defers the A/B mask switch to a multiframe boundary.
+Its RTL is the patch in ``eco/``, which adds three flops (``report``,
+``report_c`` and ``pending``) and the gates in front of the active
+select's D input in ``u_mask_select``. ``make eco`` applied it to a copy
+of the RTL, synthesized that copy with the base script and settings
+(14,569 cells, 4,004 registers), and took the fan-in cones of the five
+registers of ``u_mask_select`` back to registers and ports: 15 gates and
+the three new flops. ``flow/fxr_recon/eco.tcl`` then copied them into
+the routed base partition, ``build/fxr_recon/final.odb``, and swept the
+gate that no longer had a load.
+
+The new cells were placed with every other cell locked, and the three
+new flops were made scan flops (SDFHx1, LVT), each on the clock leaf net
+and scan enable of the nearest base scan flop and entered into its chain
+just ahead of it. All three landed in chain 1, which grew from 1,000 to
+1,003 flops. The touched nets lost their wires and were routed again
+incrementally. The edit, as sign-off's frozen check counts it against
+the base DEF, is summarized in the table below.
+
+================================ ======= ================================================
+Figure                           Count   Cells or nets
+================================ ======= ================================================
+cells added                      18      3 SDFHx1 flops, 15 gates (``eco_cell_*``)
+cells removed                    1       ``_25651_`` (AO32x1, the base select's D gate)
+cells resized                    0
+cells moved                      0
+cells added or moved             18      goal at most 150
+nets rerouted                    46      38 touched by the script, the rest by the router
+fillers taken out for new cells  88      of 90,756, their gaps filled by 13 new fillers
+================================ ======= ================================================
+
+The new flops sit on ``clknet_leaf_65_clk`` and ``clknet_leaf_76_clk``.
+No clock buffer was added, moved or resized, and the frozen check
+passed with the three flops listed as new sinks::
+
+   pass clock_tree: 0 changes
+   note: clock_tree: frozen.except allows 3 changes
+
+The incremental route started at 15 router violations (M2 spacing) and
+was clean after the second pass. The antenna check found no violation,
+so no repair round ran. The stage took about 15 s.
+
+2 Reset tap
+===========
+
+A trial before any commit connected the cone's reset inputs to the
+``rst_n`` port net itself, because its search followed only BUF cells
+and the port buffer had become a hold buffer. The new flops then missed
+hold at FF by up to 7.4 ps (``rst_n`` to ``report``), and the port had a
+second load beside its buffer.
+
+The first committed run (32731fe) connected them to the net behind that
+port buffer, the only buffer-driven net that its search found, because
+the reset tree continues through inverters.
+Repair had made that port buffer a hold buffer (HB1xp67), and the two
+new loads raised its output slew from 16 to 127 ps. Every path from
+``rst_n`` lost 74 ps inside the partition, and the top read the
+partition's rst_n setup arc 42 ps worse::
+
+   base:  input864/Y (HB1xp67_ASAP7_75t_L)  22.58  ...  189.17 slack (MET)
+   first: input864/Y (HB1xp67_ASAP7_75t_L)  70.57  ...  114.63 slack (MET)
+
+The search now walks the reset tree through buffers and inverters,
+keeps to nets of the port's polarity that no hold buffer drives, and
+takes the one whose driver is nearest to the changed registers. The
+``rst_n`` path is back at 186.4 ps, and the top's worst setup path
+returned from ``recon_rst_n[3]`` (127.1 ps) to the base's 169.2 ps.
+
+3 Equivalence
+=============
+
+``make equivalence-eco`` proved the routed ECO netlist equal to the
+patched RTL, with the base's equivalence recipe (reset mode, two reset
+cycles, ``scan_en`` held at 0, scan outputs removed)::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset
+
+Against the unpatched RTL, the same netlist was refused
+(``make equivalence-eco-case``), with the first suspect at
+``u_assembler.out_block[0]``. Sign-off's equiv check proved all 4,004
+registers of the ECO netlist equal to the resynthesized patched RTL,
+and its rtl check proved 3,899 of 4,004 registers against the RTL and
+took the other 105 compare points from 64 random runs of 20,000 cycles,
+as at the base (106 points).
+
+4 Timing
+========
+
+The setup and hold slack from ``signoff run --only slack`` on the ECO
+configurations, against the same check on the base, are listed below in
+ps, functional mode.
+
+============ ============ ===== ===== ===== ===== ===== =====
+Level        Run          setup hold  setup hold  setup hold
+                          SS    SS    TT    TT    FF    FF
+============ ============ ===== ===== ===== ===== ===== =====
+fxr_recon    base         76.8  27.4  125.3 16.6  138.8 7.9
+fxr_recon    ECO          76.8  26.0  125.4 16.5  139.1 7.6
+fxr_top      base         169.2 20.2  295.6 11.5  338.5 8.4
+fxr_top      ECO          169.2 20.2  295.6 11.5  338.5 8.4
+============ ============ ===== ===== ===== ===== ===== =====
+
+The changed registers themselves are far from both limits. On the
+flow's own extraction their worst setup slack is 560.8 ps at SS and
+their worst hold slack 35.9 ps at FF, so no repair was needed on the
+changed logic. The ECO stage stops with an error if either goes
+negative.
+
+5 Checks run
+============
+
+The following were run on the ECO databases, each into a folder of its
+own.
+
+=================== ===========================================================
+Run                 Result
+=================== ===========================================================
+partition, logic    frozen, equiv, rtl and structure PASS
+partition, layout   placement, routing PASS, antenna N/A (the kit has no
+                    antenna rules), drc (36 of 84 windows, 0 violations), lvs,
+                    grid and macros PASS
+partition, timing   slack, electrical and clocks PASS
+partition, goals    cells added or moved 18, PASS; the two goals of the
+                    specification need the bench, which was not run
+top, timing         slack, electrical, clocks and macros PASS
+top, layout         routing PASS, drc and lvs see 6
+top, frozen         refused, since its start equals the final DEF, see 6
+xprop-eco           PASS on the patched RTL, and the active select without its
+                    reset refused
+scan-shift-eco      PASS at both levels, partition chains of 1,000, 1,003,
+                    1,000 and 1,001 flops; the base chain list refused
+compare-top-eco     equal outside the four partitions, each of which holds
+                    332,487 instances against the base's 332,335; a copy with
+                    one cell moved a site refused
+=================== ===========================================================
+
+6 Not checked
+=============
+
+- No whole sign-off run was made of either ECO configuration, so the
+  bench, gatesim, coverage, mutants, crossings, power, IR drop, levels,
+  record and fault checks are not run, and neither are the bench-based
+  goals.
+- The top's frozen check refuses a start that equals the final layout,
+  and the ECO top's DEF is the base top's, byte for byte. It stands as an
+  open item, and ``make compare-top-eco`` compares the two GDS in its
+  place.
+- The DRC deck ran on a sample of 36 windows of the partition, which
+  need not include the new cells (x 32 to 49 um, y 18 to 28 um).
+- The top's DRC and LVS on the ECO GDS were started but are not recorded
+  here.
+- Flat timing across both levels was not run on the ECO revision.
+- The extraction gives one parasitic model, so one SPEF serves both
+  corners, as at the base.
