@@ -57,6 +57,12 @@ after its release the outputs are held at their reset values (``dmx_count`` = 0,
 partition and top register returns to its reset value. The ring keeps
 running.
 
+The release is counted in ``clk`` edges after ``rst_n`` rises. The
+synchronizer releases at the second edge and the partition port
+``rst_n`` rises at the third. Blocks and rate words on the ``dmp_`` ports
+that are sampled at the first three edges are dropped, and those sampled
+at the fourth edge are the first taken.
+
 2.2 Ring reset
 --------------
 
@@ -80,12 +86,18 @@ at the second edge of its clock after the pin rises, and every port
 is judged from then on. After ``ring_rst_n`` rises, a word sampled at
 the first two ``ring_clk`` edges is dropped and the word sampled at the
 third edge is taken. The stop is then unnumbered and forwards every word
-until an enumerate command reaches it (section 6.3). After ``rst_n`` rises, a
-command to a core target that reaches the stop before the core side
-reports ready (at most four ``ring_clk`` cycles after release) gets an
-ERROR response. A later command is served. A partition register request
-in the first ``clk`` cycle after the partition's ``rst_n`` rises is
-served.
+until an enumerate command reaches it (section 6.3).
+
+After ``rst_n`` rises, the core side of the stop reports ready within six
+``clk`` cycles, and the ring side sees it two ``ring_clk`` edges later.
+A command to a core target whose header the stop samples at the first
+``ring_clk`` edge after ``rst_n`` rises is refused, one sampled at the
+second edge may be refused, and one sampled from the third edge on is
+served. A refused command gets the answer of the order rule in section
+6.3. It is BUSY while the stop is busy, for example while the ERROR
+response of a command cut by the reset still waits for a free slot, and
+ERROR otherwise. A partition register request in the first ``clk`` cycle
+after the partition's ``rst_n`` rises is served.
 
 3 Block formats
 ===============
@@ -495,7 +507,8 @@ Bits        Field     Meaning
 
 A write is a header and one data word in the next slot. A read and an
 enumerate are a header alone. A write header whose next slot carries no
-data word is answered ERROR. A response header copies TAG, TARGET and ADDR and carries
+data word is answered ERROR and writes nothing, so the register keeps its
+value. A response header copies TAG, TARGET and ADDR and carries
 the stop's number. A read with status OK is followed by its data word;
 every other response is one word.
 
@@ -509,20 +522,35 @@ A stop takes a read or write whose STOP is its number. It handles one
 command at a time. A command that arrives while one is in flight, or
 while its response has not yet left, is answered at once in its own slot
 with a BUSY response, and the data word of a busy write is removed. A
-command to a core target while the core is in reset is answered the same
-way with ERROR, and so is a command to a target above 4. Where more than
-one applies, a target above 4 gives ERROR, then a busy stop gives BUSY,
-then a core in reset gives ERROR.
+command to a core target while the core is in reset, or before it is
+ready again (section 2.3), is answered the same way with ERROR, and so is
+a command to a target above 4. Where more than one applies, a target
+above 4 gives ERROR, then a busy stop gives BUSY, then a core in reset
+gives ERROR.
 
 A taken command crosses into ``clk`` by a four-phase request and
 acknowledge, runs on the target's register bus and crosses back. The
 response then waits in the stop for free slots: a one-word response for
-one empty slot, a two-word response for two empty slots in a row. It
-enters the ring between 6 and 10 ``ring_clk`` cycles (7 and 10 for a
-write) after the command's header reached the stop's input, if the ring
-has such slots then. The stop takes a new command once its response has
-left and the handshake has returned to idle, at most 14 cycles after the
-command's header.
+one empty slot, a two-word response for two empty slots in a row. An OK
+response enters the ring between 6 and 10 ``ring_clk`` cycles (7 and 10
+for a write) after the command's header reached the stop's input, if the
+ring has such slots then. The stop takes a new command once its response
+has left and the handshake has returned to idle, at most 14 cycles after
+the command's header.
+
+An ERROR response leaves sooner, and also waits for a free slot. For a
+write header without its data word it enters the ring 4 cycles after the
+header. For a command cut by a core reset it enters 4 or 5 cycles after
+the first ``ring_clk`` edge after ``rst_n`` falls, and never sooner than
+4 cycles after a read header or 5 after a write header. It is 4 when the
+core side has dropped ready before that edge, which it does within two
+``clk`` cycles of the reset. A header that the stop samples one edge
+before the next stop samples such an ERROR response already finds the
+stop free.
+
+Every time in this section is counted from the ``ring_clk`` edge at which
+the stop samples the header to the edge at which the next stop samples
+the response.
 
 The master keeps one command in flight per stop, matches responses by
 stop and tag, retries a BUSY or ERROR response, and leaves at least two
@@ -569,7 +597,8 @@ Mask-select write                            The predictor uses the new mask fro
 Write of a mask or SPACING in RUN            Divider restarts, increment held (4.5)
 Ring command while the stop is busy          BUSY response in the command's slot
 Two commands to one stop back to back        First taken, second answered BUSY
-Ring command during a core reset             ERROR response in the command's slot
+Ring command during a core reset             ERROR response in the command's slot,
+                                             BUSY while the stop is busy (2.3)
 Core reset during a ring transfer            OK if the access finished before the
                                              reset was seen, else ERROR; a write may
                                              or may not have taken effect

@@ -33,6 +33,26 @@ package fxr_model_pkg;
   localparam logic [1:0]  STATUS_OK         = 2'b00;
   localparam logic [1:0]  STATUS_ERROR      = 2'b01;
   localparam logic [1:0]  STATUS_BUSY       = 2'b10;
+  localparam int          RING_TARGETS      = 5;
+
+  // Response timing in ring_clk cycles, from the edge that samples the
+  // header or the core reset to the edge that samples the response
+  localparam int          OK_READ_MIN       = 6;
+  localparam int          OK_WRITE_MIN      = 7;
+  localparam int          OK_MAX            = 10;
+  localparam int          CUT_AFTER_RESET   = 4;
+  localparam int          CUT_READ_MIN      = 4;
+  localparam int          CUT_WRITE_MIN     = 5;
+  localparam int          NO_DATA_ERROR     = 4;
+
+  // The core side is ready within six clk cycles after rst_n rises, and
+  // the ring side sees it two ring_clk edges later: never at the first
+  // ring_clk edge after the rise, always from the third
+  localparam int          READY_EDGE_FIRST  = 2;
+  localparam int          READY_EDGE_LAST   = 3;
+
+  // Core clock edge after rst_n rises that samples the first input block
+  localparam int          FIRST_TAKEN_EDGE  = 4;
 
   // ====================================================================
   // Block coding
@@ -138,6 +158,48 @@ package fxr_model_pkg;
   // Output positions of one multiframe
   function automatic longint multiframe_blocks(int spacing);
     return longint'(OH_PER_MULTIFRAME) * (SLOTS * spacing + 1);
+  endfunction
+
+  // ====================================================================
+  // Register ring stop
+  // ====================================================================
+
+  // Immediate answer to a command for the stop; OK means taken
+  function automatic logic [1:0] command_answer(int target, bit busy, bit core_ready);
+    if (target >= RING_TARGETS)
+      return STATUS_ERROR;
+    if (busy)
+      return STATUS_BUSY;
+    if (!core_ready)
+      return STATUS_ERROR;
+    return STATUS_OK;
+  endfunction
+
+  // Sampling edges of the ERROR response of a command cut by a core
+  // reset, on a ring with free slots. The core side drops ready within
+  // two clk cycles of the reset, which the ring side sees one or two
+  // edges later.
+  function automatic longint cut_error_first(longint header, longint reset, bit write);
+    longint earliest;
+    earliest = reset + CUT_AFTER_RESET;
+    if (header + (write ? CUT_WRITE_MIN : CUT_READ_MIN) > earliest)
+      earliest = header + (write ? CUT_WRITE_MIN : CUT_READ_MIN);
+    return earliest;
+  endfunction
+
+  function automatic longint cut_error_last(longint header, longint reset, bit write);
+    longint latest;
+    latest = reset + CUT_AFTER_RESET + 1;
+    if (header + (write ? CUT_WRITE_MIN : CUT_READ_MIN) > latest)
+      latest = header + (write ? CUT_WRITE_MIN : CUT_READ_MIN);
+    return latest;
+  endfunction
+
+  // Register value after a ring write; a header without its data word
+  // writes nothing
+  function automatic logic [31:0] written_value(logic [31:0] old_value, logic [31:0] data,
+                                                bit with_data);
+    return with_data ? data : old_value;
   endfunction
 
   // ====================================================================
