@@ -96,3 +96,12 @@ output_ns = [0.0, 0.85]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# ----------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fxr_phase"
+text   = ["error_wide < -17'sd512"]
+reason = "the latency is unsigned and the target is 256, so the error is never below -256 and the lower clamp cannot act"

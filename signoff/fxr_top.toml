@@ -225,3 +225,22 @@ reason = "command fields held stable while the request level is high, taken on t
 scheme = "qualified"
 from   = ["u_ring_stop.u_ring_core.resp_error", "u_ring_stop.u_ring_core.resp_rdata"]
 reason = "response fields held stable while the acknowledge level is high, taken on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fxr_align"
+text   = ["default: begin"]
+reason = "the state register holds only WAIT, CAPTURE and READ, reset to WAIT, and no transition writes the fourth code"
+
+[[coverage.exclude]]
+module = "fxr_ring_core"
+text   = ["default: begin"]
+reason = "the state register holds only IDLE, ACCESS and RESPONSE, reset to IDLE, and no transition writes the fourth code"
+
+[[coverage.exclude]]
+module = "fxr_phase"
+text   = ["error_wide < -17'sd512"]
+reason = "the latency is unsigned and the target is 256, so the error is never below -256 and the lower clamp cannot act"
