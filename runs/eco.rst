@@ -48,8 +48,9 @@ passed with the three flops listed as new sinks::
    note: clock_tree: frozen.except allows 3 changes
 
 The incremental route started at 15 router violations (M2 spacing) and
-was clean after the second pass. The antenna check found no violation,
-so no repair round ran. The stage took about 15 s.
+was clean after the second pass. The kit's LEF holds no antenna rules,
+so the antenna check had nothing to find and no repair ran. The stage
+took about 15 s.
 
 2 Reset tap
 ===========
@@ -111,6 +112,11 @@ fxr_top      base         169.2 20.2  295.6 11.5  338.5 8.4
 fxr_top      ECO          169.2 20.2  295.6 11.5  338.5 8.4
 ============ ============ ===== ===== ===== ===== ===== =====
 
+Flat timing across the ECO top and its four ECO partitions
+(``make flat-timing`` on ``build/eco`` with the sign-off parasitics of
+the two ECO runs above) gave 76.7 ps of setup at SS and 7.8 ps of hold
+at FF, as for the base within 0.1 ps.
+
 The changed registers themselves are far from both limits. On the
 flow's own extraction their worst setup slack is 560.8 ps at SS and
 their worst hold slack 35.9 ps at FF, so no repair was needed on the
@@ -130,6 +136,7 @@ partition, logic    frozen, equiv, rtl and structure PASS
 partition, layout   placement, routing PASS, antenna N/A (the kit has no
                     antenna rules), drc (36 of 84 windows, 0 violations), lvs,
                     grid and macros PASS
+flat timing         PASS, see 4
 partition, timing   slack, electrical and clocks PASS
 partition, goals    cells added or moved 18, PASS; the two goals of the
                     specification need the bench, which was not run
@@ -160,6 +167,5 @@ compare-top-eco     equal outside the four partitions, each of which holds
   need not include the new cells (x 32 to 49 um, y 18 to 28 um).
 - The top's DRC and LVS on the ECO GDS were started but are not recorded
   here.
-- Flat timing across both levels was not run on the ECO revision.
 - The extraction gives one parasitic model, so one SPEF serves both
   corners, as at the base.

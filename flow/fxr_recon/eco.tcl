@@ -392,17 +392,12 @@ global_route -end_incremental -congestion_report_file $results/eco.congestion.rp
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc $results/eco.drc.rpt -verbose 1
 
-# Rerouted nets can break the antenna rules again, so repair and route
-# until none is left.
-for {set round 0} {$round < 3} {incr round} {
-    set violations [check_antennas -report_file $results/eco.antenna.$round.rpt]
-    puts "eco: antenna round $round, $violations violations"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-        -output_drc $results/eco.drc.rpt -verbose 1
+# The kit's LEF has neither antenna rules nor a diode cell, so nothing is
+# repaired here. A violation, under another kit's rules, stops the stage.
+set violations [check_antennas -report_file $results/eco.antenna.rpt]
+puts "eco: $violations antenna violations"
+if {$violations != 0} {
+    error "$violations antenna violations after the route, see eco.antenna.rpt"
 }
 
 # ----------------------------------------------------------------------
