@@ -141,7 +141,8 @@ partition, timing   slack, electrical and clocks PASS
 partition, goals    cells added or moved 18, PASS; the two goals of the
                     specification need the bench, which was not run
 top, timing         slack, electrical, clocks and macros PASS
-top, layout         routing PASS, drc and lvs see 6
+top, layout         routing, drc (118 of 588 windows, 0 violations) and lvs
+                    PASS
 top, frozen         refused, since its start equals the final DEF, see 6
 xprop-eco           PASS on the patched RTL, and the active select without its
                     reset refused
@@ -163,9 +164,10 @@ compare-top-eco     equal outside the four partitions, each of which holds
   and the ECO top's DEF is the base top's, byte for byte. It stands as an
   open item, and ``make compare-top-eco`` compares the two GDS in its
   place.
-- The DRC deck ran on a sample of 36 windows of the partition, which
-  need not include the new cells (x 32 to 49 um, y 18 to 28 um).
-- The top's DRC and LVS on the ECO GDS were started but are not recorded
-  here.
+- The DRC deck ran on a sample of windows (36 of 84 at the partition,
+  118 of 588 at the top), which need not include the new cells (x 32 to
+  49 um, y 18 to 28 um of the partition).
+- LVS on this kit traces the GDS's metal to the cells' pins and
+  extracts no device.
 - The extraction gives one parasitic model, so one SPEF serves both
   corners, as at the base.

@@ -26,4 +26,4 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-25,cec09e0 with flow files in the working tree (reset taken at the port),fxr_recon,eco,69.0,0.0,-7.4,not reported,0,17976,2813.3,59.1,2.0,eco
 2026-12-25,32731fe (reset taken at the port buffer),fxr_recon,eco,68.4,0.0,5.7,not reported,0,17976,2813.3,59.1,2.0,eco
 2026-12-25,babbb1c (reset taken inside its buffer tree),fxr_recon,eco,69.3,0.0,5.7,not reported,0,17976,2813.3,59.1,2.0,eco
-2026-12-25,babbb1c (base top with the ECO partition's views; sign-off slack),fxr_top,eco,169.2,0.0,8.4,0,not run,28731,4178.5,67.5,2.4,eco
+2026-12-25,babbb1c (base top with the ECO partition's views; sign-off slack),fxr_top,eco,169.2,0.0,8.4,0,0,28731,4178.5,67.5,2.4,eco
