@@ -149,7 +149,7 @@ xprop-eco           PASS on the patched RTL, and the active select without its
 scan-shift-eco      PASS at both levels, partition chains of 1,000, 1,003,
                     1,000 and 1,001 flops; the base chain list refused
 compare-top-eco     equal outside the four partitions, each of which holds
-                    332,487 instances against the base's 332,335; a copy with
+                    332,509 instances against the base's 332,335; a copy with
                     one cell moved a site refused
 =================== ===========================================================
 
