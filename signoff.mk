@@ -1,22 +1,40 @@
 # ----------------------------------------------------------------------
-# signoff.mk    Sign-off of both levels and the hand-off views
+# signoff.mk    Sign-off of both levels and both revisions
 # ----------------------------------------------------------------------
 
 SIGNOFF_JOBS_RECON ?= 8
 SIGNOFF_JOBS_TOP   ?= 4
-HANDOFF            := $(B)/handoff
+SIGNOFF_CONFIGS    := fxr_recon fxr_top fxr_recon_eco fxr_top_eco
+RELEASE            := $(B)/release
 
-.PHONY: signoff signoff-fxr_recon signoff-fxr_top handoff
+.PHONY: signoff signoff-fxr_recon signoff-fxr_top release
 
-# The partition first, since the top's levels check reads its verdict.
-# The top runs alone with fewer jobs to stay within the machine's memory.
-signoff: layout
-	$(MAKE) --no-print-directory signoff-fxr_recon
-	$(MAKE) --no-print-directory signoff-fxr_top
-	$(MAKE) --no-print-directory checks
+# Base partition, base top, ECO partition and ECO top, in series: each
+# top's levels check reads its partition's report, and a top runs alone
+# with fewer jobs to stay within the machine's memory. Every step runs
+# even after a failure, so that one run shows all that is open.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: layout eco
+	@status=0; \
+	for step in $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks checks-eco; do \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-fxr_recon:
-	/usr/bin/time -v signoff run signoff/fxr_recon.toml -j $(SIGNOFF_JOBS_RECON) 2> $(B)/signoff-fxr_recon.time
+	/usr/bin/time -v signoff run signoff/fxr_recon.toml -j $(SIGNOFF_JOBS_RECON) $(SIGNOFF_FLAGS) 2> $(B)/signoff-fxr_recon.time
 
 signoff-fxr_top:
-	/usr/bin/time -v signoff run signoff/fxr_top.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top.time
+	/usr/bin/time -v signoff run signoff/fxr_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) 2> $(B)/signoff-fxr_top.time
+
+# The release bars on each configuration, after a whole make signoff at
+# the same commit, in the same order
+release:
+	@mkdir -p $(RELEASE)
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    jobs=$(SIGNOFF_JOBS_RECON); case $$config in fxr_top*) jobs=$(SIGNOFF_JOBS_TOP);; esac; \
+	    /usr/bin/time -v signoff run signoff/$$config.toml --release -j $$jobs --out $(RELEASE)/$$config \
+	        2> $(RELEASE)/$$config.time || { echo "release: $$config failed"; status=1; }; \
+	done; \
+	exit $$status
