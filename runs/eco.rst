@@ -132,7 +132,11 @@ own.
 =================== ===========================================================
 Run                 Result
 =================== ===========================================================
-partition, logic    frozen, equiv, rtl and structure PASS
+partition, logic    frozen, equiv, rtl, structure and crossings PASS
+partition, gatesim  PASS, the ECO testbench's twelve runs on the synthesized
+                    and the final netlist, from three random starts and from
+                    all ones, with the testbench as it stood in the working
+                    tree after commit 47d45be
 partition, layout   placement, routing PASS, antenna N/A (the kit has no
                     antenna rules), drc (36 of 84 windows, 0 violations), lvs,
                     grid and macros PASS
@@ -156,10 +160,10 @@ compare-top-eco     equal outside the four partitions, each of which holds
 6 Not checked
 =============
 
-- No whole sign-off run was made of either ECO configuration, so the
-  bench, gatesim, coverage, mutants, crossings, power, IR drop, levels,
-  record and fault checks are not run, and neither are the bench-based
-  goals.
+- No whole sign-off run was made of either ECO configuration. The
+  bench, coverage, mutants, power, IR drop, levels, record and fault
+  checks are not run at either level, nor the bench-based goals, and the
+  top's gatesim and crossings are not run either.
 - The top's frozen check refuses a start that equals the final layout,
   and the ECO top's DEF is the base top's, byte for byte. It stands as an
   open item, and ``make compare-top-eco`` compares the two GDS in its
