@@ -1,6 +1,6 @@
 --- a/tb/fxr_tb.sv
 +++ b/tb/fxr_tb.sv
-@@ -1601,6 +1601,8 @@
+@@ -1673,6 +1673,8 @@
      end
    endtask
  
@@ -9,7 +9,7 @@
    // ====================================================================
    // Run control
    // ====================================================================
-@@ -1676,8 +1678,10 @@
+@@ -1748,8 +1750,10 @@
        "reset_both": test_reset(1'b1, 1'b1, "reset_both");
        "buffer":     test_buffer();
        "lock":       test_lock();
@@ -34,7 +34,7 @@
        sent           = 0;
 --- a/tb/fxr_tb_eco.svh
 +++ b/tb/fxr_tb_eco.svh
-@@ -0,0 +1,680 @@
+@@ -0,0 +1,708 @@
 +// ----------------------------------------------------------------------
 +// fxr_tb_eco.svh    ECO revision runs of the top-level testbench
 +// ----------------------------------------------------------------------
@@ -192,6 +192,7 @@
 +      wait_blocks(3000, "resize");
 +      for (int p = 0; p < 4; p++) begin
 +        check_select(p, select, select, "resize switched");
++        check_status_bit(p, TX_C, select, "resize switched");
 +        check_locked(p, "resize switched");
 +      end
 +      wait_clocks(1000);
@@ -269,10 +270,12 @@
 +    logic [31:0] ignored;
 +    longint      marked;
 +
-+    // Multiframe start far enough ahead for the ring
-+    @(posedge clk);
-+    #0.2;
-+    steps       = steps_to_multiframe(p, 120);
++    // Next multiframe start, far enough ahead for the ring
++    do begin
++      @(posedge clk);
++      #0.2;
++      steps = steps_to_multiframe(p, 0);
++    end while (steps < 120);
 +    start_cycle = dmp_cycle + 2 + steps;
 +    target      = start_cycle + offset;
 +
@@ -346,7 +349,8 @@
 +    longint      start_cycle;
 +    longint      low;
 +    longint      high;
-+    int          offsets [12] = '{2, 3, 2, 1, 2, 3, 2, 2, 2, 3, 2, 1};
++    int          offsets [12] = '{2, 1, 2, 4, 2, 1, 2, 4, 2, 1, 2, 4};
++    int          aims    [2]  = '{-12, 6};
 +    int          decided [2];
 +    int          hits;
 +
@@ -418,16 +422,16 @@
 +    check_select(1, 1'b1, 1'b1, "write after a report");
 +
 +    // ------------------------------------------------------------------
-+    // Disarm between the report and the boundary, and near the boundary
++    // Disarm between the report and the boundary
 +    // ------------------------------------------------------------------
 +
++    // The write lands within ten ring cycles of the report, well ahead of
++    // the boundary about 156 cycles after it
 +    reg_write(1, CTRL, '0);
 +    select_model(0, 1'b0);
-+    reg_write(4, CTRL, '0);
-+    select_model(3, 1'b0);
 +    switched = '{default: 0};
 +    fork
-+      transport_switch(4'b1001, 1'b0);
++      transport_switch(4'b0001, 1'b0);
 +      begin
 +        while (switched[0] == 0)
 +          @(posedge clk);
@@ -437,33 +441,16 @@
 +        if (status != int'(STATUS_OK))
 +          fail($sformatf("eco cases: disarm answered %0d", status));
 +      end
-+      begin
-+        while (switched[3] == 0)
-+          @(posedge clk);
-+        do begin
-+          @(posedge ring_clk);
-+          #1.0;
-+        end while (dmp_cycle + 1 + landing_delay < switched[3] + 154);
-+        u_ring.issue(1'b1, 4, CTRL, MASK_SEL, tag);
-+        select_model(3, 1'b1, 1'b1);
-+      end
 +    join
 +    settle_outputs();
 +    check_select(0, 1'b1, 1'b1, "disarm after a report");
 +    if (feeds[0].expected.switches != 1)
 +      fail("eco cases: switch taken after a disarm");
-+    either = feeds[3].expected.open_taken;
-+    $display("  disarm near the boundary: switch %s", either ? "taken" : "cancelled");
-+    check_select(3, 1'b1, !either, "disarm near the boundary");
 +
-+    // Back to calendar A on both
++    // Back to calendar A
 +    select_model(0, 1'b0);
 +    reg_write(1, CTRL, '0);
-+    select_model(3, 1'b0);
-+    reg_write(4, CTRL, '0);
 +    wait_switch_out(0, 2, "disarm after a report");
-+    if (!either)
-+      wait_switch_out(3, 2, "disarm near the boundary");
 +    settle_outputs();
 +
 +    // ------------------------------------------------------------------
@@ -473,7 +460,8 @@
 +    // Even attempts land next to a start of the old calendar and the
 +    // transport switches one multiframe later. Odd ones land next to the
 +    // start at which the transport switches. The landing is bounded by
-+    // the block that the write marks for a parity error.
++    // the block that the write marks for a parity error. A write two
++    // cycles after an old start lands in the cycle of that start's report.
 +    decided = '{default: 0};
 +    hits    = 0;
 +    foreach (offsets[k]) begin
@@ -485,13 +473,8 @@
 +      earlier = feeds[p].expected.switches;
 +      if (k % 2 == 0) begin
 +        select_model(p, next);
-+        fork
-+          landed_write(p, next ? MASK_SEL : '0, offsets[k], start_cycle, low, high);
-+          begin
-+            wait_clocks(400);
-+            transport_switch(4'b0001 << p, next);
-+          end
-+        join
++        landed_write(p, next ? MASK_SEL : '0, offsets[k], start_cycle, low, high);
++        transport_switch(4'b0001 << p, next);
 +        wait_switch_out(p, earlier + 1, "write next to an old start");
 +        if (high - start_cycle >= 2 && low - start_cycle <= 2)
 +          hits++;
@@ -499,12 +482,11 @@
 +                 low - start_cycle, high - start_cycle);
 +      end else begin
 +        select_model(p, next, 1'b1);
++        while (steps_to_multiframe(p, 0) < 130)
++          @(posedge clk);
 +        fork
 +          landed_write(p, next ? MASK_SEL : '0, offsets[k], start_cycle, low, high);
-+          begin
-+            wait_clocks(50);
-+            transport_switch(4'b0001 << p, next);
-+          end
++          transport_switch(4'b0001 << p, next);
 +        join
 +        settle_outputs();
 +        if (feeds[p].expected.switches == earlier)
@@ -524,6 +506,52 @@
 +             decided[0], hits);
 +    if (decided[0] == 0 || decided[1] == 0)
 +      fail("eco cases: the landings did not reach both sides of the report");
++    if (hits == 0)
++      fail("eco cases: no write landed two cycles after an old start");
++
++    // ------------------------------------------------------------------
++    // Disarm near the boundary
++    // ------------------------------------------------------------------
++
++    // The boundary is not seen at the ports, so the outcome is left open
++    // and must agree with CTRL and STATUS. Two aims around the boundary,
++    // about 156 cycles after the multiframe start is sent.
++    foreach (aims[k]) begin
++      bit next;
++      int earlier;
++      next    = !feeds[3].expected.active;
++      earlier = feeds[3].expected.switches;
++      reg_write(4, CTRL, next ? MASK_SEL : '0);
++      select_model(3, next);
++      switched = '{default: 0};
++      fork
++        transport_switch(4'b1000, next);
++        begin
++          while (switched[3] == 0)
++            @(posedge clk);
++          do begin
++            @(posedge ring_clk);
++            #1.0;
++          end while (dmp_cycle + 1 + landing_delay < switched[3] + 156 + aims[k]);
++          u_ring.issue(1'b1, 4, CTRL, next ? '0 : MASK_SEL, tag);
++          select_model(3, !next, 1'b1);
++        end
++      join
++      settle_outputs();
++      either = feeds[3].expected.open_taken;
++      $display("  disarm aimed %0d cycles from the boundary: switch %s", aims[k],
++               either ? "taken" : "cancelled");
++      check_select(3, !next, either ? next : !next, "disarm near the boundary");
++
++      // Taken: the disarm armed a switch back, which is disarmed here.
++      // Cancelled: armed again, for the next report.
++      reg_write(4, CTRL, next ? MASK_SEL : '0);
++      select_model(3, next);
++      if (!either)
++        wait_switch_out(3, earlier + 1, "disarm near the boundary");
++      settle_outputs();
++      check_select(3, next, next, "disarm near the boundary");
++    end
 +
 +    // ------------------------------------------------------------------
 +    // Loss of lock and a recentre while armed
