@@ -642,9 +642,9 @@ new mask therefore applies from slot 0 of the first round after the
 multiframe-start overhead position, which is the first slot that the
 transport crunched with the new calendar. Taking the switch restarts the
 ratio divider, as a select change does in the base revision (section
-4.5). MF_NEXT is also 1 in the cycle in which the read side starts from
-IDLE, so a switch that is pending then is taken at the recorded
-multiframe start.
+4.5). MF_NEXT is also 1 ahead of the recorded multiframe start at which
+the read side leaves IDLE (section 4.3), so a switch that is pending then
+is taken there.
 
 The first read-side boundary after a report is the boundary of the
 reported block itself, because the buffer holds less than one
