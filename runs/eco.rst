@@ -140,14 +140,18 @@ partition, gatesim  PASS, the ECO testbench's twelve runs on the synthesized
 partition, layout   placement, routing PASS, antenna N/A (the kit has no
                     antenna rules), drc (36 of 84 windows, 0 violations), lvs,
                     grid and macros PASS
-flat timing         PASS, see 4
-partition, timing   slack, electrical and clocks PASS
+partition, timing   slack, electrical, clocks, corners, parasitics, sdc,
+                    constrained and exceptions PASS
+partition, size     PASS
 partition, goals    cells added or moved 18, PASS; the two goals of the
                     specification need the bench, which was not run
-top, timing         slack, electrical, clocks and macros PASS
-top, layout         routing, drc (118 of 588 windows, 0 violations) and lvs
-                    PASS
+top, logic          size, equiv, rtl, structure and crossings PASS
+top, timing         slack, electrical, clocks, corners, parasitics, sdc,
+                    constrained and exceptions PASS
+top, layout         placement, grid, macros, routing, drc (118 of 588
+                    windows, 0 violations) and lvs PASS
 top, frozen         refused, since its start equals the final DEF, see 6
+flat timing         PASS, see 4
 xprop-eco           PASS on the patched RTL, and the active select without its
                     reset refused
 scan-shift-eco      PASS at both levels, partition chains of 1,000, 1,003,
@@ -163,7 +167,7 @@ compare-top-eco     equal outside the four partitions, each of which holds
 - No whole sign-off run was made of either ECO configuration. The
   bench, coverage, mutants, power, IR drop, levels, record and fault
   checks are not run at either level, nor the bench-based goals, and the
-  top's gatesim and crossings are not run either.
+  top's gatesim is not run either.
 - The top's frozen check refuses a start that equals the final layout,
   and the ECO top's DEF is the base top's, byte for byte. It stands as an
   open item, and ``make compare-top-eco`` compares the two GDS in its
