@@ -129,7 +129,8 @@ eco-fxr_top: $(ECO_TOP)/final.gds ;
 ECO_CHECKS      := $(CHECKS)/eco
 ECO_XPROP_CASES := tests/cases/xprop/eco_cases.txt
 
-.PHONY: checks-eco checks-eco-cases xprop-eco xprop-eco-cases scan-shift-eco scan-shift-eco-cases
+.PHONY: checks-eco checks-eco-cases xprop-eco xprop-eco-cases scan-shift-eco scan-shift-eco-cases \
+        compare-top-eco compare-top-eco-case
 
 checks-eco: xprop-eco scan-shift-eco compare-top-eco
 
@@ -158,25 +159,10 @@ scan-shift-eco-cases: $(ECO_TOP)/final.gds
 	    echo "MISS  stale_chains did not finish"; tail -5 $(ECO_CHECKS)/stale_chains.log; exit 1; \
 	fi
 
-# ----------------------------------------------------------------------
-# Sign-off of the ECO revision
-# ----------------------------------------------------------------------
-
-.PHONY: signoff-fxr_recon_eco signoff-fxr_top_eco
-
-# The partition first, since the ECO top's levels check reads its report
-signoff-fxr_recon_eco:
-	/usr/bin/time -v signoff run signoff/fxr_recon_eco.toml -j $(SIGNOFF_JOBS_RECON) 2> $(B)/signoff-fxr_recon_eco.time
-
-signoff-fxr_top_eco:
-	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top_eco.time
-
 # The ECO top's GDS against the base top's: equal outside the partition,
-# and a different partition inside. The layout check of sign-off cannot
-# judge a top whose database is the base's, byte for byte.
+# and a different partition inside. Sign-off's frozen check refuses a top
+# whose database is the base's byte for byte, so this stands in for it.
 ECO_GDS_COMPARE = klayout -zz -r scripts/compare_top_gds.py -rd base=$(B)/fxr_top/final.gds -rd block=fxr_recon
-
-.PHONY: compare-top-eco compare-top-eco-case
 
 compare-top-eco: $(ECO_TOP)/final.gds
 	$(ECO_GDS_COMPARE) -rd eco=$(ECO_TOP)/final.gds
@@ -193,3 +179,16 @@ compare-top-eco-case: $(ECO_TOP)/final.gds
 	else \
 	    echo "MISS  moved_cell failed for another reason"; tail -3 $(ECO_CHECKS)/cases/moved_cell/run.log; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Sign-off of the ECO revision
+# ----------------------------------------------------------------------
+
+.PHONY: signoff-fxr_recon_eco signoff-fxr_top_eco
+
+# The partition first, since the ECO top's levels check reads its report
+signoff-fxr_recon_eco:
+	/usr/bin/time -v signoff run signoff/fxr_recon_eco.toml -j $(SIGNOFF_JOBS_RECON) 2> $(B)/signoff-fxr_recon_eco.time
+
+signoff-fxr_top_eco:
+	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top_eco.time
