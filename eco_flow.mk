@@ -170,7 +170,7 @@ compare-top-eco: $(ECO_TOP)/final.gds
 # A copy with one top-level cell moved a site must fail.
 compare-top-eco-case: $(ECO_TOP)/final.gds
 	mkdir -p $(ECO_CHECKS)/cases/moved_cell
-	klayout -zz -r tests/cases/eco/move_instance.py -rd gds=$(ECO_TOP)/final.gds -rd block=fxr_recon \
+	klayout -zz -r tests/cases/top_gds/move_instance.py -rd gds=$(ECO_TOP)/final.gds -rd block=fxr_recon \
 	    -rd output=$(ECO_CHECKS)/cases/moved_cell/final.gds
 	@if $(ECO_GDS_COMPARE) -rd eco=$(ECO_CHECKS)/cases/moved_cell/final.gds > $(ECO_CHECKS)/cases/moved_cell/run.log 2>&1; then \
 	    echo "MISS  moved_cell passed"; exit 1; \

@@ -2,7 +2,7 @@
 # move_instance.py    Copy of a top GDS with one cell moved
 # ----------------------------------------------------------------------
 
-# Run as: klayout -zz -r tests/cases/eco/move_instance.py -rd gds=GDS
+# Run as: klayout -zz -r tests/cases/top_gds/move_instance.py -rd gds=GDS
 #   -rd output=GDS -rd block=CELL
 # The first top-level instance that is not the block moves one site east.
 
