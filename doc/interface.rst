@@ -93,11 +93,16 @@ After ``rst_n`` rises, the core side of the stop reports ready within six
 A command to a core target whose header the stop samples at the first
 ``ring_clk`` edge after ``rst_n`` rises is refused, one sampled at the
 second edge may be refused, and one sampled from the third edge on is
-served. A refused command gets the answer of the order rule in section
-6.3. It is BUSY while the stop is busy, for example while the ERROR
-response of a command cut by the reset still waits for a free slot, and
-ERROR otherwise. A partition register request in the first ``clk`` cycle
-after the partition's ``rst_n`` rises is served.
+served. A command that the reset cut (section 6.3) can hold the core side
+back longer, because the core side waits until the stop has withdrawn
+its request. The stop then serves commands from the edge at which the
+next stop samples the cut command's ERROR response, and a command sampled
+one edge earlier can still be refused. A refused command gets the answer
+of the order rule in section 6.3. It is BUSY while the stop is busy, for
+example while the ERROR response of a command cut by the reset still
+waits for a free slot, and ERROR otherwise. A partition register request
+in the first ``clk`` cycle after the partition's ``rst_n`` rises is
+served.
 
 3 Block formats
 ===============

@@ -47,7 +47,8 @@ package fxr_model_pkg;
 
   // The core side is ready within six clk cycles after rst_n rises, and
   // the ring side sees it two ring_clk edges later: never at the first
-  // ring_clk edge after the rise, always from the third
+  // ring_clk edge after the rise, always from the third. A request cut by
+  // the reset can delay it until the cut command's ERROR leaves.
   localparam int          READY_EDGE_FIRST  = 2;
   localparam int          READY_EDGE_LAST   = 3;
 
