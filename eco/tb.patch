@@ -34,7 +34,7 @@
        sent           = 0;
 --- a/tb/fxr_tb_eco.svh
 +++ b/tb/fxr_tb_eco.svh
-@@ -0,0 +1,708 @@
+@@ -0,0 +1,715 @@
 +// ----------------------------------------------------------------------
 +// fxr_tb_eco.svh    ECO revision runs of the top-level testbench
 +// ----------------------------------------------------------------------
@@ -351,6 +351,8 @@
 +    longint      high;
 +    int          offsets [12] = '{2, 1, 2, 4, 2, 1, 2, 4, 2, 1, 2, 4};
 +    int          aims    [2]  = '{-12, 6};
++    string       outcome [2]  = '{"one multiframe late", "taken there"};
++    string       verdict [2]  = '{"cancelled", "taken"};
 +    int          decided [2];
 +    int          hits;
 +
@@ -492,8 +494,8 @@
 +        if (feeds[p].expected.switches == earlier)
 +          wait_switch_out(p, earlier + 1, "write next to the switching start");
 +        either = feeds[p].expected.open_taken;
-+        $display("  attempt %0d: instance %0d landed %0d to %0d after the start, switch %s", k, p,
-+                 low - start_cycle, high - start_cycle, either ? "taken there" : "one multiframe late");
++        $display("  attempt %0d: instance %0d landed %0d to %0d after the start, switch %0s", k, p,
++                 low - start_cycle, high - start_cycle, outcome[either]);
 +        if (high - start_cycle <= 2 && !either)
 +          fail($sformatf("eco cases: write landing by %0d missed the report", high - start_cycle));
 +        else if (low - start_cycle > 2 && either)
@@ -539,8 +541,8 @@
 +      join
 +      settle_outputs();
 +      either = feeds[3].expected.open_taken;
-+      $display("  disarm aimed %0d cycles from the boundary: switch %s", aims[k],
-+               either ? "taken" : "cancelled");
++      $display("  disarm aimed %0d cycles from the boundary: switch %0s", aims[k],
++               verdict[either]);
 +      check_select(3, !next, either ? next : !next, "disarm near the boundary");
 +
 +      // Taken: the disarm armed a switch back, which is disarmed here.
@@ -552,6 +554,11 @@
 +      settle_outputs();
 +      check_select(3, next, next, "disarm near the boundary");
 +    end
++
++    // Every switch so far was hitless
++    if (u_scoreboard.falls != falls)
++      fail("eco cases: alignment lost in a deferred switch");
++    reg_expect(0, TOP_REALIGN, first_realign, "REALIGN after the deferred switches");
 +
 +    // ------------------------------------------------------------------
 +    // Loss of lock and a recentre while armed
