@@ -150,6 +150,11 @@ partition, goals    cells added or moved 18 (at most 150), 5 blocks every
                     three cycles (at least 4.995), die area 7,527 um2 (at most
                     7,600), each PASS in one of these runs
 top, logic          size, equiv, rtl, structure and crossings PASS
+top, testbench      bench and gatesim PASS, 5 blocks every three cycles
+                    (goal at least 4.995), die area 55,847 um2 (goal at most
+                    56,400)
+top, power          not judged: power and drop read the partition's report of
+                    a whole ECO run, which does not exist yet
 top, timing         slack, electrical, clocks, corners, parasitics, sdc,
                     constrained and exceptions PASS
 top, layout         placement, grid, macros, routing, drc (118 of 588
@@ -169,8 +174,8 @@ compare-top-eco     equal outside the four partitions, each of which holds
 =============
 
 - No whole sign-off run was made of either ECO configuration. Coverage,
-  mutants, levels, record and faults are not run at either level, nor
-  the top's bench, gatesim, power, IR drop and bench-based goals.
+  mutants, levels, record and faults are not run at either level, and
+  the top's power and drop wait for the partition's whole run.
 - The top's frozen check refuses a start that equals the final layout,
   and the ECO top's DEF is the base top's, byte for byte. It stands as an
   open item, and ``make compare-top-eco`` compares the two GDS in its
