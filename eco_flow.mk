@@ -188,7 +188,7 @@ compare-top-eco-case: $(ECO_TOP)/final.gds
 
 # The partition first, since the ECO top's levels check reads its report
 signoff-fxr_recon_eco:
-	/usr/bin/time -v signoff run signoff/fxr_recon_eco.toml -j $(SIGNOFF_JOBS_RECON) 2> $(B)/signoff-fxr_recon_eco.time
+	/usr/bin/time -v signoff run signoff/fxr_recon_eco.toml -j $(SIGNOFF_JOBS_RECON) $(SIGNOFF_FLAGS) 2> $(B)/signoff-fxr_recon_eco.time
 
 signoff-fxr_top_eco:
-	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) 2> $(B)/signoff-fxr_top_eco.time
+	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) 2> $(B)/signoff-fxr_top_eco.time
