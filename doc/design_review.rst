@@ -207,3 +207,62 @@ and cover.
      - A depth of 256 is excluded, and EB_DEPTH is 512 or 1,024.
      - EB_DEPTH 512 and the depth cases in CI; the long bench's k1 run at
        n = 1023 holds a fill of 13 blocks for a target of 12.8: pass
+
+3 Review of the first sign-off
+==============================
+
+The first sign-off of both levels (run record of the first sign-off)
+was reviewed in the same way. Its findings are listed below with their
+fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1-1
+     - The hand-off holds the partition's LEF and Liberty but none for
+       the top, which chip integration places.
+     - serious
+     - make handoff writes the top's LEF and its Liberty at SS, TT and
+       FF from the final database, one corner a session, for both
+       revisions.
+     - make handoff-views: both levels of both revisions built, every
+       LEF pin checked against the final layout: pass
+   * - S1-2
+     - The constraints read the sign-off command's helper by an absolute
+       path for the port budgets, so the SDC in the hand-off does not
+       stand alone on another machine.
+     - serious
+     - make handoff writes a stand-alone SDC for each level, mode and
+       revision, with the budgets resolved on the final tree, and reads
+       it back in a fresh timing session against the hand-off netlist
+       and SPEF.
+     - the same slack as the project's constraints within 1 ps on every
+       port bus at SS, TT and FF (largest gap 0.90 ps), and five broken
+       SDC files refused (make handoff-cases): pass
+   * - S1-3
+     - The README explains the top's 28,731 placed cells, against an
+       estimate of 15,000, as buffers added in layout, and no run shows
+       that.
+     - moderate
+     - The routed layouts are counted by class (run record of placed
+       cells by class); the README and the plan give the measured
+       counts.
+     - 18,321 synthesized cells, 4,042 hold and delay cells and 5,307
+       repair and port buffers at the top; taps and end caps are outside
+       the count
+   * - S1-4
+     - Five of 30 mutants of the top survived the bench (bar 26): the
+       slot round counter, an SRAM read enable, the alignment's
+       multiframe-flag compare, the multiplier and the divider shifter.
+     - serious
+     - The bench gained the spacing run and stricter checks on the
+       ring, the resets and the rate word.
+     - mutant checks at commit 0af995a: top 27 of 30 (bar 26) and 17 of
+       20 in control logic (bar 14), partition 28 of 30 and 17 of 20,
+       survivors in the run record of mutants: pass
