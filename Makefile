@@ -21,6 +21,7 @@ help:
 	@echo "checks:  ci-flow equivalence equivalence-final check-floorplan check-floorplan-cases check-ci-cases"
 	@echo "ECO:     eco (both levels from the routed base), eco-fxr_recon eco-fxr_top equivalence-eco"
 	@echo "         checks-eco checks-eco-cases signoff-fxr_recon_eco signoff-fxr_top_eco"
+	@echo "         eco-src (patched sources), eco-bench eco-bench-cases (testbench on them)"
 	@echo "BUILD=$(B) THREADS=$(THREADS)"
 
 # ----------------------------------------------------------------------

@@ -27,3 +27,67 @@ $(ECO_SRC)/.applied: $(ECO_INPUTS)
 	        || { echo "eco-src: $$patch does not apply to this checkout"; exit 1; }; \
 	done
 	touch $@
+
+# ----------------------------------------------------------------------
+# Testbench on the ECO sources
+# ----------------------------------------------------------------------
+
+ECO_BENCH    := $(B)/eco/bench
+ECO_JOBS     ?= 4
+ECO_RUNS     ?= workload mixed10 mixed1 fill ring reset_core reset_ring reset_both buffer lock masks spacing \
+                resize eco_cases
+ECO_BENCH_TB := model/fxr_model_pkg.sv tb/fxr_tb_pkg.sv tb/fxr_demapper.sv tb/fxr_ring_master.sv \
+                tb/fxr_scoreboard.sv tb/fxr_tb.sv
+
+.PHONY: eco-bench eco-bench-cases eco-bench-case
+
+# $(call eco_bench_build,source_dir,out_dir)
+define eco_bench_build
+	mkdir -p $(2)
+	{ echo $(1)/sim/fakeregfile_128x64.sv; echo $(1)/tests/models/ICGx1_ASAP7_75t_L.sv; \
+	  $(call sources_of,$(1)/rtl); printf '$(1)/%s\n' $(ECO_BENCH_TB); } > $(2)/files.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(ECO_JOBS) \
+	    --x-initial unique --x-assign unique --top-module fxr_tb -I$(1)/tb -Mdir $(2)/obj -o bench \
+	    -f $(2)/files.f > $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; exit 1; }
+endef
+
+# Every run of the base bench and the ECO runs, on the ECO sources
+eco-bench: eco-src
+	$(call eco_bench_build,$(ECO_SRC),$(ECO_BENCH))
+	@failed=; for run in $(ECO_RUNS); do \
+	    log=$(ECO_BENCH)/run.$$run.log; \
+	    $(ECO_BENCH)/obj/bench +test=$$run > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "ok    $$run $$(grep -h '^FIGURE' $$log)"; \
+	    else \
+	        echo "FAIL  $$run: $$(grep -m 1 '^MISMATCH' $$log)"; failed=1; \
+	    fi; \
+	done; test -z "$$failed"
+
+# Each case is a patch on the ECO sources, named by the run that must
+# refuse it (base_select.resize.patch is refused by +test=resize).
+ECO_CASES     := $(wildcard tests/cases/eco/*.patch)
+ECO_CASE_NAME  = $(basename $(notdir $(CASE)))
+ECO_CASE_RUN   = $(lastword $(subst ., ,$(ECO_CASE_NAME)))
+ECO_CASE_DIR   = $(B)/eco/cases/$(ECO_CASE_NAME)
+
+eco-bench-cases: eco-src
+	@test -n "$(ECO_CASES)" || { echo "eco-bench-cases: no cases in tests/cases/eco"; exit 1; }
+	@for case in $(ECO_CASES); do \
+	    $(MAKE) --no-print-directory eco-bench-case CASE=$$case || exit 1; \
+	done
+
+eco-bench-case: eco-src
+	rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
+	cp -rp $(ECO_SRC) $(ECO_CASE_DIR)/src
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    -d $(ECO_CASE_DIR)/src -i $(CURDIR)/$(CASE)
+	$(call eco_bench_build,$(ECO_CASE_DIR)/src,$(ECO_CASE_DIR))
+	@log=$(ECO_CASE_DIR)/run.log; \
+	if $(ECO_CASE_DIR)/obj/bench +test=$(ECO_CASE_RUN) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "MISS  $(ECO_CASE_NAME) passed"; exit 1; \
+	elif grep -q '^BENCH FAIL' $$log && grep -q '^MISMATCH' $$log; then \
+	    echo "ok    $(ECO_CASE_NAME) refused: $$(grep -m 1 '^MISMATCH' $$log)"; \
+	else \
+	    echo "MISS  $(ECO_CASE_NAME) did not finish"; tail -5 $$log; exit 1; \
+	fi
