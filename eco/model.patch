@@ -1,6 +1,6 @@
 --- a/model/fxr_model_pkg.sv
 +++ b/model/fxr_model_pkg.sv
-@@ -403,6 +403,20 @@
+@@ -404,6 +404,20 @@
      longint      switch_matched;
      int          parity_allowance;
      int          parity_seen;
@@ -21,7 +21,7 @@
  
      function new(int stream_id, int spacing, logic [19:0] mask_a, logic [19:0] mask_b);
        this.stream_id   = stream_id;
-@@ -420,11 +434,29 @@
+@@ -421,11 +435,29 @@
        switch_pending   = 1'b0;
        parity_allowance = 0;
        parity_seen      = 0;
@@ -51,7 +51,7 @@
        if (!synced && buffered.size() > unsynced_depth)
          void'(buffered.pop_front());
      endfunction
-@@ -456,6 +488,7 @@
+@@ -457,6 +489,7 @@
            synced          = 1'b1;
            ended           = 1'b0;
            period_position = 0;
@@ -59,7 +59,7 @@
            return "";
          end
        end
-@@ -501,10 +534,26 @@
+@@ -502,10 +535,26 @@
        if (!synced)
          return "output compared before a multiframe start";
  
@@ -87,7 +87,7 @@
        if (switch_pending) begin
          predict(switch_to, alternative, alternative_takes, alternative_start);
          if (takes != alternative_takes && actual === alternative) begin
-@@ -514,6 +563,16 @@
+@@ -515,6 +564,16 @@
            expected       = alternative;
            takes          = alternative_takes;
            start          = alternative_start;
@@ -104,7 +104,7 @@
          end
        end
  
-@@ -524,6 +583,7 @@
+@@ -525,6 +584,7 @@
          if (takes && actual === ERROR_BLOCK && parity_allowance > 0) begin
            parity_allowance--;
            parity_seen++;
@@ -112,7 +112,7 @@
          end else begin
            message = $sformatf("position %0d after %0d matched: %s, expected %s",
                                period_position, matched, describe(actual), describe(expected));
-@@ -553,9 +613,125 @@
+@@ -554,9 +614,125 @@
        switch_to      = select;
      endfunction
  
@@ -238,7 +238,7 @@
    // Model self-test
    // ====================================================================
  
-@@ -652,7 +828,7 @@
+@@ -653,7 +829,7 @@
          end
        end
      end

@@ -1,6 +1,6 @@
 --- a/tb/fxr_tb.sv
 +++ b/tb/fxr_tb.sv
-@@ -1673,6 +1673,8 @@
+@@ -1713,6 +1713,8 @@
      end
    endtask
  
@@ -9,7 +9,7 @@
    // ====================================================================
    // Run control
    // ====================================================================
-@@ -1748,8 +1750,10 @@
+@@ -1788,8 +1790,10 @@
        "reset_both": test_reset(1'b1, 1'b1, "reset_both");
        "buffer":     test_buffer();
        "lock":       test_lock();
