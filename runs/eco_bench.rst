@@ -91,8 +91,10 @@ r <= p + 1 or r >= p + 3               as the fixed patch      section 8.2
 =========
 
 ``make eco-bench`` builds the testbench on the ECO sources in Verilator
-and runs the twelve base runs and the two ECO runs. At commit 0d5b4c3
-every run passed (6 min 38 s with the build, on two threads). The runs
+and runs the twelve base runs and the two ECO runs. Every run passed at
+commit 0d5b4c3 (6 min 38 s with the build, on two threads) and again at
+95b8c62, after the testbench's ring round (7 min 25 s on four threads).
+The runs
 agree with the base where section 8 leaves the behaviour alone: the
 base runs other than masks are unchanged and pass as they are.
 
