@@ -736,8 +736,8 @@ Loss of multiframe lock while armed             Pending cleared, arm kept; the r
                                                 restarts at a multiframe start found in
                                                 lock and switches there if its C bit
                                                 names the armed copy
-Breach, misplaced overhead or RECENTRE while    Pending kept; the read side restarts at a
-pending                                         later multiframe start and switches there
+RECENTRE, breach or misplace while pending      Pending kept; the read side restarts at a
+                                                later multiframe start and switches there
 Core reset while armed                          Arm and pending cleared; CTRL and STATUS
                                                 read 0 and mask A is active
 Ring reset while armed                          Arm and pending kept, and the switch goes
