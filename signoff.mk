@@ -5,7 +5,6 @@
 SIGNOFF_JOBS_RECON ?= 8
 SIGNOFF_JOBS_TOP   ?= 4
 SIGNOFF_CONFIGS    := fxr_recon fxr_top fxr_recon_eco fxr_top_eco
-RELEASE            := $(B)/release
 
 .PHONY: signoff signoff-fxr_recon signoff-fxr_top release
 
@@ -28,13 +27,13 @@ signoff-fxr_top:
 	/usr/bin/time -v signoff run signoff/fxr_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) 2> $(B)/signoff-fxr_top.time
 
 # The release bars on each configuration, after a whole make signoff at
-# the same commit, in the same order
+# the same commit and in the same order. Each run writes the level's
+# usual report, since a top's levels check reads its partition's.
 release:
-	@mkdir -p $(RELEASE)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    jobs=$(SIGNOFF_JOBS_RECON); case $$config in fxr_top*) jobs=$(SIGNOFF_JOBS_TOP);; esac; \
-	    /usr/bin/time -v signoff run signoff/$$config.toml --release -j $$jobs --out $(RELEASE)/$$config \
-	        2> $(RELEASE)/$$config.time || { echo "release: $$config failed"; status=1; }; \
+	    /usr/bin/time -v signoff run signoff/$$config.toml --release -j $$jobs \
+	        2> $(B)/release-$$config.time || { echo "release: $$config failed"; status=1; }; \
 	done; \
 	exit $$status
