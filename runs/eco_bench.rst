@@ -173,14 +173,14 @@ base rule), ``report_before_arm`` restores the first RTL patch, and
 
 The sign-off command ran with ``--only lock,design,bench,coverage,mutants``
 on copies of both configurations whose ``design`` names the ECO design
-files, from commit 0d5b4c3 with the working tree's testbench. Its figures
-are below.
+files, at commit 5bfec6f with no change in the working tree's sources
+(the ECO patches of 405efe6). Its figures are below.
 
 ============================ ================== =================== ======
 Figure                       Partition          Top                 Bar
 ============================ ================== =================== ======
 runs passed                  12 of 12           12 of 12            all
-simulation of all runs       22.1 s             19.9 s              40 s
+simulation of all runs       16.3 s             13.9 s              40 s
 lines covered                99.11 % (669/675)  99.09 % (1091/1101) 90 %
 branches covered             98.62 % (286/290)  98.40 % (491/499)   90 %
 mutants caught, all          93.3 % (28/30)     90.0 % (27/30)      85 %
@@ -189,17 +189,13 @@ FIGURE blocks_per_3_cycles   5.000 to 5.001     5.000 to 5.001      4.995
 ============================ ================== =================== ======
 
 Both checked levels passed every bar, and the verdict was SIGNOFF
-PARTIAL because the other checks were left out. The sources were the
-working tree's at the time, so ``build/eco/src`` also held the
-testbench round then in progress in ``model/`` and ``tb/``. Commit
-345edf2 then added the alignment check to eco_cases, and the bench
-alone ran again on it at both levels and passed (15.1 s of simulation
-in the partition's run, 21.1 s in the top's).
-Coverage and mutants were not run again on 345edf2.
+PARTIAL because the other checks were left out. An earlier pass at
+0d5b4c3, whose sources also held a testbench round then in progress,
+gave the same coverage and mutant figures.
 
 Mutants drawn in ``fxr_mask_select`` were all caught, at the top by
 eco_cases (``report`` stuck at 1) and in the partition by resize,
-eco_cases and fill. Every survivor lies outside the ECO change. In the
+eco_cases, fill and ring. Every survivor lies outside the ECO change. In the
 partition they are a bank write enable, ``underrun``, ``recorded_age``,
 ``mask_a_written``, ``read_run`` in the integral and a counter's clock
 enable. At the top they are an SRAM read enable, the multiplier, the
