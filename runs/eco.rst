@@ -115,7 +115,8 @@ fxr_top      ECO          169.2 20.2  295.6 11.5  338.5 8.4
 Flat timing across the ECO top and its four ECO partitions
 (``make flat-timing`` on ``build/eco`` with the sign-off parasitics of
 the two ECO runs above) gave 76.7 ps of setup at SS and 7.8 ps of hold
-at FF, as for the base within 0.1 ps.
+at FF, as for the base within 0.1 ps. The same run gave a clock
+insertion delay of 371.0 ps and a skew of 42.6 ps, as at the base.
 
 The changed registers themselves are far from both limits. On the
 flow's own extraction their worst setup slack is 560.8 ps at SS and
