@@ -467,4 +467,10 @@ EB_DEPTH of 512 blocks                    four macros a partition; 1,024 would  
 Latency trim and integral clamped to      the trim holds the latency band at low    runs/reference_compare.rst
 2^-8 emits a cycle                        slot counts
 One-cycle update kept as first written    routed timing met without restructuring   runs/reference_compare.rst
+Bench round with the spacing run and      top mutants from 25 to 27 of 30 (bar      runs/mutants.rst
+stricter checks, no design change         26), base top signed off
+ECO as a script on the routed partition,  18 cells added, none moved, clock tree    runs/eco.rst
+new flops on existing leaves and chain 1  unchanged, ECO netlist proved equal
+ECO top kept as the base top's database   top frozen item open as a sign-off tool   runs/closure.rst
+                                          limit, GDS comparison stands in
 ========================================= ========================================= ===============================
