@@ -2,9 +2,9 @@
 .. closure.rst    Clean sign-off of both levels and both revisions
 .. ----------------------------------------------------------------------
 
-=======================================
+========================================
 Closure: one clean sign-off of the block
-=======================================
+========================================
 
 1 Run
 =====
