@@ -6,11 +6,13 @@ include tools/checks.mk
 
 # CHECK_STAGE=place runs a trial on the placed levels. Such a run is
 # never a pass of flat timing or of the targets.
-CHECKS       ?= $(B)/checks
-CHECK_LEVELS ?= $(B)
-CHECK_STAGE  ?= final
-CHECK_SEED   ?= 1
-SIGNOFF_OUT  ?= build/signoff
+CHECKS         ?= $(B)/checks
+CHECK_LEVELS   ?= $(B)
+CHECK_STAGE    ?= final
+CHECK_SEED     ?= 1
+SIGNOFF_OUT    ?= build/signoff
+SIGNOFF_SUFFIX ?=
+FLOORPLANS     ?= $(CHECK_LEVELS)
 
 .PHONY: checks checks-cases flat-timing flat-timing-cases flat-timing-run-case check-targets check-targets-cases \
         xprop xprop-cases scan-shift scan-shift-cases
@@ -25,7 +27,7 @@ checks-cases: flat-timing-cases flat-timing-run-case check-targets-cases xprop-c
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py run --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS) \
-	    --signoff $(SIGNOFF_OUT) --out $(CHECKS)/flat --session "$(CHECK_SESSION)"
+	    --signoff $(SIGNOFF_OUT) --revision "$(SIGNOFF_SUFFIX)" --out $(CHECKS)/flat --session "$(CHECK_SESSION)"
 
 flat-timing-cases:
 	$(PYTHON) tests/cases/flat/cases.py $(CHECKS)/cases/flat
@@ -48,7 +50,7 @@ flat-timing-run-case:
 # ----------------------------------------------------------------------
 
 check-targets:
-	$(PYTHON) scripts/check_targets.py --levels $(CHECK_LEVELS) --stage $(CHECK_STAGE) \
+	$(PYTHON) scripts/check_targets.py --levels $(CHECK_LEVELS) --floorplans $(FLOORPLANS) --stage $(CHECK_STAGE) \
 	    --lef-dir $(PLATFORM_DIR)/lef --partition-lef $(CHECK_LEVELS)/fxr_recon/abstract/fxr_recon.lef \
 	    --flat $(CHECKS)/flat --sdc $(wildcard constraints/*.sdc) --report $(CHECKS)/targets.rpt
 

@@ -129,12 +129,20 @@ eco-fxr_top: $(ECO_TOP)/final.gds ;
 ECO_CHECKS      := $(CHECKS)/eco
 ECO_XPROP_CASES := tests/cases/xprop/eco_cases.txt
 
-.PHONY: checks-eco checks-eco-cases xprop-eco xprop-eco-cases scan-shift-eco scan-shift-eco-cases \
-        compare-top-eco compare-top-eco-case
+.PHONY: checks-eco checks-eco-cases flat-timing-eco check-targets-eco xprop-eco xprop-eco-cases \
+        scan-shift-eco scan-shift-eco-cases compare-top-eco compare-top-eco-case
 
-checks-eco: xprop-eco scan-shift-eco compare-top-eco
+checks-eco: flat-timing-eco check-targets-eco xprop-eco scan-shift-eco compare-top-eco
 
 checks-eco-cases: xprop-eco-cases scan-shift-eco-cases compare-top-eco-case equivalence-eco-case
+
+# Flat timing on the ECO sign-off's netlists and parasitics. The ECO
+# keeps the base floorplans, so the targets read those.
+flat-timing-eco: $(ECO_TOP)/final.gds
+	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) SIGNOFF_SUFFIX=_eco
+
+check-targets-eco: $(ECO_TOP)/final.gds
+	$(MAKE) --no-print-directory check-targets CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) FLOORPLANS=$(B)
 
 xprop-eco: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json

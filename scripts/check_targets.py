@@ -270,6 +270,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", required=True, help="folder that holds each level's build folder")
     parser.add_argument("--stage", default="final", choices=["final", "place"])
+    parser.add_argument("--floorplans", help="folder of each level's floorplan, if not --levels")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--flat", required=True, help="flat timing folder")
@@ -285,7 +286,7 @@ def main():
 
     designs = {}
     for level in ("fxr_recon", "fxr_top"):
-        floorplan = layout(os.path.join(args.levels, level, "floorplan.def"), results,
+        floorplan = layout(os.path.join(args.floorplans or args.levels, level, "floorplan.def"), results,
                            f"{level} floorplan", "the floorplan DEF")
         if floorplan is not None:
             check_utilization(results, level, floorplan, masters)

@@ -43,7 +43,7 @@ def choose_source(level, args, faults):
         return {"netlist": netlist, "SS": "", "FF": "", "from": "placed netlist, no parasitics"}
 
     layout = os.path.join(build, "final.def")
-    signoff = os.path.join(args.signoff, level)
+    signoff = os.path.join(args.signoff, level + args.revision)
     netlist = os.path.join(signoff, "layout", "final.v")
     spefs = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS}
     present = [path for path in [netlist] + list(spefs.values()) if os.path.isfile(path)]
@@ -304,6 +304,7 @@ def main():
     parser.add_argument("--signoff", help="folder that holds each level's sign-off output")
     parser.add_argument("--session", help="command line of one timing session, the script appended")
     parser.add_argument("--sdc-dir", default="constraints", help="folder of the top's constraints")
+    parser.add_argument("--revision", default="", help="suffix of the sign-off configurations, such as _eco")
     args = parser.parse_args()
     if args.action == "run":
         if not (args.levels and args.signoff and args.session):
