@@ -23,7 +23,23 @@
      finish_bench();
 --- a/tb/fxr_tb_pkg.sv
 +++ b/tb/fxr_tb_pkg.sv
-@@ -69,6 +69,8 @@
+@@ -43,6 +43,7 @@
+     logic [23:0]       rate_value;
+     longint            sent;
+     longint            overheads_sent;
++    longint            spoil_count;
+ 
+     function new(int stream_id, logic [31:0] seed);
+       this.stream_id = stream_id;
+@@ -58,6 +59,7 @@
+       rate_value     = RATE_NOMINAL;
+       sent           = 0;
+       overheads_sent = 0;
++      spoil_count    = -1;
+     endfunction
+ 
+     // A stream on calendar B names it in every overhead block from the first
+@@ -69,6 +71,8 @@
        expected   = new(stream_id, spacing, mask_a, mask_b);
        stream.switch_calendar(calendar);
        expected.active = calendar;
@@ -32,9 +48,18 @@
        pacer.set_rate(spacing, available_slots(mask), ppm);
        rate_value = rate_word(spacing, available_slots(mask));
        sent           = 0;
+@@ -93,6 +97,8 @@
+       for (int i = 0; i < 2; i++) begin
+         if (i < delivered) begin
+           lane[i] = stream.next_crunched();
++          if (is_overhead(lane[i]) && overhead_count(lane[i]) == spoil_count)
++            lane[i][35:32] = 4'h6;
+           expected.push(lane[i]);
+           sent++;
+           if (is_overhead(lane[i]))
 --- a/tb/fxr_tb_eco.svh
 +++ b/tb/fxr_tb_eco.svh
-@@ -0,0 +1,715 @@
+@@ -0,0 +1,959 @@
 +// ----------------------------------------------------------------------
 +// fxr_tb_eco.svh    ECO revision runs of the top-level testbench
 +// ----------------------------------------------------------------------
@@ -84,12 +109,13 @@
 +  // ====================================================================
 +
 +  // The chosen streams change calendar at their next multiframe start.
-+  // The pacer follows at once and the rate word RATE_FOLLOW cycles later.
-+  // The cycle in which the first block of the new calendar was sent is
-+  // kept for each.
++  // The pacer follows at once and the rate word RATE_FOLLOW cycles later,
++  // unless told otherwise. The cycle in which the first block of the new
++  // calendar was sent is kept for each.
 +  longint switched [4];
 +
-+  task automatic transport_switch(input bit [3:0] chosen, input bit select);
++  task automatic transport_switch(input bit [3:0] chosen, input bit select,
++                                  input int follow_delay = RATE_FOLLOW);
 +    bit [3:0] waiting;
 +    bit [3:0] sending;
 +    int       slots    [4];
@@ -107,7 +133,7 @@
 +        end else if (!waiting[p] && sending[p] && feeds[p].stream.calendar == select &&
 +                     follow[p] == 0) begin
 +          switched[p] = dmp_cycle + 1;
-+          follow[p]   = dmp_cycle + RATE_FOLLOW;
++          follow[p]   = dmp_cycle + follow_delay;
 +          slots[p]    = available_slots(feeds[p].stream.mask[select]);
 +          feeds[p].pacer.set_rate(spacing, slots[p], ppm[p]);
 +        end else if (sending[p] && follow[p] != 0 && dmp_cycle >= follow[p]) begin
@@ -156,6 +182,8 @@
 +    int          falls;
 +    int          waited;
 +    longint      least;
++    int          latency;
++    logic [23:0] window_word;
 +
 +    spacing = 1;
 +    mask_a  = '{20'h00000, 20'hAAAAA, 20'hFFF7F, 20'h00810};
@@ -167,6 +195,10 @@
 +    wait_blocks(2000, "resize");
 +    reg_read(0, TOP_REALIGN, first_realign);
 +    falls = u_scoreboard.falls;
++
++    // Rate of the old calendar of instance 1, about 280 ppm high so that
++    // RATE tells it from the word before
++    window_word = rate_word(spacing, available_slots(mask_a[1])) + 24'd1024;
 +
 +    for (int round = 0; round < 2; round++) begin
 +      bit select;
@@ -186,10 +218,46 @@
 +        while (!u_scoreboard.measuring)
 +          @(posedge clk);
 +      end
-+      transport_switch(4'b1111, select);
++
++      // In the first round instance 1 takes a rate word between the
++      // calendar change and the switch, and none after the switch until
++      // the bench sends it
++      if (round == 0) begin
++        feeds[1].rate_enable = 1'b0;
++        reg_read(2, FILL, value);
++        latency = int'(value[31:16]);
++      end
++      switched = '{default: 0};
++      fork
++        transport_switch(4'b1111, select);
++        if (round == 0)
++          window_rate(1, window_word);
++      join
 +      for (int p = 0; p < 4; p++)
 +        wait_switch_out(p, round + 1, "resize");
-+      wait_blocks(3000, "resize");
++
++      // The increment stays held from the switch, at the window word times
++      // the old ratio, which keeps the latency
++      if (round == 0) begin
++        reg_read(2, STATUS, value);
++        if (value[ACTIVE_SEL] !== 1'b1 || value[RATIO_READY] !== 1'b1 || value[RATE_HOLD] !== 1'b1)
++          fail($sformatf("resize rate word in the window: partition 1 STATUS %h after the switch",
++                         value));
++        reg_read(2, FILL, value);
++        $display("  rate word in the window: latency %0d before the resize, %0d after the switch",
++                 latency, value[31:16]);
++        if (int'(value[31:16]) > latency + 10 || int'(value[31:16]) < latency - 10)
++          fail($sformatf("resize rate word in the window: latency %0d after the switch, %0d before",
++                         value[31:16], latency));
++        feeds[1].rate_value = rate_word(spacing, available_slots(mask_b[1]));
++        feeds[1].rate_now   = 1'b1;
++        wait_clocks(60);
++        check_status_bit(1, RATE_HOLD, 1'b0, "resize rate word after the window");
++        feeds[1].rate_enable = 1'b1;
++        check_rate(1, "resize rate word after the window");
++      end else begin
++        wait_blocks(3000, "resize");
++      end
 +      for (int p = 0; p < 4; p++) begin
 +        check_select(p, select, select, "resize switched");
 +        check_status_bit(p, TX_C, select, "resize switched");
@@ -224,6 +292,69 @@
 +      for (int address = BREACH; address <= MISPLACE; address++)
 +        reg_expect(p + 1, address, '0, "counter after the resizes");
 +    end
++
++    // ------------------------------------------------------------------
++    // Resize with nothing armed
++    // ------------------------------------------------------------------
++
++    // The transport of instance 0 moves from 20 to 10 slots for one
++    // multiframe with nothing armed. The output keeps mask A, so the first
++    // overhead position after the change takes a data block. Lock holds,
++    // MISPLACE counts once and the read side restarts at the start at which
++    // the transport returns to calendar A, whose rate word comes with it.
++    begin
++      logic [31:0] misplaces;
++      logic [31:0] losses;
++
++      reg_read(1, MISPLACE, misplaces);
++      reg_read(1, LOCK_LOSS, losses);
++      falls = u_scoreboard.falls;
++      transport_switch(4'b0001, 1'b1);
++      waited = 0;
++      while (u_scoreboard.falls == falls && waited < 2000) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (u_scoreboard.falls == falls)
++        fail("resize with nothing armed: alignment held");
++      feeds[0].expected.discard_until(feeds[0].expected.pushed);
++
++      check_select(0, 1'b0, 1'b0, "resize with nothing armed");
++      reg_read(1, STATUS, value);
++      if (value[FRAME_LOCK] !== 1'b1 || value[MF_LOCK] !== 1'b1 || value[RX_C] !== 1'b1)
++        fail($sformatf("resize with nothing armed: partition 0 STATUS %h on calendar B", value));
++      reg_expect(1, MISPLACE, misplaces + 1, "MISPLACE on calendar B with nothing armed");
++
++      transport_switch(4'b0001, 1'b0, 1);
++      wait_aligned(50000, "resize with nothing armed");
++      wait_blocks(2000, "resize with nothing armed");
++      check_select(0, 1'b0, 1'b0, "resize with nothing armed, back on A");
++      check_status_bit(0, TX_C, 1'b0, "resize with nothing armed, back on A");
++      check_locked(0, "resize with nothing armed, back on A");
++      check_fill(0, "resize with nothing armed, back on A");
++      reg_expect(1, MISPLACE, misplaces + 1, "MISPLACE back on calendar A");
++      reg_expect(1, LOCK_LOSS, losses, "LOCK_LOSS after a resize with nothing armed");
++      if (feeds[0].expected.switches != 2)
++        fail("resize with nothing armed: instance 0 switched");
++    end
++  endtask
++
++  // A rate word 40 cycles after the first block of the new calendar, well
++  // ahead of the switch at the output about 150 cycles after it
++  task automatic window_rate(input int p, input logic [23:0] word);
++    logic [31:0] value;
++    while (switched[p] == 0)
++      @(posedge clk);
++    while (dmp_cycle < switched[p] + 40)
++      @(posedge clk);
++    feeds[p].rate_value = word;
++    feeds[p].rate_now   = 1'b1;
++    wait_clocks(4);
++    reg_read(p + 1, STATUS, value);
++    if (value[ACTIVE_SEL] !== !feeds[p].stream.calendar)
++      fail($sformatf("rate word in the window: partition %0d STATUS %h, switched before the word",
++                     p, value));
++    reg_expect(p + 1, RATE, 32'(word), "RATE after a word in the window");
 +  endtask
 +
 +  // ====================================================================
@@ -561,6 +692,135 @@
 +    reg_expect(0, TOP_REALIGN, first_realign, "REALIGN after the deferred switches");
 +
 +    // ------------------------------------------------------------------
++    // Breach and misplaced overhead while pending
++    // ------------------------------------------------------------------
++
++    // The transports of instances 0 and 3 switch at their next multiframe
++    // start, which reports the armed switch. Instance 0 then bursts past
++    // the high limit, and instance 3 meets a spoiled overhead block at
++    // index 250 of the multiframe before, both ahead of the boundary. Each
++    // read side restarts at the following start and switches there.
++    begin
++      int          chosen  [2] = '{0, 3};
++      string       what    [2] = '{"breach while pending", "misplace while pending"};
++      bit          next    [4];
++      int          earlier [4];
++      longint      mark    [4];
++      longint      restart [4];
++      logic [31:0] breaches;
++      logic [31:0] misplaces;
++      int          steps;
++      int          waited;
++
++      foreach (chosen[k]) begin
++        int p;
++        p          = chosen[k];
++        next[p]    = !feeds[p].expected.active;
++        earlier[p] = feeds[p].expected.switches;
++        reg_write(p + 1, CTRL, next[p] ? MASK_SEL : '0);
++        select_model(p, next[p]);
++      end
++      reg_read(1, BREACH, breaches);
++      reg_read(4, MISPLACE, misplaces);
++      falls = u_scoreboard.falls;
++
++      // The burst starts about 840 blocks ahead of the start, so that the
++      // fill passes 504 blocks some 130 cycles after the report and about
++      // 160 cycles ahead of the boundary
++      @(posedge clk);
++      #0.2;
++      steps = steps_to_multiframe(0, 0);
++      if (steps < 620) begin
++        wait_clocks(steps + 20);
++        #0.2;
++        steps = steps_to_multiframe(0, 0);
++      end
++      wait_clocks(steps - 600);
++      do begin
++        @(posedge clk);
++        #0.2;
++      end while (steps_to_multiframe(0, 0) > 557);
++      feeds[0].pacer.burst_left = 700;
++
++      // Overhead count of each start that reports, and of the start one
++      // multiframe later at which the read side restarts
++      foreach (chosen[k]) begin
++        int p;
++        p          = chosen[k];
++        restart[p] = (feeds[p].stream.overheads + OH_PER_MULTIFRAME - 1) / OH_PER_MULTIFRAME *
++                     OH_PER_MULTIFRAME + OH_PER_MULTIFRAME;
++      end
++      if (feeds[3].stream.overheads > restart[3] - OH_PER_MULTIFRAME - 6)
++        fail("eco cases: instance 3 past the overhead block to spoil");
++      feeds[3].spoil_count = restart[3] - OH_PER_MULTIFRAME - 6;
++
++      // Instance 0 keeps its pacer, so that the demapper idles after the
++      // burst and its stream returns to its own skew. The slot count and the
++      // rate word stay as they are.
++      switched = '{default: 0};
++      fork
++        begin
++          while (feeds[0].stream.overheads % OH_PER_MULTIFRAME != 0) begin
++            @(posedge clk);
++            #0.2;
++          end
++          feeds[0].stream.switch_calendar(next[0]);
++          while (feeds[0].stream.calendar != next[0])
++            @(posedge clk);
++          switched[0] = dmp_cycle;
++          wait_clocks(20);
++          mark[0] = feeds[0].expected.pushed;
++        end
++        transport_switch(4'b1000, next[3]);
++        begin
++          while (switched[3] == 0)
++            @(posedge clk);
++          wait_clocks(20);
++          mark[3] = feeds[3].expected.pushed;
++        end
++      join
++
++      // Stale blocks go once the group has fallen and both events are past
++      waited = 0;
++      while (u_scoreboard.falls == falls && waited < 1000) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (u_scoreboard.falls == falls)
++        fail("eco cases: alignment held through a breach and a misplace while pending");
++      $display("  breach while pending: group fell %0d cycles after the start",
++               u_scoreboard.fall_cycle - switched[0]);
++      wait_clocks(300);
++      foreach (chosen[k])
++        feeds[chosen[k]].expected.discard_until(mark[chosen[k]]);
++      feeds[3].spoil_count = -1;
++      reg_expect(1, BREACH, breaches + 1, "BREACH after a burst while pending");
++      reg_expect(4, MISPLACE, misplaces + 1, "MISPLACE after a spoiled overhead while pending");
++      foreach (chosen[k])
++        check_select(chosen[k], next[chosen[k]], !next[chosen[k]], what[k]);
++
++      // The group captures the multiframe after the restart, so the switch
++      // at the restart is read from STATUS, some 30 overhead periods into it
++      foreach (chosen[k]) begin
++        int p;
++        p = chosen[k];
++        while (feeds[p].stream.overheads < restart[p] + 30)
++          @(posedge clk);
++        reg_read(p + 1, STATUS, value);
++        if (value[OUT_LOCKED] !== 1'b1 || value[ACTIVE_SEL] !== next[p])
++          fail($sformatf("%s: partition %0d STATUS %h after the restart, ACTIVE_SEL expected %b",
++                         what[k], p, value, next[p]));
++      end
++
++      wait_aligned(50000, "eco cases after a breach and a misplace");
++      foreach (chosen[k])
++        wait_switch_out(chosen[k], earlier[chosen[k]] + 1, what[k]);
++      wait_blocks(2000, "eco cases after a breach and a misplace");
++      foreach (chosen[k])
++        check_select(chosen[k], next[chosen[k]], next[chosen[k]], what[k]);
++    end
++
++    // ------------------------------------------------------------------
 +    // Loss of lock and a recentre while armed
 +    // ------------------------------------------------------------------
 +
@@ -585,8 +845,9 @@
 +    // Instance 2 recentres after the report and before its boundary, and
 +    // switches where the read side restarts
 +    begin
-+      bit next;
-+      int earlier;
++      bit     next;
++      int     earlier;
++      longint restart;
 +      next    = !feeds[2].expected.active;
 +      earlier = feeds[2].expected.switches;
 +      reg_write(3, CTRL, next ? MASK_SEL : '0);
@@ -597,11 +858,19 @@
 +        begin
 +          while (switched[2] == 0)
 +            @(posedge clk);
-+          mark = feeds[2].expected.pushed;
++          mark    = feeds[2].expected.pushed;
++          restart = feeds[2].stream.overheads / OH_PER_MULTIFRAME * OH_PER_MULTIFRAME +
++                    OH_PER_MULTIFRAME;
 +          reg_write(3, CTRL, RECENTRE | (next ? MASK_SEL : '0));
 +          feeds[2].expected.discard_until(mark);
 +        end
 +      join
++      while (feeds[2].stream.overheads < restart + 30)
++        @(posedge clk);
++      reg_read(3, STATUS, value);
++      if (value[OUT_LOCKED] !== 1'b1 || value[ACTIVE_SEL] !== next)
++        fail($sformatf("recentre while armed: partition 2 STATUS %h after the restart, %s %b",
++                       value, "ACTIVE_SEL expected", next));
 +      wait_aligned(50000, "eco cases after a recentre");
 +      wait_switch_out(2, earlier + 1, "recentre while armed");
 +      wait_blocks(2000, "eco cases after a recentre");
