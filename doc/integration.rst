@@ -313,8 +313,9 @@ both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
 timed with the functional constraints. The scan shift check of
 ``make checks`` flushed all 20 chains of the base netlists in 2,026
 cycles (SCAN SHIFT PASS, longest chain 1,770). The ECO partition's
-three new flops sit in chain 1 of each partition, and a flush of the
-ECO revision's chains is not recorded (not measured).
+three new flops sit in chain 1 of each partition, which grows to 1,003
+flops, and the same check flushed every chain of the ECO netlists
+(SCAN SHIFT PASS, run record of the closure).
 
 7 Power
 =======
@@ -404,7 +405,7 @@ Active select changes            at the write                      at the first 
 STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in the cycle after the
                                                                    boundary (STATUS.MF_NEXT = 1)
 Write of the active copy         no change                         disarms a pending switch
-Partition cells                  17,959 placed                     18 added, 1 removed, 37 nets
+Partition cells                  17,959 placed                     18 added, 1 removed, 46 nets
                                                                    rerouted (3 flops in chain 1)
 ================================ ================================= ===================================
 
@@ -419,9 +420,11 @@ partition's ECO figures come from the ECO stage's report (``make eco``).
 
 The following items were not run or not judged for the hand-off:
 
-- The ECO revision has no recorded sign-off run, and no recorded scan
-  flush. Its figures in this document are those of the ECO stage and of
-  ``make handoff``.
+- The ECO top is not signed off. Sign-off's frozen check refuses a top
+  whose database is the base top's byte for byte, so that item stays
+  open (``signoff/pending``), and a comparison of the two top GDS files
+  (``make compare-top-eco``) stands in for it. Every other check of the
+  ECO top passed (run record of the closure).
 - The top's timing models leave out the timing exceptions with ``-to``
   (the ring crossings), so the models may be tighter than the block.
   The models were not compared with flat timing of the block.
@@ -435,8 +438,6 @@ The following items were not run or not judged for the hand-off:
 - The LEF views' pins were compared with the final DEF, not with the
   GDS, and their obstructions were not checked. The merged GDS of the
   ECO top was not run through DRC or LVS.
-- The top's sign-off is OPEN on its mutant score (25 of 30 against 26),
-  so the block is not signed off (``signoff/pending``).
 - Clock slew is not limited by any SDC, so none is handed over.
 
 11 Closure decisions

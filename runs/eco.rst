@@ -117,6 +117,8 @@ Flat timing across the ECO top and its four ECO partitions
 the two ECO runs above) gave 76.7 ps of setup at SS and 7.8 ps of hold
 at FF, as for the base within 0.1 ps. The same run gave a clock
 insertion delay of 371.0 ps and a skew of 42.6 ps, as at the base.
+``make signoff`` now runs the same check on the ECO revision
+(``flat-timing-eco``), with the targets (run record of the closure).
 
 The changed registers themselves are far from both limits. On the
 flow's own extraction their worst setup slack is 560.8 ps at SS and
@@ -174,16 +176,19 @@ compare-top-eco     equal outside the four partitions, each of which holds
 6 Not checked
 =============
 
-- No whole sign-off run was made of either ECO configuration. Coverage,
-  mutants, levels, record and faults are not run at either level, and
-  the top's power and drop wait for the partition's whole run.
+- No whole sign-off run was made of either ECO configuration in this
+  round. They were made later, in the clean sign-off (run record of the
+  closure), where every check but the top's frozen one passed.
 - The top's frozen check refuses a start that equals the final layout,
   and the ECO top's DEF is the base top's, byte for byte. It stands as an
   open item, and ``make compare-top-eco`` compares the two GDS in its
   place.
 - The DRC deck ran on a sample of windows (36 of 84 at the partition,
   118 of 588 at the top), which need not include the new cells (x 32 to
-  49 um, y 18 to 28 um of the partition).
+  49 um, y 18 to 28 um of the partition). Two more draws on the
+  partition passed later, and one of them held all 18 new cells (run
+  record of the closure, section 6). The top's windows were not
+  searched.
 - LVS on this kit traces the GDS's metal to the cells' pins and
   extracts no device.
 - The extraction gives one parasitic model, so one SPEF serves both
