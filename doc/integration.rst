@@ -415,6 +415,22 @@ at which the crunched stream changed calendar, so a resize of the
 transport is hitless (the interface specification, section 8.3). The
 partition's ECO figures come from the ECO stage's report (``make eco``).
 
+Both revisions are released in release 1.0, built from commit 4cd4037
+(the ECO revision by ``make eco`` from the same commit). They are listed
+below with their sign-off state from the clean sign-off at that commit
+(run record of the closure).
+
+========== ================= ================================== =====================================
+Revision   Commit            At the registers                   Sign-off
+========== ================= ================================== =====================================
+base       4cd4037           the A/B calendar mask switch at    signed off at both levels
+                             the register write
+ECO        4cd4037, patches  the switch deferred to the         partition signed off; top not signed
+           in ``eco/``       multiframe at which the transport  off, its frozen check open as a fault
+                             changes calendar (the interface    of the sign-off command
+                             specification, section 8)
+========== ================= ================================== =====================================
+
 10 Not checked
 ==============
 
@@ -425,6 +441,19 @@ The following items were not run or not judged for the hand-off:
   open (``signoff/pending``), and a comparison of the two top GDS files
   (``make compare-top-eco``) stands in for it. Every other check of the
   ECO top passed (run record of the closure).
+- Sign-off's rtl check rests part of each partition's compare points on
+  random runs rather than proof. At the base partition 193 of 12,757
+  compare points rest on 20,000 random cycles, and 3,808 of 4,001
+  registers' next states were proved equal to the RTL. At the ECO
+  partition the figures are 188 of 12,766 points, and 3,816 of 4,004
+  registers proved. The unproved registers lie in the output assembler
+  (``u_assembler.out_block``, 49 at the base and 43 at the ECO), the
+  phase generator's multiplier (107), ``u_period`` (33) and the buffer
+  and input stage (4 and 5). The 64 random runs of 20,000 cycles found
+  no difference at either partition. Sign-off's equiv check proves every
+  register of each final netlist, and every output but the scan outputs,
+  equal to the netlist synthesized from the same RTL, with ``scan_en``
+  at 0 as in the rtl check (clean sign-off at 4cd4037).
 - The top's timing models leave out the timing exceptions with ``-to``
   (the ring crossings), so the models may be tighter than the block.
   The models were not compared with flat timing of the block.

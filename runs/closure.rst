@@ -178,9 +178,11 @@ fxr_top_eco     37 min 44 s 6.9 GB        SIGNOFF FAIL: 30 passed, frozen failed
                                           --release allows no open item
 =============== =========== ============= =================================================
 
-Release 1.0 therefore stands at commit 4cd4037 for the base revision at
-both levels and for the ECO partition. It is not complete, because the
-ECO top's frozen item cannot pass with this sign-off command.
+The release bars therefore passed at commit 4cd4037 for the base
+revision at both levels and for the ECO partition. The ECO top failed
+them on its frozen item alone, which cannot pass with this sign-off
+command (section 4). Release 1.0 is made with that item listed (run
+record of release 1.0).
 
 6 Other draws of the DRC windows
 ================================

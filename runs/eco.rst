@@ -89,11 +89,14 @@ cycles, ``scan_en`` held at 0, scan outputs removed)::
 
 Against the unpatched RTL, the same netlist was refused
 (``make equivalence-eco-case``), with the first suspect at
-``u_assembler.out_block[0]``. Sign-off's equiv check proved all 4,004
-registers of the ECO netlist equal to the resynthesized patched RTL,
-and its rtl check proved 3,899 of 4,004 registers against the RTL and
-took the other 105 compare points from 64 random runs of 20,000 cycles,
-as at the base (106 points).
+``u_assembler.out_block[0]``. In the clean ``make signoff`` at 4cd4037
+(run record of the closure), sign-off's equiv check proved all 4,004
+registers of the ECO netlist equal to the resynthesized patched RTL. Its
+rtl check proved the next states of 3,816 of 4,004 registers equal to
+the RTL, and 188 of 12,766 compare points rested on 20,000 random
+cycles instead, with no difference in 64 random runs. At the base
+partition the same run proved 3,808 of 4,001 registers, and 193 of
+12,757 compare points rested on random cycles.
 
 4 Timing
 ========

@@ -37,3 +37,4 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-25,4cd4037 (clean make signoff; sign-off slack),fxr_top,signoff,169.2,0.0,8.4,0,0,28731,4178.5,67.5,2.4,closure
 2026-12-25,4cd4037 (clean make signoff; sign-off slack),fxr_recon_eco,signoff,76.8,0.0,7.6,0,0,17976,2813.3,59.1,2.0,closure
 2026-12-25,4cd4037 (clean make signoff; sign-off slack),fxr_top_eco,signoff,169.2,0.0,8.4,0,0,28731,4178.5,67.5,2.4,closure
+2026-12-25,4cd4037 (release 1.0),block,release,,,,,,,,,,release_1_0
