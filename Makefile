@@ -46,6 +46,9 @@ CHECK_LEFS_fxr_top := $(BLOCK_LEFS_fxr_top)
 
 FLOW_COMMON        := flow/lib.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
+# The top's setup holds the repair to the sign-off limits by a hook.
+SETUP_HOOKS_fxr_top := tools/hooks/repair_scope.tcl
+
 # ----------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------
@@ -80,7 +83,7 @@ synth-%: $(B)/%/synth.v
 # ----------------------------------------------------------------------
 
 $(B)/%/floorplan.sum: FORCE $(B)/%/synth.v
-	$(call stamp,$@,$(B)/$*/synth.v $(FLOW_COMMON) $(SDC_$*) flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl $(BLOCK_LIBS_$*) $(BLOCK_LEFS_$*),)
+	$(call stamp,$@,$(B)/$*/synth.v $(FLOW_COMMON) $(SDC_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl $(BLOCK_LIBS_$*) $(BLOCK_LEFS_$*),)
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.sum
 	rm -f $(B)/$*/figures.txt
@@ -93,7 +96,7 @@ floorplan-%: $(B)/%/floorplan.odb ;
 # ----------------------------------------------------------------------
 
 $(B)/%/place.sum: FORCE $(B)/%/floorplan.odb
-	$(call stamp,$@,$(B)/$*/floorplan.odb $(FLOW_COMMON) $(SDC_$*) flow/$*/setup.tcl flow/$*/place.tcl,)
+	$(call stamp,$@,$(B)/$*/floorplan.odb $(FLOW_COMMON) $(SDC_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/place.tcl,)
 
 $(B)/%/place.odb: $(B)/%/place.sum
 	$(call layout,flow/$*/place.tcl,$(B)/$*,place)
@@ -109,14 +112,14 @@ place: place-fxr_top
 # $(call staged,stage,previous,more inputs)
 define staged
 $(B)/%/$(1).sum: FORCE $(B)/%/$(2).odb
-	$$(call stamp,$$@,$(B)/$$*/$(2).odb $(FLOW_COMMON) $(3) $$(SDC_$$*) $$(BLOCK_VIEWS_$$*) flow/$$*/setup.tcl flow/$$*/$(1).tcl,)
+	$$(call stamp,$$@,$(B)/$$*/$(2).odb $(FLOW_COMMON) $(3) $$(SDC_$$*) $$(BLOCK_VIEWS_$$*) $$(SETUP_HOOKS_$$*) flow/$$*/setup.tcl flow/$$*/$(1).tcl,)
 
 $(B)/%/$(1).odb: $(B)/%/$(1).sum
 	$$(call layout,flow/$$*/$(1).tcl,$(B)/$$*,$(1))
 endef
 
 $(eval $(call staged,clock,place,flow/sram_clocks.tcl tools/hooks/clock_tree.tcl))
-$(eval $(call staged,global,clock,))
+$(eval $(call staged,global,clock,tools/hooks/hold_repair.tcl))
 $(eval $(call staged,route,global,))
 
 clock-%: $(B)/%/clock.odb ;
@@ -140,7 +143,7 @@ GDS_EMPTY          := fakeregfile_*
 BLOCK_GDS_fxr_top  := $(B)/fxr_recon/final.gds
 
 $(B)/%/final.sum: FORCE $(B)/%/route.odb
-	$(call stamp,$@,$(B)/$*/route.odb $(FLOW_COMMON) $(SDC_$*) $(BLOCK_VIEWS_$*) $(BLOCK_GDS_$*) flow/$*/setup.tcl flow/$*/finish.tcl flow/stream.py,)
+	$(call stamp,$@,$(B)/$*/route.odb $(FLOW_COMMON) $(SDC_$*) $(BLOCK_VIEWS_$*) $(BLOCK_GDS_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/finish.tcl flow/stream.py,)
 
 $(B)/%/final.gds: $(B)/%/final.sum
 	$(call layout,flow/$*/finish.tcl,$(B)/$*,finish)
@@ -239,3 +242,4 @@ include compare.mk
 include eco.mk
 include eco_flow.mk
 include handoff.mk
+include recovery.mk

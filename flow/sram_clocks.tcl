@@ -72,11 +72,17 @@ dict for {name pins} $pins_by_sram {
     if {$best eq ""} {
         error "no leaf buffer of the tree for $name"
     }
-    # Feed one level above the leaf where there is one: the long feed wire
-    # and the 50 fF of the pins cost about a level's delay.
-    set feed   [[$best findITerm A] getNet]
-    set driver [net_driver $feed]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    # Feed two levels above the leaf where the tree has them. The long feed
+    # wire and the 50 fF of the pins cost about a level's delay, so the
+    # SRAM is clocked about one level ahead of its registers. That buys the
+    # hold that its inputs need (50 ps) out of write-path setup, which has
+    # over 600 ps in hand.
+    set feed [[$best findITerm A] getNet]
+    foreach step {1 2} {
+        set driver [net_driver $feed]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
         set feed [[[$driver getInst] findITerm A] getNet]
     }
 

@@ -60,14 +60,10 @@ report_cts -out_file $results/clock.cts.rpt
 # Repair
 # ----------------------------------------------------------------------
 
-# Hold is repaired with 12 ps in hand at both corners, since hold inside
-# the partition reads 4 to 6 ps worse in flat timing at the top. Each
-# SRAM input needs 50 ps of hold, so the LVT delay cells are freed for
-# it; they take a third of the buffers that plain ones would.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+# Hold is repaired once, at global route, where the wires are nearer
+# the final ones.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement

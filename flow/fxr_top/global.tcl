@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source flow/fxr_top/setup.tcl
 
 set_wire_rc -clock -layer M5
+
+# The LVT delay cells are freed for hold repair. They take a third of the
+# buffers that plain ones would.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------
@@ -34,7 +37,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+
+# Hold is repaired with 8 ps in hand at both corners. In release 1.0
+# sign-off read the worst hold end 4.1 ps below the repair's target, and
+# flat timing 0.1 ps below that, so 8 ps leaves about 4 ps at sign-off.
+set hold_margin 8
+source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/global.congestion.repair.rpt
 global_connect

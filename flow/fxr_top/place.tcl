@@ -9,7 +9,11 @@ source flow/fxr_top/setup.tcl
 # First placement
 # ----------------------------------------------------------------------
 
-global_placement -timing_driven -virtual_cts -density 0.62
+# Timing-driven placement leaves the netlist alone. Its repair passes run
+# while the cells still overlap, and in release 1.0 they left 3,361
+# buffers in a top that met setup by 186 ps after placement. The repair
+# after placement buffers what the spread cells need.
+global_placement -timing_driven -virtual_cts -density 0.62 -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------
 # Scan chains
@@ -20,7 +24,7 @@ global_placement -timing_driven -virtual_cts -density 0.62
 set scan_chains {{clk 16} {clk 17} {clk 18} {ring_clk 19}}
 source flow/scan_stitch.tcl
 
-global_placement -incremental -timing_driven -virtual_cts -density 0.62
+global_placement -incremental -timing_driven -virtual_cts -density 0.62 -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------
 # Repair

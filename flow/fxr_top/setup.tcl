@@ -29,3 +29,4 @@ free_scan_enable
 
 source $platform/setRC.tcl
 set_flow_dont_use
+source $::env(LAYOUT_HOOKS)/repair_scope.tcl
