@@ -19,6 +19,7 @@ help:
 	@echo "         abstract-fxr_recon (from the routed partition), place (the top on it)"
 	@echo "         layout (both levels to GDS), images, power-sources"
 	@echo "checks:  ci-flow equivalence equivalence-final check-floorplan check-floorplan-cases check-ci-cases"
+	@echo "         recovery-map (hold cells, repair buffers and power by class)"
 	@echo "ECO:     eco (both levels from the routed base), eco-fxr_recon eco-fxr_top equivalence-eco"
 	@echo "         checks-eco checks-eco-cases signoff-fxr_recon_eco signoff-fxr_top_eco"
 	@echo "         eco-src (patched sources), eco-bench eco-bench-cases (testbench on them)"

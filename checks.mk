@@ -52,7 +52,8 @@ flat-timing-run-case:
 check-targets:
 	$(PYTHON) scripts/check_targets.py --levels $(CHECK_LEVELS) --floorplans $(FLOORPLANS) --stage $(CHECK_STAGE) \
 	    --lef-dir $(PLATFORM_DIR)/lef --partition-lef $(CHECK_LEVELS)/fxr_recon/abstract/fxr_recon.lef \
-	    --flat $(CHECKS)/flat --sdc $(wildcard constraints/*.sdc) --report $(CHECKS)/targets.rpt
+	    --flat $(CHECKS)/flat --sdc $(wildcard constraints/*.sdc) --signoff $(SIGNOFF_OUT) \
+	    --signoff-suffix "$(SIGNOFF_SUFFIX)" --report $(CHECKS)/targets.rpt
 
 check-targets-cases:
 	$(PYTHON) tests/cases/targets/cases.py $(CHECKS)/cases/targets $(PLATFORM_DIR)/lef

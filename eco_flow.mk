@@ -142,7 +142,7 @@ flat-timing-eco: $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) SIGNOFF_SUFFIX=_eco
 
 check-targets-eco: $(ECO_TOP)/final.gds
-	$(MAKE) --no-print-directory check-targets CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) FLOORPLANS=$(B)
+	$(MAKE) --no-print-directory check-targets CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) FLOORPLANS=$(B) SIGNOFF_SUFFIX=_eco
 
 xprop-eco: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json

@@ -6,6 +6,7 @@
 import argparse
 import csv
 import glob
+import json
 import os
 import re
 import sys
@@ -27,6 +28,13 @@ SLVT_MAX = 35.0
 INSERTION_MAX = 600.0
 SKEW_MAX = 100.0
 PARTITIONS = 4
+
+# Goals of the hold, buffer and power recovery, for the whole block
+HOLD_CELLS_MAX = 6500
+TOP_REPAIR_BUFFERS_MAX = 2000
+STANDARD_POWER_MAX = 28.5       # mW, sign-off power less macro power
+HOLD_PREFIX = "hold"
+REPAIR_PREFIXES = ("rebuffer", "load_slew", "max_length", "max_cap", "split", "wire")
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
@@ -165,6 +173,49 @@ def check_slvt(results, designs):
 
 
 # ----------------------------------------------------------------------
+# Hold cells, repair buffers and standard-cell power
+# ----------------------------------------------------------------------
+
+def check_recovery_cells(results, designs):
+    if set(designs) != {"fxr_recon", "fxr_top"}:
+        results.missing("block hold and delay cells", "layout of a level", f"at most {HOLD_CELLS_MAX}")
+        results.missing("fxr_top repair buffers", "top layout", f"at most {TOP_REPAIR_BUFFERS_MAX}")
+        return
+    holds = {level: sum(name.startswith(HOLD_PREFIX) for name in design["components"])
+             for level, design in designs.items()}
+    block = PARTITIONS * holds["fxr_recon"] + holds["fxr_top"]
+    results.judge("block hold and delay cells", f"{block} ({PARTITIONS} x {holds['fxr_recon']} + {holds['fxr_top']})",
+                  f"at most {HOLD_CELLS_MAX}", block <= HOLD_CELLS_MAX)
+    repair = sum(name.startswith(REPAIR_PREFIXES) for name in designs["fxr_top"]["components"])
+    results.judge("fxr_top repair buffers", f"{repair} besides port buffers", f"at most {TOP_REPAIR_BUFFERS_MAX}",
+                  repair <= TOP_REPAIR_BUFFERS_MAX)
+
+
+def standard_power(results, signoff, suffix, level):
+    path = os.path.join(signoff, level + suffix, "report.json")
+    if not os.path.isfile(path):
+        results.missing(f"{level} standard-cell power", path, "a sign-off report with power")
+        return None
+    with open(path) as report:
+        figures = json.load(report).get("checks", {}).get("power", {}).get("figures", {})
+    try:
+        return figures["power_mw"]["value"] - figures["macro_power_mw"]["value"]
+    except (KeyError, TypeError):
+        results.missing(f"{level} standard-cell power", f"power figures in {path}", "power_mw and macro_power_mw")
+        return None
+
+
+def check_power(results, signoff, suffix):
+    powers = {level: standard_power(results, signoff, suffix, level) for level in ("fxr_recon", "fxr_top")}
+    if None in powers.values():
+        return
+    block = PARTITIONS * powers["fxr_recon"] + powers["fxr_top"]
+    results.judge("block standard-cell power",
+                  f"{block:.2f} mW ({PARTITIONS} x {powers['fxr_recon']:.2f} + {powers['fxr_top']:.2f})",
+                  f"at most {STANDARD_POWER_MAX} mW", block <= STANDARD_POWER_MAX)
+
+
+# ----------------------------------------------------------------------
 # Clock figures from flat timing
 # ----------------------------------------------------------------------
 
@@ -275,6 +326,8 @@ def main():
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--flat", required=True, help="flat timing folder")
     parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--signoff", help="sign-off output folder, for the power of each level")
+    parser.add_argument("--signoff-suffix", default="", help="suffix of each level's sign-off name (_eco)")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -299,6 +352,12 @@ def main():
         check_channels(results, designs["fxr_top"], masters)
     if designs:
         check_slvt(results, designs)
+    if args.stage == "final":
+        check_recovery_cells(results, designs)
+        if args.signoff:
+            check_power(results, args.signoff, args.signoff_suffix)
+        else:
+            results.missing("block standard-cell power", "--signoff folder", f"at most {STANDARD_POWER_MAX} mW")
 
     summary = os.path.join(args.flat, "flat_timing.rpt")
     figures = read_flat_summary(summary, args.stage, results)

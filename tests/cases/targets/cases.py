@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import glob
+import json
 import os
 import shutil
 import subprocess
@@ -43,28 +44,32 @@ def write_def(path, name, die, core, components):
         handle.write("\n".join(lines) + "\n")
 
 
-def cells(count, slvt_share, prefix, origin):
+def cells(count, slvt_share, prefix, origin, named=()):
+    """Cells of one master; the first ones take the prefixes in named, as (prefix, count) pairs."""
     slvt = round(count * slvt_share)
-    return [(f"{prefix}{index}", CELL + ("SL" if index < slvt else "L"), origin) for index in range(count)]
+    names = [f"{first}{index}" for first, many in named for index in range(many)]
+    names += [f"{prefix}{index}" for index in range(count - len(names))]
+    return [(name, CELL + ("SL" if index < slvt else "L"), origin) for index, name in enumerate(names)]
 
 
-def partition(masters, utilization=0.54, slvt=0.20, die=(137.0, 55.0)):
+def partition(masters, utilization=0.54, slvt=0.20, die=(137.0, 55.0), holds=800):
     core = (2.16, 2.16, die[0] - 2.16, die[1] - 2.16)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 4 * masters[MACRO]["size"][0] * masters[MACRO]["size"][1]
     cell_area = masters[CELL + "L"]["size"][0] * masters[CELL + "L"]["size"][1]
     count = round((utilization * core_area - macro_area) / cell_area)
     components = [(f"u_sram_{index}", MACRO, (20.0 + 9 * index, 18.0)) for index in range(4)]
-    return die, core, components + cells(count, slvt, "cell_", (3.0, 3.0))
+    return die, core, components + cells(count, slvt, "cell_", (3.0, 3.0), [("hold", holds)])
 
 
-def top(channel=10.8, die=(204.12, 261.36), raise_partition=0.0):
+def top(channel=10.8, die=(204.12, 261.36), raise_partition=0.0, holds=1000, repairs=500):
     core = (0.0, 2.16, die[0] - 2.16, die[1] - 2.16)
     components = []
     for index in range(4):
         y = 2.16 + channel + index * (55.0 + channel) + (raise_partition if index == 2 else 0.0)
         components.append((f"u_recon_{index}", "fxr_recon", (16.0, y)))
-    return die, core, components + cells(2000, 0.05, "top_cell_", (170.0, 3.0))
+    named = [("hold", holds), ("rebuffer", repairs), ("input", 300)]
+    return die, core, components + cells(4000, 0.05, "top_cell_", (170.0, 3.0), named)
 
 
 def write_flat(folder, insertion=480.0, skew=60.0, stage="final", verdict="PASS", slews=None):
@@ -91,6 +96,16 @@ def write_sdc(folder, line="set_max_transition 60 -clock_path [all_clocks]"):
         sdc.write("create_clock -name clk -period 1066.67 [get_ports clk]\n")
 
 
+def write_power(folder, powers=(29.0, 59.0), macros=(24.5, 53.0), missing=()):
+    for level, power, macro in zip(("fxr_recon", "fxr_top"), powers, macros):
+        if level in missing:
+            continue
+        os.makedirs(os.path.join(folder, level), exist_ok=True)
+        figures = {"power_mw": {"value": power}, "macro_power_mw": {"value": macro}}
+        with open(os.path.join(folder, level, "report.json"), "w") as report:
+            json.dump({"checks": {"power": {"figures": figures}}}, report)
+
+
 def write_lef(path):
     with open(path, "w") as lef:
         lef.write("MACRO fxr_recon\n  CLASS BLOCK ;\n  SIZE 137.0 BY 55.0 ;\nEND fxr_recon\n")
@@ -114,6 +129,7 @@ def build(folder, masters, case):
     if not case.get("no_flat"):
         write_flat(os.path.join(folder, "flat"), **case.get("flat", {}))
     write_sdc(os.path.join(folder, "constraints"), **case.get("sdc", {}))
+    write_power(os.path.join(folder, "signoff"), **case.get("power", {}))
     return levels
 
 
@@ -133,6 +149,10 @@ CASES = {
     "slew_limit_unread": ({"sdc": {"line": "set_max_transition $limit -clock_path [all_clocks]"}},
                           "clock path slew limit"),
     "final_missing": ({"no_top_final": True}, "fxr_top final layout"),
+    "hold_cells_over": ({"partition_final": {"holds": 1400}}, "block hold and delay cells"),
+    "repair_buffers_over": ({"top": {"repairs": 2100}}, "fxr_top repair buffers"),
+    "power_over": ({"power": {"powers": (31.0, 61.0)}}, "block standard-cell power"),
+    "power_missing": ({"power": {"missing": ("fxr_top",)}}, "fxr_top standard-cell power"),
 }
 
 
@@ -150,6 +170,7 @@ def main():
         command = [sys.executable, CHECK, "--levels", levels, "--lef-dir", lef_dir,
                    "--partition-lef", os.path.join(folder, "fxr_recon.lef"), "--flat", os.path.join(folder, "flat"),
                    "--sdc", *sorted(glob.glob(os.path.join(folder, "constraints", "*.sdc"))),
+                   "--signoff", os.path.join(folder, "signoff"),
                    "--report", os.path.join(folder, "targets.rpt")]
         result = subprocess.run(command, capture_output=True, text=True)
         refused = [line for line in result.stdout.splitlines() if line.rstrip().endswith(("FAIL", "MISSING"))]
