@@ -47,8 +47,10 @@ CHECK_LEFS_fxr_top := $(BLOCK_LEFS_fxr_top)
 
 FLOW_COMMON        := flow/lib.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
-# The top's setup holds the repair to the sign-off limits by a hook.
-SETUP_HOOKS_fxr_top := tools/hooks/repair_scope.tcl
+# Hooks that each level's setup sources: the partition's prices power,
+# and the top's holds the repair to the sign-off limits.
+SETUP_HOOKS_fxr_recon := tools/hooks/power_aim.tcl
+SETUP_HOOKS_fxr_top   := tools/hooks/repair_scope.tcl
 
 # ----------------------------------------------------------------------
 # Content stamps

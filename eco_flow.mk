@@ -49,7 +49,7 @@ $(ECO_RECON)/cones.tcl: $(ECO_RECON)/synth.v scripts/eco_cones.py
 
 $(ECO_RECON)/eco.sum: FORCE $(ECO_RECON)/cones.tcl $(B)/fxr_recon/final.gds
 	$(call stamp,$@,$(B)/fxr_recon/final.odb $(B)/fxr_recon/scan_chains.txt $(ECO_RECON)/cones.tcl \
-	    $(FLOW_COMMON) $(SDC_fxr_recon) flow/fxr_recon/setup.tcl flow/fxr_recon/eco.tcl flow/stream.py,)
+	    $(FLOW_COMMON) $(SDC_fxr_recon) $(SETUP_HOOKS_fxr_recon) flow/fxr_recon/setup.tcl flow/fxr_recon/eco.tcl flow/stream.py,)
 
 $(ECO_RECON)/final.gds: $(ECO_RECON)/eco.sum
 	$(call layout,flow/fxr_recon/eco.tcl,$(ECO_RECON),eco,BASE=$(B)/fxr_recon)

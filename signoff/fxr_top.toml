@@ -244,3 +244,13 @@ reason = "the state register holds only IDLE, ACCESS and RESPONSE, reset to IDLE
 module = "fxr_phase"
 text   = ["error_wide < -17'sd512"]
 reason = "the latency is unsigned and the target is 256, so the error is never below -256 and the lower clamp cannot act"
+
+# ----------------------------------------------------------------------
+# Standard-cell power
+# ----------------------------------------------------------------------
+
+# Sign-off power less macro power, recorded for the block's goal of at
+# most 28.5 mW (partition four times and top), which make checks holds
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"

@@ -240,3 +240,13 @@ reason = "response fields held stable while the acknowledge level is high, taken
 [frozen]
 start = "build/fxr_top/final.def"
 keep  = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------
+# Standard-cell power
+# ----------------------------------------------------------------------
+
+# Sign-off power less macro power, recorded for the block's goal of at
+# most 28.5 mW (partition four times and top), which make checks holds
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"

@@ -27,3 +27,4 @@ free_scan_enable
 
 source $platform/setRC.tcl
 set_flow_dont_use
+source $::env(LAYOUT_HOOKS)/power_aim.tcl
