@@ -597,8 +597,26 @@ Insertion delay in all                         600 ps
 The top's trunk runs north in the west margin. One branch runs along
 each channel to the partition's clock pin at mid-width of its south
 edge, and one along the south channel to the east column. The top's own
-registers and macros are balanced to the partitions' insertion delay.
-Macro clock pins join the register tree in both levels.
+registers are balanced to the partitions' insertion delay.
+
+Macro clock pins join the register tree in both levels, ahead of the
+registers. Each macro has one clock buffer beside its pins, fed from the
+ungated register tree two levels above the leaf buffer nearest the
+macro. The search follows only buffers from the macro's own clock net,
+so no clock gate can stand between the root and a macro pin. The feed
+wire and the 50 fF of the two clock pins cost about one tree level, so
+the macro is clocked about one level (20 to 40 ps) before the registers
+that write and read it. The lead has no band of its own. It is bounded
+by the 100 ps skew, which the flat timing check measures over every
+register and macro clock pin of both levels.
+
+A macro input needs 50 ps of hold, so the lead reduces the hold cells on
+the write data, mask, address and enable, while hold repair still covers
+every macro input. The lead is paid from write-path setup, which has
+over 600 ps in hand at SS. Read data leaves the macro earlier by the
+same amount, which adds setup margin on the read paths and takes hold
+margin that the macro's clock to output covers (218 ps in its typical
+view, 196 ps with the early derate).
 
 9 Power and test
 ================

@@ -1,0 +1,132 @@
+.. ----------------------------------------------------------------------
+.. recovery.rst    Hold-cell, buffer and power recovery for release 1.1
+.. ----------------------------------------------------------------------
+
+=========================================
+Run record: recovery for release 1.1
+=========================================
+
+1 Cause
+=======
+
+The map of release 1.0 (run record of the map of layout cells at 1.0)
+showed three causes behind the 13,126 hold and delay cells and the top's
+4,036 repair buffers. Hold repair padded every end under a 12 ps margin,
+and by default also ends that already met it, at the clock stage on
+placement estimates and again at global route. The macros were clocked
+with their registers, so their write data failed hold by up to 19.4 ps.
+At the top, timing-driven placement kept 3,361 buffers from repair
+passes that ran while the cells still overlapped, and the router's
+crosstalk cures added 670 more on nets over the partitions.
+
+2 Fixes
+=======
+
+Each fix was judged at global route on a trial build of both levels,
+then by ``signoff run --only slack,power`` on the routed trial. The
+changes that were kept are listed below.
+
+================================== ==============================================================
+Change                             Where
+================================== ==============================================================
+Hold repaired once, at global      ``flow/LEVEL/clock.tcl``, ``flow/LEVEL/global.tcl``
+route, with 8 ps in hand
+Only the failing ends padded       the hold repair hook (tools README, section 4)
+Macros clocked about one tree      ``flow/sram_clocks.tcl`` (plan, section 8.3; design review,
+level early                        section 4)
+Top placement keeps no early       ``flow/fxr_top/place.tcl``
+buffers
+No crosstalk cures at the top      the repair scope hook, sourced by ``flow/fxr_top/setup.tcl``
+Partition placement priced for     the power hook, sourced by ``flow/fxr_recon/setup.tcl``
+power
+================================== ==============================================================
+
+The 8 ps margin is the loss that release 1.0 showed from the repair's
+target to sign-off (4.1 ps at the partition) and on to flat timing
+(0.1 ps), with about 4 ps in hand. It is not cut further, because the
+trials lost up to 8.4 ps on one top port path (section 4).
+
+3 Trials
+========
+
+The trials are listed below in the order they were run. Hold and delay
+cells and repair buffers come from ``scripts/cell_classes.py`` on the
+routed DEF, the slack from sign-off's slack check (setup / hold, ps) and
+the standard-cell power from its power check, sign-off power less macro
+power. A dash marks a figure that was not measured.
+
+============ ============================================== ============ ======= ============= ============ ===========
+Trial        Change from the row above                      Hold cells   Top     Partition     Top          Block power
+                                                            (partition,  repair  slack         slack        (mW)
+                                                            top)         buffers
+============ ============================================== ============ ======= ============= ============ ===========
+1.0          release 1.0 (4cd4037)                          2,271, 4,042 4,036   +76.8 / +7.9  +169.2 /     31.67
+                                                                                               +8.4
+A            hold at global route only, 8 ps, macros early, 1,262, 3,018 455     +88.4 / +6.4  -            -
+             no early or crosstalk buffers at the top
+B            only failing ends padded                       878, 1,028   448     +75.2 / +6.2  +201.5 /     30.69
+                                                                                               +4.1
+C            B with power recovery by sizing on global      875, 1,275   478     +45.9 / +5.7  +105.5 /     30.60
+             routes                                                                            +4.9
+D            C with placement priced for power at both      986, 1,154   521     +82.4 / +3.8  +105.1 /     30.05
+             levels                                                                            +6.8
+E            B with placement priced for power at both      986, 785     469     +82.0 / +3.8  +253.7 /     30.09
+             levels                                                                            -0.4
+F            B with placement priced for power in the       986, 1,328   448     +82.0 / +3.8  +212.8 /     30.31
+             partition alone                                                                   +5.3
+============ ============================================== ============ ======= ============= ============ ===========
+
+Trial A still padded ends that met hold. The top's repair log showed it
+stuck for eleven passes on one ring input at -2.9 ps while it inserted
+about 2,100 cells elsewhere, one of them on an end that met hold by
+22.8 ps. Trial B padded only the failing ends and met every count goal.
+Power recovery by sizing (C) gave 0.03 mW in the partition for 29 ps of
+setup and nothing at the top, so it was dropped. Placement priced for
+power took 0.16 mW off each partition (D, E) and nothing off the top,
+where trial E missed hold by 0.4 ps on the path from ``scan_in[16]`` to
+a ring-stop register. That path read 8.4 ps worse at sign-off than at
+the repair, since the priced placement had moved the port registers'
+mean clock arrival, to which the port budgets refer. Trial F keeps it in
+the partition alone and is the layout of release 1.1.
+
+4 Power
+=======
+
+The block's standard-cell power goal of 28.5 mW was missed by three
+different attempts: the removal of hold cells and buffers (B, 30.69 mW),
+power recovery by sizing (C, 30.60 mW) and placement priced for power
+(D, 30.05 mW, the best figure). Release 1.1 stands at 30.31 mW (F). The
+standard-cell power of the partition by class is listed below, in mW,
+from the sign-off power runs.
+
+============== ======== ========
+Class          1.0      trial B
+============== ======== ========
+sequential     2.880    2.906
+clock tree     1.523    1.525
+other logic    0.762    0.863
+hold and delay 0.222    0.033
+repair buffers 0.180    0.177
+port buffers   0.151    0.166
+all            5.718    5.670
+============== ======== ========
+
+The flops and the clock tree take 4.4 mW of each partition's 5.7 mW and
+5.7 mW of the top's 8.0 mW, and layout changes neither much. Each flop's
+clock pin costs the same energy every cycle (the kit's LVT scan flop,
+about 0.25 fJ a rising edge at 20 to 40 ps of slew), and the wide enables are
+gated already. The hold cells took only 0.22 mW a level, because they
+sit on shift paths that toggle with one flop. Where buffers were
+removed, the wires that they drove stayed, and their power moved to the
+gates that now drive them (other logic rose by 0.10 mW in the
+partition). A lower figure needs fewer clocked flops or more clock
+gating, which is a change of the RTL, frozen for this release.
+
+5 Not checked
+=============
+
+The trials were judged by the slack and power checks alone. Their other
+sign-off checks ran only on the layout of release 1.1. Trial A's top was
+not signed off. The trials' power figures use the sign-off power run of
+each level alone. The standard-cell power of the top does not depend on
+that choice, since it is the top's power less its macros and partitions.
