@@ -106,7 +106,7 @@ WORK := $(HANDOFF_WORK)/$(REVISION)
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
     $(addprefix $(OUT)/$(level)/$(level),.gds .v .lef .pins.txt \
         $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef) \
-        $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc))))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(WORK)/$(level)/lef_pins.txt \
     $(foreach mode,$(HANDOFF_MODES),$(WORK)/$(level)/check.$(mode).txt))
 
@@ -232,14 +232,16 @@ $(WORK)/$(1)/arrivals.$(2).%.txt: $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1).%.spef $(l
 	    || { tail -20 $(WORK)/$(1)/reference.$(2).$$*.log; exit 1; }
 	test -s $$@
 
-$(OUT)/$(1)/$(1).$(2).sdc: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt) \
+# One file a corner, since the budgets count from the mean arrival, which
+# no single register matches within 1 ps at every corner.
+$(OUT)/$(1)/$(1).$(2).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt) \
         $(INPUTS) $(level_views_$(1)) scripts/handoff_sdc.tcl
-	$$(call layout,scripts/handoff_sdc.tcl,$(WORK)/$(1),writer.$(2),LEVEL=$(1) MODE=$(2) \
+	$$(call layout,scripts/handoff_sdc.tcl,$(WORK)/$(1),writer.$(2).$$*,LEVEL=$(1) MODE=$(2) CORNER=$$* \
 	    LAYOUT=$(DATABASE_$(REVISION)_$(1)) BLOCK_VIEWS=$(OUT)/fxr_recon OUTPUT=$$@ \
 	    ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt)")
-	grep -h "^handoff_sdc:" $(WORK)/$(1)/writer.$(2).log
+	grep -h "^handoff_sdc:" $(WORK)/$(1)/writer.$(2).$$*.log
 
-$(WORK)/$(1)/standalone.$(2).%.log: $(OUT)/$(1)/$(1).$(2).sdc scripts/handoff_timing.tcl
+$(WORK)/$(1)/standalone.$(2).%.log: $(OUT)/$(1)/$(1).$(2).%.sdc scripts/handoff_timing.tcl
 	-$$(call timing_session,$(1),$$*,$$<,standalone,$$@)
 
 $(WORK)/$(1)/check.$(2).txt: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/standalone.$(2).$(corner).log) \
@@ -263,12 +265,12 @@ endif
 CASE_WORK := $(HANDOFF_WORK)/cases
 
 handoff-cases: $(foreach vt,LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-	@test -f $(HANDOFF)/base/fxr_recon/fxr_recon.func.sdc || { echo "handoff-cases: run make handoff first"; exit 1; }
+	@test -f $(HANDOFF)/base/fxr_recon/fxr_recon.func.SS.sdc || { echo "handoff-cases: run make handoff first"; exit 1; }
 	@mkdir -p $(CASE_WORK)
 	@for name in $(HANDOFF_CASES); do \
 	    sdc=$(CASE_WORK)/$$name.sdc; log=$(CASE_WORK)/$$name.SS.log; \
-	    sed -f tests/cases/handoff/$$name.sed $(HANDOFF)/base/fxr_recon/fxr_recon.func.sdc > $$sdc; \
-	    if cmp -s $$sdc $(HANDOFF)/base/fxr_recon/fxr_recon.func.sdc; then echo "MISS  $$name changed nothing"; exit 1; fi; \
+	    sed -f tests/cases/handoff/$$name.sed $(HANDOFF)/base/fxr_recon/fxr_recon.func.SS.sdc > $$sdc; \
+	    if cmp -s $$sdc $(HANDOFF)/base/fxr_recon/fxr_recon.func.SS.sdc; then echo "MISS  $$name changed nothing"; exit 1; fi; \
 	    LEVEL=fxr_recon CORNER=SS SDC=$$sdc ROLE=standalone ARRIVALS= LIBERTY="$(call handoff_liberty,SS)" \
 	        NETLIST=$(HANDOFF)/base/fxr_recon/fxr_recon.v SPEF=$(HANDOFF)/base/fxr_recon/fxr_recon.SS.spef \
 	        $(TIMING_SESSION) scripts/handoff_timing.tcl > $$log 2>&1; \

@@ -196,3 +196,31 @@ compare-top-eco     equal outside the four partitions, each of which holds
   extracts no device.
 - The extraction gives one parasitic model, so one SPEF serves both
   corners, as at the base.
+
+7 On the base of release 1.1
+============================
+
+The ECO script and patches were applied unchanged to the recovered base
+of release 1.1 (run record of the recovery). The ECO partition's figures
+on both bases are listed below, from ``make eco`` and from sign-off runs
+of the ECO partition with ``--record`` on the layouts that the clean
+sign-off of release 1.1 rebuilt.
+
+================================= =============== ===============
+Figure                            Base of 1.0     Base of 1.1
+================================= =============== ===============
+Cells added                       18              18
+Cells removed                     1               2
+Cells moved                       0               0
+Nets rerouted (frozen check)      47              39
+Setup slack, sign-off             +76.8 ps        +82.0 ps
+Hold slack, sign-off              +7.6 ps         +3.8 ps
+Placed cells                      17,976          16,646
+================================= =============== ===============
+
+On the new base the swept cone holds a second cell, the inverter that
+the base's repair had put on one input of the old next-state gate
+(``rebuffer35``). It fed only that gate, so it lost its last load with
+it. The frozen table now keeps placement, so the check shows that no
+base cell moved, and both removed cells are listed under ``except``
+with their reason.

@@ -141,11 +141,25 @@ foreach file $::env(ARRIVALS) {
     close $input
 }
 
+# A file for one corner (CORNER) takes that corner's choice alone.
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    if {$::env(CORNER) ni $::handoff::corners} {
+        error "no arrivals of corner $::env(CORNER)"
+    }
+    set ::handoff::corners [list $::env(CORNER)]
+}
+
 dict for {clock by_corner} $::handoff::chosen {
     set pins [dict get $::handoff::arrivals $clock]
     set best {}
     dict for {pin times} $pins {
-        if {[dict size $times] != [llength $::handoff::corners]} {
+        set missing 0
+        foreach corner $::handoff::corners {
+            if {![dict exists $times $corner]} {
+                set missing 1
+            }
+        }
+        if {$missing} {
             continue
         }
         set worst 0.0
@@ -251,7 +265,7 @@ proc ::handoff::reference_notes {file} {
         }
         lappend notes \
             "# Budgets on $clock count from its arrival at the register below. At" \
-            "# each corner it arrives within [format %.2f [dict get $::handoff::deviation $clock]] ps of the register nearest the" \
+            "# [join $::handoff::corners {, }] it arrives within [format %.2f [dict get $::handoff::deviation $clock]] ps of the register nearest the" \
             "# mean arrival of the built tree ([join $means {, }] ps)." \
             "#   [dict get $::handoff::reference $clock]" \
             ""
