@@ -14,7 +14,8 @@ the block's requirements and working concrete cases through it step by
 step. The cases covered area and pin counts against the floorplan,
 timing budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. Findings DR-01 to DR-11 come from the first review, and
-R2-1 to R2-4 from a second review of the revised plan. Each fix below is
+R2-1 to R2-4 from a second review of the revised plan. R3-1 to R3-4 come
+from a review of the changed clock plan of release 1.1 (section 4). Each fix below is
 in the plan or in the interface specification. Nothing was run at that
 point. The cover column gives each test or run and its result on the
 commits of the first sign-off and the runs after it.
@@ -266,3 +267,68 @@ fix and cover.
      - mutant checks at commit 0af995a: top 27 of 30 (bar 26) and 17 of
        20 in control logic (bar 14), partition 28 of 30 and 17 of 20,
        survivors in the run record of mutants: pass
+
+4 Review of the macro clock lead
+================================
+
+For release 1.1 the macros' clock pins were moved ahead of their
+registers (plan, section 8.3). The changed plan was reviewed against
+the requirements alone, in the same way, before the release was built.
+The findings are listed below with their fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R3-1
+     - The leaf nearest a macro can drive gated registers, such as the
+       deskew sideband beside each pair of top macros. A macro fed from
+       a gated net would miss every read in the cycles when that row
+       group is idle, and shift mode and static timing would hide it.
+     - serious
+     - The tap is searched on the macro's own clock net through
+       buffers alone, so the leaf and the two levels above it are
+       ungated (plan, section 8.3 states it).
+     - sign-off rtl and equiv checks of release 1.1: 584 of 584 macro
+       inputs of each partition revision, the two clock pins of every
+       macro among them, proved equal to the RTL; gate simulation of the
+       bench, the workload included: pass
+   * - R3-2
+     - Nothing bounds the lead. Two skipped levels less one level of
+       feed give 0 to 60 ps, and a long feed could make it negative,
+       all inside the 100 ps skew with the registers.
+     - moderate
+     - None beyond the requirement's bound. The skew over every register
+       and macro clock pin of both levels is the limit, and the flat
+       timing check measures it with the macros included.
+     - flat timing of release 1.1 (make checks) over every register and
+       macro clock pin of both levels: 89.9 ps at SS (the earliest sink an
+       SRAM clock pin), 48.1 ps at FF: pass
+   * - R3-3
+     - A lead of 17 to 34 ps under OCV cannot cover the macro inputs'
+       58 ps of hold and uncertainty. Registers on other leaves can see
+       a smaller or negative lead.
+     - moderate
+     - The plan says that the lead reduces the hold cells. Hold repair
+       still covers every macro input, and the pin channels keep room
+       for five hold cells an input.
+     - sign-off hold of release 1.1 at SS and FF, every macro input
+       included: +3.8 ps partition, +5.6 ps top, +3.4 ps flat: pass;
+       hold cells on macro inputs in the run record
+       of the recovery
+   * - R3-4
+     - The change reopens the signed-off base of both levels, and on the
+       frozen ECO database it would exceed the 150-cell budget.
+     - moderate
+     - The base of both revisions is rebuilt, the ECO script is applied
+       to the new base, and all four configurations are signed off
+       again.
+     - make signoff of both revisions at release 1.1 and the ECO's frozen
+       check on the new base (18 added, 2 removed, 0 moved): base PASS at
+       both levels, ECO partition PASS, ECO top open on the frozen tool
+       item alone

@@ -30,24 +30,26 @@ one folder for each level.
 Each level's folder holds the files listed below (``LEVEL`` is
 ``fxr_recon`` or ``fxr_top``).
 
-========================= ===================================================================
-File                      Contents
-========================= ===================================================================
-``LEVEL.gds``             layout from the final DEF, the SRAMs as empty cells (section 8);
-                          the top's holds the partition's layout of the same revision
-``LEVEL.lef``             abstract with pins and obstructions, from the final database
-``LEVEL.SS.lib``          timing model at SS (0.63 V, 100 C), written in a session of its own
-``LEVEL.TT.lib``          timing model at TT, written in a session of its own
-``LEVEL.FF.lib``          timing model at FF (0.77 V, 0 C), written in a session of its own
-``LEVEL.v``               final netlist, flat, with the SRAMs (and at the top the partitions)
-                          as cells
-``LEVEL.SS.spef``         parasitics of the final layout, one extraction for all corners
-``LEVEL.TT.spef``         the same extraction as ``LEVEL.SS.spef``
-``LEVEL.FF.spef``         the same extraction as ``LEVEL.SS.spef``
-``LEVEL.func.sdc``        stand-alone constraints, functional mode (section 3.3)
-``LEVEL.shift.sdc``       stand-alone constraints, scan shift mode (section 3.3)
-``LEVEL.pins.txt``        pin order: edge, order along the edge, layer and position of each pin
-========================= ===================================================================
+=========================== ===================================================================
+File                        Contents
+=========================== ===================================================================
+``LEVEL.gds``               layout from the final DEF, the SRAMs as empty cells (section 8);
+                            the top's holds the partition's layout of the same revision
+``LEVEL.lef``               abstract with pins and obstructions, from the final database
+``LEVEL.SS.lib``            timing model at SS (0.63 V, 100 C), written in a session of its own
+``LEVEL.TT.lib``            timing model at TT, written in a session of its own
+``LEVEL.FF.lib``            timing model at FF (0.77 V, 0 C), written in a session of its own
+``LEVEL.v``                 final netlist, flat, with the SRAMs (and at the top the partitions)
+                            as cells
+``LEVEL.SS.spef``           parasitics of the final layout, one extraction for all corners
+``LEVEL.TT.spef``           the same extraction as ``LEVEL.SS.spef``
+``LEVEL.FF.spef``           the same extraction as ``LEVEL.SS.spef``
+``LEVEL.func.CORNER.sdc``   stand-alone constraints, functional mode, one file for each of SS,
+                            TT and FF (section 3.3)
+``LEVEL.shift.CORNER.sdc``  stand-alone constraints, scan shift mode, one file a corner
+                            (section 3.3)
+``LEVEL.pins.txt``          pin order: edge, order along the edge, layer and position of each pin
+=========================== ===================================================================
 
 Each revision's folder also holds ``checks.txt`` with the results of
 the constraint checks, and ``MANIFEST.sha256`` with the SHA-256 sum of
@@ -95,30 +97,33 @@ west edge on the south edge, beside the chip's clock point that the
 demapper and the demux share. ``ring_clk`` enters on the south edge at
 129.3 um. The tree runs north in the west margin and along each channel
 to the partitions' clock pins at mid-width of their south edges. The
-top's own registers and SRAMs are balanced to the partitions' insertion
-delay.
+top's own registers are balanced to the partitions' insertion delay.
+From release 1.1 every SRAM of both levels is clocked about one tree
+level (20 to 40 ps) before the registers that write and read it (design
+plan, section 8.3), which the skew below includes.
 
 The insertion delay and skew of ``clk`` are listed below, so that the
 demapper and the demux can be balanced to the block. Insertion counts
 from the ``clk`` pin of the top to the clock pins of every register and
 SRAM of both levels. The flat figures come from the flat timing of
-``make checks`` on the layouts that the recorded sign-off runs read
-(``runs/signoff.csv``). The mean arrivals come from the timing sessions
-of ``make handoff`` on the base revision.
+``make checks`` on the layouts of the clean sign-off of release 1.1
+(commit 589a962). The mean arrivals come from the timing sessions of
+``make handoff`` on the base revision at the same commit. The skew's
+earliest sink is an SRAM clock pin, clocked ahead of its registers.
 
 ============================================ ========= ========= ========= ===========
 Figure                                       SS        TT        FF        Limit
 ============================================ ========= ========= ========= ===========
-Insertion delay, flat, latest register       371.0 ps  not run   224.7 ps  600 ps
-Skew, flat, every register and SRAM          42.6 ps   not run   28.3 ps   100 ps
-Top ``clk`` pin to a partition's clock pin   186.8 ps  not run   115.6 ps  300 ps
-Partition clock pin to its registers         177.5 ps  not run   105.3 ps  250 ps
-Mean arrival at the top's registers          333.3 ps  249.4 ps  201.8 ps
-Mean arrival, ``ring_clk``                   107.7 ps  79.9 ps   64.0 ps
+Insertion delay, flat, latest register       397.0 ps  not run   237.2 ps  600 ps
+Skew, flat, every register and SRAM          89.9 ps   not run   48.1 ps   100 ps
+Top ``clk`` pin to a partition's clock pin   203.6 ps  not run   125.8 ps  300 ps
+Partition clock pin to its registers         173.7 ps  not run   103.4 ps  250 ps
+Mean arrival at the top's registers          361.1 ps  267.7 ps  214.7 ps
+Mean arrival, ``ring_clk``                   79.6 ps   58.8 ps   46.8 ps
 ============================================ ========= ========= ========= ===========
 
 The demapper's and the demux's registers should see ``clk`` about
-333 ps after the chip's clock point at SS (202 ps at FF), so that the
+361 ps after the chip's clock point at SS (215 ps at FF), so that the
 port budgets of section 3 hold as written. An offset between the three
 comes straight off the port budgets, since the budgets count from the
 block's own clock arrival.
@@ -160,27 +165,27 @@ assertion reaches both synchronizer flops within one ``clk`` period.
 The worst slack of the port paths of the top is listed below for both
 revisions, setup at SS and hold at the worst corner (FF for every
 group), from the project's constraints on the hand-off netlist and SPEF
-(``make handoff`` at commit 44a0195, the sessions
+(``make handoff`` at commit 589a962 on the layouts of the clean sign-off
+of release 1.1, the sessions
 ``work/REVISION/fxr_top/reference.func.CORNER.log``).
 
 =================== ============ ============ ============ ============
 Ports               Setup, base  Setup, ECO   Hold, base   Hold, ECO
 =================== ============ ============ ============ ============
-``dmp_*``           +362.2 ps    +362.0 ps    +19.4 ps     +19.4 ps
-``dmx_*``           +278.5 ps    +278.5 ps    +43.0 ps     +43.0 ps
-``ring_in_*``       +5,234.0 ps  +5,234.0 ps  +11.9 ps     +11.9 ps
-``ring_out_*``      +5,307.2 ps  +5,307.2 ps  +45.9 ps     +45.9 ps
-``scan_in``         +167.2 ps    +167.3 ps    +8.8 ps      +8.8 ps
-``scan_out``        +229.9 ps    +229.8 ps    +50.6 ps     +50.6 ps
-``rst_n``           +630.0 ps    +630.0 ps    none         none
-``ring_rst_n``      +884.3 ps    +884.3 ps    none         none
+``dmp_*``           +373.6 ps    +373.6 ps    +14.4 ps     +14.4 ps
+``dmx_*``           +295.8 ps    +295.8 ps    +45.9 ps     +45.9 ps
+``ring_in_*``       +5,233.6 ps  +5,233.6 ps  +8.0 ps      +8.0 ps
+``ring_out_*``      +5,321.5 ps  +5,321.5 ps  +49.6 ps     +49.6 ps
+``scan_in``         +285.6 ps    +285.6 ps    +16.6 ps     +16.6 ps
+``scan_out``        +314.2 ps    +314.2 ps    +37.8 ps     +37.8 ps
+``rst_n``           +603.0 ps    +603.0 ps    none         none
+``ring_rst_n``      +912.2 ps    +912.2 ps    none         none
 =================== ============ ============ ============ ============
 
-The worst setup path of the top starts at a scan input, timed in the
-functional mode against the demapper's budget, and the worst hold path
-ends at the first flop of a chain. The resets have no hold check. The
-sign-off run of the top reported a worst setup slack of +169.2 ps at SS
-and a worst hold slack of +8.4 ps at FF on its own extraction.
+The worst hold paths end at the first register behind a ring input and
+behind a demapper input. The resets have no hold check. The
+sign-off run of the top reported a worst setup slack of +212.8 ps at SS
+and a worst hold slack of +5.6 ps at FF on its own extraction.
 
 3.3 Stand-alone constraints
 ---------------------------
@@ -190,9 +195,11 @@ sign-off command, which measures the built tree and names the register
 nearest the mean clock arrival as the budgets' reference. The hand-off
 SDC files stand alone: each names its reference register by
 ``-reference_pin`` and gives every budget as a number. The project's
-constraints choose the register anew at each corner, so a single file
-takes the register whose early and late arrivals lie nearest those of
-every corner's choice. The largest deviation was 0.89 ps (top, ``clk``).
+constraints choose the register anew at each corner, and on the layouts
+of release 1.1 no single register came within 1 ps of every corner's
+choice (1.08 ps at the top), so each mode is handed over as one file a
+corner, each naming its corner's register. A chip-level timer reads the
+file of the corner that it times.
 
 ``make handoff`` checks each file by reading it in a fresh session of
 the open timer against the hand-off netlist and SPEF, at SS, TT and FF.
@@ -207,10 +214,10 @@ results are listed below.
 Revision     Level       func, largest  shift, largest Result
                          gap            gap
 ============ =========== ============== ============== ===========
-base         fxr_recon   0.67 ps        0.67 ps        pass
-base         fxr_top     0.90 ps        0.90 ps        pass
-ECO          fxr_recon   0.24 ps        0.24 ps        pass
-ECO          fxr_top     0.90 ps        0.90 ps        pass
+base         fxr_recon   0.00 ps        0.00 ps        pass
+base         fxr_top     0.00 ps        0.00 ps        pass
+ECO          fxr_recon   0.00 ps        0.00 ps        pass
+ECO          fxr_top     0.00 ps        0.00 ps        pass
 ============ =========== ============== ============== ===========
 
 Every file read without a warning, and check_setup reported nothing in
@@ -341,8 +348,8 @@ M5      0.12 um          5.4 um       straps; 2.7 um over the SRAMs, joined to
 ======= ================ ============ ==========================================
 
 The currents and the static drop of each level are listed below. The
-power comes from the sign-off runs with the sustained workload's
-activity at the typical corner (0.70 V), where sign-off judges the drop,
+power comes from the sign-off runs of release 1.1 with the sustained
+workload's activity at the typical corner (0.70 V), where sign-off judges the drop,
 and the current is that power over 0.70 V. The drop limit of 2% is
 shared between the levels because their drops add.
 
@@ -350,9 +357,9 @@ shared between the levels because their drops add.
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         34.46 mW        49.2 mA      0.4%          0.25% (1.74 mV)
-Top, all          204.19 mW       292 mA       1.6%          1.49% VDD (10.4 mV),
-                                                             1.32% VSS (9.23 mV)
+Partition         34.25 mW        48.9 mA      0.4%          0.25% (1.74 mV)
+Top, all          202.82 mW       290 mA       1.6%          1.48% VDD (10.4 mV),
+                                                             1.31% VSS (9.18 mV)
 ================= =============== ============ ============= ======================
 
 Sign-off gives the drop as a share of 0.70 V, the supply of the corner
@@ -405,7 +412,7 @@ Active select changes            at the write                      at the first 
 STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in the cycle after the
                                                                    boundary (STATUS.MF_NEXT = 1)
 Write of the active copy         no change                         disarms a pending switch
-Partition cells                  17,959 placed                     18 added, 1 removed, 46 nets
+Partition cells                  16,630 placed                     18 added, 2 removed, 39 nets
                                                                    rerouted (3 flops in chain 1)
 ================================ ================================= ===================================
 
@@ -415,19 +422,21 @@ at which the crunched stream changed calendar, so a resize of the
 transport is hitless (the interface specification, section 8.3). The
 partition's ECO figures come from the ECO stage's report (``make eco``).
 
-Both revisions are released in release 1.0, built from commit 4cd4037
-(the ECO revision by ``make eco`` from the same commit). They are listed
-below with their sign-off state from the clean sign-off at that commit
-(run record of the closure).
+Both revisions are released in release 1.0, built from commit 4cd4037,
+and in release 1.1, built from commit 589a962 (the ECO revision by
+``make eco`` from the same commit). The registers behave the same in
+both releases. They are listed below with their sign-off state from the
+clean sign-off at each commit (run records of the closure and of the
+recovery).
 
 ========== ================= ================================== =====================================
 Revision   Commit            At the registers                   Sign-off
 ========== ================= ================================== =====================================
-base       4cd4037           the A/B calendar mask switch at    signed off at both levels
-                             the register write
-ECO        4cd4037, patches  the switch deferred to the         partition signed off; top not signed
-           in ``eco/``       multiframe at which the transport  off, its frozen check open as a fault
-                             changes calendar (the interface    of the sign-off command
+base       4cd4037 (1.0),    the A/B calendar mask switch at    signed off at both levels in both
+           589a962 (1.1)     the register write                 releases
+ECO        the same, with    the switch deferred to the         partition signed off; top not signed
+           the patches in    multiframe at which the transport  off, its frozen check open as a fault
+           ``eco/``          changes calendar (the interface    of the sign-off command
                              specification, section 8)
 ========== ================= ================================== =====================================
 
@@ -442,18 +451,20 @@ The following items were not run or not judged for the hand-off:
   (``make compare-top-eco``) stands in for it. Every other check of the
   ECO top passed (run record of the closure).
 - Sign-off's rtl check rests part of each partition's compare points on
-  random runs rather than proof. At the base partition 193 of 12,757
-  compare points rest on 20,000 random cycles, and 3,808 of 4,001
-  registers' next states were proved equal to the RTL. At the ECO
-  partition the figures are 188 of 12,766 points, and 3,816 of 4,004
-  registers proved. The unproved registers lie in the output assembler
-  (``u_assembler.out_block``, 49 at the base and 43 at the ECO), the
-  phase generator's multiplier (107), ``u_period`` (33) and the buffer
-  and input stage (4 and 5). The 64 random runs of 20,000 cycles found
-  no difference at either partition. Sign-off's equiv check proves every
-  register of each final netlist, and every output but the scan outputs,
-  equal to the netlist synthesized from the same RTL, with ``scan_en``
-  at 0 as in the rtl check (clean sign-off at 4cd4037).
+  random runs rather than proof. In the clean sign-off of release 1.1
+  (commit 589a962), at the base partition 109 of 12,757 compare points
+  rest on 20,000 random cycles, and 3,892 of 4,001 registers' next
+  states were proved equal to the RTL. At the ECO partition the figures
+  are 109 of 12,766 points, and 3,895 of 4,004 registers proved. The
+  unproved registers lie in the phase generator (``u_phase``, 98 at the
+  base and 99 at the ECO) and ``u_period`` (11 and 10). The 64 random
+  runs of 20,000 cycles found no difference at either partition. At
+  release 1.0 (commit 4cd4037) the figures were 193 of 12,757 and 188 of
+  12,766 points, with 49 and 43 of the unproved registers in the output
+  assembler (``u_assembler.out_block``). Sign-off's equiv check proves
+  every register of each final netlist, and every output but the scan
+  outputs, equal to the netlist synthesized from the same RTL, with
+  ``scan_en`` at 0 as in the rtl check.
 - The top's timing models leave out the timing exceptions with ``-to``
   (the ring crossings), so the models may be tighter than the block.
   The models were not compared with flat timing of the block.

@@ -384,6 +384,19 @@ of its 5,487 flops are the deskew sideband), and its layout cells came
 to about twice the estimate, mainly because timing repair added 3,361
 rebuffers that the plan did not foresee.
 
+The recovery of release 1.1 (run record of the recovery) repairs hold
+once, at global route, on the failing ends alone, clocks the macros
+ahead of their registers and keeps early placement buffers out of the
+top. Its routed layouts came out as listed below.
+
+================================= ============ ============ =============
+Measured, release 1.1             Partition    Top          Whole
+================================= ============ ============ =============
+Hold and delay cells              986          1,325        5,269
+Repair and port buffers           819          1,781        5,057
+Placed cells                      16,630       22,372       88,892
+================================= ============ ============ =============
+
 The unit estimates behind these sums are listed below.
 
 ==================== ========== ==================== ==========

@@ -39,6 +39,8 @@ buffers
 No crosstalk cures at the top      the repair scope hook, sourced by ``flow/fxr_top/setup.tcl``
 Partition placement priced for     the power hook, sourced by ``flow/fxr_recon/setup.tcl``
 power
+Top scan chains' inputs repaired   ``flow/fxr_top/global.tcl`` (section 6)
+with 12 ps more hold
 ================================== ==============================================================
 
 The 8 ps margin is the loss that release 1.0 showed from the repair's
@@ -87,7 +89,8 @@ where trial E missed hold by 0.4 ps on the path from ``scan_in[16]`` to
 a ring-stop register. That path read 8.4 ps worse at sign-off than at
 the repair, since the priced placement had moved the port registers'
 mean clock arrival, to which the port budgets refer. Trial F keeps it in
-the partition alone and is the layout of release 1.1.
+the partition alone. With the margin on the top's scan inputs of
+section 6, it is the layout of release 1.1.
 
 4 Power
 =======
@@ -122,7 +125,108 @@ gates that now drive them (other logic rose by 0.10 mW in the
 partition). A lower figure needs fewer clocked flops or more clock
 gating, which is a change of the RTL, frozen for this release.
 
-5 Not checked
+5 Cells by class
+================
+
+The placed cells of both levels by class are listed below for both
+releases, from ``scripts/cell_classes.py`` on the routed DEF files of the
+clean sign-off runs of both releases (4cd4037 and 589a962). Fill, taps, end caps and
+macros are left out, as in sign-off's placed count.
+
+======================= ========== ========== ========== ==========
+Class                   Partition  Partition  Top 1.0    Top 1.1
+                        1.0        1.1
+======================= ========== ========== ========== ==========
+clock tree              295        254        621        523
+sequential              4,001      4,001      5,487      5,487
+hold and delay          2,271      986        4,042      1,325
+repair and ports        749        743        5,299      1,728
+repair remapped         93         76         8          53
+tie cells               256        256        516        516
+combinational           10,294     10,314     12,758     12,740
+placed (sign-off count) 17,959     16,630     28,731     22,372
+======================= ========== ========== ========== ==========
+
+The top's repair and port buffers of release 1.1 are 1,280 port
+buffers and 448 repair buffers. The top synthesizes against the
+partition's timing views, which changed, so it came to 18,357 cells
+(18,321 at release 1.0).
+
+6 Release runs
+==============
+
+The layout of trial F was committed as c93ec10 and run whole from clean
+clones: ``make signoff SIGNOFF_FLAGS=--record`` in one, the release bars
+in the other. Every sign-off configuration gave the verdict that it gave
+at release 1.0, but flat timing of both revisions failed hold by 3.8 ps
+at FF::
+
+   fault func.FF: hold slack -3.8 ps
+   FLAT TIMING FAIL: 2 faults
+
+The path runs from ``scan_in[16]`` to the first flop of its chain. Flat
+timing takes the port budgets from the mean clock arrival over the
+registers of both levels, and at FF that mean lay about 12 ps before
+the top's own, whose registers the recovered top clocks later against
+the partitions (flat skew 89.6 ps at SS, from 42.6 ps). The same path
+read +8.5 ps in the top's own timing. The top's repair now takes the
+minimum input delay of its three scan chains' inputs 12 ps lower
+(commit 589a962), which added no cell to the count that matters and put
+those paths at +23.7 ps in the top's timing at route.
+
+The clones were brought to commit 589a962, and only the top's stages
+were built again (22,372 cells). The four sign-off runs of
+``make signoff`` then ran with ``--record`` in the first clone, the
+partitions side by side and then the tops, followed by ``make checks``,
+``make checks-eco`` and ``make handoff``. The release bars ran on the
+four configurations in the second clone in the same order. The results
+are listed below.
+
+=============== ============================================== ========= ======= ======================
+Configuration   make signoff SIGNOFF_FLAGS=--record            Wall time Peak    --release
+=============== ============================================== ========= ======= ======================
+fxr_recon       SIGNOFF PASS, 28 passed                        23 min    3.4 GB  SIGNOFF PASS, 29
+                                                                                 passed
+fxr_top         SIGNOFF PASS, 29 passed                        37 min    6.7 GB  SIGNOFF PASS, 30
+                                                                                 passed
+fxr_recon_eco   SIGNOFF PASS, 29 passed                        26 min    3.7 GB  SIGNOFF PASS, 30
+                                                                                 passed
+fxr_top_eco     SIGNOFF OPEN, 29 passed, frozen open           40 min    6.5 GB  SIGNOFF FAIL, 30
+                                                                                 passed, frozen failed
+=============== ============================================== ========= ======= ======================
+
+The figures of each level in that run are listed below, from the
+sign-off reports and the own checks (base revision; the ECO revision's
+are within 0.1 ps and 0.02 mW of them, with 16,646 partition cells).
+
+=================================== ============ ============ ============
+Figure                              Partition    Top          Flat
+=================================== ============ ============ ============
+Setup slack, SS                     +82.0 ps     +212.8 ps    +81.9 ps
+Hold slack, worst corner            +3.8 ps      +5.6 ps      +3.4 ps
+Insertion delay, SS                                           397.0 ps
+Skew, SS, registers and SRAMs                                 89.9 ps
+Placed cells                        16,630       22,372       88,892
+Hold and delay cells                986          1,325        5,269
+Standard-cell power                 5.51 mW      8.26 mW      30.31 mW
+Static drop, VDD                    0.25%        1.48%
+=================================== ============ ============ ============
+
+The own checks of ``make checks`` and ``make checks-eco`` passed but the
+targets check, which failed on the power goal alone::
+
+   block standard-cell power           30.31 mW (4 x 5.51 + 8.26)                  at most 28.5 mW               FAIL
+   CHECK TARGETS FAIL: 17 items, 1 failed or missing
+
+Because make stops a target at its first failing step, ``make checks``
+and ``make checks-eco`` ended at the targets check, and the four-state
+simulation, the scan shift simulation and the comparison of the two top
+GDS files were run after them by their own targets in the same clone
+(``make xprop scan-shift``, ``make xprop-eco scan-shift-eco
+compare-top-eco``). ``make handoff`` wrote both revisions' views, and
+every stand-alone SDC matched the project's constraints within 0.00 ps.
+
+7 Not checked
 =============
 
 The trials were judged by the slack and power checks alone. Their other

@@ -38,3 +38,24 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-25,4cd4037 (clean make signoff; sign-off slack),fxr_recon_eco,signoff,76.8,0.0,7.6,0,0,17976,2813.3,59.1,2.0,closure
 2026-12-25,4cd4037 (clean make signoff; sign-off slack),fxr_top_eco,signoff,169.2,0.0,8.4,0,0,28731,4178.5,67.5,2.4,closure
 2026-12-25,4cd4037 (release 1.0),block,release,,,,,,,,,,release_1_0
+2026-12-25,4cd4037 (release 1.0 layouts mapped by make recovery-map),block,map,,,,,,,,,,recovery_map
+2026-12-25,1b8bf71 with flow in the working tree (trial A: hold at global route with 8 ps; macros early),fxr_recon,global,81.1,0.0,8.4,0,not run,16940,2758.4,58.2,1.6,recovery
+2026-12-25,1b8bf71 with flow in the working tree (trial A),fxr_top,global,215.2,0.0,8.0,0,not run,24109,3746.3,66.7,0.6,recovery
+2026-12-25,eac02eb (trial B: failing hold ends only),fxr_recon,global,63.7,0.0,8.0,0,not run,16556,2736.1,57.9,1.7,recovery
+2026-12-25,eac02eb (trial B),fxr_top,global,188.5,0.0,8.0,0,not run,21979,3619.8,66.5,0.5,recovery
+2026-12-25,eac02eb (trial B; sign-off slack),fxr_recon,signoff slack,75.2,0.0,6.2,0,not run,16556,2736.1,57.9,1.7,recovery
+2026-12-25,eac02eb (trial B; sign-off slack),fxr_top,signoff slack,201.5,0.0,4.1,0,not run,21979,3619.8,66.5,0.5,recovery
+2026-12-25,eac02eb with power recovery in the working tree (trial C),fxr_recon,global,33.8,0.0,8.0,0,not run,16553,2734.6,57.9,1.8,recovery
+2026-12-25,eac02eb with power recovery in the working tree (trial C),fxr_top,global,70.1,0.0,8.0,0,not run,22236,3646.4,66.5,0.3,recovery
+2026-12-25,eac02eb with power recovery and power-priced placement in the working tree (trial D),fxr_recon,global,72.3,0.0,8.0,0,not run,16630,2731.1,57.8,2.0,recovery
+2026-12-25,eac02eb with power recovery and power-priced placement in the working tree (trial D),fxr_top,global,71.1,0.0,8.0,0,not run,22222,3622.9,66.5,0.2,recovery
+2026-12-25,c2e610c with power-priced placement at both levels in the working tree (trial E),fxr_top,global,240.6,0.0,8.0,0,not run,21821,3612.2,66.4,0.5,recovery
+2026-12-25,c2e610c with power-priced placement at both levels in the working tree (trial E; sign-off slack),fxr_top,signoff slack,253.7,0.0,-0.4,0,not run,21821,3612.2,66.4,0.5,recovery
+2026-12-25,d7bbfce (trial F: power-priced placement in the partition alone),fxr_recon,global,72.3,0.0,8.0,0,not run,16630,2731.1,57.8,2.0,recovery
+2026-12-25,d7bbfce (trial F),fxr_top,global,191.7,0.0,8.0,0,not run,22375,3655.0,66.5,0.5,recovery
+2026-12-25,c93ec10 (clean make signoff; sign-off slack; flat hold -3.8 ps),fxr_top,signoff,212.8,0.0,5.3,0,0,22375,3655.0,66.5,0.5,recovery
+2026-12-26,589a962 (clean make signoff; sign-off slack),fxr_recon,signoff,82.0,0.0,3.8,0,0,16630,2731.1,57.8,2.0,recovery
+2026-12-26,589a962 (clean make signoff; sign-off slack),fxr_top,signoff,212.8,0.0,5.6,0,0,22372,3654.8,66.5,0.5,recovery
+2026-12-26,589a962 (clean make signoff; sign-off slack),fxr_recon_eco,signoff,82.0,0.0,3.8,0,0,16646,2733.3,57.9,2.0,recovery
+2026-12-26,589a962 (clean make signoff; sign-off slack),fxr_top_eco,signoff,210.4,0.0,5.6,0,0,22372,3654.8,66.5,0.5,recovery
+2026-12-26,589a962 (release 1.1),block,release,,,,,,,,,,recovery

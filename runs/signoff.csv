@@ -29,32 +29,32 @@ fxr_recon_eco,synth_cells,14565
 fxr_recon_eco,timed_endpoints,17104
 fxr_recon_eco,wire_length_um,100979
 fxr_top,bench_blocks_per_3_cycles,5
-fxr_top,cell_area_um2,3654.96
+fxr_top,cell_area_um2,3654.81
 fxr_top,core_area_um2,54382.2
 fxr_top,die_area_um2,55847.2
 fxr_top,excepted_endpoints,368
 fxr_top,exceptions,8
-fxr_top,hold_slack_ns,0.005284
+fxr_top,hold_slack_ns,0.005649
 fxr_top,max_delays_ns,1
 fxr_top,period_ns,1.06667
-fxr_top,power_mw,202.823
-fxr_top,setup_slack_ns,0.212775
-fxr_top,standard_cell_power_mw,8.26428
-fxr_top,synth_cells,18321
+fxr_top,power_mw,202.821
+fxr_top,setup_slack_ns,0.212796
+fxr_top,standard_cell_power_mw,8.26298
+fxr_top,synth_cells,18357
 fxr_top,timed_endpoints,26178
-fxr_top,wire_length_um,169806
+fxr_top,wire_length_um,169802
 fxr_top_eco,bench_blocks_per_3_cycles,5
-fxr_top_eco,cell_area_um2,3654.96
+fxr_top_eco,cell_area_um2,3654.81
 fxr_top_eco,core_area_um2,54382.2
 fxr_top_eco,die_area_um2,55847.2
 fxr_top_eco,excepted_endpoints,368
 fxr_top_eco,exceptions,8
-fxr_top_eco,hold_slack_ns,0.005284
+fxr_top_eco,hold_slack_ns,0.005649
 fxr_top_eco,max_delays_ns,1
 fxr_top_eco,period_ns,1.06667
-fxr_top_eco,power_mw,202.842
-fxr_top_eco,setup_slack_ns,0.210395
-fxr_top_eco,standard_cell_power_mw,8.26428
-fxr_top_eco,synth_cells,18321
+fxr_top_eco,power_mw,202.841
+fxr_top_eco,setup_slack_ns,0.210416
+fxr_top_eco,standard_cell_power_mw,8.26298
+fxr_top_eco,synth_cells,18357
 fxr_top_eco,timed_endpoints,26178
-fxr_top_eco,wire_length_um,169806
+fxr_top_eco,wire_length_um,169802
