@@ -318,9 +318,9 @@ The findings are listed below with their fix and cover.
        still covers every macro input, and the pin channels keep room
        for five hold cells an input.
      - sign-off hold of release 1.1 at SS and FF, every macro input
-       included: +3.8 ps partition, +5.6 ps top, +3.4 ps flat: pass;
-       hold cells on macro inputs in the run record
-       of the recovery
+       included: +3.8 ps partition, +5.6 ps top, +3.4 ps flat: pass.
+       Hold cells on macro inputs fell from 410 to 0 in the partition
+       and from 24 to 5 at the top (routed DEF of each release)
    * - R3-4
      - The change reopens the signed-off base of both levels, and on the
        frozen ECO database it would exceed the 150-cell budget.
