@@ -171,8 +171,8 @@ the top's own, whose registers the recovered top clocks later against
 the partitions (flat skew 89.6 ps at SS, from 42.6 ps). The same path
 read +8.5 ps in the top's own timing. The top's repair now takes the
 minimum input delay of its three scan chains' inputs 12 ps lower
-(commit 589a962), which added no cell to the count that matters and put
-those paths at +23.7 ps in the top's timing at route.
+(commit 589a962). The top's hold cells went from 1,328 to 1,325, and
+those paths read +23.7 ps in the top's timing at route.
 
 The clones were brought to commit 589a962, and only the top's stages
 were built again (22,372 cells). The four sign-off runs of
