@@ -15,11 +15,38 @@ SIGNOFF_SUFFIX ?=
 FLOORPLANS     ?= $(CHECK_LEVELS)
 
 .PHONY: checks checks-cases flat-timing flat-timing-cases flat-timing-run-case check-targets check-targets-cases \
-        xprop xprop-cases scan-shift scan-shift-cases
+        xprop xprop-cases scan-shift scan-shift-cases check-summary-cases
 
-checks: flat-timing check-targets xprop scan-shift
+CHECK_NAMES := flat-timing check-targets xprop scan-shift
 
-checks-cases: flat-timing-cases flat-timing-run-case check-targets-cases xprop-cases scan-shift-cases
+checks:
+	$(call run_checks,$(CHECKS),$(CHECK_NAMES),)
+	$(PYTHON) scripts/check_summary.py --checks $(CHECKS) --pending signoff/pending --revision base $(CHECK_NAMES)
+
+checks-cases: flat-timing-cases flat-timing-run-case check-targets-cases xprop-cases scan-shift-cases \
+              check-summary-cases
+
+# ----------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------
+
+# Every check runs to its end whatever the others gave, with its exit
+# status in status/NAME and its output in status/NAME.log. The summary
+# then reads each status and report, and fails on any miss that is not
+# listed in signoff/pending. The loop is marked as recursive, since make
+# -n does not see the $(MAKE) inside a call.
+# $(call run_checks,folder,checks,suffix of their targets)
+define run_checks
+	rm -rf $(1)/status
+	mkdir -p $(1)/status
+	touch $(1)/status/start
+	+@mkdir -p $(1)/status; for check in $(2); do \
+	    { $(MAKE) --no-print-directory $$check$(3); echo $$? > $(1)/status/$$check; } 2>&1 | tee $(1)/status/$$check.log; \
+	done
+endef
+
+check-summary-cases:
+	$(PYTHON) tests/cases/summary/cases.py $(CHECKS)/cases/summary
 
 # ----------------------------------------------------------------------
 # Flat timing

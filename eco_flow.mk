@@ -132,7 +132,12 @@ ECO_XPROP_CASES := tests/cases/xprop/eco_cases.txt
 .PHONY: checks-eco checks-eco-cases flat-timing-eco check-targets-eco xprop-eco xprop-eco-cases \
         scan-shift-eco scan-shift-eco-cases compare-top-eco compare-top-eco-case
 
-checks-eco: flat-timing-eco check-targets-eco xprop-eco scan-shift-eco compare-top-eco
+ECO_CHECK_NAMES := $(CHECK_NAMES) compare-top
+
+checks-eco:
+	$(call run_checks,$(ECO_CHECKS),$(ECO_CHECK_NAMES),-eco)
+	$(PYTHON) scripts/check_summary.py --checks $(ECO_CHECKS) --pending signoff/pending --revision ECO --suffix=-eco \
+	    $(ECO_CHECK_NAMES)
 
 checks-eco-cases: xprop-eco-cases scan-shift-eco-cases compare-top-eco-case equivalence-eco-case
 
