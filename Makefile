@@ -99,7 +99,7 @@ floorplan-%: $(B)/%/floorplan.odb ;
 # ----------------------------------------------------------------------
 
 $(B)/%/place.sum: FORCE $(B)/%/floorplan.odb
-	$(call stamp,$@,$(B)/$*/floorplan.odb $(FLOW_COMMON) $(SDC_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/place.tcl,)
+	$(call stamp,$@,$(B)/$*/floorplan.odb $(FLOW_COMMON) flow/spares.tcl $(SDC_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/place.tcl,)
 
 $(B)/%/place.odb: $(B)/%/place.sum
 	$(call layout,flow/$*/place.tcl,$(B)/$*,place)
@@ -168,7 +168,14 @@ doc/images/%.png: $(B)/%/final.gds scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd png=$@ \
 	    -rd lefs="$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd width=800
 
-images: doc/images/fxr_recon.png doc/images/fxr_top.png
+images: doc/images/fxr_recon.png doc/images/fxr_top.png doc/images/spares_fxr_recon.svg doc/images/spares_fxr_top.svg
+
+# Spare groups and registers of each level, from its routed DEF
+SPARE_MAP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BLOCK_LEFS_fxr_top)
+
+doc/images/spares_%.svg: $(B)/%/final.gds scripts/spare_map.py scripts/check_targets.py
+	$(PYTHON) scripts/spare_map.py --def $(B)/$*/final.def $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) --output $@
 
 # The [power] table of signoff/fxr_top.toml, from the routed top.
 power-sources: $(B)/fxr_top/final.gds

@@ -156,6 +156,34 @@ proc port_names {patterns} {
     return $names
 }
 
+# The port that a clock pin hangs from, through clock gates and buffers.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Placed instances of a master pattern, sorted by name.
 proc instances_of {pattern} {
     set found {}

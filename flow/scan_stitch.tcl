@@ -14,34 +14,6 @@ set band  [ord::microns_to_dbu 5.4]
 # Helpers
 # ----------------------------------------------------------------------
 
-# The port that a clock pin hangs from, through clock gates and buffers.
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set iterm [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
-}
-
 # The net on an output pin, made if the pin is open.
 proc output_net {iterm} {
     set net [$iterm getNet]

@@ -16,6 +16,20 @@ source flow/fxr_top/setup.tcl
 global_placement -timing_driven -virtual_cts -density 0.62 -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Every row point within 15 um of a group's place leaves about 5 um for
+# the group's own spread and the sampling, inside the 20 um bound. The
+# 4 um band in front of a macro's pins holds five hold cells on each of
+# its 144 inputs at half density.
+set spare_radius       15.0
+set spare_pin_band     4.0
+set spare_clock        clk
+set spare_other_clocks {ring_clk}
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
