@@ -14,7 +14,7 @@ HANDOFF_CASES   := $(basename $(notdir $(wildcard tests/cases/handoff/*.sed)))
 # integration would, one corner a session.
 TIMING_SESSION = openroad -no_splash -no_init -threads 1 -exit
 
-.PHONY: handoff handoff-views handoff-revision handoff-pins handoff-cases
+.PHONY: handoff handoff-views handoff-revision handoff-pins handoff-cases release-pins
 
 # ----------------------------------------------------------------------
 # Inputs by revision
@@ -257,6 +257,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 endif
 
 # ----------------------------------------------------------------------
+# Pins against an earlier release
+# ----------------------------------------------------------------------
+
+# EARLIER is the hand-off folder of the release to compare with, built
+# from its own commit. Each level's LEF must keep its outline and every
+# pin shape.
+EARLIER ?=
+
+release-pins:
+	@test -n "$(EARLIER)" || { echo "release-pins: set EARLIER to the earlier release's hand-off folder"; exit 1; }
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	    $(PYTHON) scripts/compare_lef_pins.py $(EARLIER)/base/$$level/$$level.lef $(HANDOFF)/base/$$level/$$level.lef \
+	        || status=1; \
+	done > $(HANDOFF)/release_pins.txt; cat $(HANDOFF)/release_pins.txt; exit $$status
+
+# ----------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------
 
@@ -288,6 +304,12 @@ handoff-cases: $(foreach vt,LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS
 	    echo "MISS  moved_lef_pin passed"; exit 1; \
 	else \
 	    echo "ok    moved_lef_pin refused: $$(grep -m 1 '^fault' $(CASE_WORK)/moved_lef_pin.txt | cut -c7-)"; \
+	fi
+	@if $(PYTHON) scripts/compare_lef_pins.py $(HANDOFF)/base/fxr_recon/fxr_recon.lef $(CASE_WORK)/moved_lef_pin.lef \
+	        > $(CASE_WORK)/moved_lef_pin.release.txt; then \
+	    echo "MISS  moved_lef_pin passed the release comparison"; exit 1; \
+	else \
+	    echo "ok    moved_lef_pin refused by the release comparison: $$(head -1 $(CASE_WORK)/moved_lef_pin.release.txt)"; \
 	fi
 	@pins=$(CASE_WORK)/moved_pin.pins.txt; \
 	sed -f tests/cases/handoff/pins/moved_pin.sed $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt > $$pins; \

@@ -16,6 +16,7 @@ RULES = [
     ("fill",               lambda name, master: master.startswith(("FILLER", "DECAP"))),
     ("taps and end caps",  lambda name, master: master.startswith("TAPCELL")),
     ("macros",             lambda name, master: master.startswith(("fakeregfile", "fxr_recon"))),
+    ("spare cells",        lambda name, master: name.startswith("spare_")),
     ("clock tree",         lambda name, master: name.startswith(("clkbuf_", "clkload", "sram_clock"))
                                                 or master.startswith("ICG")),
     ("sequential",         lambda name, master: master.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC"))),

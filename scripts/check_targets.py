@@ -7,6 +7,7 @@ import argparse
 import csv
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -34,6 +35,16 @@ HOLD_CELLS_MAX = 6500
 TOP_REPAIR_BUFFERS_MAX = 2000
 STANDARD_POWER_MAX = 28.5       # mW, sign-off power less macro power
 HOLD_PREFIX = "hold"
+
+# Spare cells (design plan, section 7.3): the groups that the plan
+# derives for each level, the mix of one group, and the largest distance
+# from a placed register to the centre of its nearest group
+SPARE_GROUPS = {"fxr_recon": 17, "fxr_top": 56}
+SPARE_MIX = {"TIELOx1": 1, "INVx1": 4, "BUFx2": 1, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OAI21x1": 1,
+             "AO22x1": 2, "XNOR2x1": 1, "HB1xp67": 1, "SDFHx1": 2, "TIEHIx1": 1}
+SPARE_DISTANCE_MAX = 20.0
+SPARE = re.compile(r"^(spare_\d+)_")
+REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 REPAIR_PREFIXES = ("rebuffer", "load_slew", "max_length", "max_cap", "split", "wire")
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -189,6 +200,53 @@ def check_recovery_cells(results, designs):
     repair = sum(name.startswith(REPAIR_PREFIXES) for name in designs["fxr_top"]["components"])
     results.judge("fxr_top repair buffers", f"{repair} besides port buffers", f"at most {TOP_REPAIR_BUFFERS_MAX}",
                   repair <= TOP_REPAIR_BUFFERS_MAX)
+
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+def centre(component, masters):
+    box = placed_box(component, masters)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(results, level, design, masters):
+    groups = {}
+    for name, component in design["components"].items():
+        match = SPARE.match(name)
+        if match and component["location"] is not None:
+            groups.setdefault(match.group(1), []).append(component)
+    expected = SPARE_GROUPS[level]
+    results.judge(f"{level} spare groups", f"{len(groups)}", f"{expected}, as the plan derives", len(groups) == expected)
+
+    short = []
+    for group, cells in sorted(groups.items()):
+        mix = {}
+        for cell in cells:
+            kind = cell["master"].split("_")[0]
+            mix[kind] = mix.get(kind, 0) + 1
+        if mix != SPARE_MIX:
+            short.append(group)
+    results.judge(f"{level} spare group mix", f"{len(groups) - len(short)} of {len(groups)} complete"
+                  + (f", not {' '.join(short[:4])}" if short else ""), "every group", not short)
+
+    places = [tuple(sum(value) / len(cells) for value in zip(*(centre(cell, masters) for cell in cells)))
+              for cells in groups.values()]
+    registers = [(name, centre(component, masters)) for name, component in design["components"].items()
+                 if REGISTER.match(component["master"]) and not SPARE.match(name)
+                 and component["location"] is not None]
+    if not places or not registers:
+        results.add(f"{level} register to spare group", f"{len(places)} groups, {len(registers)} registers",
+                    f"at most {SPARE_DISTANCE_MAX:.0f} um", "FAIL")
+        return
+    worst_name, worst = "", -1.0
+    for name, (x, y) in registers:
+        distance = min(math.hypot(x - px, y - py) for px, py in places)
+        if distance > worst:
+            worst_name, worst = name, distance
+    results.judge(f"{level} register to spare group", f"{worst:.1f} um at {worst_name} ({len(registers)} registers)",
+                  f"at most {SPARE_DISTANCE_MAX:.0f} um", worst <= SPARE_DISTANCE_MAX)
 
 
 def standard_power(results, signoff, suffix, level):
@@ -347,6 +405,7 @@ def main():
                        f"{level} {args.stage} layout", f"the {args.stage} DEF")
         if final is not None:
             check_aspect(results, level, final)
+            check_spares(results, level, final, masters)
             designs[level] = final
     if "fxr_top" in designs:
         check_channels(results, designs["fxr_top"], masters)

@@ -13,6 +13,7 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from check_floorplan import read_lef  # noqa: E402
+from check_targets import SPARE_MIX  # noqa: E402
 
 CHECK = os.path.join(ROOT, "scripts", "check_targets.py")
 MODES = ("func", "shift")
@@ -72,6 +73,33 @@ def top(channel=10.8, die=(204.12, 261.36), raise_partition=0.0, holds=1000, rep
     return die, core, components + cells(4000, 0.05, "top_cell_", (170.0, 3.0), named)
 
 
+
+def spares(places, short=()):
+    """Spare groups at the given places, each with one register beside it; groups in short lack an XNOR2."""
+    components = []
+    for group, (x, y) in enumerate(places):
+        for kind, count in SPARE_MIX.items():
+            if kind == "XNOR2x1" and group in short:
+                continue
+            for index in range(count):
+                components.append((f"spare_{group:02d}_{kind.lower()}_{index}", f"{kind}_ASAP7_75t_L", (x, y)))
+        components.append((f"u_logic.reg_{group}", "SDFHx1_ASAP7_75t_L", (x + 3.0, y + 2.0)))
+    return components
+
+
+def partition_spares(groups=17, short=()):
+    places = [(10.0 + 18.0 * (index % 7), 8.0 + 17.0 * (index // 7)) for index in range(groups)]
+    return spares(places, short)
+
+
+def top_spares(groups=56, far=False):
+    places = [(155.0 + 12.0 * (index % 4), 8.0 + 19.0 * (index // 4)) for index in range(groups)]
+    components = spares(places)
+    if far:
+        components.append(("u_logic.far_reg", "SDFHx1_ASAP7_75t_L", (60.0, 140.0)))
+    return components
+
+
 def write_flat(folder, insertion=480.0, skew=60.0, stage="final", verdict="PASS", slews=None):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "flat_timing.rpt"), "w") as summary:
@@ -119,12 +147,14 @@ def build(folder, masters, case):
     levels = os.path.join(folder, "build")
     recon = partition(masters, **case.get("partition", {}))
     recon_final = partition(masters, **case.get("partition_final", case.get("partition", {})))
+    recon_final = recon_final[:2] + (recon_final[2] + partition_spares(**case.get("partition_spares", {})),)
     design = top(**case.get("top", {}))
+    design_final = design[:2] + (design[2] + top_spares(**case.get("top_spares", {})),)
     write_def(os.path.join(levels, "fxr_recon", "floorplan.def"), "fxr_recon", *recon)
     write_def(os.path.join(levels, "fxr_recon", "final.def"), "fxr_recon", *recon_final)
     write_def(os.path.join(levels, "fxr_top", "floorplan.def"), "fxr_top", *design)
     if not case.get("no_top_final"):
-        write_def(os.path.join(levels, "fxr_top", "final.def"), "fxr_top", *design)
+        write_def(os.path.join(levels, "fxr_top", "final.def"), "fxr_top", *design_final)
     write_lef(os.path.join(folder, "fxr_recon.lef"))
     if not case.get("no_flat"):
         write_flat(os.path.join(folder, "flat"), **case.get("flat", {}))
@@ -153,6 +183,9 @@ CASES = {
     "repair_buffers_over": ({"top": {"repairs": 2100}}, "fxr_top repair buffers"),
     "power_over": ({"power": {"powers": (31.0, 61.0)}}, "block standard-cell power"),
     "power_missing": ({"power": {"missing": ("fxr_top",)}}, "fxr_top standard-cell power"),
+    "spare_group_missing": ({"partition_spares": {"groups": 16}}, "fxr_recon spare groups"),
+    "spare_mix_short": ({"partition_spares": {"short": (3,)}}, "fxr_recon spare group mix"),
+    "spare_far": ({"top_spares": {"far": True}}, "fxr_top register to spare group"),
 }
 
 
