@@ -8,14 +8,28 @@ SIGNOFF_CONFIGS    := fxr_recon fxr_top fxr_recon_eco fxr_top_eco
 
 .PHONY: signoff signoff-fxr_recon signoff-fxr_top release
 
-# Base partition, base top, ECO partition and ECO top, in series: each
-# top's levels check reads its partition's report, and a top runs alone
-# with fewer jobs to stay within the machine's memory. Every step runs
-# even after a failure, so that one run shows all that is open.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The two partitions first, side by side, then the two tops, since each
+# top's levels check reads its partition's report. A top runs with fewer
+# jobs to stay within the machine's memory. Each run's output goes to
+# build/signoff-NAME.log and its verdict is echoed. Every step runs even
+# after a failure, so that one run shows all that is open, and the own
+# checks follow. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# $(call signoff_pairs,target prefix)
+define signoff_pairs
+	status=0; \
+	for pair in "fxr_recon fxr_recon_eco" "fxr_top fxr_top_eco"; do \
+	    pids=""; \
+	    for config in $$pair; do \
+	        $(MAKE) --no-print-directory $(1)$$config > $(B)/$(1)$$config.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for config in $$pair; do echo "$(1)$$config: $$(grep -h 'SIGNOFF \|^release: ' $(B)/$(1)$$config.log | tail -1)"; done; \
+	done
+endef
+
 signoff: layout eco
-	@status=0; \
-	for step in $(addprefix signoff-,$(SIGNOFF_CONFIGS)) checks checks-eco; do \
+	+@$(call signoff_pairs,signoff-); \
+	for step in checks checks-eco; do \
 	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -29,11 +43,10 @@ signoff-fxr_top:
 # The release bars on each configuration, after a whole make signoff at
 # the same commit and in the same order. Each run writes the level's
 # usual report, since a top's levels check reads its partition's.
+release-%:
+	jobs=$(SIGNOFF_JOBS_RECON); case $* in fxr_top*) jobs=$(SIGNOFF_JOBS_TOP);; esac; \
+	/usr/bin/time -v signoff run signoff/$*.toml --release -j $$jobs 2> $(B)/release-$*.time
+
 release:
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    jobs=$(SIGNOFF_JOBS_RECON); case $$config in fxr_top*) jobs=$(SIGNOFF_JOBS_TOP);; esac; \
-	    /usr/bin/time -v signoff run signoff/$$config.toml --release -j $$jobs \
-	        2> $(B)/release-$$config.time || { echo "release: $$config failed"; status=1; }; \
-	done; \
+	+@$(call signoff_pairs,release-); \
 	exit $$status
