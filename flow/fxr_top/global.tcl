@@ -39,12 +39,15 @@ repair_design
 repair_timing -setup -setup_margin 5
 
 # Flat timing measures the budgets from the mean arrival over the
-# registers of both levels, which at FF lies about 12 ps before the top's
-# own: a top scan chain's first flop read +8.5 ps here and -3.8 ps flat
-# (release 1.1 trial). Those inputs' minimum delay is taken 12 ps lower
-# for the repair alone, so that flat timing keeps the margin too.
+# registers of both levels, which at FF lies before the top's own: a top
+# scan chain's first flop read +8.5 ps here and -3.8 ps flat in the
+# release 1.1 trial, about 12 ps apart. With the spare flops, one of
+# which is now the first flop of a chain, the release 1.2 trial read
+# -2.9 ps flat with 12 ps, about 19 ps apart. Those inputs' minimum delay
+# is taken 24 ps lower for the repair alone, so that flat timing keeps
+# the margin too.
 set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
-set_input_delay {*}$core -min -12 $top_scan_in
+set_input_delay {*}$core -min -24 $top_scan_in
 
 # Hold is repaired with 8 ps in hand at both corners. In release 1.0
 # sign-off read the worst hold end 4.1 ps below the repair's target, and
