@@ -102,16 +102,15 @@ load_ff = 10
 # ----------------------------------------------------------------------
 
 # The routed base partition. The clock tree and every placed cell are
-# frozen. The three new flops join existing leaf nets as sinks. The AO32
-# that drove the old next state of select_changed, and the repair's
-# inverter that fed only that gate, lost their loads to the patched cone
-# and were swept out.
+# frozen, the spare cells with them. The three new flops join existing
+# leaf nets as sinks. The AO32 that drove the old next state of
+# select_changed lost its loads to the patched cone and was swept out.
 [frozen]
 start  = "build/fxr_recon/final.def"
 keep   = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 except = ["u_mask_select.report$_SDFF_PP0_", "u_mask_select.report_c$_SDFF_PP0_", "u_mask_select.pending$_SDFF_PP0_",
-          "_25651_", "rebuffer35"]
-reason = "the three flops of the deferred mask switch are new sinks on existing clock leaf nets, with no clock cell added, moved or resized; the gate _25651_ and its input inverter rebuffer35 are removed because the patched cone no longer reads them"
+          "_25651_"]
+reason = "the three flops of the deferred mask switch are new sinks on existing clock leaf nets, with no clock cell added, moved or resized; the gate _25651_ is removed because the patched cone no longer reads it"
 
 # ----------------------------------------------------------------------
 # Goals of the ECO
