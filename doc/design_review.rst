@@ -15,7 +15,9 @@ step. The cases covered area and pin counts against the floorplan,
 timing budgets across the boundaries and corners, the clock and power
 plans, and the design's own hazards. Findings DR-01 to DR-11 come from the first review, and
 R2-1 to R2-4 from a second review of the revised plan. R3-1 to R3-4 come
-from a review of the changed clock plan of release 1.1 (section 4). Each fix below is
+from a review of the changed clock plan of release 1.1 (section 4),
+and R4-1 to R4-11 from a review of the spare cells of release 1.2
+(section 5). Each fix below is
 in the plan or in the interface specification. Nothing was run at that
 point. The cover column gives each test or run and its result on the
 commits of the first sign-off and the runs after it.
@@ -332,3 +334,111 @@ The findings are listed below with their fix and cover.
        check on the new base (18 added, 2 removed, 0 moved): base PASS at
        both levels, ECO partition PASS, ECO top open on the frozen tool
        item alone
+
+5 Review of the spare cells
+===========================
+
+For release 1.2 both levels carry spare cells (plan, section 7.3). The
+spare plan, its placement script and the requirements were given to a
+reviewer who had no part in them, with a trial build of the first
+version of the plan. The findings are listed below with their fix and
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R4-1
+     - The 34 spare flops reshaped the partition's tree, and one SRAM
+       fed two levels above its nearest leaf came 99.6 ps ahead of the
+       latest register. Flat skew, which runs about 10 ps above the
+       partition's, would pass the 100 ps limit.
+     - serious
+     - The SRAM feed moves one net down the same path while the SRAM is
+       more than 75 ps ahead of the latest register at SS (plan, section
+       8.3).
+     - FLAT_SKEW
+   * - R4-2
+     - One group of the first mix (two inverters, one AO22) cannot hold
+       the enable logic of two registers, since the scan flop has only
+       QN and each enable takes an AO22 and two inverters.
+     - serious
+     - The mix has four inverters and two AO22 (plan, section 7.3). A
+       change larger than one group takes a second group: 95.2% of the
+       partition's registers and 97.5% of the top's have two groups
+       within 20 um.
+     - make checks, targets: every group holds the full mix at both
+       levels of both revisions: MIX_RESULT
+   * - R4-3
+     - A metal-only change cannot add hold cells, and a new short path
+       through a spare gate into a spare flop can fail hold at FF.
+     - moderate
+     - Each group holds one hold cell (``HB1xp67``), the cell that hold
+       repair uses.
+     - the mix check above. A change's own hold is for its own
+       sign-off
+   * - R4-4
+     - Every spare is LVT at x1 drive. A change inside the one-cycle
+       update loop, with the least setup margin, would add tens of ps.
+     - moderate
+     - The plan states that the spares serve control logic with room
+       in its timing, and that a change in the loop is made as the
+       functional change was, with new cells.
+     - plan, section 7.3 (no test)
+   * - R4-5
+     - No spare flop is on ``ring_clk``, so a change in the ring stop
+       needs both a tree and a chain edit.
+     - moderate
+     - The top adds one group beside the ``ring_clk`` registers, whose
+       flops are sinks of that tree and cells of chain 19.
+     - RING_RESULT
+   * - R4-6
+     - The spare flops toggle on the 937.5 MHz tree and add clock power
+       to a block that already misses the 28.5 mW power goal.
+     - moderate
+     - The plan states the cost, and the power goal's pending row gives
+       the release 1.2 figure.
+     - POWER_RESULT
+   * - R4-7
+     - The plan's top counts did not match the placement script's log,
+       and the plan said that each channel gets a line of groups, while
+       groups follow the registers.
+     - minor
+     - The plan quotes the run that made its counts and says that
+       channel groups follow register coverage.
+     - plan, section 7.3, against the log of the release 1.2 placement
+   * - R4-8
+     - The script's header named a procedure that does not exist, and
+       its sample step was typed in apart from the row count.
+     - minor
+     - The header is corrected and the step is eight row heights.
+     - flow/spares.tcl
+   * - R4-9
+     - A crowded spot could scatter a group's cells far from its place
+       without a message, and an SRAM without a pin band would pass
+       silently.
+     - minor
+     - The script stops on a cell more than 3 um from its group's
+       place and on an SRAM whose pins are not on one edge.
+     - placement log of release 1.2: no stop, 4 bands in the partition
+       and 8 at the top
+   * - R4-10
+     - Each tie cell drives 32 pins on a dont_touch net, and every repair
+       pass warns about it, which can hide a real tie warning.
+     - minor
+     - The warning is recorded as expected, with its count, in the
+       tools' log excerpts.
+     - tools log excerpts, section 8
+   * - R4-11
+     - Reusing the functional change's script for a metal-only change
+       would remove and re-place fill and run repair, which breaks the
+       base layers.
+     - minor
+     - The plan states that a metal-only change only connects pins and
+       reroutes the touched nets, with no placement, fill or repair.
+     - plan, section 7.3 (no test until such a change is made)

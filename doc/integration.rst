@@ -307,13 +307,16 @@ final layouts.
 ========= ============ ===================== ================= =============
 Chains    Clock        Top ports             Length, base      Length, ECO
 ========= ============ ===================== ================= =============
-0 to 15   ``clk``      ``scan_in[4i+c]``,    1,000, 1,000,     1,000, 1,003,
-          (partition   ``scan_out[4i+c]``    1,000 and 1,001   1,000 and
-          i, chain c)  for partition i       for c = 0 to 3    1,001
-16 to 18  ``clk``      bits 16 to 18         1,769, 1,770,     as base
-                                             1,770
+0 to 15   ``clk``      ``scan_in[4i+c]``,    1,008, 1,009,     1,008, 1,012,
+          (partition   ``scan_out[4i+c]``    1,009 and 1,009   1,009 and
+          i, chain c)  for partition i       for c = 0 to 3    1,009
+16 to 18  ``clk``      bits 16 to 18         1,806, 1,806,     as base
+                                             1,807
 19        ``ring_clk`` bit 19                168               as base
 ========= ============ ===================== ================= =============
+
+The ``clk`` chains hold the spare flops (section 12), 34 in each
+partition and 110 at the top.
 
 Shift mode holds ``scan_en`` at 1, which opens every clock gate, with
 both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
@@ -515,3 +518,74 @@ new flops on existing leaves and chain 1  unchanged, ECO netlist proved equal
 ECO top kept as the base top's database   top frozen item open as a sign-off tool   runs/closure.rst
                                           limit, GDS comparison stands in
 ========================================= ========================================= ===============================
+
+12 Spare cells
+==============
+
+Both levels carry groups of spare cells for a later change made in metal
+alone (the design plan, section 7.3). Every group holds the same 15
+cells, listed below, and the ECO revision has the base's groups in the
+same places.
+
+=================== ======= ==========================================
+Cell                Count   Connection
+=================== ======= ==========================================
+``TIELOx1``         1       drives every gate input and flop D of the
+                            group (net ``spare_NN_low``)
+``INVx1``           2       inputs tied low, output open
+``BUFx2``           1       inputs tied low, output open
+``NAND2x1``         2       inputs tied low, output open
+``NOR2x1``          2       inputs tied low, output open
+``AOI21x1``         1       inputs tied low, output open
+``OAI21x1``         1       inputs tied low, output open
+``AO22x1``          1       inputs tied low, output open
+``XNOR2x1``         1       inputs tied low, output open
+``SDFHx1``          2       D tied low, CLK on the ``clk`` tree, SE on
+                            ``scan_en``, SI and QN in a scan chain
+``TIEHIx1``         1       output open
+=================== ======= ==========================================
+
+Cells are named ``spare_NN_CELL_K``, group ``NN`` from 00. Gates, tie
+cells and tie nets are dont_touch, and every spare cell is placed fixed.
+The counts by level are listed below.
+
+========================= ============ ============ =============
+Item                      Partition    Top          Whole block
+========================= ============ ============ =============
+Groups                    17           55           123
+Spare cells               255          825          1,845
+Spare flops               34           110          246
+========================= ============ ============ =============
+
+The groups sit on a lattice over the rows that hold logic, as drawn
+below for each level (red squares with the 20 um circle of the distance
+goal, registers in blue, macros in grey). In the partition they lie west
+and east of the macros, along the south rows and in the middle of the
+channel between the macro pairs. At the top they lie in the east column
+and along the channels, and the west margin, which holds only input
+buffers and the clock trunk, has none.
+
+.. image:: images/spares_fxr_recon.svg
+   :alt: spare groups of the partition
+
+.. image:: images/spares_fxr_top.svg
+   :alt: spare groups of the top
+
+The spare flops are sinks of the functional tree, balanced with the
+other registers, and cells of the scan chains, stitched by location.
+They make the chains longer than in release 1.1, as listed in section 6.
+A change that uses a spare flop moves its D from the tie cell to new
+logic and adds loads to its QN, which stays in its chain. Neither the
+clock tree nor a chain needs an edit. A change in the ``ring_clk``
+domain has no spare flop of its own: it must move a spare flop's clock
+pin to the ``ring_clk`` tree and its place to chain 19.
+
+A metal-only change keeps every cell, tap, tie and filler in place and
+changes only routing. The cells' own layers, up to their Metal1 pins,
+are part of the cells. The partition routes signals on M2 to M6, with
+Metal1 for pin access, and its M6 also carries the supply straps that
+are its supply pins. The top routes on M2 to M7, and its M8 and M9 carry
+only power. Within those layers a change can use the kit's tracks: a
+36 nm pitch on M1 to M3, 48 nm on M4 and M5 and 64 nm on M6 and M7.
+The spare cells' pins are Metal1 shapes on the cells' 54 nm site grid,
+reached from M2 by V1, as for every other cell.

@@ -535,6 +535,114 @@ south    ``clk`` (southwest corner), ``rst_n``,        113    204 um     1.8 um
 Signals route on M1 to M7. M8 and M9 carry only power. The macros' M4
 supply pins are crossed by M5 straps.
 
+7.3 Spare cells
+---------------
+
+Both levels of the base revision carry groups of spare cells, so that a
+late change of the control logic can be made in metal alone, with the
+same cells in the same places. A change is planned at about ten gates
+and two registers in one unit. The scan flop has only QN, so a register
+with an enable takes an AO22 and two inverters (select and feedback),
+and a synchronous reset a NOR2 or an AOI21. The mix of one group, listed
+below, holds that logic for two registers and a few gates of function.
+Its flops are the design's own scan flop.
+
+=================== ======= ==============================================
+Cell                Count   Use
+=================== ======= ==============================================
+``INVx1``           4       enable select and feedback, polarity
+``BUFx2``           1       drive
+``NAND2x1``         2       decode, gated enable
+``NOR2x1``          2       decode, synchronous reset
+``AOI21x1``         1       reset with enable
+``OAI21x1``         1       set with enable
+``AO22x1``          2       2:1 mux, one for each register's enable
+``XNOR2x1``         1       compare, toggle
+``HB1xp67``         1       delay for a new short path's hold
+``SDFHx1``          2       registers, on the clock tree and in the chains
+``TIEHIx1``         1       a spare logic one
+``TIELOx1``         1       ties every gate input and flop D of the group
+In all              19      8.0 um of row, 2.2 um2
+=================== ======= ==============================================
+
+Every spare is LVT at x1 drive, so a group serves control logic with
+room in its timing. A change inside the one-cycle update loop (section
+10), which has the least setup margin, is made as the functional change
+of section 11 was, with new cells on the base layers.
+
+Every placed register must have a group within 20 um. A group's place
+covers a disc of 15 um, which leaves 5 um for the spread of its cells
+over the rows nearest its place (at most 3 um, which the script
+enforces), for the sampling of the rows and for the registers' moves
+after the groups are placed. A square lattice of pitch 15 x sqrt(2) =
+21.2 um has every point within 15 um of a lattice point, so the count
+follows from the area, as listed below. Lattice points off the rows
+move to the nearest row point within half a pitch (10.6 um), and are
+dropped otherwise or where a group already stands that close. Row
+points then left uncovered get a group of their own. Only rows within
+15 um of a register count, so that rows holding only buffers get none.
+The top's ``ring_clk`` registers get one more group beside them, whose
+flops are on ``ring_clk``. The counts are those of the placement script
+on the release 1.2 layouts (run record of the spare cells).
+
+=============================== ================= ===================
+Item                            Partition         Top
+=============================== ================= ===================
+Core                            129.7 x 51.8 um   205.2 x 268.0 um
+Lattice                         7 x 3             10 x 13
+Lattice points kept             17                53
+Groups added for uncovered rows 0                 2
+Groups for ``ring_clk``         0                 1
+Groups                          17                56
+Spare cells                     323               1,064
+Share of the 1.1 placed cells   1.9% of 16,630    4.8% of 22,372
+=============================== ================= ===================
+
+The whole block carries 4 x 323 + 1,064 = 2,356 spare cells, 2.7% of
+its 88,892 placed cells in release 1.1. The top is over the usual 2%
+because its logic lies in strips about as wide as the covered disc, so
+a disc covers less area there than in a square. In the partition the
+four lattice points over the macros are dropped, and the 18 um channel
+between the macro pairs gets groups in its middle. At the top the logic
+lies in the east column (5,179 of the 5,487 registers in release 1.1)
+and in the channels and the pin channel beside the partitions (308
+registers). The east column gets four lines of groups, one in each row
+strip beside and between the slice macros. The channels get groups
+only where registers lie near them, mostly at their east ends. The west
+margin holds only the input buffers and the clock trunk and gets no
+group.
+
+A group's gates have every input on the group's tie-low cell and their
+outputs open. Gates, tie cells and tie nets are dont_touch, so that no
+repair step sizes or removes them. The two flops take their clock port
+before the tree is built, so that the tree builder balances them with
+the other sinks, and ``scan_en`` and a place in the chains, which are
+stitched by location after the groups are placed. Their D is tied low.
+A change then moves a flop's D from the tie and adds loads to its QN,
+with no edit of the tree or the chains. The flops are not dont_touch,
+because the tree builder stops on a dont_touch sink and the chains and
+hold repair connect to them. Every spare cell is placed fixed, so that
+later placement, repair and the functional change leave it where it
+stands. The 248 spare flops of the whole block (34 in each partition
+and 112 at the top) add clock power, about 1 uW each at 937.5
+MHz with their share of the tree.
+
+The groups are placed in the placement stage, after the first global
+placement and before the chains are stitched. The script reads the
+rows, the fixed cells and blockages, and each macro's pin edge from its
+pins, all by query. A macro whose signal pins lie on one edge keeps a
+band of 4 um in front of them for hold cells: five hold cells
+(0.058 um2 each) on each of its 144 inputs take 42 um2, 2.5 um deep
+along its 33.6 um edge at half density. In release 1.1 the partition
+channel held 148 hold cells, 8.6 um2 of its 605 um2. Each cell of a
+group then takes the free run of sites nearest the group's place, within
+eight rows of it. Macro keep-outs have no rows.
+
+A later metal-only change keeps every cell and filler in place. It
+connects and disconnects pins, releases dont_touch on the cells that it
+uses, and reroutes only the nets that it touches, with no placement,
+fill or repair step.
+
 8 Timing budgets
 ================
 
@@ -616,7 +724,14 @@ Macro clock pins join the register tree in both levels, ahead of the
 registers. Each macro has one clock buffer beside its pins, fed from the
 ungated register tree two levels above the leaf buffer nearest the
 macro. The search follows only buffers from the macro's own clock net,
-so no clock gate can stand between the root and a macro pin. The feed
+so no clock gate can stand between the root and a macro pin. Where the
+tree is shallow near a macro, two levels up lie near the root, so the
+feed moves one net down the same path while the macro's clock pin is
+more than 75 ps ahead of the latest register at SS in the tree stage's
+estimate. That leaves 25 ps of the skew limit for the top's registers
+and for the routed tree, and it is never the leaf's own output. The
+partition's spare flops reshaped its tree so that one macro came 99.6
+ps ahead without the rule (run record of the spare cells). The feed
 wire and the 50 fF of the two clock pins cost about one tree level, so
 the macro is clocked about one level (20 to 40 ps) before the registers
 that write and read it. The lead has no band of its own. It is bounded
