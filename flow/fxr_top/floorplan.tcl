@@ -97,29 +97,38 @@ set bottom_layer M2
 set top_layer    M7
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
-# Each instance's demapper inputs sit beside its partition.
-for {set index 0} {$index < 4} {incr index} {
-    set names {}
-    foreach {bus width} {dmp_block 132 dmp_count 2 dmp_rate 24 dmp_rate_valid 1} {
-        for {set bit [expr {$index * $width}]} {$bit < ($index + 1) * $width} {incr bit} {
-            lappend names "$bus\[$bit\]"
-        }
+# Every pin stands where release 1.1 placed it, so that chip integration
+# keeps the same pin positions and order. The partitions' views change
+# the top's netlist a little from release to release, and the pin
+# placer's choice changed with it.
+set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084}}
+set placed 0
+set pins [open constraints/fxr_top.pins.txt]
+while {[gets $pins line] >= 0} {
+    if {[string match #* [string trim $line]] || [string trim $line] eq ""} {
+        continue
     }
-    set low  [expr {$margin + $channel + $index * ($partition_height + $channel)}]
-    set_io_pin_constraint -region left:[format %.2f $low]-[format %.2f [expr {$low + $partition_height}]] \
-        -pin_names $names
+    lassign $line edge order layer x y direction name
+    if {$edge eq "grid"} {
+        continue
+    }
+    if {![dict exists $pin_sizes $layer] || [[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "pins: unknown layer or port in '$line'"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer] \
+        -force_to_die_boundary
+    incr placed
 }
-
-set_io_pin_constraint -region right:* -pin_names [port_names {dmx_*}]
-set_io_pin_constraint -region bottom:[format %.2f [expr {$die_width * 0.55}]]-[format %.2f [expr {$die_width - 4}]] \
-    -pin_names [port_names {ring_*}]
-set_io_pin_constraint -region bottom:[format %.2f [expr {$west + 4}]]-[format %.2f [expr {$die_width * 0.5}]] \
-    -pin_names [port_names {rst_n scan_*}]
-
-# The clock enters at the southwest corner, at the foot of the trunk in
-# the west margin.
-place_pin -pin_name clk -layer M5 -location [list [snap [expr {$west / 2}] 0.048] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+close $pins
+set ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr ports
+    }
+}
+if {$placed != $ports} {
+    error "pins: $placed pins placed from the pin file, for $ports signal ports"
+}
 
 record_settings [list \
     level        fxr_top \

@@ -49,10 +49,12 @@ repair_timing -setup -setup_margin 5
 set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
 set_input_delay {*}$core -min -24 $top_scan_in
 
-# Hold is repaired with 8 ps in hand at both corners. In release 1.0
+# Hold is repaired with 10 ps in hand at both corners. In release 1.0
 # sign-off read the worst hold end 4.1 ps below the repair's target, and
-# flat timing 0.1 ps below that, so 8 ps leaves about 4 ps at sign-off.
-set hold_margin 8
+# flat timing 0.1 ps below that. With the SRAM feeds moved down the tree
+# in release 1.2, a top SRAM's write data lost 5.7 ps from an 8 ps
+# target to flat timing, so the top keeps 2 ps more.
+set hold_margin 10
 source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 
 detailed_placement
