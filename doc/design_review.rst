@@ -362,7 +362,10 @@ cover.
      - The SRAM feed moves one net down the same path while the SRAM is
        more than 75 ps ahead of the latest register at SS (plan, section
        8.3).
-     - FLAT_SKEW
+     - flat timing of the release 1.2 run (make checks) over every
+       register, spare flop and SRAM clock pin of both levels: skew
+       69.4 ps at SS (89.9 ps in release 1.1): pass. The routed
+       partition's own skew in the flow is 78.8 ps
    * - R4-2
      - One group of the first mix (two inverters, one AO22) cannot hold
        the enable logic of two registers, since the scan flop has only
@@ -373,7 +376,9 @@ cover.
        partition's registers and 97.5% of the top's have two groups
        within 20 um.
      - make checks, targets: every group holds the full mix at both
-       levels of both revisions: MIX_RESULT
+       levels of both revisions: 17 of 17 and 56 of 56 complete, the
+       largest distance from a register 13.4 um and 14.0 um, in the
+       release 1.2 run: pass
    * - R4-3
      - A metal-only change cannot add hold cells, and a new short path
        through a spare gate into a spare flop can fail hold at FF.
@@ -396,14 +401,18 @@ cover.
      - moderate
      - The top adds one group beside the ``ring_clk`` registers, whose
        flops are sinks of that tree and cells of chain 19.
-     - RING_RESULT
+     - release 1.2 layout: group 55 at the top has both flops on
+       ``ring_clk``, and chain 19 grew from 168 to 170 flops; the scan
+       shift check flushed all 20 chains (SCAN SHIFT PASS)
    * - R4-6
      - The spare flops toggle on the 937.5 MHz tree and add clock power
        to a block that already misses the 28.5 mW power goal.
      - moderate
      - The plan states the cost, and the power goal's pending row gives
        the release 1.2 figure.
-     - POWER_RESULT
+     - sign-off power of the release 1.2 run: block standard-cell power
+       30.68 mW against 30.31 mW in release 1.1, listed as a miss in
+       ``signoff/pending`` (targets check OPEN)
    * - R4-7
      - The plan's top counts did not match the placement script's log,
        and the plan said that each channel gets a line of groups, while

@@ -397,6 +397,18 @@ Repair and port buffers           819          1,781        5,057
 Placed cells                      16,630       22,372       88,892
 ================================= ============ ============ =============
 
+Release 1.2 adds the spare cells of section 7.3. Its routed layouts came
+out as listed below (run record of the spare cells).
+
+================================= ============ ============ =============
+Measured, release 1.2             Partition    Top          Whole
+================================= ============ ============ =============
+Spare cells                       323          1,064        2,356
+Hold and delay cells              942          1,984        5,752
+Repair and port buffers           820          1,733        5,013
+Placed cells                      16,968       24,098       91,970
+================================= ============ ============ =============
+
 The unit estimates behind these sums are listed below.
 
 ==================== ========== ==================== ==========
@@ -565,7 +577,7 @@ Cell                Count   Use
 In all              19      8.0 um of row, 2.2 um2
 =================== ======= ==============================================
 
-Every spare is LVT at x1 drive, so a group serves control logic with
+Every spare is LVT at low drive, so a group serves control logic with
 room in its timing. A change inside the one-cycle update loop (section
 10), which has the least setup margin, is made as the functional change
 of section 11 was, with new cells on the base layers.

@@ -59,3 +59,12 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-26,589a962 (clean make signoff; sign-off slack),fxr_recon_eco,signoff,82.0,0.0,3.8,0,0,16646,2733.3,57.9,2.0,recovery
 2026-12-26,589a962 (clean make signoff; sign-off slack),fxr_top_eco,signoff,210.4,0.0,5.6,0,0,22372,3654.8,66.5,0.5,recovery
 2026-12-26,589a962 (release 1.1),block,release,,,,,,,,,,recovery
+2026-12-26,958097a (clean make signoff; top pins moved; not the release),fxr_recon,signoff,37.0,0.0,5.1,0,0,16968,2764.1,58.3,3.4,spares
+2026-12-26,958097a (clean make signoff; top pins moved; not the release),fxr_top,signoff,216.1,0.0,3.8,0,0,23653,3787.2,66.8,0.5,spares
+2026-12-26,958097a (clean make signoff; top pins moved; not the release),fxr_recon_eco,signoff,35.1,0.0,5.1,0,0,16985,2766.4,58.4,3.4,spares
+2026-12-26,958097a (clean make signoff; top pins moved; not the release),fxr_top_eco,signoff,216.1,0.0,3.8,0,0,23653,3787.2,66.8,0.5,spares
+2026-12-26,202872d (clean make signoff; sign-off slack),fxr_recon,signoff,37.0,0.0,5.1,0,0,16968,2764.1,58.3,3.4,spares
+2026-12-26,202872d (clean make signoff; sign-off slack),fxr_top,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,spares
+2026-12-26,202872d (clean make signoff; sign-off slack),fxr_recon_eco,signoff,35.1,0.0,5.1,0,0,16985,2766.4,58.4,3.4,spares
+2026-12-26,202872d (clean make signoff; sign-off slack),fxr_top_eco,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,spares
+2026-12-26,202872d (release 1.2),block,release,,,,,,,,,,spares

@@ -1,60 +1,60 @@
 name,figure,value
 fxr_recon,bench_blocks_per_3_cycles,5
-fxr_recon,cell_area_um2,2731.07
+fxr_recon,cell_area_um2,2764.13
 fxr_recon,core_area_um2,6724.06
 fxr_recon,die_area_um2,7527.01
 fxr_recon,excepted_endpoints,0
 fxr_recon,exceptions,2
-fxr_recon,hold_slack_ns,0.003776
+fxr_recon,hold_slack_ns,0.005082
 fxr_recon,period_ns,1.06667
-fxr_recon,power_mw,34.2532
-fxr_recon,setup_slack_ns,0.08199
-fxr_recon,standard_cell_power_mw,5.51125
+fxr_recon,power_mw,34.2919
+fxr_recon,setup_slack_ns,0.03703
+fxr_recon,standard_cell_power_mw,5.54959
 fxr_recon,synth_cells,14484
-fxr_recon,timed_endpoints,17092
-fxr_recon,wire_length_um,100847
+fxr_recon,timed_endpoints,17160
+fxr_recon,wire_length_um,101409
 fxr_recon_eco,bench_blocks_per_3_cycles,5
-fxr_recon_eco,cell_area_um2,2733.3
+fxr_recon_eco,cell_area_um2,2766.41
 fxr_recon_eco,core_area_um2,6724.06
 fxr_recon_eco,die_area_um2,7527.01
 fxr_recon_eco,eco_cells_added_or_moved,18
 fxr_recon_eco,excepted_endpoints,0
 fxr_recon_eco,exceptions,2
-fxr_recon_eco,hold_slack_ns,0.003774
+fxr_recon_eco,hold_slack_ns,0.005115
 fxr_recon_eco,period_ns,1.06667
-fxr_recon_eco,power_mw,34.2581
-fxr_recon_eco,setup_slack_ns,0.081988
-fxr_recon_eco,standard_cell_power_mw,5.51611
+fxr_recon_eco,power_mw,34.2966
+fxr_recon_eco,setup_slack_ns,0.035063
+fxr_recon_eco,standard_cell_power_mw,5.55431
 fxr_recon_eco,synth_cells,14565
-fxr_recon_eco,timed_endpoints,17104
-fxr_recon_eco,wire_length_um,100979
+fxr_recon_eco,timed_endpoints,17172
+fxr_recon_eco,wire_length_um,101542
 fxr_top,bench_blocks_per_3_cycles,5
-fxr_top,cell_area_um2,3654.81
+fxr_top,cell_area_um2,3814.17
 fxr_top,core_area_um2,54382.2
 fxr_top,die_area_um2,55847.2
 fxr_top,excepted_endpoints,368
 fxr_top,exceptions,8
-fxr_top,hold_slack_ns,0.005649
+fxr_top,hold_slack_ns,0.005597
 fxr_top,max_delays_ns,1
 fxr_top,period_ns,1.06667
-fxr_top,power_mw,202.821
-fxr_top,setup_slack_ns,0.212796
-fxr_top,standard_cell_power_mw,8.26298
-fxr_top,synth_cells,18357
-fxr_top,timed_endpoints,26178
-fxr_top,wire_length_um,169802
+fxr_top,power_mw,203.189
+fxr_top,setup_slack_ns,0.214338
+fxr_top,standard_cell_power_mw,8.47764
+fxr_top,synth_cells,18348
+fxr_top,timed_endpoints,26402
+fxr_top,wire_length_um,168427
 fxr_top_eco,bench_blocks_per_3_cycles,5
-fxr_top_eco,cell_area_um2,3654.81
+fxr_top_eco,cell_area_um2,3814.17
 fxr_top_eco,core_area_um2,54382.2
 fxr_top_eco,die_area_um2,55847.2
 fxr_top_eco,excepted_endpoints,368
 fxr_top_eco,exceptions,8
-fxr_top_eco,hold_slack_ns,0.005649
+fxr_top_eco,hold_slack_ns,0.005597
 fxr_top_eco,max_delays_ns,1
 fxr_top_eco,period_ns,1.06667
-fxr_top_eco,power_mw,202.841
-fxr_top_eco,setup_slack_ns,0.210416
-fxr_top_eco,standard_cell_power_mw,8.26298
-fxr_top_eco,synth_cells,18357
-fxr_top_eco,timed_endpoints,26178
-fxr_top_eco,wire_length_um,169802
+fxr_top_eco,power_mw,203.208
+fxr_top_eco,setup_slack_ns,0.214338
+fxr_top_eco,standard_cell_power_mw,8.47764
+fxr_top_eco,synth_cells,18348
+fxr_top_eco,timed_endpoints,26402
+fxr_top_eco,wire_length_um,168427
