@@ -99,31 +99,32 @@ demapper and the demux share. ``ring_clk`` enters on the south edge at
 to the partitions' clock pins at mid-width of their south edges. The
 top's own registers are balanced to the partitions' insertion delay.
 From release 1.1 every SRAM of both levels is clocked about one tree
-level (20 to 40 ps) before the registers that write and read it (design
-plan, section 8.3), which the skew below includes.
+level (20 to 40 ps) before the registers that write and read it, and
+from release 1.2 never more than 75 ps before the latest register in
+the tree stage's estimate (design plan, section 8.3). The skew below
+includes the SRAMs and the spare flops.
 
 The insertion delay and skew of ``clk`` are listed below, so that the
 demapper and the demux can be balanced to the block. Insertion counts
 from the ``clk`` pin of the top to the clock pins of every register and
 SRAM of both levels. The flat figures come from the flat timing of
-``make checks`` on the layouts of the clean sign-off of release 1.1
-(commit 589a962). The mean arrivals come from the timing sessions of
-``make handoff`` on the base revision at the same commit. The skew's
-earliest sink is an SRAM clock pin, clocked ahead of its registers.
+``make checks`` on the layouts of the clean sign-off of release 1.2
+(commit 202872d). The mean arrivals come from the timing sessions of
+``make handoff`` on the base revision at the same commit.
 
 ============================================ ========= ========= ========= ===========
 Figure                                       SS        TT        FF        Limit
 ============================================ ========= ========= ========= ===========
-Insertion delay, flat, latest register       397.0 ps  not run   237.2 ps  600 ps
-Skew, flat, every register and SRAM          89.9 ps   not run   48.1 ps   100 ps
-Top ``clk`` pin to a partition's clock pin   203.6 ps  not run   125.8 ps  300 ps
-Partition clock pin to its registers         173.7 ps  not run   103.4 ps  250 ps
-Mean arrival at the top's registers          361.1 ps  267.7 ps  214.7 ps
-Mean arrival, ``ring_clk``                   79.6 ps   58.8 ps   46.8 ps
+Insertion delay, flat, latest register       375.9 ps  not run   228.7 ps  600 ps
+Skew, flat, every register and SRAM          69.4 ps   not run   39.6 ps   100 ps
+Top ``clk`` pin to a partition's clock pin   199.0 ps  not run   121.9 ps  300 ps
+Partition clock pin to its registers         175.6 ps  not run   103.5 ps  250 ps
+Mean arrival at the top's registers          333.3 ps  248.7 ps  201.2 ps
+Mean arrival, ``ring_clk``                   98.8 ps   73.6 ps   59.2 ps
 ============================================ ========= ========= ========= ===========
 
 The demapper's and the demux's registers should see ``clk`` about
-361 ps after the chip's clock point at SS (215 ps at FF), so that the
+333 ps after the chip's clock point at SS (201 ps at FF), so that the
 port budgets of section 3 hold as written. An offset between the three
 comes straight off the port budgets, since the budgets count from the
 block's own clock arrival.
@@ -165,26 +166,26 @@ assertion reaches both synchronizer flops within one ``clk`` period.
 The worst slack of the port paths of the top is listed below for both
 revisions, setup at SS and hold at the worst corner (FF for every
 group), from the project's constraints on the hand-off netlist and SPEF
-(``make handoff`` at commit 589a962 on the layouts of the clean sign-off
-of release 1.1, the sessions
+(``make handoff`` at commit 202872d on the layouts of the clean sign-off
+of release 1.2, the sessions
 ``work/REVISION/fxr_top/reference.func.CORNER.log``).
 
 =================== ============ ============ ============ ============
 Ports               Setup, base  Setup, ECO   Hold, base   Hold, ECO
 =================== ============ ============ ============ ============
-``dmp_*``           +373.6 ps    +373.6 ps    +14.4 ps     +14.4 ps
-``dmx_*``           +295.8 ps    +295.8 ps    +45.9 ps     +45.9 ps
-``ring_in_*``       +5,233.6 ps  +5,233.6 ps  +8.0 ps      +8.0 ps
-``ring_out_*``      +5,321.5 ps  +5,321.5 ps  +49.6 ps     +49.6 ps
-``scan_in``         +285.6 ps    +285.6 ps    +16.6 ps     +16.6 ps
-``scan_out``        +314.2 ps    +314.2 ps    +37.8 ps     +37.8 ps
-``rst_n``           +603.0 ps    +603.0 ps    none         none
-``ring_rst_n``      +912.2 ps    +912.2 ps    none         none
+``dmp_*``           +368.7 ps    +368.7 ps    +9.6 ps      +9.6 ps
+``dmx_*``           +265.8 ps    +265.8 ps    +44.5 ps     +44.5 ps
+``ring_in_*``       +5,222.0 ps  +5,222.0 ps  +11.5 ps     +11.5 ps
+``ring_out_*``      +5,323.8 ps  +5,323.8 ps  +47.6 ps     +47.6 ps
+``scan_in``         +266.3 ps    +266.3 ps    +7.5 ps      +7.5 ps
+``scan_out``        +261.2 ps    +261.2 ps    +44.5 ps     +44.5 ps
+``rst_n``           +637.4 ps    +637.4 ps    none         none
+``ring_rst_n``      +888.9 ps    +888.9 ps    none         none
 =================== ============ ============ ============ ============
 
-The worst hold paths end at the first register behind a ring input and
+The worst hold paths end at the first register behind a scan input and
 behind a demapper input. The resets have no hold check. The
-sign-off run of the top reported a worst setup slack of +212.8 ps at SS
+sign-off run of the top reported a worst setup slack of +214.3 ps at SS
 and a worst hold slack of +5.6 ps at FF on its own extraction.
 
 3.3 Stand-alone constraints
@@ -225,10 +226,16 @@ any session. Every signal pin of each LEF view lies on the layer and at
 the position that the final DEF gives it (382 and 1,282 signal pins).
 The pin orders of the ECO revision equal the base's at both levels (384
 and 1,284 pins with the supplies), and so do both levels' LEF views.
+Both levels' pins also stay as in release 1.1: ``make release-pins``
+against release 1.1's hand-off found the outline and every pin shape of
+both LEF views equal (382 and 1,282 signal pins), and the pin orders are
+equal too. The top places its pins from release 1.1's pin order
+(``constraints/fxr_top.pins.txt``).
 Each check was also run on broken input (``make handoff-cases``): an
 unmatched port, a missing output budget, an ideal clock, a 2 ps larger
 setup margin and an unknown option were each refused, and so were a LEF
-view and a pin order with one pin moved. Note that check_setup does not report an output
+view and a pin order with one pin moved, the LEF view also by the
+release comparison. Note that check_setup does not report an output
 that has only a minimum delay. The missing budget was refused by its
 slack, which the comparison of each port bus catches.
 
@@ -312,20 +319,20 @@ Chains    Clock        Top ports             Length, base      Length, ECO
           i, chain c)  for partition i       for c = 0 to 3    1,009
 16 to 18  ``clk``      bits 16 to 18         1,806, 1,806,     as base
                                              1,807
-19        ``ring_clk`` bit 19                168               as base
+19        ``ring_clk`` bit 19                170               as base
 ========= ============ ===================== ================= =============
 
-The ``clk`` chains hold the spare flops (section 12), 34 in each
-partition and 110 at the top.
+The chains hold the spare flops (section 12): 34 in each partition,
+110 in the top's ``clk`` chains and 2 in chain 19.
 
 Shift mode holds ``scan_en`` at 1, which opens every clock gate, with
 both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
-timed with the functional constraints. The scan shift check of
-``make checks`` flushed all 20 chains of the base netlists in 2,026
-cycles (SCAN SHIFT PASS, longest chain 1,770). The ECO partition's
-three new flops sit in chain 1 of each partition, which grows to 1,003
-flops, and the same check flushed every chain of the ECO netlists
-(SCAN SHIFT PASS, run record of the closure).
+timed with the functional constraints. In the release 1.2 run the scan
+shift check of ``make checks`` flushed all 20 chains of the base
+netlists in 2,063 cycles (SCAN SHIFT PASS, longest chain 1,807). The
+ECO partition's three new flops sit in chain 1 of each partition, which
+grows to 1,012 flops, and the same check flushed every chain of the ECO
+netlists (SCAN SHIFT PASS).
 
 7 Power
 =======
@@ -351,7 +358,7 @@ M5      0.12 um          5.4 um       straps; 2.7 um over the SRAMs, joined to
 ======= ================ ============ ==========================================
 
 The currents and the static drop of each level are listed below. The
-power comes from the sign-off runs of release 1.1 with the sustained
+power comes from the sign-off runs of release 1.2 with the sustained
 workload's activity at the typical corner (0.70 V), where sign-off judges the drop,
 and the current is that power over 0.70 V. The drop limit of 2% is
 shared between the levels because their drops add.
@@ -360,17 +367,17 @@ shared between the levels because their drops add.
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         34.25 mW        48.9 mA      0.4%          0.25% (1.74 mV)
-Top, all          202.82 mW       290 mA       1.6%          1.48% VDD (10.4 mV),
-                                                             1.31% VSS (9.18 mV)
+Partition         34.29 mW        49.0 mA      0.4%          0.25% (1.74 mV)
+Top, all          203.19 mW       290 mA       1.6%          1.48% VDD (10.4 mV),
+                                                             1.31% VSS (9.19 mV)
 ================= =============== ============ ============= ======================
 
 Sign-off gives the drop as a share of 0.70 V, the supply of the corner
 at which it analyses. The design plan (section 9.1) states the shares of
 0.63 V, the slow corner's supply, as 2.5 mV for the partition and 10.1 mV
 for the top.
-Against those, the top's 10.4 mV on VDD is 1.66% and lies 0.3 mV over
-its share, while the two levels together (12.2 mV) stay within the 2%
+Against those, the top's 10.4 mV on VDD is 1.65% and lies 0.3 mV over
+its share, while the two levels together (12.1 mV) stay within the 2%
 limit of 12.6 mV.
 
 The SRAMs draw 2 mW each at full access, 48 mW for the 24 of them. The
@@ -415,7 +422,7 @@ Active select changes            at the write                      at the first 
 STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in the cycle after the
                                                                    boundary (STATUS.MF_NEXT = 1)
 Write of the active copy         no change                         disarms a pending switch
-Partition cells                  16,630 placed                     18 added, 2 removed, 39 nets
+Partition cells                  16,968 placed                     18 added, 1 removed, 41 nets
                                                                    rerouted (3 flops in chain 1)
 ================================ ================================= ===================================
 
@@ -426,17 +433,19 @@ transport is hitless (the interface specification, section 8.3). The
 partition's ECO figures come from the ECO stage's report (``make eco``).
 
 Both revisions are released in release 1.0, built from commit 4cd4037,
-and in release 1.1, built from commit 589a962 (the ECO revision by
-``make eco`` from the same commit). The registers behave the same in
-both releases. They are listed below with their sign-off state from the
-clean sign-off at each commit (run records of the closure and of the
-recovery).
+in release 1.1, built from commit 589a962, and in release 1.2, built
+from commit 202872d (the ECO revision by ``make eco`` from the same
+commit each time). The registers behave the same in every release. They
+are listed below with their sign-off state from the clean sign-off at
+each commit (run records of the closure, the recovery and the spare
+cells).
 
 ========== ================= ================================== =====================================
 Revision   Commit            At the registers                   Sign-off
 ========== ================= ================================== =====================================
-base       4cd4037 (1.0),    the A/B calendar mask switch at    signed off at both levels in both
-           589a962 (1.1)     the register write                 releases
+base       4cd4037 (1.0),    the A/B calendar mask switch at    signed off at both levels in every
+           589a962 (1.1),    the register write                 release
+           202872d (1.2)
 ECO        the same, with    the switch deferred to the         partition signed off; top not signed
            the patches in    multiframe at which the transport  off, its frozen check open as a fault
            ``eco/``          changes calendar (the interface    of the sign-off command
@@ -454,17 +463,18 @@ The following items were not run or not judged for the hand-off:
   (``make compare-top-eco``) stands in for it. Every other check of the
   ECO top passed (run record of the closure).
 - Sign-off's rtl check rests part of each partition's compare points on
-  random runs rather than proof. In the clean sign-off of release 1.1
-  (commit 589a962), at the base partition 109 of 12,757 compare points
-  rest on 20,000 random cycles, and 3,892 of 4,001 registers' next
-  states were proved equal to the RTL. At the ECO partition the figures
-  are 109 of 12,766 points, and 3,895 of 4,004 registers proved. The
-  unproved registers lie in the phase generator (``u_phase``, 98 at the
-  base and 99 at the ECO) and ``u_period`` (11 and 10). The 64 random
-  runs of 20,000 cycles found no difference at either partition. At
-  release 1.0 (commit 4cd4037) the figures were 193 of 12,757 and 188 of
-  12,766 points, with 49 and 43 of the unproved registers in the output
-  assembler (``u_assembler.out_block``). Sign-off's equiv check proves
+  random runs rather than proof. In the clean sign-off of release 1.2
+  (commit 202872d), at the base partition 202 of 12,779 compare points
+  rest on 20,000 random cycles, all of them registers, so 3,799 of
+  4,001 registers' next states were proved equal to the RTL. They lie
+  in the phase generator (``u_phase``, 107), the output assembler
+  (``u_assembler.out_block``, 58), ``u_period`` (33), ``u_input`` (2)
+  and ``u_ebuf`` (2). At the ECO partition the figures are 109 of
+  12,788 points, in ``u_phase`` (98) and ``u_period`` (11), and 3,895 of
+  4,004 registers proved. The 64 random runs of 20,000 cycles found no
+  difference at either partition. Which registers the proof settles
+  changes from one layout to the next: release 1.1 had 109 of 12,757
+  points at the base, and release 1.0 had 193. Sign-off's equiv check proves
   every register of each final netlist, and every output but the scan
   outputs, equal to the netlist synthesized from the same RTL, with
   ``scan_en`` at 0 as in the rtl check.
@@ -517,13 +527,24 @@ ECO as a script on the routed partition,  18 cells added, none moved, clock tree
 new flops on existing leaves and chain 1  unchanged, ECO netlist proved equal
 ECO top kept as the base top's database   top frozen item open as a sign-off tool   runs/closure.rst
                                           limit, GDS comparison stands in
+Hold repaired once at global route, on    block hold cells from 13,126 to 5,269     runs/recovery.rst
+the failing ends, macros clocked early
+Spare groups on a 21.2 um lattice over    17 groups a partition, 56 at the top,     runs/spares.rst
+the rows near registers                   every register within 14.0 um
+SRAM feed moved down while more than      partition skew from 99.6 to 78.8 ps in    runs/spares.rst
+75 ps ahead of the latest register        the flow, flat 69.4 ps
+24 ps more hold at repair on the top      flat hold -2.9 ps on ``scan_in[17]``,     runs/spares.rst
+chains' scan inputs                       met with 24 ps
+Top pins placed from release 1.1's pin    pin positions and order of release 1.1    runs/spares.rst
+order                                     kept, 1,282 signal pins
+Top hold repaired with 10 ps in hand      flat hold from +2.3 to +2.9 ps            runs/spares.rst
 ========================================= ========================================= ===============================
 
 12 Spare cells
 ==============
 
 Both levels carry groups of spare cells for a later change made in metal
-alone (the design plan, section 7.3). Every group holds the same 15
+alone (the design plan, section 7.3). Every group holds the same 19
 cells, listed below, and the ECO revision has the base's groups in the
 same places.
 
@@ -532,37 +553,43 @@ Cell                Count   Connection
 =================== ======= ==========================================
 ``TIELOx1``         1       drives every gate input and flop D of the
                             group (net ``spare_NN_low``)
-``INVx1``           2       inputs tied low, output open
+``INVx1``           4       inputs tied low, output open
 ``BUFx2``           1       inputs tied low, output open
 ``NAND2x1``         2       inputs tied low, output open
 ``NOR2x1``          2       inputs tied low, output open
 ``AOI21x1``         1       inputs tied low, output open
 ``OAI21x1``         1       inputs tied low, output open
-``AO22x1``          1       inputs tied low, output open
+``AO22x1``          2       inputs tied low, output open
 ``XNOR2x1``         1       inputs tied low, output open
-``SDFHx1``          2       D tied low, CLK on the ``clk`` tree, SE on
+``HB1xp67``         1       input tied low, output open (a hold delay)
+``SDFHx1``          2       D tied low, CLK on the clock tree, SE on
                             ``scan_en``, SI and QN in a scan chain
 ``TIEHIx1``         1       output open
 =================== ======= ==========================================
 
 Cells are named ``spare_NN_CELL_K``, group ``NN`` from 00. Gates, tie
 cells and tie nets are dont_touch, and every spare cell is placed fixed.
-The counts by level are listed below.
+The counts by level are listed below. The top's group 55 stands beside
+the ring stop and its flops are on ``ring_clk``, while every other
+group's flops are on ``clk``.
 
 ========================= ============ ============ =============
 Item                      Partition    Top          Whole block
 ========================= ============ ============ =============
-Groups                    17           55           123
-Spare cells               255          825          1,845
-Spare flops               34           110          246
+Groups                    17           56           124
+Spare cells               323          1,064        2,356
+Spare flops               34           112          248
+Largest distance from a   13.4 um      14.0 um      20 um bound
+register to a group
 ========================= ============ ============ =============
 
 The groups sit on a lattice over the rows that hold logic, as drawn
 below for each level (red squares with the 20 um circle of the distance
-goal, registers in blue, macros in grey). In the partition they lie west
-and east of the macros, along the south rows and in the middle of the
-channel between the macro pairs. At the top they lie in the east column
-and along the channels, and the west margin, which holds only input
+goal, registers in blue, macros in grey, from ``make images`` on the
+release 1.2 layouts). In the partition they lie west and east of the
+macros, along the south rows and in the middle of the channel between
+the macro pairs. At the top they lie in the east column and in the
+channels near their registers. The west margin, which holds only input
 buffers and the clock trunk, has none.
 
 .. image:: images/spares_fxr_recon.svg
@@ -573,12 +600,11 @@ buffers and the clock trunk, has none.
 
 The spare flops are sinks of the functional tree, balanced with the
 other registers, and cells of the scan chains, stitched by location.
-They make the chains longer than in release 1.1, as listed in section 6.
-A change that uses a spare flop moves its D from the tie cell to new
+They make the chains longer than in release 1.1, as listed in section
+6. A change that uses a spare flop moves its D from the tie cell to new
 logic and adds loads to its QN, which stays in its chain. Neither the
-clock tree nor a chain needs an edit. A change in the ``ring_clk``
-domain has no spare flop of its own: it must move a spare flop's clock
-pin to the ``ring_clk`` tree and its place to chain 19.
+clock tree nor a chain needs an edit for a ``clk`` register, nor for a
+``ring_clk`` register in group 55.
 
 A metal-only change keeps every cell, tap, tie and filler in place and
 changes only routing. The cells' own layers, up to their Metal1 pins,
