@@ -48,6 +48,13 @@ set_dont_use {
     ICG*_ASAP7_75t_*     *x1p*_ASAP7_75t_*    *xp*_ASAP7_75t_*
 }
 
+# For a metal-only ECO the changed cones are mapped onto the spare
+# cells' masters alone.
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+    set_dont_use -quiet *
+    unset_dont_use $::env(SYNTH_ONLY_CELLS)
+}
+
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
