@@ -31,33 +31,57 @@ eco-synth: $(ECO_RECON)/synth.v
 	@cat $(ECO_RECON)/synth.results.rpt
 
 # ----------------------------------------------------------------------
-# Changed cones
+# Changed cones on the spare masters
 # ----------------------------------------------------------------------
+
+# The patched RTL is synthesized a second time with only the spare
+# groups' gates (not their hold cell or scan flop) and the base's flop,
+# clock gate and ties, so that every gate of the changed cones has a
+# spare to go to.
+ECO_SPARE_SYNTH := $(ECO)/fxr_recon_spares
+SPARE_GATES     := $(shell sed -n '/^set spare_mix {/,/^}/p' flow/spares.tcl \
+                       | grep -o '[A-Z][A-Za-z0-9]*_ASAP7_75t_L' | grep -v '^HB\|^SDF\|^TIE')
+ECO_ONLY_CELLS  := $(SPARE_GATES) DFFHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+
+$(ECO_SPARE_SYNTH)/synth.sum: FORCE $(ECO_SRC)/.applied
+	$(call stamp,$@,$(ECO_RTL_fxr_recon) $(SDC_fxr_recon) tools/synth.tcl tools/tools.mk,$(ECO_ONLY_CELLS))
+
+$(ECO_SPARE_SYNTH)/synth.v: $(ECO_SPARE_SYNTH)/synth.sum
+	$(call synthesize,fxr_recon,$(ECO_SPARE_SYNTH),constraints/fxr_recon.func.sdc,$(ECO_RTL_fxr_recon),,$(ECO_ONLY_CELLS))
 
 # Every register of the mask select is taken, with its fan-in back to
 # registers and ports. The cones of the others are unchanged.
 ECO_REGISTERS := u_mask_select.*
 ECO_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
 
-$(ECO_RECON)/cones.tcl: $(ECO_RECON)/synth.v scripts/eco_cones.py
+$(ECO_RECON)/cones.tcl: $(ECO_SPARE_SYNTH)/synth.v scripts/eco_cones.py
 	$(PYTHON) scripts/eco_cones.py --netlist $< --top fxr_recon $(foreach lef,$(ECO_CELL_LEFS),--lef $(lef)) \
 	    $(foreach pattern,$(ECO_REGISTERS),--registers '$(pattern)') --output $@
 
 # ----------------------------------------------------------------------
-# Edit, route and GDS
+# Binding, route, final database and GDS
 # ----------------------------------------------------------------------
 
+# Three sessions: the spares are bound on the base database, the changed
+# nets are routed with every other net held, and their wiring is spliced
+# into the edited DEF, which the last session reads and times.
 $(ECO_RECON)/eco.sum: FORCE $(ECO_RECON)/cones.tcl $(B)/fxr_recon/final.gds
 	$(call stamp,$@,$(B)/fxr_recon/final.odb $(B)/fxr_recon/scan_chains.txt $(ECO_RECON)/cones.tcl \
-	    $(FLOW_COMMON) $(SDC_fxr_recon) $(SETUP_HOOKS_fxr_recon) flow/fxr_recon/setup.tcl flow/fxr_recon/eco.tcl flow/stream.py,)
+	    $(FLOW_COMMON) $(SDC_fxr_recon) $(SETUP_HOOKS_fxr_recon) flow/fxr_recon/setup.tcl \
+	    flow/fxr_recon/eco.tcl flow/fxr_recon/eco_route.tcl flow/fxr_recon/eco_final.tcl \
+	    scripts/def_splice.py flow/stream.py,)
 
 $(ECO_RECON)/final.gds: $(ECO_RECON)/eco.sum
 	$(call layout,flow/fxr_recon/eco.tcl,$(ECO_RECON),eco,BASE=$(B)/fxr_recon)
+	$(call layout,flow/fxr_recon/eco_route.tcl,$(ECO_RECON),eco_route,)
+	$(PYTHON) scripts/def_splice.py --edited $(ECO_RECON)/edit.def --routed $(ECO_RECON)/routed.def \
+	    --nets $(ECO_RECON)/eco.nets --output $(ECO_RECON)/final.def
+	$(call layout,flow/fxr_recon/eco_final.tcl,$(ECO_RECON),eco_final,BASE=$(B)/fxr_recon)
 	klayout -zz -r flow/stream.py -rd design=$(ECO_RECON)/final.def -rd output=$@ \
 	    -rd lefs="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
 	    -rd allow_empty="$(GDS_EMPTY)" > $(ECO_RECON)/stream.log 2>&1 || { tail -20 $(ECO_RECON)/stream.log; exit 1; }
 	grep -h "^stream: wrote" $(ECO_RECON)/stream.log
-	grep -h "^eco:" $(ECO_RECON)/eco.log
+	grep -h "^eco:" $(ECO_RECON)/eco.log $(ECO_RECON)/eco_route.log $(ECO_RECON)/eco_final.log
 
 eco-fxr_recon: $(ECO_RECON)/final.gds ;
 

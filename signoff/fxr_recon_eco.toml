@@ -101,16 +101,17 @@ load_ff = 10
 # Frozen base
 # ----------------------------------------------------------------------
 
-# The routed base partition. The clock tree and every placed cell are
-# frozen, the spare cells with them. The three new flops join existing
-# leaf nets as sinks. The AO32 that drove the old next state of
-# select_changed lost its loads to the patched cone and was swept out.
+# The routed base partition. The change is made in metal on its spare
+# cells, so every cell keeps its master and place, fill included, and
+# the clock tree and chains are the base's. The old select gate stays in
+# place with its inputs tied. The bound spares' new pins take vias down
+# to M1, so M1 to M6 and V1 to V5 change, and the layers below and above
+# them are held.
 [frozen]
 start  = "build/fxr_recon/final.def"
-keep   = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
-except = ["u_mask_select.report$_SDFF_PP0_", "u_mask_select.report_c$_SDFF_PP0_", "u_mask_select.pending$_SDFF_PP0_",
-          "_25651_"]
-reason = "the three flops of the deferred mask switch are new sinks on existing clock leaf nets, with no clock cell added, moved or resized; the gate _25651_ is removed because the patched cone no longer reads it"
+keep   = ["clock_tree", "base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the change is made in metal on the base's spare cells: every cell, fill included, keeps its master and place"
 
 # ----------------------------------------------------------------------
 # Goals of the ECO

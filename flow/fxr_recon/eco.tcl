@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Functional ECO on the routed partition
+# eco.tcl    Metal-only ECO: spare binding on the routed partition
 # ----------------------------------------------------------------------
 
 set base     $::env(BASE)
@@ -7,18 +7,16 @@ set start_db $base/final.odb
 set corners  {SS FF}
 set ::clock_tree_built 1
 source flow/fxr_recon/setup.tcl
-
-set_wire_rc -clock -layer M5
 source $results/cones.tcl
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------
 
-# Nets whose pins change, rerouted at the end
+# Nets whose pins change, rerouted by the route stage
 set touched [dict create]
 proc touch {net} {
     dict set ::touched [$net getName] 1
@@ -30,6 +28,12 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+proc square {inst place} {
+    lassign [centre $inst] x y
+    lassign $place px py
+    expr {double($x - $px) * ($x - $px) + double($y - $py) * ($y - $py)}
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,6 +41,31 @@ proc centre {inst} {
 
 proc is_register {inst} {
     expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A tie net is driven by a tie cell.
+proc is_tie {net} {
+    set driver [driver_of $net]
+    expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
 }
 
 # The net on an output pin, made if the pin is open
@@ -53,8 +82,8 @@ proc output_net {iterm} {
 # Of the nets that carry a port's value through its buffer tree, the one
 # whose driver is nearest to the place given. The tree is walked through
 # buffers and inverters alike, and only nets of the port's own polarity
-# count. Nets driven by hold buffers are passed over, because the port
-# buffer is one and a load on it slowed every path from the port.
+# count. Nets driven by hold buffers are passed over, because a load on
+# the port buffer slowed every path from the port.
 proc port_copy {port place} {
     set net  [[$::block findBTerm $port] getNet]
     set best $net
@@ -87,17 +116,129 @@ proc port_copy {port place} {
     return $best
 }
 
-# A net of the cone file: a register's output, a port or a new net
-proc cone_net {token} {
-    if {[regexp {^register:(.*)$} $token -> name]} {
-        set inst [$::block findInst $name]
-        if {$inst eq "NULL"} {
-            error "no register $name in the layout"
+# ----------------------------------------------------------------------
+# Spare inventory
+# ----------------------------------------------------------------------
+
+# A spare is free while its output is open (a flop: while its D is
+# tied). Spare flops are already clock sinks and chain links.
+set free [dict create]
+set tie_cells {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+        lappend tie_cells $inst
+        continue
+    }
+    if {[string match TIE* $master]} {
+        continue
+    }
+    if {[string match SDFH* $master]} {
+        set usable [is_tie [[$inst findITerm D] getNet]]
+    } else {
+        set output [$inst findITerm Y]
+        set usable [expr {[$output getNet] eq "NULL" || [loads_of [$output getNet]] == 0}]
+    }
+    if {$usable} {
+        dict lappend free $master $inst
+    }
+}
+puts "eco: [llength [concat {*}[dict values $free]]] free spares in [llength $tie_cells] groups"
+
+# The free spare of a master nearest to a place, taken out of the
+# inventory given.
+proc nearest_spare {inventory_name master place} {
+    upvar $inventory_name inventory
+    if {![dict exists $inventory $master] || ![llength [dict get $inventory $master]]} {
+        error "no free spare $master is left"
+    }
+    set best ""
+    foreach inst [dict get $inventory $master] {
+        set gap [distance [centre $inst] $place]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
         }
-        return [output_net [$inst findITerm QN]]
+    }
+    set left [lsearch -all -inline -not -exact [dict get $inventory $master] $best]
+    dict set inventory $master $left
+    return $best
+}
+
+proc nearest_tie {place} {
+    set best ""
+    foreach inst $::tie_cells {
+        set gap [distance [centre $inst] $place]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $inst
+            set best_gap $gap
+        }
+    }
+    [$best findITerm L] getNet
+}
+
+# ----------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------
+
+# The changed registers that the base has keep their cells and take new
+# D inputs. Each new one is bound to the free spare flop nearest to the
+# registers that the cones read.
+set old_inputs {}
+set bound [dict create]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach entry $eco_registers {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst ne "NULL"} {
+        dict set bound [lindex $entry 0] $inst
+    }
+}
+foreach token [lsort -unique [regexp -all -inline {register:[^\s\}]+} [concat $eco_registers $eco_cells]]] {
+    set name [string range $token 9 end]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lassign [centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+}
+if {!$count} {
+    error "none of the registers that the cones read is in the base layout"
+}
+set anchor_place [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+foreach entry $eco_registers {
+    lassign $entry name master input
+    if {![dict exists $bound $name]} {
+        set twin [scan_twin $master]
+        if {$twin eq ""} {
+            error "no scan flop for $master ($name)"
+        }
+        set twin [regsub {_(L|SL)$} $twin _L]
+        dict set bound $name [nearest_spare free $twin $anchor_place]
+    }
+}
+
+# A net of the cone file: a register's output, a port or a new net
+proc cone_net {token place} {
+    if {[regexp {^register:(.*)$} $token -> name]} {
+        if {![dict exists $::bound $name]} {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} {
+                error "no register $name in the layout"
+            }
+            dict set ::bound $name $inst
+        }
+        return [output_net [[dict get $::bound $name] findITerm QN]]
     }
     if {[regexp {^port:(.*)$} $token -> name]} {
-        return [port_copy $name $::anchor_place]
+        return [port_copy $name $place]
     }
     set net [$::block findNet $token]
     if {$net eq "NULL"} {
@@ -106,342 +247,233 @@ proc cone_net {token} {
     return $net
 }
 
-# Removes the gates behind a net that has lost its last load, and so on
-# back to registers and ports.
-proc sweep {net} {
-    if {[llength [$net getBTerms]]} {
-        return
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-        lappend drivers [$iterm getInst]
-    }
-    set inputs {}
-    foreach inst $drivers {
-        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
-            return
-        }
-        foreach iterm [$inst getITerms] {
-            set other [$iterm getNet]
-            if {$other eq "NULL" || [$iterm isInputSignal] || ![$iterm isOutputSignal]} {
-                continue
-            }
-            if {$other ne $net && [llength [$other getITerms]] + [llength [$other getBTerms]] > 1} {
-                return
-            }
-        }
-    }
-    foreach inst $drivers {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        lappend ::removed "[$inst getName] [[$inst getMaster] getName]"
-        odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
-        touch $input
-        sweep $input
-    }
-}
-
 # ----------------------------------------------------------------------
-# Fill out, routes open for edits
+# Gate binding
 # ----------------------------------------------------------------------
 
-# The fillers go, and come back after placement wherever no new cell
-# stands, under their own names.
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-}
-remove_fillers
-
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M6 0.10
-global_route -start_incremental
-
-# ----------------------------------------------------------------------
-# Registers
-# ----------------------------------------------------------------------
-
-# The changed registers that the base already has keep their cells and
-# take new D inputs. The others are made as scan flops, as the base's
-# scan swap makes them, at the first one's place for now.
-set added   {}
-set removed {}
-set old_inputs {}
-set anchor ""
-foreach entry $eco_registers {
-    set inst [$block findInst [lindex $entry 0]]
-    if {$inst ne "NULL" && $anchor eq ""} {
-        set anchor $inst
-    }
-}
-if {$anchor eq ""} {
-    error "none of the changed registers is in the base layout"
-}
-set anchor_place [centre $anchor]
-
-foreach entry $eco_registers {
-    lassign $entry name master input
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set twin [scan_twin $master]
-        if {$twin eq ""} {
-            error "no scan flop for $master ($name)"
-        }
-        set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
-        $inst setLocation {*}[$anchor getLocation]
-        $inst setPlacementStatus PLACED
-        lappend added $inst
-    } else {
-        set pin [$inst findITerm D]
-        lappend old_inputs [$pin getNet]
-        $pin disconnect
-    }
-}
-
-# ----------------------------------------------------------------------
-# Cones
-# ----------------------------------------------------------------------
-
+# Each gate goes to the free spare of its master nearest to the mean
+# place of what it connects to. Places of gates still to be bound are
+# those of the last round, so the binding settles over a few rounds.
+set place_of  [dict create]
+set target_of [dict create]
 foreach entry $eco_cells {
-    lassign $entry name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "cannot make $name ($master)"
-    }
-    $inst setLocation {*}[$anchor getLocation]
-    $inst setPlacementStatus PLACED
-    foreach {pin token} $pins {
-        set net [cone_net $token]
-        [$inst findITerm $pin] connect $net
-        touch $net
-    }
-    lappend added $inst
+    dict set place_of [lindex $entry 0] $anchor_place
 }
-
 foreach entry $eco_registers {
-    lassign $entry name master input
-    set net [cone_net $input]
-    [[$block findInst $name] findITerm D] connect $net
-    touch $net
+    dict set place_of [lindex $entry 2] [centre [dict get $bound [lindex $entry 0]]]
 }
 
-foreach net $old_inputs {
-    touch $net
-    sweep $net
+proc token_place {token place} {
+    if {[regexp {^register:(.*)$} $token -> name]} {
+        set inst [expr {[dict exists $::bound $name] ? [dict get $::bound $name] : [$::block findInst $name]}]
+        return [centre $inst]
+    }
+    if {[regexp {^port:(.*)$} $token -> name]} {
+        set driver [driver_of [port_copy $name $place]]
+        return [expr {$driver eq "" ? $place : [centre [$driver getInst]]}]
+    }
+    return ""
 }
-global_connect
 
-# ----------------------------------------------------------------------
-# Placement of the new cells
-# ----------------------------------------------------------------------
-
-# Each new cell starts at the mean place of what it connects to, nets of
-# over 16 pins aside. Every other cell is locked while the new ones are
-# legalized, so that none of them moves.
-for {set round 0} {$round < 8} {incr round} {
-    foreach inst $added {
+for {set round 0} {$round < 6} {incr round} {
+    set inventory $free
+    set binding [dict create]
+    foreach entry $eco_cells {
+        lassign $entry name master pins
+        set here [dict get $place_of $name]
         set sum_x 0
         set sum_y 0
         set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 16} {
+        foreach {pin token} $pins {
+            set where [token_place $token $here]
+            if {$where eq ""} {
+                foreach other $eco_cells {
+                    if {[lindex $other 0] ne $name && [lsearch -exact [lindex $other 2] $token] >= 0} {
+                        set where [dict get $place_of [lindex $other 0]]
+                        lassign $where x y
+                        incr sum_x $x
+                        incr sum_y $y
+                        incr count
+                    }
+                }
+                foreach register $eco_registers {
+                    if {[lindex $register 2] eq $token} {
+                        lassign [centre [dict get $bound [lindex $register 0]]] x y
+                        incr sum_x $x
+                        incr sum_y $y
+                        incr count
+                    }
+                }
                 continue
             }
-            foreach other [$net getITerms] {
-                if {[$other getInst] ne $inst} {
-                    lassign [centre [$other getInst]] x y
-                    incr sum_x $x
-                    incr sum_y $y
-                    incr count
+            lassign $where x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        set target [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        set spare [nearest_spare inventory $master $target]
+        dict set binding $name $spare
+        dict set target_of $name $target
+        dict set place_of $name [centre $spare]
+    }
+
+    # Two gates of one master swap their spares, or a gate takes a nearer
+    # free one, while that lowers the sum of squared distances. Squares
+    # keep one gate from being left far out.
+    set improved 1
+    while {$improved} {
+        set improved 0
+        foreach first $eco_cells {
+            lassign $first a master
+            set target_a [dict get $target_of $a]
+            foreach candidate [dict get $inventory $master] {
+                set spare_a [dict get $binding $a]
+                if {[square $candidate $target_a] < [square $spare_a $target_a]} {
+                    set others [lsearch -all -inline -not -exact [dict get $inventory $master] $candidate]
+                    dict set inventory $master [linsert $others end $spare_a]
+                    dict set binding $a $candidate
+                    set improved 1
+                }
+            }
+            foreach second $eco_cells {
+                lassign $second b other_master
+                if {$b eq $a || $other_master ne $master} {
+                    continue
+                }
+                set spare_a  [dict get $binding $a]
+                set spare_b  [dict get $binding $b]
+                set target_b [dict get $target_of $b]
+                set before [expr {[square $spare_a $target_a] + [square $spare_b $target_b]}]
+                set after  [expr {[square $spare_b $target_a] + [square $spare_a $target_b]}]
+                if {$after < $before} {
+                    dict set binding $a $spare_b
+                    dict set binding $b $spare_a
+                    set improved 1
                 }
             }
         }
-        if {$count} {
-            set master [$inst getMaster]
-            $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-                [expr {$sum_y / $count - [$master getHeight] / 2}]
+    }
+    foreach entry $eco_cells {
+        dict set place_of [lindex $entry 0] [centre [dict get $binding [lindex $entry 0]]]
+    }
+}
+set free $inventory
+
+# ----------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------
+
+# Each bound pin leaves its tie net for the cone's net. The spare and
+# its tie net lose their dont_touch, which would refuse the change.
+proc rewire {iterm net} {
+    [$iterm getInst] setDoNotTouch 0
+    $net setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+foreach entry $eco_cells {
+    lassign $entry name master pins
+    set spare [dict get $binding $name]
+    $spare setDoNotTouch 0
+    foreach {pin token} $pins {
+        rewire [$spare findITerm $pin] [cone_net $token [centre $spare]]
+    }
+    set gap [expr {[distance [centre $spare] [dict get $target_of $name]] / double($dbu)}]
+    puts "eco: $name $master on [$spare getName], [format %.1f $gap] um from its connections' mean"
+}
+
+foreach entry $eco_registers {
+    lassign $entry name master input
+    set inst [dict get $bound $name]
+    set pin  [$inst findITerm D]
+    if {![string match spare_* [$inst getName]]} {
+        lappend old_inputs [$pin getNet]
+    }
+    rewire $pin [cone_net $input [centre $inst]]
+    puts "eco: $name on [$inst getName]"
+}
+
+# ----------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------
+
+# A gate left without loads stays in its place. Its output is left open
+# and its inputs go to the nearest tie net, so that none floats. Its
+# input nets are followed back in the same way.
+set retired {}
+proc retire {net} {
+    if {[loads_of $net] || [$net isSpecial]} {
+        return
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst] || [[$inst getMaster] isBlock] || [is_tie $net]} {
+        return
+    }
+    touch $net
+    $driver disconnect
+    set tie [nearest_tie [centre $inst]]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+            rewire $iterm $tie
         }
     }
-}
-
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0} {
-        lappend statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+    lappend ::retired "[$inst getName] [[$inst getMaster] getName]"
+    puts "eco: [$inst getName] retired, inputs on [$tie getName]"
+    foreach input [lsort -unique $inputs] {
+        retire $input
     }
 }
-detailed_placement
-foreach {inst status} $statuses {
-    $inst setPlacementStatus $status
-}
-check_placement
-
-# ----------------------------------------------------------------------
-# Clock and scan
-# ----------------------------------------------------------------------
-
-# A new flop takes the clock leaf, scan enable and chain place of the
-# nearest scan flop of the base, and enters the chain just ahead of it.
-set chain_clock   [dict create]
-set chain_members [dict create]
-set chain_of      [dict create]
-set report [open $base/scan_chains.txt]
-while {[gets $report line] >= 0} {
-    if {[regexp {^chain (\d+) clock (\S+) length \d+$} $line -> bit clock]} {
-        dict set chain_clock $bit $clock
-        dict set chain_members $bit {}
-    } elseif {[string trim $line] ne ""} {
-        dict lappend chain_members $bit [string trim $line]
-        dict set chain_of [string trim $line] $bit
-    }
-}
-close $report
-
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $added $inst] < 0
-        && [dict exists $chain_of [$inst getName]]} {
-        lappend scan_flops $inst
-    }
+foreach net $old_inputs {
+    retire $net
 }
 
-foreach inst $added {
-    if {![is_register $inst]} {
-        continue
-    }
-    set place [centre $inst]
-    set nearest ""
-    foreach flop $scan_flops {
-        set gap [distance [centre $flop] $place]
-        if {$nearest eq "" || $gap < $nearest_distance} {
-            set nearest $flop
-            set nearest_distance $gap
-        }
-    }
-    foreach pin {CLK SE} {
-        set net [[$nearest findITerm $pin] getNet]
-        [$inst findITerm $pin] connect $net
-        touch $net
-    }
-
-    set scan_in [[$nearest findITerm SI] getNet]
-    [$nearest findITerm SI] disconnect
-    [$inst findITerm SI] connect $scan_in
-    set output [output_net [$inst findITerm QN]]
-    [$nearest findITerm SI] connect $output
-    touch $scan_in
-    touch $output
-
-    set bit     [dict get $chain_of [$nearest getName]]
-    set members [dict get $chain_members $bit]
-    set index   [lsearch -exact $members [$nearest getName]]
-    dict set chain_members $bit [linsert $members $index [$inst getName]]
-    dict set chain_of [$inst getName] $bit
-    lappend scan_flops $inst
-    puts "eco: [$inst getName] on [[[$inst findITerm CLK] getNet] getName] ahead of [$nearest getName] in chain $bit"
-}
-
-set report [open $results/scan_chains.txt w]
-foreach bit [lsort -integer [dict keys $chain_members]] {
-    set members [dict get $chain_members $bit]
-    puts $report "chain $bit clock [dict get $chain_clock $bit] length [llength $members]"
-    foreach name $members {
-        puts $report "  $name"
-    }
-}
-close $report
-
-# ----------------------------------------------------------------------
-# Timing of the new logic on placed wires
-# ----------------------------------------------------------------------
-
-estimate_parasitics -placement
-set new_registers [lmap entry $eco_registers {get_pins [lindex $entry 0]/D}]
-report_checks -path_delay max -to $new_registers -group_path_count 4 > $results/eco.place.setup.rpt
-report_checks -path_delay min -to $new_registers -group_path_count 4 > $results/eco.place.hold.rpt
-report_checks -path_delay max -from [lmap entry $eco_registers {get_cells [lindex $entry 0]}] \
-    -group_path_count 4 >> $results/eco.place.setup.rpt
-
-# ----------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------
-
+# Nets left with no pins are removed, and touched nets keep no wires.
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-}
-global_route -end_incremental -congestion_report_file $results/eco.congestion.rpt
-
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-    -output_drc $results/eco.drc.rpt -verbose 1
-
-# The kit's LEF has neither antenna rules nor a diode cell, so nothing is
-# repaired here. A violation, under another kit's rules, stops the stage.
-set violations [check_antennas -report_file $results/eco.antenna.rpt]
-puts "eco: $violations antenna violations"
-if {$violations != 0} {
-    error "$violations antenna violations after the route, see eco.antenna.rpt"
-}
-
-# ----------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------
-
-set new_boxes [lmap inst $added {$inst getBBox}]
-set refilled 0
-foreach filler $fillers {
-    lassign $filler name master x y orient
-    set cell [$db findMaster $master]
-    set x_max [expr {$x + [$cell getWidth]}]
-    set y_max [expr {$y + [$cell getHeight]}]
-    set clear 1
-    foreach box $new_boxes {
-        if {$x < [$box xMax] && $x_max > [$box xMin] && $y < [$box yMax] && $y_max > [$box yMin]} {
-            set clear 0
-            break
-        }
-    }
-    if {$clear} {
-        set inst [odb::dbInst_create $block $cell $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr refilled
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    } else {
+        $net setDoNotTouch 0
     }
 }
-puts "eco: [expr {[llength $fillers] - $refilled}] of [llength $fillers] fillers gave way"
-filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
 
 # ----------------------------------------------------------------------
-# Record of the edit
+# Record and edited design
 # ----------------------------------------------------------------------
 
 set record [open $results/eco.rpt w]
-puts $record "added [llength $added]"
-foreach inst $added {
-    puts $record "  [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+puts $record "bound [expr {[dict size $binding] + [llength $eco_registers]}]"
+foreach entry $eco_registers {
+    set inst [dict get $bound [lindex $entry 0]]
+    puts $record "  [lindex $entry 0] [$inst getName] [[$inst getMaster] getName]"
 }
-puts $record "removed [llength $removed]"
-foreach line $removed {
+foreach entry $eco_cells {
+    set inst [dict get $binding [lindex $entry 0]]
+    puts $record "  [lindex $entry 0] [$inst getName] [[$inst getMaster] getName]"
+}
+puts $record "retired [llength $retired]"
+foreach line $retired {
     puts $record "  $line"
 }
 puts $record "rerouted [dict size $touched]"
@@ -449,53 +481,13 @@ foreach name [lsort [dict keys $touched]] {
     puts $record "  $name"
 }
 close $record
-puts "eco: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets rerouted"
 
-# ----------------------------------------------------------------------
-# Final database
-# ----------------------------------------------------------------------
+set channel [open $results/eco.nets w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
 
-write_db      $results/final.odb
-write_def     $results/final.def
-write_verilog $results/final.v
+puts "eco: [dict size $binding] gates and [llength $eco_registers] registers bound,\
+    [llength $retired] gates retired, [dict size $touched] nets to route"
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef  $results/final.spef
-foreach corner $corners {
-    report_checks -corner $corner -path_delay max -group_path_count 10 -fields {fanout cap slew} \
-        > $results/final.setup.$corner.rpt
-    report_checks -corner $corner -path_delay min -group_path_count 10 > $results/final.hold.$corner.rpt
-    report_checks -corner $corner -path_delay max -to $new_registers -group_path_count 4 > $results/eco.setup.$corner.rpt
-    report_checks -corner $corner -path_delay min -to $new_registers -group_path_count 4 > $results/eco.hold.$corner.rpt
-}
-report_tns
-report_wns
-record_figures eco
-
-# The changed logic needed no repair at this patch. A later patch that
-# misses on it stops here rather than at sign-off.
-foreach corner $corners {
-    foreach delay {max min} {
-        set worst ""
-        foreach end [find_timing_paths -to $new_registers -path_delay $delay -corner $corner \
-                -group_path_count 20 -endpoint_path_count 1] {
-            set slack [get_property $end slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-        puts "eco: $corner $delay slack into the changed registers [format %.1f $worst] ps"
-        if {$worst < 0} {
-            error "the changed registers miss $delay timing at $corner by [format %.1f [expr {-$worst}]] ps"
-        }
-    }
-}
-
-# The copy for the equivalence check has no scan outputs, as at the base.
-foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-        odb::dbBTerm_destroy $bterm
-    }
-}
-write_verilog $results/final.eq.v
+write_db  $results/edit.odb
+write_def $results/edit.def
