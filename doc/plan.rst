@@ -578,9 +578,8 @@ In all              19      8.0 um of row, 2.2 um2
 =================== ======= ==============================================
 
 Every spare is LVT at low drive, so a group serves control logic with
-room in its timing. A change inside the one-cycle update loop (section
-10), which has the least setup margin, is made as the functional change
-of section 11 was, with new cells on the base layers.
+room in its timing. Whether a change is made on spares or with new cells
+follows from the setup of its paths (section 12.7).
 
 Every placed register must have a group within 20 um. A group's place
 covers a disc of 15 um, which leaves 5 um for the spread of its cells
@@ -883,4 +882,143 @@ specification, section 4.5).
 The change is delivered as an RTL patch applied to a copy of the frozen
 RTL, a script on the routed partition database, and a sign-off
 configuration of its own with the same limits. The frozen design's RTL
-and scripts stay as they are.
+and scripts stay as they are. From release 1.3 the script makes the
+change on spare cells (section 12).
+
+12 Metal-only change
+====================
+
+From release 1.3 the functional change of section 11 is made in metal
+alone, on the spare cells of section 7.3 in the routed base partition.
+Every base cell keeps its master and place, fill included, so a chip
+that already carries the base revision needs new masks only for the
+layers that the change rewires. The top is not edited, and the base
+revision, the RTL, the patch and every limit stay as they are.
+
+12.1 Mapping
+------------
+
+The changed registers are the five of ``fxr_mask_select``, and their
+cones reach back to registers and ports. The patched RTL is synthesized
+a second time with only the gates of a spare group allowed, together
+with the base's flop, clock gate and tie cells. The hold cell and the
+scan flop of the group are left out, since synthesis places neither.
+The cones then take 22 gates of six masters, as listed below. With the
+full library the same cones took
+15 gates (AO32, OR3, OA331, OR5 and inverters of x2 to x5), none of
+which a group holds.
+
+============== ========== ========= =================================
+Master         In cones   In group  Groups needed
+============== ========== ========= =================================
+``INVx1``      8          4         2
+``NAND2x1``    3          2         2
+``NOR2x1``     4          2         2
+``AOI21x1``    4          1         4
+``OAI21x1``    2          1         2
+``AO22x1``     1          2         1
+``SDFHx1``     3          2         2
+In all         25         14        4
+============== ========== ========= =================================
+
+The AOI21 sets the count: the change draws on at least four of the
+partition's 17 groups.
+
+12.2 Binding
+------------
+
+A script binds the cones to spares on the routed database. A spare is
+free while its output is open, and a spare flop while its D is on the
+group's tie net. Each new register goes to the free spare flop nearest
+to the mean place of the registers that the cones read. Each gate goes
+to the free spare of its master nearest to the mean place of what it
+connects to: registers, the nearest ``rst_n`` copy of the port's own
+polarity in its buffer tree, and the other gates of the cone. Places of
+gates not yet bound start at the registers' mean and settle over six
+rounds. In each round, two gates of one master swap their spares, or a
+gate takes a nearer free spare, while that lowers the sum of squared
+distances.
+
+12.3 Flops
+----------
+
+``SDFHx1`` has only QN and no reset, as the base's ``DFFHQNx1`` has.
+Synthesis builds each synchronous reset into the D logic (``rst_n``
+through an inverter into a NOR2 or an AOI21), and the cones read every
+register at its QN. A spare flop therefore stands for the register with
+no gate of its own. With ``scan_en`` low it takes D. Its QN already
+drives the next flop's scan input, and the change adds the functional
+loads to that net. The spare flops are sinks of the functional tree and
+links of the chains since the base layout, so neither the tree nor the
+chain order changes.
+
+12.4 Dead logic
+---------------
+
+The patch leaves one gate of the base without a load, the AO32
+``_25651_`` that formed the old next state of ``select_changed``. The
+gate stays in place. Its output is left open and its inputs move to the
+nearest group's tie-low net, so that none floats and the gate no longer
+toggles. Removing it would change the base layers. A gate whose input
+nets then lose their last load is treated the same way, back to
+registers and ports. In this change there is none. ``_25651_`` joins the
+inventory as a spare AO32 with its inputs tied.
+
+12.5 Layers and routing
+-----------------------
+
+The change is routed on the base's signal layers, M2 to M6, and reaches
+the spares' pins on M1 through V1. M7 to M9 carry only power. The
+router also rewires nets that it was not asked to route, even fixed or
+dont_touch ones. The route therefore runs in a scratch session, which
+reads the edited DEF, turns every other net into special wiring with
+the same shapes and routes only the changed nets. Special wiring is an
+obstacle that the router may not change. The changed nets' wiring is
+then spliced into the edited DEF, so every other net keeps its wires
+exactly.
+
+The changed nets are the cones' own nets, the nets that gain or lose a
+pin (the registers' outputs read by the cones, the spare flops' QN, the
+old D nets of the two kept registers and the tie nets of the groups in
+use) and the ``rst_n`` copies that the cones read. The sign-off frozen
+table keeps ``base_layers`` and holds V0, V6 to V9 and Pad. M1 changes
+only by the landing of new V1 vias.
+
+12.6 Timing
+-----------
+
+Each spare stage, with its wire of up to about 25 um, takes 16 to 38 ps
+at SS. The longest changed path, from ``rst_n`` through six spares into
+a spare flop, therefore has several hundred ps in hand, and the
+shortest is a spare flop's QN into a gate and back, which has a few
+tens of ps of hold at FF. The figures at the changed registers are
+listed below (flow timing on extracted wires).
+
+=================================== ============= =============
+Run                                 Setup at SS   Hold at FF
+=================================== ============= =============
+Release 1.2, new cells              560.8 ps      35.9 ps
+Metal-only trial on the 1.2 base    574.7 ps      34.0 ps
+=================================== ============= =============
+
+A setup miss would be met by binding the gate to a nearer spare, or by
+a group's ``BUFx2`` ahead of a long wire. A hold miss would be met by
+the group's ``HB1xp67`` in series with the short path, or by a spare
+farther away. No new cell is added in either case.
+
+The change adds loads to ``active_sel``'s QN, which starts the worst
+path of the one-cycle update loop (section 10). In flow timing at SS
+that path had 149.6 ps in the release 1.2 base, 118.2 ps after the
+release 1.2 ECO and 122.2 ps after the metal-only trial.
+
+12.7 Spares or new cells
+------------------------
+
+A change is made on spares when every changed path keeps at least 100
+ps of setup at SS after 40 ps for each spare stage that it gains (the
+slowest stage seen, with its wire). The select's next-state logic keeps
+over 500 ps after six stages, so the functional change is made on
+spares. The one-cycle update loop, whose worst path has 150 ps in the
+base, could take one stage under this rule. A change inside the loop
+that needs more is made with new cells on the base layers, as the
+release 1.2 ECO was.
