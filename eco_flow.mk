@@ -183,17 +183,23 @@ xprop-eco-cases: $(ECO_SRC)/.applied
 scan-shift-eco: $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) CHECK_STAGE=final
 
-# The ECO partition's netlist with the base's chain list, which lacks the
-# new flops, must fail.
+# The ECO partition's netlist with a chain list that leaves out the first
+# spare flop that the change uses must fail. (The ECO's own list is the
+# base's, since the spare flops were links of the chains already.)
+ECO_SHORT_CHAINS := $(ECO_CHECKS)/cases/short_chains.txt
+
 scan-shift-eco-cases: $(ECO_TOP)/final.gds
-	mkdir -p $(ECO_CHECKS)
-	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS)/cases/stale_chains CHECK_LEVELS=$(ECO) \
-	    CHECK_STAGE=final SCAN_PARTITION_CHAINS=$(B)/fxr_recon/scan_chains.txt > $(ECO_CHECKS)/stale_chains.log 2>&1 \
-	    && { echo "MISS  stale_chains passed"; exit 1; } || true
-	@if grep -q "^SCAN SHIFT FAIL" $(ECO_CHECKS)/cases/stale_chains/scan/fxr_recon/run.log; then \
-	    echo "ok    stale_chains refused: $$(grep -m 1 'scan: ' $(ECO_CHECKS)/cases/stale_chains/scan/fxr_recon/run.log | sed 's/.*scan: //')"; \
+	mkdir -p $(ECO_CHECKS)/cases
+	flop=$$(awk '$$2 ~ /^spare_/ && $$3 ~ /^SDFH/ {print $$2; exit}' $(ECO_RECON)/eco.rpt); \
+	test -n "$$flop" || { echo "MISS  no spare flop in $(ECO_RECON)/eco.rpt"; exit 1; }; \
+	$(PYTHON) tests/cases/scan/drop_flop.py --chains $(ECO_RECON)/scan_chains.txt --flop $$flop --output $(ECO_SHORT_CHAINS)
+	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS)/cases/short_chains CHECK_LEVELS=$(ECO) \
+	    CHECK_STAGE=final SCAN_PARTITION_CHAINS=$(ECO_SHORT_CHAINS) > $(ECO_CHECKS)/short_chains.log 2>&1 \
+	    && { echo "MISS  short_chains passed"; exit 1; } || true
+	@if grep -q "^SCAN SHIFT FAIL" $(ECO_CHECKS)/cases/short_chains/scan/fxr_recon/run.log; then \
+	    echo "ok    short_chains refused: $$(grep -m 1 'scan: ' $(ECO_CHECKS)/cases/short_chains/scan/fxr_recon/run.log | sed 's/.*scan: //')"; \
 	else \
-	    echo "MISS  stale_chains did not finish"; tail -5 $(ECO_CHECKS)/stale_chains.log; exit 1; \
+	    echo "MISS  short_chains did not finish"; tail -5 $(ECO_CHECKS)/short_chains.log; exit 1; \
 	fi
 
 # The ECO top's GDS against the base top's: equal outside the partition,
@@ -229,3 +235,15 @@ signoff-fxr_recon_eco:
 
 signoff-fxr_top_eco:
 	/usr/bin/time -v signoff run signoff/fxr_top_eco.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) 2> $(B)/signoff-fxr_top_eco.time
+
+# ----------------------------------------------------------------------
+# Spare inventory
+# ----------------------------------------------------------------------
+
+# Free and used spares of each level, for the integration notes
+.PHONY: spare-inventory
+
+spare-inventory: $(ECO_RECON)/final.gds $(B)/fxr_top/final.gds
+	$(PYTHON) scripts/spare_inventory.py --def $(B)/fxr_recon/final.def --level "fxr_recon, base"
+	$(PYTHON) scripts/spare_inventory.py --def $(ECO_RECON)/final.def --level "fxr_recon, ECO"
+	$(PYTHON) scripts/spare_inventory.py --def $(B)/fxr_top/final.def --level "fxr_top, both revisions"

@@ -96,6 +96,63 @@ def is_register(master):
 # Cones
 # ----------------------------------------------------------------------
 
+def simplify(cone, cells, outputs, targets):
+    """Drops gates that repeat another gate of the cone on the same inputs,
+    and inverters of an inverter, whose loads then read the first
+    inverter's input. Each spare gate saved is one fewer for a later
+    change. Synthesis makes such repeats to share out fanout, which the
+    cones' slack does not need."""
+
+    def output_net(name):
+        master, pins = cells[name]
+        return next(net for pin, net in pins.items() if pin in outputs[master])
+
+    def replace(old, new):
+        for name in cone:
+            pins = cells[name][1]
+            for pin, net in pins.items():
+                if net == old and pin not in outputs[cells[name][0]]:
+                    pins[pin] = new
+        for register in targets:
+            if cells[register][1]["D"] == old:
+                cells[register][1]["D"] = new
+
+    cone = sorted(cone)
+    changed = True
+    while changed:
+        changed = False
+        drivers = {output_net(name): name for name in cone}
+        first = {}
+        for name in cone:
+            master, pins = cells[name]
+            inputs = tuple(sorted((pin, net) for pin, net in pins.items() if pin not in outputs[master]))
+            key = (master, inputs)
+            if key in first:
+                replace(output_net(name), output_net(first[key]))
+                cone.remove(name)
+                changed = True
+                break
+            first[key] = name
+            if master.startswith("INV") and inputs[0][1] in drivers:
+                source = drivers[inputs[0][1]]
+                if cells[source][0].startswith("INV"):
+                    source_input = next(net for pin, net in cells[source][1].items()
+                                        if pin not in outputs[cells[source][0]])
+                    replace(output_net(name), source_input)
+                    cone.remove(name)
+                    changed = True
+                    break
+        used = set(cells[register][1]["D"] for register in targets)
+        for name in cone:
+            master, pins = cells[name]
+            used.update(net for pin, net in pins.items() if pin not in outputs[master])
+        for name in list(cone):
+            if output_net(name) not in used:
+                cone.remove(name)
+                changed = True
+    return cone
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -156,6 +213,12 @@ def main():
             if input_pin not in outputs[master]:
                 pending.append(input_net)
 
+    before = len(cone)
+    cone = simplify(cone, cells, outputs, targets)
+    seen = set(cells[register][1]["D"] for register in targets)
+    for name in cone:
+        seen.update(cells[name][1].values())
+
     # New names, since the netlist's gate and net names are not those of
     # the layout.
     net_names = {}
@@ -186,6 +249,7 @@ def main():
             tcl.write(f"    {{eco_cell_{index} {master} {{{connections}}}}}\n")
         tcl.write("}\n")
 
+    print(f"eco_cones: {before} gates mapped, {before - len(cone)} of them repeats or inverter pairs")
     print(f"eco_cones: {len(targets)} registers, {len(cone)} gates, "
           f"{len(boundary)} boundary nets ({', '.join(sorted(token(net) for net in boundary))})")
 
