@@ -55,6 +55,7 @@ ECO_REGISTERS := u_mask_select.*
 ECO_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
 
 $(ECO_RECON)/cones.tcl: $(ECO_SPARE_SYNTH)/synth.v scripts/eco_cones.py
+	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/eco_cones.py --netlist $< --top fxr_recon $(foreach lef,$(ECO_CELL_LEFS),--lef $(lef)) \
 	    $(foreach pattern,$(ECO_REGISTERS),--registers '$(pattern)') --output $@
 
@@ -247,3 +248,5 @@ spare-inventory: $(ECO_RECON)/final.gds $(B)/fxr_top/final.gds
 	$(PYTHON) scripts/spare_inventory.py --def $(B)/fxr_recon/final.def --level "fxr_recon, base"
 	$(PYTHON) scripts/spare_inventory.py --def $(ECO_RECON)/final.def --level "fxr_recon, ECO"
 	$(PYTHON) scripts/spare_inventory.py --def $(B)/fxr_top/final.def --level "fxr_top, both revisions"
+	$(PYTHON) scripts/spare_inventory.py --def $(ECO_RECON)/final.def --level "fxr_recon, ECO" \
+	    --around 'u_mask_select.active_sel$$_SDFF_PP0_' --radius 20

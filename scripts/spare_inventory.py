@@ -19,9 +19,12 @@ OUTPUTS = {"Y", "QN", "H", "L", "CON", "SN"}
 
 
 def read_def(path):
-    """Component masters and the pins of every net, from COMPONENTS and NETS."""
+    """Component masters and places, and the pins of every net, from
+    COMPONENTS and NETS."""
     masters = {}
+    places = {}
     nets = {}
+    units = None
     section = None
     entry = ""
     with open(path) as handle:
@@ -29,6 +32,8 @@ def read_def(path):
             words = line.split()
             if not words:
                 continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
             if words[0] in ("COMPONENTS", "NETS") and section is None:
                 section = words[0]
                 continue
@@ -46,25 +51,35 @@ def read_def(path):
                 raise ValueError(f"{path}: unparsed {section} entry {' '.join(fields[:4])}")
             if section == "COMPONENTS":
                 masters[fields[1]] = fields[2]
+                place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", " ".join(fields))
+                if place:
+                    places[fields[1]] = (int(place.group(1)), int(place.group(2)))
             else:
                 text = " ".join(fields)
                 text = text.split(" + ROUTED")[0].split(" + USE")[0]
                 nets[fields[1]] = re.findall(r"\( (\S+) (\S+) \)", text)
-    if not masters or not nets:
-        raise ValueError(f"{path}: no COMPONENTS or NETS section")
-    return masters, nets
+    if not masters or not nets or not units:
+        raise ValueError(f"{path}: no UNITS, COMPONENTS or NETS section")
+    return masters, {name: (x / units, y / units) for name, (x, y) in places.items()}, nets
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--around", help="count only spares within --radius um of this instance")
+    parser.add_argument("--radius", type=float, default=20.0)
     args = parser.parse_args()
 
     try:
-        masters, nets = read_def(args.def_file)
+        masters, places, nets = read_def(args.def_file)
     except (OSError, ValueError) as error:
         sys.exit(f"spare_inventory: {error}")
+    centre = None
+    if args.around:
+        if args.around not in places:
+            sys.exit(f"spare_inventory: no placed instance {args.around}")
+        centre = places[args.around]
 
     pin_net = {}
     for net, pins in nets.items():
@@ -84,6 +99,10 @@ def main():
         match = SPARE.match(inst)
         if not match:
             continue
+        if centre is not None:
+            x, y = places[inst]
+            if abs(x - centre[0]) + abs(y - centre[1]) > args.radius:
+                continue
         groups.add(match.group(1))
         short = master.split("_")[0]
         if short.startswith("TIE"):
@@ -93,7 +112,7 @@ def main():
         else:
             free = output_open(inst, "Y")
         counts[short]["free" if free else "used"] += 1
-    if not groups:
+    if not groups and centre is None:
         sys.exit(f"spare_inventory: no spare group in {args.def_file}")
 
     retired = []
@@ -105,10 +124,15 @@ def main():
         master = masters.get(inst, "")
         if master.startswith(("TIE", "TAP", "FILL", "fake")) or "SDF" in master or "DFF" in master:
             continue
+        if centre is not None and inst in places:
+            x, y = places[inst]
+            if abs(x - centre[0]) + abs(y - centre[1]) > args.radius:
+                continue
         if all(net in tie_nets for net in nets_in) and output_open(inst, "Y"):
             retired.append(f"{inst} {master.split('_')[0]}")
 
-    print(f"{args.level}: {len(groups)} groups")
+    scope = f", within {args.radius:g} um of {args.around}" if centre is not None else ""
+    print(f"{args.level}{scope}: {len(groups)} groups")
     print(f"{'master':<10} {'free':>6} {'used':>6}")
     for short in sorted(counts):
         print(f"{short:<10} {counts[short]['free']:>6} {counts[short]['used']:>6}")

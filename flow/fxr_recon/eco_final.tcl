@@ -64,11 +64,28 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+set changed_cells {}
 foreach entry $eco_registers {
     set name [lindex $entry 0]
     set cell [expr {[dict exists $bound $name] ? [dict get $bound $name] : $name}]
     lappend changed_pins [get_pins $cell/D]
+    lappend changed_cells [get_cells $cell]
 }
+
+# Routed length of each changed net
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set channel [open $results/eco.nets]
+set lengths [open $results/eco.lengths.rpt w]
+puts $lengths "# net length_um"
+foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "changed net $name has no wire in the final layout"
+    }
+    puts $lengths [format "%-28s %7.1f" $name [expr {[[$net getWire] getLength] / double($dbu)}]]
+}
+close $lengths
+close $channel
 
 foreach corner $corners {
     report_checks -corner $corner -path_delay max -group_path_count 10 -fields {fanout cap slew} \
@@ -78,6 +95,8 @@ foreach corner $corners {
         -fields {cap slew} > $results/eco.setup.$corner.rpt
     report_checks -corner $corner -path_delay min -to $changed_pins -group_path_count 6 \
         > $results/eco.hold.$corner.rpt
+    report_checks -corner $corner -path_delay max -from $changed_cells -group_path_count 6 \
+        > $results/eco.from.$corner.rpt
 }
 report_tns
 report_wns
