@@ -393,8 +393,9 @@ cover.
      - moderate
      - The plan states that the spares serve control logic with room
        in its timing, and that a change in the loop is made as the
-       functional change was, with new cells.
-     - plan, section 7.3 (no test)
+       functional change was, with new cells. Section 12.7 derives the
+       rule from the release 1.3 figures (R5-3).
+     - plan, sections 7.3 and 12.7 (no test)
    * - R4-5
      - No spare flop is on ``ring_clk``, so a change in the ring stop
        needs both a tree and a chain edit.
@@ -450,4 +451,115 @@ cover.
      - minor
      - The plan states that a metal-only change only connects pins and
        reroutes the touched nets, with no placement, fill or repair.
-     - plan, section 7.3 (no test until such a change is made)
+     - sign-off of ``fxr_recon_eco`` in the release 1.3 run, whose
+       frozen check keeps ``base_layers`` (plan, section 12)
+
+6 Review of the metal-only change
+=================================
+
+For release 1.3 the functional change is made on the spare cells (plan,
+section 12). The plan's new section, its scripts, a trial build and the
+requirements were given to a reviewer who had no part in them. The
+findings are listed below with their fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R5-1
+     - The plan's first figures came from a trial run of an earlier
+       binding script. The committed script binds 6 of the 22 gates
+       differently, so ``make eco`` would not give them back, and the
+       loop figures were in no stored report.
+     - moderate
+     - The plan quotes the release 1.3 run, built from the committed
+       scripts, and the sign-off timing of the loop path.
+     - release 1.3 clean run (run record of the metal-only change)
+   * - R5-2
+     - The plan said that spare nets run up to about 25 um and a stage
+       takes 16 to 38 ps. In the trial five cone nets ran 33 to 37 um,
+       the spare flops' QN nets grew from about 2 to 40 um, and one stage
+       took 41.3 ps.
+     - moderate
+     - The plan gives nets of up to about 40 um and 20 to 43 ps a stage,
+       and the ECO stage writes every changed net's routed length.
+     - ECO stage of the release 1.3 run (``eco.lengths.rpt``)
+   * - R5-3
+     - The rule for spares or new cells counted added stages only. The
+       trial added no stage to the one-cycle loop, yet its worst path
+       lost 25.5 ps at sign-off through two new loads on
+       ``active_sel``'s QN, so the loop could not take the stage that the
+       rule allowed.
+     - moderate
+     - The rule charges 30 ps for each net that gains spare loads and
+       43 ps for each stage, and the plan concludes that a change inside
+       the loop is made with new cells.
+     - plan, section 12.7, and the loop path's sign-off slack in the
+       release 1.3 run
+   * - R5-4
+     - The ECO's scan case fed the base's chain list as a stale input.
+       The ECO's list now equals the base's, so the case could not fail.
+     - moderate
+     - The case leaves the first spare flop that the change uses out of
+       the chain list.
+     - ``make scan-shift-eco-cases``: short_chains refused
+   * - R5-5
+     - The plan's row for the release 1.2 ECO gave 560.8 and 35.9 ps,
+       which are the release 1.0 figures. The release 1.2 ECO stage gave
+       501.2 and 35.3 ps.
+     - minor
+     - The row is corrected.
+     - release 1.2 ECO stage report
+   * - R5-6
+     - The plan said that none of the 15 full-library gates is held by
+       a group, while six of them are.
+     - minor
+     - The plan says that nine of them are of masters that no group
+       holds.
+     - plan, section 12.1
+   * - R5-7
+     - The plan said that ``_25651_`` joins the spare inventory, but the
+       binding script takes only cells of the groups, and AO32 is not in
+       the mapping's library.
+     - minor
+     - The plan says that the inventory report lists the gate as retired
+       and that a later change binds it by name.
+     - ``make spare-inventory`` on the release 1.3 layouts
+   * - R5-8
+     - The plan named a spare flop's QN path as the shortest for hold.
+       The worst hold path at FF runs from the locator's mark through
+       one AOI21 into a spare flop.
+     - minor
+     - The plan names that path.
+     - ECO stage hold report of the release 1.3 run
+   * - R5-9
+     - The plan did not say what is left for a later change. Within 20 um
+       of the select the AOI21 and OAI21 are used up, and the binding
+       script always starts from the base database.
+     - moderate
+     - The plan (section 12.8) and the integration notes give the
+       inventory left at each level and near the select, and state what a
+       second change needs.
+     - ``make spare-inventory`` on the release 1.3 layouts
+   * - R5-10
+     - Three of the eight inverters of the mapped cones inverted the same
+       ``rst_n`` copy, and a fourth inverted one of them back, which cost
+       four spares and two stages.
+     - minor
+     - The cone script keeps one gate of each kind on the same inputs and
+       drops inverter pairs: 22 gates became 19.
+     - ECO stage of the release 1.3 run, with sign-off's equiv and rtl
+       checks of ``fxr_recon_eco``
+   * - R5-11
+     - The plan said that the change reads STATUS.TX_C on the read side,
+       while the patch reads the locator's C bit, mark and lock, as the
+       interface specification, section 8.1, says.
+     - minor
+     - The plan's table of section 11 lists the signals that the patch
+       reads.
+     - plan, section 11

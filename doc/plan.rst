@@ -843,18 +843,24 @@ both revisions ship.
 
 The mask acts where blocks leave the buffer, one buffer latency (256
 positions, about 154 cycles at every mask) after the locator sees them,
-and three flops cannot delay an event that far. The change must
-therefore use read-side signals, which the base netlist keeps as status
-registers of their own, listed below.
+and three flops cannot delay an event that far. The change therefore
+notes the report where the locator marks the multiframe-start block and
+takes the switch on the read side, at the next multiframe start that the
+predictor flags (the interface specification, section 8.1). Both sides'
+signals are registers of the base netlist, listed below.
 
-================= ================================================================
-Signal            Meaning
-================= ================================================================
-STATUS.MF_NEXT    predictor flag, one cycle ahead, for the multiframe start in the
-                  next cycle's lane 0 or this cycle's lane 1
-STATUS.TX_C       C bit of the buffered overhead block as it leaves
-STATUS.ACTIVE_SEL the active select, one flop in ``fxr_mask_select``
-================= ================================================================
+=================================== ==============================================
+Signal                              Meaning
+=================================== ==============================================
+``u_locator.rx_c``                  C bit of the overhead block just received
+``u_locator.wr_mark``               the block is the marked multiframe start
+``u_locator.mf_lock``               multiframe lock
+STATUS.MF_NEXT (``u_position``)     predictor flag, one cycle ahead, for the
+                                    multiframe start in the next cycle's lane 0
+                                    or this cycle's lane 1
+STATUS.ACTIVE_SEL                   the active select, one flop in
+                                    ``fxr_mask_select``
+=================================== ==============================================
 
 The limits of the change are listed below.
 
@@ -903,26 +909,29 @@ cones reach back to registers and ports. The patched RTL is synthesized
 a second time with only the gates of a spare group allowed, together
 with the base's flop, clock gate and tie cells. The hold cell and the
 scan flop of the group are left out, since synthesis places neither.
-The cones then take 22 gates of six masters, as listed below. With the
-full library the same cones took
-15 gates (AO32, OR3, OA331, OR5 and inverters of x2 to x5), none of
-which a group holds.
+The cones then take 22 gates of six masters. Synthesis repeats the
+inverter of ``rst_n`` three times and inverts one copy back, to share
+out fanout that these cones do not need, so the cone script keeps one
+gate of each kind on the same inputs and drops the inverter pair. That
+leaves 19 gates, listed below. With the full library the same cones
+took 15 gates, nine of them of masters that no group holds (AND2, two
+AO32, OR3, OA331, OR5 and inverters of x2 to x5).
 
 ============== ========== ========= =================================
 Master         In cones   In group  Groups needed
 ============== ========== ========= =================================
-``INVx1``      8          4         2
+``INVx1``      5          4         2
 ``NAND2x1``    3          2         2
 ``NOR2x1``     4          2         2
 ``AOI21x1``    4          1         4
 ``OAI21x1``    2          1         2
 ``AO22x1``     1          2         1
 ``SDFHx1``     3          2         2
-In all         25         14        4
+In all         22         14        4
 ============== ========== ========= =================================
 
-The AOI21 sets the count: the change draws on at least four of the
-partition's 17 groups.
+The AOI21, one in each group, sets the count: the change draws on at
+least four of the partition's 17 groups.
 
 12.2 Binding
 ------------
@@ -944,13 +953,13 @@ distances.
 
 ``SDFHx1`` has only QN and no reset, as the base's ``DFFHQNx1`` has.
 Synthesis builds each synchronous reset into the D logic (``rst_n``
-through an inverter into a NOR2 or an AOI21), and the cones read every
-register at its QN. A spare flop therefore stands for the register with
-no gate of its own. With ``scan_en`` low it takes D. Its QN already
-drives the next flop's scan input, and the change adds the functional
-loads to that net. The spare flops are sinks of the functional tree and
-links of the chains since the base layout, so neither the tree nor the
-chain order changes.
+through an inverter into a NOR2, or ``rst_n`` itself into an OAI21 or a
+NAND2), and the cones read every register at its QN. A spare flop
+therefore stands for the register with no gate of its own. With
+``scan_en`` low it takes D. Its QN already drives the next flop's scan
+input, and the change adds the functional loads to that net. The spare
+flops are sinks of the functional tree and links of the chains since the
+base layout, so neither the tree nor the chain order changes.
 
 12.4 Dead logic
 ---------------
@@ -961,8 +970,11 @@ gate stays in place. Its output is left open and its inputs move to the
 nearest group's tie-low net, so that none floats and the gate no longer
 toggles. Removing it would change the base layers. A gate whose input
 nets then lose their last load is treated the same way, back to
-registers and ports. In this change there is none. ``_25651_`` joins the
-inventory as a spare AO32 with its inputs tied.
+registers and ports. In this change there is none, since the inputs of
+``_25651_`` keep other loads. The spare inventory (``make
+spare-inventory``) lists ``_25651_`` as retired. Its master is not in a
+group's mix, so the binding script does not take it, and a later change
+that needs an AO32 there binds it by name.
 
 12.5 Layers and routing
 -----------------------
@@ -970,16 +982,16 @@ inventory as a spare AO32 with its inputs tied.
 The change is routed on the base's signal layers, M2 to M6, and reaches
 the spares' pins on M1 through V1. M7 to M9 carry only power. The
 router also rewires nets that it was not asked to route, even fixed or
-dont_touch ones. The route therefore runs in a scratch session, which
-reads the edited DEF, turns every other net into special wiring with
-the same shapes and routes only the changed nets. Special wiring is an
-obstacle that the router may not change. The changed nets' wiring is
-then spliced into the edited DEF, so every other net keeps its wires
-exactly.
+dont_touch ones (the tool notes of the sign-off command, on ECOs). The
+route therefore runs in a scratch session, which reads the edited DEF,
+turns every other net into special wiring with the same shapes and
+routes only the changed nets. Special wiring is an obstacle that the
+router may not change. The changed nets' wiring is then spliced into the
+edited DEF, so every other net keeps its wires exactly.
 
 The changed nets are the cones' own nets, the nets that gain or lose a
 pin (the registers' outputs read by the cones, the spare flops' QN, the
-old D nets of the two kept registers and the tie nets of the groups in
+old D net of the two kept registers and the tie nets of the groups in
 use) and the ``rst_n`` copies that the cones read. The sign-off frozen
 table keeps ``base_layers`` and holds V0, V6 to V9 and Pad. M1 changes
 only by the landing of new V1 vias.
@@ -987,18 +999,20 @@ only by the landing of new V1 vias.
 12.6 Timing
 -----------
 
-Each spare stage, with its wire of up to about 25 um, takes 16 to 38 ps
-at SS. The longest changed path, from ``rst_n`` through six spares into
-a spare flop, therefore has several hundred ps in hand, and the
-shortest is a spare flop's QN into a gate and back, which has a few
-tens of ps of hold at FF. The figures at the changed registers are
+Spares of one master lie in groups 21 um apart, and a cone spreads over
+three or four groups, so its nets run up to about 40 um. The spare
+flops' QN nets, about 2 um long in the base, grow to about 40 um. Each
+spare stage then takes 20 to 43 ps at SS with its wire. The longest
+changed path runs from ``rst_n`` through four spares into
+``active_sel``, and the shortest for hold runs from ``u_locator.wr_mark[1]`` through one
+AOI21 into the ``report`` flop. The figures at the changed registers are
 listed below (flow timing on extracted wires).
 
 =================================== ============= =============
 Run                                 Setup at SS   Hold at FF
 =================================== ============= =============
-Release 1.2, new cells              560.8 ps      35.9 ps
-Metal-only trial on the 1.2 base    574.7 ps      34.0 ps
+Release 1.2 ECO, new cells          501.2 ps      35.3 ps
+Release 1.3 ECO, spares             586.0 ps      36.7 ps
 =================================== ============= =============
 
 A setup miss would be met by binding the gate to a nearer spare, or by
@@ -1006,19 +1020,34 @@ a group's ``BUFx2`` ahead of a long wire. A hold miss would be met by
 the group's ``HB1xp67`` in series with the short path, or by a spare
 farther away. No new cell is added in either case.
 
-The change adds loads to ``active_sel``'s QN, which starts the worst
-path of the one-cycle update loop (section 10). In flow timing at SS
-that path had 149.6 ps in the release 1.2 base, 118.2 ps after the
-release 1.2 ECO and 122.2 ps after the metal-only trial.
+The change adds two loads to the QN of ``active_sel`` (an inverter and
+an AO22 in other groups), which starts the worst path of the one-cycle
+update loop (section 10), into ``u_position.emit_ptr[8]``. At sign-off
+(SS) that path had 155.5 ps in the release 1.2 base and 125.6 ps after
+the release 1.2 ECO. Added load alone costs the loop about 30 ps.
 
 12.7 Spares or new cells
 ------------------------
 
 A change is made on spares when every changed path keeps at least 100
-ps of setup at SS after 40 ps for each spare stage that it gains (the
-slowest stage seen, with its wire). The select's next-state logic keeps
-over 500 ps after six stages, so the functional change is made on
-spares. The one-cycle update loop, whose worst path has 150 ps in the
-base, could take one stage under this rule. A change inside the loop
-that needs more is made with new cells on the base layers, as the
-release 1.2 ECO was.
+ps of setup at SS after 43 ps for each spare stage that it gains and 30
+ps for each of its nets that gains spare loads. The select's next-state
+logic keeps over 500 ps, so the functional change is made on spares.
+The one-cycle update loop, whose worst path has 155 ps in the base,
+keeps 155 - 30 - 43 = 82 ps with one stage and no more than 125 ps with
+added loads alone, so a change inside the loop is made with new cells
+on the base layers, as the release 1.2 ECO was.
+
+12.8 What is left
+-----------------
+
+After the change the partition keeps 267 free spares in its 17 groups,
+and the top keeps all 952 of its 56 groups, as listed in the integration
+notes. Near the select the change takes most of what two groups held:
+within 20 um of ``active_sel`` both AOI21 and both OAI21 are used, and
+four of eight inverters. A later change in the same unit draws on
+groups farther out, with longer nets, and is judged by section 12.7.
+The script starts from the base database, so a second change on top of
+this one needs the script to start from the ECO's database and count
+the spares that this change took as used, which it does from their
+connections.
