@@ -20,7 +20,8 @@ eco: eco-fxr_recon eco-fxr_top
 # ----------------------------------------------------------------------
 
 # The same script and settings as the base, so that every register keeps
-# its name and the changed cones can be matched by register.
+# its name. This netlist is not built into the layout: sign-off's gatesim
+# and equiv checks read it as the ECO revision's synthesized netlist.
 $(ECO_RECON)/synth.sum: FORCE $(ECO_SRC)/.applied
 	$(call stamp,$@,$(ECO_RTL_fxr_recon) $(SDC_fxr_recon) tools/synth.tcl tools/tools.mk,)
 
@@ -84,7 +85,7 @@ $(ECO_RECON)/final.gds: $(ECO_RECON)/eco.sum
 	grep -h "^stream: wrote" $(ECO_RECON)/stream.log
 	grep -h "^eco:" $(ECO_RECON)/eco.log $(ECO_RECON)/eco_route.log $(ECO_RECON)/eco_final.log
 
-eco-fxr_recon: $(ECO_RECON)/final.gds ;
+eco-fxr_recon: $(ECO_RECON)/final.gds $(ECO_RECON)/synth.v ;
 
 # The routed ECO netlist against the patched RTL, by the base's recipe
 EQUIV_ECO_RTL  ?= $(abspath $(ECO_RTL_fxr_recon))
