@@ -168,7 +168,8 @@ doc/images/%.png: $(B)/%/final.gds scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd png=$@ \
 	    -rd lefs="$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd width=800
 
-images: doc/images/fxr_recon.png doc/images/fxr_top.png doc/images/spares_fxr_recon.svg doc/images/spares_fxr_top.svg
+images: doc/images/fxr_recon.png doc/images/fxr_top.png doc/images/spares_fxr_recon.svg doc/images/spares_fxr_top.svg \
+        doc/images/eco_fxr_recon.svg
 
 # Spare groups and registers of each level, from its routed DEF
 SPARE_MAP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -176,6 +177,11 @@ SPARE_MAP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM
 
 doc/images/spares_%.svg: $(B)/%/final.gds scripts/spare_map.py scripts/check_targets.py
 	$(PYTHON) scripts/spare_map.py --def $(B)/$*/final.def $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) --output $@
+
+# The metal-only change: spares used, the retired gate and rewired nets
+doc/images/eco_fxr_recon.svg: $(B)/eco/fxr_recon/final.gds scripts/eco_map.py scripts/check_targets.py
+	$(PYTHON) scripts/eco_map.py --def $(B)/eco/fxr_recon/final.def $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) \
+	    --report $(B)/eco/fxr_recon/eco.rpt --nets $(B)/eco/fxr_recon/eco.nets --output $@
 
 # The [power] table of signoff/fxr_top.toml, from the routed top.
 power-sources: $(B)/fxr_top/final.gds
