@@ -65,6 +65,15 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
+# A rule that reads a committed script or constraint file on its own
+# takes that file's stamp instead of the file: $(call sums,files). The
+# file is order-only, so a missing one still stops make.
+SUMS := $(B)/sums
+sums  = $(patsubst %,$(SUMS)/%.sum,$(1))
+
+$(SUMS)/%.sum: FORCE | %
+	$(call stamp,$@,$*,)
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------

@@ -116,7 +116,7 @@ handoff-revision: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 
 # Every signal pin of the abstract where the layout has it
 define lef_pins
-$(WORK)/$(1)/lef_pins.txt: $(OUT)/$(1)/$(1).lef $(OUT)/$(1)/$(1).pins.txt scripts/pin_order.py
+$(WORK)/$(1)/lef_pins.txt: $(OUT)/$(1)/$(1).lef $(OUT)/$(1)/$(1).pins.txt $(call sums,scripts/pin_order.py)
 	mkdir -p $$(dir $$@)
 	$(PYTHON) scripts/pin_order.py lef --lef $(OUT)/$(1)/$(1).lef --pins $(OUT)/$(1)/$(1).pins.txt > $$@.new \
 	    || { cat $$@.new; exit 1; }
@@ -158,7 +158,7 @@ $(OUT)/$(1)/$(1).%.spef: $(INPUTS)
 	mkdir -p $$(dir $$@)
 	cp $(DATABASE_$(REVISION)_$(1))/final.spef $$@
 
-$(OUT)/$(1)/$(1).pins.txt: $(INPUTS) scripts/pin_order.py
+$(OUT)/$(1)/$(1).pins.txt: $(INPUTS) $(call sums,scripts/pin_order.py)
 	mkdir -p $$(dir $$@)
 	$(PYTHON) scripts/pin_order.py write --def $(LAYOUT_$(REVISION)_$(1))/final.def --output $$@
 endef
@@ -184,12 +184,12 @@ $(OUT)/fxr_recon/fxr_recon.%.lib: $(INPUTS)
 # partition's views of the same corner.
 TOP_VIEWS := $(WORK)/fxr_top/views
 
-$(TOP_VIEWS)/constraints.ok: $(SDC_fxr_top)
+$(TOP_VIEWS)/constraints.ok: $(call sums,$(SDC_fxr_top))
 	mkdir -p $(TOP_VIEWS)/constraints
 	for file in $(SDC_fxr_top); do sed '/set_driving_cell/d' $$file > $(TOP_VIEWS)/$$file; done
 	touch $@
 
-$(TOP_VIEWS)/fxr_top.%.lib: $(TOP_VIEWS)/constraints.ok flow/fxr_top/abstract.tcl flow/lib.tcl \
+$(TOP_VIEWS)/fxr_top.%.lib: $(TOP_VIEWS)/constraints.ok $(call sums,flow/fxr_top/abstract.tcl flow/lib.tcl) \
         $(INPUTS) $(OUT)/fxr_recon/fxr_recon.lef $(OUT)/fxr_recon/fxr_recon.%.lib
 	$(call layout,flow/fxr_top/abstract.tcl,$(TOP_VIEWS),abstract.$*,CORNER=$* \
 	    ROUTED=$(DATABASE_$(REVISION)_fxr_top) BLOCK_VIEWS=$(OUT)/fxr_recon)
@@ -225,7 +225,7 @@ level_liberty_fxr_top   = $(OUT)/fxr_recon/fxr_recon.$*.lib
 define constraints
 $(WORK)/$(1)/arrivals.$(2).%.txt: $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1).%.spef $(level_views_$(1)) \
         $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_LVT_%_nldm_220123.lib $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_SLVT_%_nldm_220123.lib \
-        $(SDC_$(1)) scripts/handoff_timing.tcl
+        $(call sums,$(SDC_$(1)) scripts/handoff_timing.tcl)
 	mkdir -p $$(dir $$@)
 	rm -f $$@
 	$$(call timing_session,$(1),$$*,constraints/$(1).$(2).sdc,reference,$(WORK)/$(1)/reference.$(2).$$*.log,$$@) \
@@ -235,17 +235,17 @@ $(WORK)/$(1)/arrivals.$(2).%.txt: $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1).%.spef $(l
 # One file a corner, since the budgets count from the mean arrival, which
 # no single register matches within 1 ps at every corner.
 $(OUT)/$(1)/$(1).$(2).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt) \
-        $(INPUTS) $(level_views_$(1)) scripts/handoff_sdc.tcl
+        $(INPUTS) $(level_views_$(1)) $(call sums,scripts/handoff_sdc.tcl flow/lib.tcl)
 	$$(call layout,scripts/handoff_sdc.tcl,$(WORK)/$(1),writer.$(2).$$*,LEVEL=$(1) MODE=$(2) CORNER=$$* \
 	    LAYOUT=$(DATABASE_$(REVISION)_$(1)) BLOCK_VIEWS=$(OUT)/fxr_recon OUTPUT=$$@ \
 	    ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt)")
 	grep -h "^handoff_sdc:" $(WORK)/$(1)/writer.$(2).$$*.log
 
-$(WORK)/$(1)/standalone.$(2).%.log: $(OUT)/$(1)/$(1).$(2).%.sdc scripts/handoff_timing.tcl
+$(WORK)/$(1)/standalone.$(2).%.log: $(OUT)/$(1)/$(1).$(2).%.sdc $(call sums,scripts/handoff_timing.tcl)
 	-$$(call timing_session,$(1),$$*,$$<,standalone,$$@)
 
 $(WORK)/$(1)/check.$(2).txt: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/standalone.$(2).$(corner).log) \
-        scripts/check_handoff_sdc.py
+        $(call sums,scripts/check_handoff_sdc.py)
 	$(PYTHON) scripts/check_handoff_sdc.py --name "$(REVISION) $(1) $(2)" --output $$@.new \
 	    $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(WORK)/$(1)/reference.$(2).$(corner).log \
 	        $(WORK)/$(1)/standalone.$(2).$(corner).log) > /dev/null || { cat $$@.new; exit 1; }
