@@ -11,10 +11,14 @@ ECO_INPUTS  := $(foreach folder,$(ECO_FOLDERS),$(wildcard $(folder)/*)) $(ECO_PA
 
 eco-src: $(ECO_SRC)/.applied
 
-# The copy is made anew whenever a source or a patch changes. A hunk
-# must apply exactly, without fuzz, so that a patch made against an
-# older main fails here instead of landing in the wrong place.
-$(ECO_SRC)/.applied: $(ECO_INPUTS)
+# The copy is made anew whenever the content of a source or a patch
+# changes, or one is added or removed. A hunk must apply exactly,
+# without fuzz, so that a patch made against an older main fails here
+# instead of landing in the wrong place.
+$(B)/eco/src.sum: FORCE
+	$(call stamp,$@,$(ECO_INPUTS),)
+
+$(ECO_SRC)/.applied: $(B)/eco/src.sum
 	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patches in eco/"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
