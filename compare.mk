@@ -115,8 +115,11 @@ compare-case: $(CASE_DIR)/ref
 
 # The current partition is synthesized here with the flow's own script,
 # so that the proof does not wait on the layout.
+$(COMPARE)/current/synth.sum: FORCE
+	$(call stamp,$@,$(RTL_fxr_recon) $(SDC_fxr_recon) tools/synth.tcl tools/tools.mk,)
+
 $(COMPARE)/current/synth.v: THREADS := $(COMPARE_THREADS)
-$(COMPARE)/current/synth.v: $(RTL_fxr_recon) $(SDC_fxr_recon) tools/synth.tcl tools/tools.mk
+$(COMPARE)/current/synth.v: $(COMPARE)/current/synth.sum
 	$(call synthesize,fxr_recon,$(COMPARE)/current,constraints/fxr_recon.func.sdc,$(RTL_fxr_recon),)
 
 EQUIV_REFERENCE ?= $(REFERENCE_DIR)
