@@ -94,6 +94,11 @@ XPROP_BENCH  := sim/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_L.sv test
 XPROP_DESIGN ?= designs/fxr_top.json
 XPROP_CASES  ?= tests/cases/xprop/cases.txt
 
+# A case names its file from the root of the sources. XPROP_SOURCES
+# points at a copy of them, such as the ECO revision's patched sources.
+XPROP_SOURCES ?=
+XPROP_ROOT     = $(if $(XPROP_SOURCES),$(XPROP_SOURCES)/)
+
 xprop:
 	$(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --output $(XPROP)/files.f $(XPROP_BENCH)
 	$(call check_sim,$(XPROP)/files.f,fxr_xprop_tb,$(CHECK_SEED),$(XPROP)/run.log) \
@@ -104,8 +109,8 @@ xprop:
 # Each case leaves one register of a copy of the RTL without its reset,
 # and the simulation must report an unknown value.
 xprop-cases:
-	@grep -v '^#' $(XPROP_CASES) | while read name file register; do \
-	    dir=$(CHECKS)/cases/xprop/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
+	@grep -v '^#' $(XPROP_CASES) | while read name source register; do \
+	    file=$(XPROP_ROOT)$$source; dir=$(CHECKS)/cases/xprop/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
 	    $(PYTHON) tests/cases/xprop/drop_reset.py $$file $$register $$copy || exit 1; \
 	    $(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --replace $$file=$$copy \
 	        --output $$dir/files.f $(XPROP_BENCH) || exit 1; \

@@ -175,12 +175,22 @@ flat-timing-eco: $(ECO_TOP)/final.gds
 check-targets-eco: $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory check-targets CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) FLOORPLANS=$(B) SIGNOFF_SUFFIX=_eco
 
-xprop-eco: $(ECO_SRC)/.applied
-	$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json
+# The committed design file names the patched sources under the default
+# build folder, where sign-off reads them. The four-state runs take a
+# copy that names this build's sources instead.
+ECO_XPROP_DESIGN := $(ECO)/fxr_top_eco.json
 
-xprop-eco-cases: $(ECO_SRC)/.applied
-	$(MAKE) --no-print-directory xprop-cases CHECKS=$(ECO_CHECKS) XPROP_DESIGN=designs/fxr_top_eco.json \
-	    XPROP_CASES=$(ECO_XPROP_CASES)
+$(ECO_XPROP_DESIGN): FORCE $(ECO_SRC)/.applied
+	sed 's#"build/eco/src/#"$(ECO_SRC)/#' designs/fxr_top_eco.json > $@.new
+	grep -q '"$(ECO_SRC)/rtl/' $@.new || { echo "xprop-eco: designs/fxr_top_eco.json names no build/eco/src"; exit 1; }
+	mv $@.new $@
+
+xprop-eco: $(ECO_XPROP_DESIGN)
+	$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) XPROP_DESIGN=$(ECO_XPROP_DESIGN)
+
+xprop-eco-cases: $(ECO_XPROP_DESIGN)
+	$(MAKE) --no-print-directory xprop-cases CHECKS=$(ECO_CHECKS) XPROP_DESIGN=$(ECO_XPROP_DESIGN) \
+	    XPROP_CASES=$(ECO_XPROP_CASES) XPROP_SOURCES=$(ECO_SRC)
 
 scan-shift-eco: $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS) CHECK_LEVELS=$(ECO) CHECK_STAGE=final
