@@ -7,7 +7,8 @@ CI_JOBS ?= 8
 
 .PHONY: ci ci-lock ci-function ci-early check-depth-cases
 
-ci: ci-lock check-depth-cases ci-function ci-flow equivalence ci-early check-floorplan-cases check-ci-cases
+ci: ci-lock check-depth-cases check-targets-cases check-summary-cases ci-function ci-flow equivalence ci-early \
+    check-floorplan-cases check-ci-cases
 	$(MAKE) --no-print-directory check-floorplan LEVEL=fxr_top
 
 ci-lock:
