@@ -58,11 +58,13 @@ SETUP_HOOKS_fxr_top   := tools/hooks/repair_scope.tcl
 
 # A stamp holds the sums of a stage's inputs and changes only when one of
 # them does, so a stage is redone on a change of content, never of date.
+# The stamp is written under make -n as well. Without that, make -n takes
+# every stamp as remade and lists every stage after it.
 # $(call stamp,file,inputs,words)
 define stamp
-	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+	+@mkdir -p $(dir $(1))
+	+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
 # A rule that reads a committed script or constraint file on its own
@@ -173,7 +175,7 @@ layout: final-fxr_recon final-fxr_top
 # Pictures and feed points
 # ----------------------------------------------------------------------
 
-doc/images/%.png: $(B)/%/final.gds scripts/layout_image.py
+doc/images/%.png: $(B)/%/final.gds $(call sums,scripts/layout_image.py)
 	klayout -zz -r scripts/layout_image.py -rd gds=$< -rd png=$@ \
 	    -rd lefs="$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd width=800
 
@@ -184,7 +186,7 @@ images: doc/images/fxr_recon.png doc/images/fxr_top.png doc/images/spares_fxr_re
 SPARE_MAP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BLOCK_LEFS_fxr_top)
 
-doc/images/spares_%.svg: $(B)/%/final.gds scripts/spare_map.py scripts/check_targets.py
+doc/images/spares_%.svg: $(B)/%/final.gds $(call sums,scripts/spare_map.py scripts/check_targets.py)
 	$(PYTHON) scripts/spare_map.py --def $(B)/$*/final.def $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) --output $@
 
 # The metal-only change: spares used, the retired gate and rewired nets

@@ -55,7 +55,7 @@ $(ECO_SPARE_SYNTH)/synth.v: $(ECO_SPARE_SYNTH)/synth.sum
 ECO_REGISTERS := u_mask_select.*
 ECO_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
 
-$(ECO_RECON)/cones.tcl: $(ECO_SPARE_SYNTH)/synth.v scripts/eco_cones.py
+$(ECO_RECON)/cones.tcl: $(ECO_SPARE_SYNTH)/synth.v $(call sums,scripts/eco_cones.py)
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/eco_cones.py --netlist $< --top fxr_recon $(foreach lef,$(ECO_CELL_LEFS),--lef $(lef)) \
 	    $(foreach pattern,$(ECO_REGISTERS),--registers '$(pattern)') --output $@
@@ -180,7 +180,7 @@ check-targets-eco: $(ECO_TOP)/final.gds
 # copy that names this build's sources instead.
 ECO_XPROP_DESIGN := $(ECO)/fxr_top_eco.json
 
-$(ECO_XPROP_DESIGN): FORCE $(ECO_SRC)/.applied
+$(ECO_XPROP_DESIGN): $(ECO_SRC)/.applied $(call sums,designs/fxr_top_eco.json)
 	sed 's#"build/eco/src/#"$(ECO_SRC)/#' designs/fxr_top_eco.json > $@.new
 	grep -q '"$(ECO_SRC)/rtl/' $@.new || { echo "xprop-eco: designs/fxr_top_eco.json names no build/eco/src"; exit 1; }
 	mv $@.new $@
