@@ -59,11 +59,14 @@ SETUP_HOOKS_fxr_top   := tools/hooks/repair_scope.tcl
 # A stamp holds the sums of a stage's inputs and changes only when one of
 # them does, so a stage is redone on a change of content, never of date.
 # The stamp is written under make -n as well. Without that, make -n takes
-# every stamp as remade and lists every stage after it.
+# every stamp as remade and lists every stage after it. It then shows the
+# first stage that a change reaches, not the stages after that one.
+# Files of the build folder are named build/ in the stamp whatever BUILD
+# is, so that the same folder reached by another path is not redone.
 # $(call stamp,file,inputs,words)
 define stamp
 	+@mkdir -p $(dir $(1))
-	+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	+@{ sha256sum $(2) | sed 's#  $(B)/#  build/#'; echo '$(3)'; } > $(1).new
 	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
