@@ -277,20 +277,29 @@ release-pins:
 # ----------------------------------------------------------------------
 
 # Each case breaks a copy of the base partition's functional SDC, and the
-# check must refuse it at the slow corner.
+# check must refuse it at the slow corner. The sessions of the cases run
+# side by side, one thread each.
 CASE_WORK := $(HANDOFF_WORK)/cases
 
 handoff-cases: $(foreach vt,LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+	@test -n "$(HANDOFF_CASES)" || { echo "handoff-cases: no cases in tests/cases/handoff"; exit 1; }
 	@test -f $(HANDOFF)/base/fxr_recon/fxr_recon.func.SS.sdc || { echo "handoff-cases: run make handoff first"; exit 1; }
-	@mkdir -p $(CASE_WORK)
+	@rm -rf $(CASE_WORK) && mkdir -p $(CASE_WORK)
 	@for name in $(HANDOFF_CASES); do \
-	    sdc=$(CASE_WORK)/$$name.sdc; log=$(CASE_WORK)/$$name.SS.log; \
+	    sdc=$(CASE_WORK)/$$name.sdc; \
 	    sed -f tests/cases/handoff/$$name.sed $(HANDOFF)/base/fxr_recon/fxr_recon.func.SS.sdc > $$sdc; \
 	    if cmp -s $$sdc $(HANDOFF)/base/fxr_recon/fxr_recon.func.SS.sdc; then echo "MISS  $$name changed nothing"; exit 1; fi; \
-	    LEVEL=fxr_recon CORNER=SS SDC=$$sdc ROLE=standalone ARRIVALS= LIBERTY="$(call handoff_liberty,SS)" \
+	done
+	@for name in $(HANDOFF_CASES); do \
+	    LEVEL=fxr_recon CORNER=SS SDC=$(CASE_WORK)/$$name.sdc ROLE=standalone ARRIVALS= LIBERTY="$(call handoff_liberty,SS)" \
 	        NETLIST=$(HANDOFF)/base/fxr_recon/fxr_recon.v SPEF=$(HANDOFF)/base/fxr_recon/fxr_recon.SS.spef \
-	        $(TIMING_SESSION) scripts/handoff_timing.tcl > $$log 2>&1; \
-	    if $(PYTHON) scripts/check_handoff_sdc.py --name "case $$name" \
+	        $(TIMING_SESSION) scripts/handoff_timing.tcl > $(CASE_WORK)/$$name.SS.log 2>&1 & \
+	done; wait
+	@for name in $(HANDOFF_CASES); do \
+	    log=$(CASE_WORK)/$$name.SS.log; \
+	    if ! grep -q "^handoff: sdc begin" $$log; then \
+	        echo "MISS  $$name stopped before its SDC"; tail -5 $$log; exit 1; \
+	    elif $(PYTHON) scripts/check_handoff_sdc.py --name "case $$name" \
 	            --pair SS $(HANDOFF_WORK)/base/fxr_recon/reference.func.SS.log $$log > $(CASE_WORK)/$$name.txt; then \
 	        echo "MISS  $$name passed"; exit 1; \
 	    else \
