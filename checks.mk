@@ -109,6 +109,7 @@ xprop:
 # Each case leaves one register of a copy of the RTL without its reset,
 # and the simulation must report an unknown value.
 xprop-cases:
+	@test -n "$$(grep -v '^#' $(XPROP_CASES))" || { echo "xprop-cases: no cases in $(XPROP_CASES)"; exit 1; }
 	@grep -v '^#' $(XPROP_CASES) | while read name source register; do \
 	    file=$(XPROP_ROOT)$$source; dir=$(CHECKS)/cases/xprop/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
 	    $(PYTHON) tests/cases/xprop/drop_reset.py $$file $$register $$copy || exit 1; \
