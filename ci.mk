@@ -5,10 +5,10 @@
 CI_OUT  := $(B)/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-lock ci-function ci-early check-depth-cases
+.PHONY: ci ci-lock ci-function ci-early ci-handoff-cases check-depth-cases
 
-ci: ci-lock check-depth-cases check-targets-cases check-summary-cases ci-function ci-flow equivalence ci-early \
-    check-floorplan-cases check-ci-cases
+ci: ci-lock check-depth-cases check-targets-cases check-summary-cases flat-timing-cases xprop-cases xprop-eco-cases \
+    ci-function ci-flow equivalence ci-early scan-shift-cases ci-handoff-cases check-floorplan-cases check-ci-cases
 	$(MAKE) --no-print-directory check-floorplan LEVEL=fxr_top
 
 ci-lock:
@@ -27,3 +27,20 @@ ci-early: place-fxr_recon place
 # The buffer depth is refused at elaboration unless it is 512 or 1024
 check-depth-cases:
 	tests/cases/depth/run_cases.sh $(CI_OUT)/depth
+
+# Hand-off cases on the routed partition, which CI builds for the top's
+# placement. Only the base partition's views that the cases read are
+# written, with its functional SDC of the slow corner, which must first
+# pass the check against the project's constraints.
+CI_HANDOFF      := $(CI_OUT)/handoff
+CI_HANDOFF_BASE := $(CI_HANDOFF)/base/fxr_recon
+CI_HANDOFF_WORK := $(CI_HANDOFF)/work/base/fxr_recon
+
+ci-handoff-cases: abstract-fxr_recon
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) REVISION=base HANDOFF=$(CI_HANDOFF) HANDOFF_LEVELS=fxr_recon THREADS=1 \
+	    $(CI_HANDOFF_BASE)/fxr_recon.lef $(CI_HANDOFF_BASE)/fxr_recon.pins.txt $(CI_HANDOFF_WORK)/standalone.func.SS.log
+	$(PYTHON) scripts/check_handoff_sdc.py --name "base fxr_recon func SS" --output $(CI_HANDOFF_WORK)/check.func.SS.txt \
+	    --pair SS $(CI_HANDOFF_WORK)/reference.func.SS.log $(CI_HANDOFF_WORK)/standalone.func.SS.log \
+	    > /dev/null || { cat $(CI_HANDOFF_WORK)/check.func.SS.txt; exit 1; }
+	grep -h "^HANDOFF SDC" $(CI_HANDOFF_WORK)/check.func.SS.txt
+	$(MAKE) --no-print-directory handoff-cases HANDOFF=$(CI_HANDOFF)
