@@ -244,12 +244,15 @@ check-floorplan-cases:
 
 # Each constraint case must be refused by the checks above.
 check-ci-cases: $(B)/fxr_recon/place.odb
+	@test -n "$(wildcard tests/cases/constraints/*.sdc)" || { echo "check-ci-cases: no cases in tests/cases/constraints"; exit 1; }
 	@for case in tests/cases/constraints/*.sdc; do \
 	    log=$(B)/fxr_recon/ci_case.$$(basename $$case .sdc).log; \
 	    if LEVEL=fxr_recon MODE=func SDC=$$case RESULTS=$(B)/fxr_recon $(PNR_SCRIPT) flow/ci_checks.tcl > $$log 2>&1; then \
 	        echo "MISS  $$case passed"; exit 1; \
+	    elif reason=$$(grep -m1 -h -A1 'matches nothing\|check_setup on' $$log | tr '\n' ' ') && [ -n "$$reason" ]; then \
+	        echo "ok    $$case refused: $$reason"; \
 	    else \
-	        echo "ok    $$case refused: $$(grep -m1 -h -A1 'matches nothing\|check_setup on' $$log | tr '\n' ' ')"; \
+	        echo "MISS  $$case failed for another reason"; tail -5 $$log; exit 1; \
 	    fi; \
 	done
 
