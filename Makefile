@@ -193,7 +193,7 @@ doc/images/spares_%.svg: $(B)/%/final.gds $(call sums,scripts/spare_map.py scrip
 	$(PYTHON) scripts/spare_map.py --def $(B)/$*/final.def $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) --output $@
 
 # The metal-only change: spares used, the retired gate and rewired nets
-doc/images/eco_fxr_recon.svg: $(B)/eco/fxr_recon/final.gds scripts/eco_map.py scripts/check_targets.py
+doc/images/eco_fxr_recon.svg: $(B)/eco/fxr_recon/final.gds $(call sums,scripts/eco_map.py scripts/check_targets.py)
 	$(PYTHON) scripts/eco_map.py --def $(B)/eco/fxr_recon/final.def $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) \
 	    --report $(B)/eco/fxr_recon/eco.rpt --nets $(B)/eco/fxr_recon/eco.nets --output $@
 
