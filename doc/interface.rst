@@ -651,6 +651,20 @@ ratio divider, as a select change does in the base revision (section
 the read side leaves IDLE (section 4.3), so a switch that is pending then
 is taken there.
 
+A return of the read side to IDLE (RECENTRE, a breach or a misplaced
+overhead block) leaves a pending switch pending, and the switch is taken
+at the restart whatever the C bit of the restart block. One report is
+complete, as above, and the C bit is not checked again. Of the events
+that stop the read side, only a loss of multiframe lock clears the
+pending state, because the locator may have missed blocks of the
+transport across it. The read side then restarts at a block that must
+report again. A transport that changes back to the active calendar
+between the report and a restart therefore runs on one copy while the
+output uses the other. As with a transport change while nothing is
+armed, the partition does not follow it on its own. Software must write
+the transport's copy into CTRL.MASK_SEL, which arms a switch back that
+the next report takes.
+
 The first read-side boundary after a report is the boundary of the
 reported block itself, because the buffer holds less than one
 multiframe. A multiframe has 256(20n + 1) output positions, at least
@@ -658,7 +672,14 @@ multiframe. A multiframe has 256(20n + 1) output positions, at least
 crunched blocks a multiframe has 256(kn + 1), at least 512 for k >= 1,
 against a high fill limit of 504. At k = 0 a fill above 256 blocks holds
 more than one multiframe, and a resize away from an empty calendar is
-hitless only while the fill stays below that.
+hitless only while the fill stays below that. Above it, the multiframe
+start ahead of the reported one is still buffered at the report, and the
+switch is taken at its boundary, one multiframe early. The new mask then
+takes overhead blocks of the empty calendar in its available slots, and
+the read side returns to IDLE at the next breach or misplaced overhead
+block (section 4.3) and restarts on the new mask. At n = 1 the target
+fill at k = 0 is 12 blocks, so the fill passes 256 blocks only while a
+demapper burst is held in the buffer.
 
 8.2 Cycle rules
 ---------------
@@ -737,7 +758,8 @@ Loss of multiframe lock while armed             Pending cleared, arm kept; the r
                                                 lock and switches there if its C bit
                                                 names the armed copy
 RECENTRE, breach or misplace while pending      Pending kept; the read side restarts at a
-                                                later multiframe start and switches there
+                                                later multiframe start and switches there,
+                                                whatever its C bit (section 8.1)
 Core reset while armed                          Arm and pending cleared; CTRL and STATUS
                                                 read 0 and mask A is active
 Ring reset while armed                          Arm and pending kept, and the switch goes

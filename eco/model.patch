@@ -112,7 +112,7 @@
          end else begin
            message = $sformatf("position %0d after %0d matched: %s, expected %s",
                                period_position, matched, describe(actual), describe(expected));
-@@ -554,9 +614,125 @@
+@@ -554,9 +614,148 @@
        switch_to      = select;
      endfunction
  
@@ -134,23 +134,46 @@
 +      end
 +    endfunction
 +
-+    // The read side restarts at a multiframe start, and a switch that is
-+    // armed and reported by that block is taken there
++    // Output seen again from a multiframe start, after a restart of the
++    // read side or a realignment. A reported switch whose block has gone
++    // was taken at its own boundary or at the restart, whatever the C bit
++    // of the restart block. Otherwise an armed switch is taken here when
++    // this block reports it.
 +    function void resume_select(logic [65:0] block);
 +      if (!deferred)
 +        return;
-+      if (select != active && block[8] == select) begin
-+        active = select;
-+        switches++;
-+        switch_due = 1'b0;
-+      end else if (switch_due) begin
++      if (switch_due) begin
 +        switch_due = 1'b0;
 +        foreach (buffered[i])
 +          if (buffered[i] === switch_block)
 +            switch_due = 1'b1;
++        if (!switch_due && select != active) begin
++          active = select;
++          switches++;
++        end
++      end
++      if (!switch_due && select != active && block[8] == select) begin
++        active = select;
++        switches++;
 +      end
 +      if (!switch_due)
 +        projected = active;
++    endfunction
++
++    // The buffer held more than one multiframe at the report, which only
++    // an empty calendar allows, so the first boundary after it is that of
++    // an earlier start
++    function void due_at(logic [65:0] block);
++      if (switch_due)
++        switch_block = block;
++    endfunction
++
++    // Loss of multiframe lock clears a reported switch and keeps the arm
++    function void lose_multiframe_lock();
++      if (switch_due) begin
++        switch_due = 1'b0;
++        projected  = active;
++      end
 +    endfunction
 +
 +    // Model state after a core reset
@@ -238,7 +261,7 @@
    // Model self-test
    // ====================================================================
  
-@@ -653,7 +829,7 @@
+@@ -653,7 +852,7 @@
          end
        end
      end
