@@ -39,7 +39,7 @@ $(ECO_SRC)/.applied: $(B)/eco/src.sum
 ECO_BENCH    := $(B)/eco/bench
 ECO_JOBS     ?= 4
 ECO_RUNS     ?= workload mixed10 mixed1 fill ring reset_core reset_ring reset_both buffer lock masks spacing \
-                resize eco_cases
+                resize eco_cases restart empty
 ECO_BENCH_TB := model/fxr_model_pkg.sv tb/fxr_tb_pkg.sv tb/fxr_demapper.sv tb/fxr_ring_master.sv \
                 tb/fxr_scoreboard.sv tb/fxr_tb.sv
 
