@@ -75,11 +75,16 @@ ECO_CASE_NAME  = $(basename $(notdir $(CASE)))
 ECO_CASE_RUN   = $(lastword $(subst ., ,$(ECO_CASE_NAME)))
 ECO_CASE_DIR   = $(B)/eco/cases/$(ECO_CASE_NAME)
 
-eco-bench-cases: eco-src
+ECO_CASE_RUNS := $(addprefix eco-case-,$(notdir $(basename $(ECO_CASES))))
+
+.PHONY: $(ECO_CASE_RUNS)
+
+# One target per case, so that make -j builds several cases at once
+eco-bench-cases: $(ECO_CASE_RUNS)
 	@test -n "$(ECO_CASES)" || { echo "eco-bench-cases: no cases in tests/cases/eco"; exit 1; }
-	@for case in $(ECO_CASES); do \
-	    $(MAKE) --no-print-directory eco-bench-case CASE=$$case || exit 1; \
-	done
+
+$(ECO_CASE_RUNS): eco-case-%: eco-src
+	@$(MAKE) --no-print-directory eco-bench-case CASE=tests/cases/eco/$*.patch
 
 eco-bench-case: eco-src
 	rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
