@@ -16,7 +16,7 @@ the transport changes calendar (interface specification, section 8).
 ``eco/`` there, without fuzz. ``rtl.patch`` changes ``fxr_mask_select``
 and its instance, ``model.patch`` adds the deferred rule to the
 reconstruction model, and ``tb.patch`` adds ``tb/fxr_tb_eco.svh`` with
-three runs and includes it in the testbench. The design files
+five runs and includes it in the testbench. The design files
 ``designs/fxr_recon_eco.json`` and ``designs/fxr_top_eco.json`` point at
 the copy.
 
@@ -40,6 +40,14 @@ eco_cases    every case of the table in section 8.4, with A and B at 18 slots
              misplaced overhead block fall between a report and its boundary.
 masks        the base run with each select write followed by a resize, so
              that the switch is taken at the multiframe start
+restart      a transport that switches to the armed copy and back one
+             multiframe later, with a RECENTRE (instance 2), a breach
+             (instance 0), a misplaced overhead block (instance 3) and a
+             loss of multiframe lock (instance 1) between the report and
+             its boundary. A and B at 18 slots each, as in eco_cases.
+empty        a resize from k = 0 to 18 slots at n = 1, at the fill of the
+             empty calendar (about 12 blocks, instance 0), after a burst to
+             228 blocks (instance 1) and after one to 296 (instance 2)
 ============ ==================================================================
 
 A select write in ``eco_cases`` also sets CTRL.INJECT_PARITY. The block
@@ -90,9 +98,39 @@ partitions are locked, which is the one after a restart. The demux
 stream therefore never shows the restart multiframe, and a switch taken
 there looks the same as one taken a multiframe later. The run reads
 STATUS.ACTIVE_SEL 30 overhead periods into the restart multiframe
-instead, for these two instances and for the RECENTRE case. Without that
-read the whole run passed with a pending switch cleared in IDLE (case
-``pending_idle``).
+instead, for these two instances, for the RECENTRE case and for the loss
+of lock while armed. Without that read the whole run passed with a
+pending switch cleared in IDLE (case ``pending_idle``). In the loss of
+lock, the first multiframe start after the spoiled blocks synchronizes
+the overhead index and the next one restores multiframe lock and
+restarts the read side. The run reads STATUS after each of the two, and
+expects MF_LOCK and OUT_LOCKED at 0 with the old select after the first,
+and the armed select in use after the second.
+
+In ``restart`` each transport switches back to the active copy at the
+multiframe start where its read side restarts, so the restart block
+names the active copy. After a RECENTRE, a breach or a misplaced block
+the switch stays pending and is taken at the restart, and the output
+runs on the armed copy while the transport runs on the other. Both
+copies keep 18 slots, so the overhead stays at its positions and no
+breach or misplace follows. The run then writes the transport's copy,
+which arms a switch back that the next report takes. After a loss of
+multiframe lock the pending switch is gone, the restart block does not
+report, and the output stays on the active copy with the switch still
+armed. One multiframe later the transport switches to the armed copy
+again and the output follows without a fall of ``dmx_aligned``.
+
+In ``empty`` the buffer of an empty calendar holds only overhead blocks,
+so 256 blocks are one multiframe. Instances 1 and 2 reach their fill
+with a burst of early blocks, and their pacers keep the burst's lead
+after the change of calendar. Below 256 blocks the run expects the
+switch at the start that reported it, with no count in LOCK_LOSS,
+BREACH, PARITY or MISPLACE, no fall of ``dmx_aligned`` and no count in
+REALIGN. Above 256 blocks the model is told that the switch falls due at
+the start one multiframe earlier, still buffered at the report. The run
+expects the output to match the model up to the fall of the group, one
+count in BREACH and none in MISPLACE or LOCK_LOSS, and the instance
+locked on calendar B after the realignment.
 
 2 Fault in the first RTL patch
 ==============================
@@ -136,7 +174,56 @@ r = p + 2, start of the new calendar   switch one multiframe   switch at this st
 r <= p + 1 or r >= p + 3               as the fixed patch      section 8.2
 ====================================== ======================= =====================
 
-3 Results
+3 Restart rule of the model
+===========================
+
+The model took a pending switch at a restart of the read side only when
+the restart block's C bit named the armed copy. Section 8.4 of the
+interface specification and the RTL take it whatever that bit is. In the
+RTL the pending flop is cleared only by the take, a disarming write, a
+loss of multiframe lock and a core reset, and the take needs only the
+armed state, the pending flop and MF_NEXT. A RECENTRE, a breach or a
+misplaced block reach none of these terms. The two rules give the same
+output for every transport that still names the armed copy at the
+restart, which is every case that ``eco_cases`` drives, so the runs
+passed with both.
+
+The model was corrected and the specification kept, because the RTL
+patch defines the change and is frozen, with its netlist and the ECO
+layout built from it, and because section 8.1 already made one block a
+complete report that is not read again. The model's rule would keep the
+output on the transport's copy when the transport switches back before
+the restart, but the mask select would need the restart block's C bit
+for that, which is a change of the RTL. Software handles the case as it
+handles a transport change with nothing armed, by writing the
+transport's copy into CTRL.MASK_SEL. Section 8.1 now states the rule,
+its reason (of the events that stop the read side, only a loss of
+multiframe lock clears the pending state, because the locator may have
+missed blocks of the transport across it) and what software must do.
+The RECENTRE row of section 8.4 refers to it.
+
+The outcome by event, for a transport that switches to the armed copy
+at the report and back at the restart block, is given below.
+
+=================================== ================= ================= ================
+Event between report and boundary   Model before      Model after       RTL
+=================================== ================= ================= ================
+RECENTRE, breach or misplace        no switch         switch at the     switch at the
+                                                      restart           restart
+Loss of multiframe lock             no switch, armed  no switch, armed  no switch, armed
+=================================== ================= ================= ================
+
+The corrected model also clears a reported switch at a loss of
+multiframe lock (``lose_multiframe_lock``, called by the testbench when
+the group falls), and takes a switch at an earlier start when the
+testbench names one (``due_at``, for the empty calendar). The old rule
+under the ``restart`` run fails at the RECENTRE case (test case
+``model_restart.restart``)::
+
+   MISMATCH  22165.871 ns  demux instance 2 lane 0: position 17 after
+             5196 matched: error block, expected data at 37649 (instance 2)
+
+4 Results
 =========
 
 ``make eco-bench`` builds the testbench on the ECO sources in Verilator
@@ -148,7 +235,7 @@ agree with the base where section 8 leaves the behaviour alone: the
 base runs other than masks are unchanged and pass as they are.
 
 Every run passed again at 8e3e25c, which adds the checks of the cases
-that section 7 listed as undriven (6 min 32 s with the build, on one
+that the record then listed as undriven (6 min 32 s with the build, on one
 thread). The two ECO runs now simulate 62 us (resize) and 164 us
 (eco_cases), against a watchdog of 300 us each. The added checks print
 the lines below::
@@ -187,7 +274,41 @@ disarm near the boundary    2        aimed 12 cycles before: cancelled;
                                      aimed 6 cycles after: taken, and re-armed
 =========================== ======== =============================================
 
-4 Runs where the revisions differ
+At 7785905, which adds ``restart`` and ``empty`` and the STATUS reads
+of the loss of lock in ``eco_cases``, every one of the 16 runs passed
+(16 min 21 s with the build, on two threads, beside other jobs). The
+landings and throughput figures above were repeated exactly. The new
+runs simulate 67 us (restart) and 46 us (empty), and ``eco_cases`` still
+164 us. The reads of STATUS print the lines below (bits 0 to 3 are
+FRAME_LOCK, MF_LOCK, OUT_LOCKED and ACTIVE_SEL, bit 4 RX_C, bit 8 TX_C)::
+
+   loss of lock while armed: STATUS 00000211 after the first start
+   loss of lock while armed: STATUS 0000071f in the restart multiframe
+   switch back before a recentre: STATUS 0000020f in the restart multiframe
+   switch back before a breach: STATUS 0000060f in the restart multiframe
+   switch back before a misplace: STATUS 0000060f in the restart multiframe
+   loss of lock while pending: STATUS 00000201 after the first start
+   loss of lock while pending: STATUS 00000207 in the restart multiframe
+
+The fills and latencies of ``empty`` are below. Fill is read just after
+the first start of calendar B, latency before the resize and after
+3,000 more matched output blocks once the switch reached the output.
+
+================================ ========== =========== ===========================
+Instance                         Fill       Latency     Outcome
+================================ ========== =========== ===========================
+0, at the empty calendar's fill  37         252 to 255  switch at the reported start
+1, after a burst                 228        273 to 257  switch at the reported start
+2, after a larger burst          296        not read    switch one multiframe early;
+                                                        group fell 691 cycles after
+                                                        the start, one BREACH
+================================ ========== =========== ===========================
+
+A latency step of 21 positions is one buffered block at k = 0, so 273
+against 252 is one block. Instance 2 came back centred on calendar B
+(fill 231 blocks, latency 255).
+
+5 Runs where the revisions differ
 =================================
 
 The base run masks writes CTRL.MASK_SEL and expects the output to follow
@@ -201,9 +322,11 @@ The design files list at most twelve runs. They hold the base list
 without mixed1 and masks, plus resize and eco_cases. mixed1 drives the
 same logic as mixed10 with another mask, and the ECO form of masks
 repeats the select-and-resize sequence of resize. Both pass in
-``make eco-bench``.
+``make eco-bench``. ``restart`` and ``empty`` run only there too,
+because the list is full, so the sign-off's coverage and mutants do not
+count them.
 
-5 Refused cases
+6 Refused cases
 ===============
 
 ``make eco-bench-cases`` applies each patch in ``tests/cases/eco/`` to a
@@ -232,6 +355,22 @@ pending_idle.eco_cases              breach while pending: partition 0 STATUS
 take_run.eco_cases                  breach while pending: partition 0 STATUS
                                     0000020f after the restart, ACTIVE_SEL
                                     expected 0
+report_run.eco_cases                loss of lock while armed: partition 1 STATUS
+                                    00000317 in the restart multiframe,
+                                    ACTIVE_SEL expected 1
+model_restart.restart               demux instance 2 lane 0: position 17 after
+                                    5196 matched: error block, expected data at
+                                    37649
+pending_lock.restart                loss of lock while pending: partition 1
+                                    STATUS 0000060f in the restart multiframe,
+                                    ACTIVE_SEL expected 0
+base_select.empty                   empty calendar at its fill: partition 0
+                                    STATUS 0000060b, ACTIVE_SEL expected 0
+report_ignored.empty                empty calendar at its fill: latency 275 after
+                                    the resize, 252 before
+model_due.empty                     demux instance 2 lane 1: position 3 after
+                                    32259 matched: overhead 2561, expected error
+                                    block
 =================================== =============================================
 
 ``base_select`` makes the active select follow the register again (the
@@ -248,12 +387,41 @@ at boundaries in RUN. Both also fail the misplace check
 because the mask select sees neither a breach nor a misplaced block, and
 all three restart the read side in the same way.
 
+The cases of the new checks are the last six rows. ``report_run`` counts
+a report only while the read side is in RUN, so after a loss of lock the
+block that restarts the read side does not report, and the switch is
+taken one multiframe late. The STATUS read in the restart multiframe
+finds the old copy in use (ACTIVE_SEL 0, RX_C 1). ``model_restart``
+restores the model's old restart rule (section 3). ``pending_lock``
+keeps a pending switch through a loss of multiframe lock, so the
+restart takes it although its block names the active copy.
+``base_select`` in ``empty`` is refused by the STATUS read just after
+the write, before any resize. ``report_ignored`` makes a switch pending
+at the write, without a report, so it is taken at the first boundary
+after the write. For instance 0 that boundary came before the reported
+start, so calendar B drained the buffer of the empty calendar (fill 26
+blocks just after the start, against 37 in the passing run), the read
+side breached and the group fell. The demux showed none of the blocks
+in between, and the run refused the case by the latency, the fall and
+the BREACH count, at both resizes below 256 blocks. ``model_due`` keeps the model's switch at
+the reported start when the fill is above 256 blocks, while the RTL
+takes it one multiframe earlier. The model then expects error blocks
+in the unavailable slots of the empty calendar, where the output already
+carries buffered overhead blocks in the slots of calendar B.
+
 Every case was refused at 8e3e25c, each built and run by ``make
 eco-bench-case`` (the step that ``make eco-bench-cases`` repeats), four
 at a time on one thread each. The first mismatch of the four earlier
 cases is unchanged.
 
-6 Sign-off function checks
+At 7785905 ``make -j7 eco-bench-cases ECO_JOBS=1`` refused all thirteen
+cases then in ``tests/cases/eco`` (34 min beside other jobs). The first
+mismatch of every earlier case was again as listed. ``report_ignored``
+was added after that run and refused by ``make
+eco-case-report_ignored.empty``, the target that ``eco-bench-cases``
+runs for it.
+
+7 Sign-off function checks
 ==========================
 
 The sign-off command ran with ``--only lock,design,bench,coverage,mutants``
@@ -307,7 +475,16 @@ divider, two terms of the alignment and ``ahead_two`` of the position
 predictor. An earlier pass, before resize checked STATUS.TX_C, also let
 ``tx_c`` stuck at 0 survive in the partition.
 
-7 Not checked
+At 7785905, with the patches of ``restart``, ``empty`` and the STATUS
+reads of ``eco_cases``, the command ran with ``--only lock,design,bench``
+on ``signoff/fxr_recon_eco.toml`` over a fresh ``make eco-src``. It
+passed lock (2 of 2 items), design (14 of 14) and bench (15 of 15, the
+twelve runs included), with 13.6 s of simulation for all runs against
+the bar of 40 s and ``bench_blocks_per_3_cycles`` from 5.000 to 5.001.
+The verdict was SIGNOFF PARTIAL, for the checks left out. Coverage and
+mutants were not run again, and the top's configuration was not run.
+
+8 Not checked
 =============
 
 - The disarm rule at a boundary (r <= m - 2 cancels) follows from the
@@ -316,23 +493,19 @@ predictor. An earlier pass, before resize checked STATUS.TX_C, also let
   checks only that the outcome agrees with CTRL and STATUS. A simulation
   with internal probes, not kept, saw r = m - 6 cancel and r = m + 16
   take the switch.
-- Clearing of a pending switch on a loss of multiframe lock gives the
-  same output as keeping it in every case the runs drive, because the
-  read side restarts at a multiframe start that reports again. A fault
-  in that term would not be found.
-- Keeping a pending switch through RECENTRE, a breach or a misplaced
-  overhead block gives the same output as clearing it, for the same
-  reason. The model takes the switch at such a restart only when the
-  restart block's C bit names the armed copy, while section 8.4 and the
-  RTL take it whatever that C bit is. The two differ only for a
-  transport that switches back before the restart, which no run drives.
-- The loss-of-lock case does not read STATUS in the restart multiframe,
-  so a switch taken there and one taken a multiframe later both pass it.
 - The rate word between the calendar change and the switch carries the
   old calendar's rate. A word of the new calendar there, which section
   8.3 rules out, is also scaled by the old ratio and moves the latency.
   It is not run.
-- A resize away from an empty calendar (k = 0) is not run, neither with
-  the fill below 256 blocks, which section 8.1 gives as hitless, nor
-  above. It was left out for time, and no wrong revision was found that
-  only such a resize would refuse.
+- In ``restart`` both copies keep 18 slots, so an output on the other
+  copy than its transport keeps the overhead at its positions. A switch
+  back before a restart between copies of different slot counts would
+  end in a misplaced overhead block, as the resize with nothing armed
+  does. It is not run.
+- Above 256 blocks at k = 0 the testbench tells the model which start
+  falls due, from the fill that it reads. The model does not find the
+  earlier boundary itself. Section 8.1 lets the read side return to IDLE
+  at a breach or a misplaced overhead block, and the run saw and expects
+  a breach only.
+- ``restart`` and ``empty`` are not in the sign-off's list of runs, so
+  no coverage or mutant figure counts them. Each ECO run uses one seed.
