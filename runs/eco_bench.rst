@@ -274,7 +274,7 @@ disarm near the boundary    2        aimed 12 cycles before: cancelled;
                                      aimed 6 cycles after: taken, and re-armed
 =========================== ======== =============================================
 
-At 7785905, which adds ``restart`` and ``empty`` and the STATUS reads
+At 0a2c2d3, which adds ``restart`` and ``empty`` and the STATUS reads
 of the loss of lock in ``eco_cases``, every one of the 16 runs passed
 (16 min 21 s with the build, on two threads, beside other jobs). The
 landings and throughput figures above were repeated exactly. The new
@@ -307,6 +307,13 @@ Instance                         Fill       Latency     Outcome
 A latency step of 21 positions is one buffered block at k = 0, so 273
 against 252 is one block. Instance 2 came back centred on calendar B
 (fill 231 blocks, latency 255).
+
+The runs of this record at 0a2c2d3 and 7170b6f were made on the same
+commits before they were moved onto a newer main, whose new commits
+change make files, a flow script, a case list of the four-state check
+and the README, and nothing in rtl/, model/, tb/, eco/ or
+tests/cases/eco. The ECO sources that ``make eco-src`` writes were
+compared after the move and are unchanged.
 
 5 Runs where the revisions differ
 =================================
@@ -414,12 +421,12 @@ eco-bench-case`` (the step that ``make eco-bench-cases`` repeats), four
 at a time on one thread each. The first mismatch of the four earlier
 cases is unchanged.
 
-At 7785905 ``make -j7 eco-bench-cases ECO_JOBS=1`` refused all thirteen
+At 0a2c2d3 ``make -j7 eco-bench-cases ECO_JOBS=1`` refused all thirteen
 cases then in ``tests/cases/eco`` (34 min beside other jobs). The first
-mismatch of every earlier case was again as listed. ``report_ignored``
-was added after that run and refused by ``make
-eco-case-report_ignored.empty``, the target that ``eco-bench-cases``
-runs for it.
+mismatch of every earlier case was again as listed. At 7170b6f, which
+adds ``report_ignored``, ``make -j14 eco-bench-cases ECO_JOBS=1``
+refused all fourteen (24 min), each with the first mismatch listed
+above.
 
 7 Sign-off function checks
 ==========================
@@ -475,7 +482,7 @@ divider, two terms of the alignment and ``ahead_two`` of the position
 predictor. An earlier pass, before resize checked STATUS.TX_C, also let
 ``tx_c`` stuck at 0 survive in the partition.
 
-At 7785905, with the patches of ``restart``, ``empty`` and the STATUS
+At 0a2c2d3, with the patches of ``restart``, ``empty`` and the STATUS
 reads of ``eco_cases``, the command ran with ``--only lock,design,bench``
 on ``signoff/fxr_recon_eco.toml`` over a fresh ``make eco-src``. It
 passed lock (2 of 2 items), design (14 of 14) and bench (15 of 15, the
