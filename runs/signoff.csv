@@ -14,20 +14,20 @@ fxr_recon,synth_cells,14484
 fxr_recon,timed_endpoints,17160
 fxr_recon,wire_length_um,101409
 fxr_recon_eco,bench_blocks_per_3_cycles,5
-fxr_recon_eco,cell_area_um2,2766.41
+fxr_recon_eco,cell_area_um2,2764.13
 fxr_recon_eco,core_area_um2,6724.06
 fxr_recon_eco,die_area_um2,7527.01
-fxr_recon_eco,eco_cells_added_or_moved,18
+fxr_recon_eco,eco_cells_added_or_moved,0
 fxr_recon_eco,excepted_endpoints,0
 fxr_recon_eco,exceptions,2
-fxr_recon_eco,hold_slack_ns,0.005115
+fxr_recon_eco,hold_slack_ns,0.005072
 fxr_recon_eco,period_ns,1.06667
-fxr_recon_eco,power_mw,34.2966
-fxr_recon_eco,setup_slack_ns,0.035063
-fxr_recon_eco,standard_cell_power_mw,5.55431
+fxr_recon_eco,power_mw,34.2932
+fxr_recon_eco,setup_slack_ns,0.03752
+fxr_recon_eco,standard_cell_power_mw,5.55088
 fxr_recon_eco,synth_cells,14565
-fxr_recon_eco,timed_endpoints,17172
-fxr_recon_eco,wire_length_um,101542
+fxr_recon_eco,timed_endpoints,17166
+fxr_recon_eco,wire_length_um,101802
 fxr_top,bench_blocks_per_3_cycles,5
 fxr_top,cell_area_um2,3814.17
 fxr_top,core_area_um2,54382.2
@@ -52,7 +52,7 @@ fxr_top_eco,exceptions,8
 fxr_top_eco,hold_slack_ns,0.005597
 fxr_top_eco,max_delays_ns,1
 fxr_top_eco,period_ns,1.06667
-fxr_top_eco,power_mw,203.208
+fxr_top_eco,power_mw,203.194
 fxr_top_eco,setup_slack_ns,0.214338
 fxr_top_eco,standard_cell_power_mw,8.47764
 fxr_top_eco,synth_cells,18348
