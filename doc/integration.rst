@@ -18,9 +18,14 @@ places only the top.
 
 The block ships in two revisions. The base revision is built from the
 frozen RTL. The ECO revision applies the deferred mask switch (the
-interface specification, section 8) as an ECO on the routed partition.
-The ECO top is the base top's database, placement and routing, with the
-ECO partition's views and GDS. Both revisions are written by
+interface specification, section 8) as a metal-only change on the routed
+base partition, built on the partition's spare cells (section 12). Every
+cell of the base partition, fill included, keeps its master and place,
+and the two partitions differ only in the layers M1 to M6 and V1 to V5,
+the layers that sign-off's frozen check of the ECO partition finds
+changed. M1 changes only where a new V1 lands on a cell pin. The ECO top
+is the base top's database, placement and routing, with the ECO
+partition's views and GDS. Both revisions are written by
 ``make handoff`` into ``build/handoff/base/`` and ``build/handoff/eco/``,
 one folder for each level.
 
@@ -81,7 +86,8 @@ below.
 =================== ======================================= =======================================
 Level               Base                                    ECO
 =================== ======================================= =======================================
-Partition layout    routed partition                        ECO database of the routed partition
+Partition layout    routed partition                        the routed partition rewired in metal
+                                                            on its spare cells
 Partition views     written from the routed partition       written from the ECO database
 Top database, SPEF  routed top                              the base's routed top
 Top layout, GDS     routed top, with the base partition     the base's DEF streamed again with the
@@ -108,9 +114,12 @@ The insertion delay and skew of ``clk`` are listed below, so that the
 demapper and the demux can be balanced to the block. Insertion counts
 from the ``clk`` pin of the top to the clock pins of every register and
 SRAM of both levels. The flat figures come from the flat timing of
-``make checks`` on the layouts of the clean sign-off of release 1.2
-(commit 202872d). The mean arrivals come from the timing sessions of
-``make handoff`` on the base revision at the same commit.
+``make checks`` on the layouts of the clean sign-off of release 1.3
+(commit 6f7db04), which gave the same figures as release 1.2. The mean
+arrivals come from the timing sessions of ``make handoff`` on the base
+revision at the same commit. The ECO revision's flat figures differ by
+less than 1 ps (skew 69.1 ps at SS, partition clock pin to its
+registers 175.8 ps).
 
 ============================================ ========= ========= ========= ===========
 Figure                                       SS        TT        FF        Limit
@@ -166,19 +175,19 @@ assertion reaches both synchronizer flops within one ``clk`` period.
 The worst slack of the port paths of the top is listed below for both
 revisions, setup at SS and hold at the worst corner (FF for every
 group), from the project's constraints on the hand-off netlist and SPEF
-(``make handoff`` at commit 202872d on the layouts of the clean sign-off
-of release 1.2, the sessions
+(``make handoff`` at commit 6f7db04 on the layouts of the clean sign-off
+of release 1.3, the sessions
 ``work/REVISION/fxr_top/reference.func.CORNER.log``).
 
 =================== ============ ============ ============ ============
 Ports               Setup, base  Setup, ECO   Hold, base   Hold, ECO
 =================== ============ ============ ============ ============
-``dmp_*``           +368.7 ps    +368.7 ps    +9.6 ps      +9.6 ps
+``dmp_*``           +368.7 ps    +369.2 ps    +9.6 ps      +9.3 ps
 ``dmx_*``           +265.8 ps    +265.8 ps    +44.5 ps     +44.5 ps
 ``ring_in_*``       +5,222.0 ps  +5,222.0 ps  +11.5 ps     +11.5 ps
 ``ring_out_*``      +5,323.8 ps  +5,323.8 ps  +47.6 ps     +47.6 ps
-``scan_in``         +266.3 ps    +266.3 ps    +7.5 ps      +7.5 ps
-``scan_out``        +261.2 ps    +261.2 ps    +44.5 ps     +44.5 ps
+``scan_in``         +266.3 ps    +266.9 ps    +7.5 ps      +7.5 ps
+``scan_out``        +261.2 ps    +261.2 ps    +44.5 ps     +44.6 ps
 ``rst_n``           +637.4 ps    +637.4 ps    none         none
 ``ring_rst_n``      +888.9 ps    +888.9 ps    none         none
 =================== ============ ============ ============ ============
@@ -314,9 +323,9 @@ final layouts.
 ========= ============ ===================== ================= =============
 Chains    Clock        Top ports             Length, base      Length, ECO
 ========= ============ ===================== ================= =============
-0 to 15   ``clk``      ``scan_in[4i+c]``,    1,008, 1,009,     1,008, 1,012,
-          (partition   ``scan_out[4i+c]``    1,009 and 1,009   1,009 and
-          i, chain c)  for partition i       for c = 0 to 3    1,009
+0 to 15   ``clk``      ``scan_in[4i+c]``,    1,008, 1,009,     as base
+          (partition   ``scan_out[4i+c]``    1,009 and 1,009
+          i, chain c)  for partition i       for c = 0 to 3
 16 to 18  ``clk``      bits 16 to 18         1,806, 1,806,     as base
                                              1,807
 19        ``ring_clk`` bit 19                170               as base
@@ -327,12 +336,14 @@ The chains hold the spare flops (section 12): 34 in each partition,
 
 Shift mode holds ``scan_en`` at 1, which opens every clock gate, with
 both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
-timed with the functional constraints. In the release 1.2 run the scan
+timed with the functional constraints. In the release 1.3 run the scan
 shift check of ``make checks`` flushed all 20 chains of the base
 netlists in 2,063 cycles (SCAN SHIFT PASS, longest chain 1,807). The
-ECO partition's three new flops sit in chain 1 of each partition, which
-grows to 1,012 flops, and the same check flushed every chain of the ECO
-netlists (SCAN SHIFT PASS).
+ECO revision's three new registers are spare flops that were links of
+the chains in the base, so its chains and their order are the base's,
+and the same check flushed every chain of the ECO netlists (SCAN SHIFT
+PASS). A chain list that leaves out one of those spare flops is refused
+(``make scan-shift-eco-cases``).
 
 7 Power
 =======
@@ -358,7 +369,8 @@ M5      0.12 um          5.4 um       straps; 2.7 um over the SRAMs, joined to
 ======= ================ ============ ==========================================
 
 The currents and the static drop of each level are listed below. The
-power comes from the sign-off runs of release 1.2 with the sustained
+power comes from the sign-off runs of release 1.3, whose base figures
+are release 1.2's, with the sustained
 workload's activity at the typical corner (0.70 V), where sign-off judges the drop,
 and the current is that power over 0.70 V. The drop limit of 2% is
 shared between the levels because their drops add.
@@ -422,8 +434,10 @@ Active select changes            at the write                      at the first 
 STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in the cycle after the
                                                                    boundary (STATUS.MF_NEXT = 1)
 Write of the active copy         no change                         disarms a pending switch
-Partition cells                  16,968 placed                     18 added, 1 removed, 41 nets
-                                                                   rerouted (3 flops in chain 1)
+Partition cells                  16,968 placed                     the same 16,968 in the same places;
+                                                                   19 spare gates and 3 spare flops
+                                                                   wired in, 1 gate retired, 38 nets
+                                                                   rerouted (section 12)
 ================================ ================================= ===================================
 
 Software that writes the mask and then CTRL.MASK_SEL works with both
@@ -433,19 +447,23 @@ transport is hitless (the interface specification, section 8.3). The
 partition's ECO figures come from the ECO stage's report (``make eco``).
 
 Both revisions are released in release 1.0, built from commit 4cd4037,
-in release 1.1, built from commit 589a962, and in release 1.2, built
-from commit 202872d (the ECO revision by ``make eco`` from the same
-commit each time). The registers behave the same in every release. They
-are listed below with their sign-off state from the clean sign-off at
-each commit (run records of the closure, the recovery and the spare
-cells).
+in release 1.1, built from commit 589a962, in release 1.2, built from
+commit 202872d, and in release 1.3, built from commit 6f7db04 (the ECO
+revision by ``make eco`` from the same commit each time). Up to release
+1.2 the ECO revision added its cells to the routed partition, so it
+needed base masks of its own. From release 1.3 it is made in metal on
+release 1.2's base, whose layout release 1.3 keeps. The registers behave
+the same in every release. They are listed below with their sign-off
+state from the clean sign-off at each commit (run records of the
+closure, the recovery, the spare cells and the metal-only change).
 
 ========== ================= ================================== =====================================
 Revision   Commit            At the registers                   Sign-off
 ========== ================= ================================== =====================================
 base       4cd4037 (1.0),    the A/B calendar mask switch at    signed off at both levels in every
            589a962 (1.1),    the register write                 release
-           202872d (1.2)
+           202872d (1.2),
+           6f7db04 (1.3)
 ECO        the same, with    the switch deferred to the         partition signed off; top not signed
            the patches in    multiframe at which the transport  off, its frozen check open as a fault
            ``eco/``          changes calendar (the interface    of the sign-off command
@@ -460,24 +478,33 @@ The following items were not run or not judged for the hand-off:
 - The ECO top is not signed off. Sign-off's frozen check refuses a top
   whose database is the base top's byte for byte, so that item stays
   open (``signoff/pending``), and a comparison of the two top GDS files
-  (``make compare-top-eco``) stands in for it. Every other check of the
-  ECO top passed (run record of the closure).
+  (``make compare-top-eco``) stands in for it. It was tried again for
+  release 1.3, with version 1.6d, and refused in the same way. Every
+  other check of the ECO top passed (run record of the metal-only
+  change).
 - Sign-off's rtl check rests part of each partition's compare points on
-  random runs rather than proof. In the clean sign-off of release 1.2
-  (commit 202872d), at the base partition 202 of 12,779 compare points
-  rest on 20,000 random cycles, all of them registers, so 3,799 of
-  4,001 registers' next states were proved equal to the RTL. They lie
-  in the phase generator (``u_phase``, 107), the output assembler
+  random runs rather than proof. In the clean sign-off of release 1.3
+  (commit 6f7db04), at the base partition 202 of 12,779 compare points
+  rest on 20,000 random cycles, all of them registers (3,821 of 4,023
+  register points proved, in sign-off's count). They lie in the phase
+  generator (``u_phase``, 107), the output assembler
   (``u_assembler.out_block``, 58), ``u_period`` (33), ``u_input`` (2)
-  and ``u_ebuf`` (2). At the ECO partition the figures are 109 of
-  12,788 points, in ``u_phase`` (98) and ``u_period`` (11), and 3,895 of
-  4,004 registers proved. The 64 random runs of 20,000 cycles found no
-  difference at either partition. Which registers the proof settles
-  changes from one layout to the next: release 1.1 had 109 of 12,757
-  points at the base, and release 1.0 had 193. Sign-off's equiv check proves
-  every register of each final netlist, and every output but the scan
-  outputs, equal to the netlist synthesized from the same RTL, with
-  ``scan_en`` at 0 as in the rtl check.
+  and ``u_ebuf`` (2), as in release 1.2. At the ECO partition the
+  figures are 183 of 12,786 points, in ``u_phase`` (107),
+  ``u_assembler.out_block`` (40), ``u_period`` (32), ``u_input`` (2)
+  and ``u_ebuf`` (2), and 3,841 of 4,024 register points proved. The 64
+  random runs of 20,000 cycles found no difference at either partition.
+  Which registers the proof settles changes from one layout to the
+  next: the release 1.2 ECO partition had 109 of 12,788 points,
+  release 1.1 had 109 of 12,757 at the base, and release 1.0 had 193.
+  Sign-off's equiv check proves every register of each final netlist,
+  and every output but the scan outputs, equal to the netlist
+  synthesized from the same RTL, with ``scan_en`` at 0 as in the rtl
+  check.
+- The two partitions' GDS files were not compared layer by layer.
+  Sign-off's frozen check compares the ECO partition's final layout
+  with the base's: cells, places and fill, and the wiring of V0, V6 to
+  V9, M7 to M9 and Pad.
 - The top's timing models leave out the timing exceptions with ``-to``
   (the ring crossings), so the models may be tighter than the block.
   The models were not compared with flat timing of the block.
@@ -525,6 +552,7 @@ Bench round with the spacing run and      top mutants from 25 to 27 of 30 (bar  
 stricter checks, no design change         26), base top signed off
 ECO as a script on the routed partition,  18 cells added, none moved, clock tree    runs/eco.rst
 new flops on existing leaves and chain 1  unchanged, ECO netlist proved equal
+(releases 1.0 to 1.2)
 ECO top kept as the base top's database   top frozen item open as a sign-off tool   runs/closure.rst
                                           limit, GDS comparison stands in
 Hold repaired once at global route, on    block hold cells from 13,126 to 5,269     runs/recovery.rst
@@ -538,6 +566,10 @@ chains' scan inputs                       met with 24 ps
 Top pins placed from release 1.1's pin    pin positions and order of release 1.1    runs/spares.rst
 order                                     kept, 1,282 signal pins
 Top hold repaired with 10 ps in hand      flat hold from +2.3 to +2.9 ps            runs/spares.rst
+ECO in metal on the base's spares, cones  cells added from 18 to 0, base layers      runs/eco_metal.rst
+mapped onto the spare masters, other      kept, 38 nets rerouted; changed
+nets held as special wiring               registers 586.0 ps setup at SS, 36.7 ps
+(release 1.3)                             hold at FF in the flow
 ========================================= ========================================= ===============================
 
 12 Spare cells
@@ -586,10 +618,10 @@ register to a group
 The groups sit on a lattice over the rows that hold logic, as drawn
 below for each level (red squares with the 20 um circle of the distance
 goal, registers in blue, macros in grey, from ``make images`` on the
-release 1.2 layouts). In the partition they lie west and east of the
-macros, along the south rows and in the middle of the channel between
-the macro pairs. At the top they lie in the east column and in the
-channels near their registers. The west margin, which holds only input
+release 1.3 layouts, which are release 1.2's). In the partition they
+lie west and east of the macros, along the south rows and in the middle
+of the channel between the macro pairs. At the top they lie in the
+east column and in the channels near their registers. The west margin, which holds only input
 buffers and the clock trunk, has none.
 
 .. image:: images/spares_fxr_recon.svg
@@ -615,3 +647,79 @@ only power. Within those layers a change can use the kit's tracks: a
 36 nm pitch on M1 to M3, 48 nm on M4 and M5 and 64 nm on M6 and M7.
 The spare cells' pins are Metal1 shapes on the cells' 54 nm site grid,
 reached from M2 by V1, as for every other cell.
+
+The ECO revision of release 1.3 is such a change (the design plan,
+section 12). It keeps every cell and every wire of the other nets, and
+rewires 38 nets on M2 to M6 with new V1 landings on M1.
+
+12.1 Spares used by the ECO revision
+------------------------------------
+
+The change takes 22 spares of four partition groups, listed below from
+the ECO stage's report (``eco.rpt``) of the release 1.3 run. The same
+spares are used in each of the four partitions, since they are copies
+of one layout.
+
+========== =================================================== ==============================
+Group      Gates                                               Flops (register)
+========== =================================================== ==============================
+00         ``nand2x1_0``, ``aoi21x1_0``                        none
+01         ``invx1_1``, ``invx1_3``, ``nand2x1_0``,            none
+           ``nand2x1_1``, ``nor2x1_0``, ``nor2x1_1``,
+           ``aoi21x1_0``, ``oai21x1_0``
+02         ``invx1_0``, ``invx1_3``, ``ao22x1_1``,             ``sdfhx1_1`` (``report_c``)
+           ``aoi21x1_0``, ``oai21x1_0``
+08         ``invx1_2``, ``nor2x1_0``, ``nor2x1_1``,            ``sdfhx1_0`` (``pending``),
+           ``aoi21x1_0``                                       ``sdfhx1_1`` (``report``)
+========== =================================================== ==============================
+
+Cell names are ``spare_NN_`` followed by the name in the table. The
+registers ``active_sel`` and ``select_changed`` of ``u_mask_select``
+keep their base flops, whose D nets the change rewires. The base gate
+``_25651_`` (AO32), which the change leaves without a load, stays in
+place with its inputs on group 02's tie-low net and its output open.
+The top's groups are not used.
+
+The change is drawn below (``make images``, from the release 1.3 ECO
+layout): the spares used in red, the two kept registers in blue, the
+retired gate in black, free spares in pink, macros in grey, and the
+rewired nets by layer. The view covers x from 5 to 87 um and y from 3
+to 42 um of the partition's 134 by 56 um.
+
+.. image:: images/eco_fxr_recon.svg
+   :alt: spares used by the ECO revision and its rewired nets
+
+12.2 Spares left for a later change
+-----------------------------------
+
+The free spares of each level after the change are listed below
+(``make spare-inventory`` on the release 1.3 layouts). A spare counts as
+free while its output is open, and a spare flop while its D is on its
+group's tie net. The top's spares are the same in both revisions.
+
+=============== ============ ============ ============ ==================
+Master          Partition,   Partition,   Top          Partition, ECO,
+                base         ECO                       within 20 um of
+                                                       ``active_sel``
+=============== ============ ============ ============ ==================
+``INVx1``       68           63           224          4 of 8
+``BUFx2``       17           17           56           2 of 2
+``NAND2x1``     34           31           112          2 of 4
+``NOR2x1``      34           30           112          2 of 4
+``AOI21x1``     17           13           56           0 of 2
+``OAI21x1``     17           15           56           0 of 2
+``AO22x1``      34           33           112          2 of 3
+``XNOR2x1``     17           17           56           2 of 2
+``HB1xp67``     17           17           56           2 of 2
+``SDFHx1``      34           31           112          2 of 3
+In all          289          267          952          18 of 32
+=============== ============ ============ ============ ==================
+
+Counted over the block, the ECO revision leaves 4 x 267 + 952 = 2,020
+free spares, against 2,108 in the base. Near the mask select a later
+change finds no AOI21 or OAI21 within 20 um and draws on groups farther
+out. The ECO stage starts from the base database. A second change on top
+of this one starts from the ECO database instead, where the binding
+script counts the spares that this change took as used, from their
+connections. Whether a change is made on spares or with new cells
+follows the design plan, section 12.7.

@@ -993,8 +993,8 @@ The changed nets are the cones' own nets, the nets that gain or lose a
 pin (the registers' outputs read by the cones, the spare flops' QN, the
 old D net of the two kept registers and the tie nets of the groups in
 use) and the ``rst_n`` copies that the cones read. The sign-off frozen
-table keeps ``base_layers`` and holds V0, V6 to V9 and Pad. M1 changes
-only by the landing of new V1 vias.
+table keeps ``base_layers`` and holds V0, V6 to V9, M7 to M9 and
+Pad. M1 changes only by the landing of new V1 vias.
 
 12.6 Timing
 -----------
@@ -1015,6 +1015,10 @@ Release 1.2 ECO, new cells          501.2 ps      35.3 ps
 Release 1.3 ECO, spares             586.0 ps      36.7 ps
 =================================== ============= =============
 
+Sign-off of the release 1.3 run read 587.9 ps of setup at SS, from
+``rst_n`` into ``active_sel``, and 35.8 ps of hold at FF, from
+``u_locator.wr_mark[1]`` into the spare flop that holds ``report``.
+
 A setup miss would be met by binding the gate to a nearer spare, or by
 a group's ``BUFx2`` ahead of a long wire. A hold miss would be met by
 the group's ``HB1xp67`` in series with the short path, or by a spare
@@ -1023,8 +1027,9 @@ farther away. No new cell is added in either case.
 The change adds two loads to the QN of ``active_sel`` (an inverter and
 an AO22 in other groups), which starts the worst path of the one-cycle
 update loop (section 10), into ``u_position.emit_ptr[8]``. At sign-off
-(SS) that path had 155.5 ps in the release 1.2 base and 125.6 ps after
-the release 1.2 ECO. Added load alone costs the loop about 30 ps.
+(SS) that path had 155.5 ps in the release 1.2 base, 125.6 ps after the
+release 1.2 ECO and 132.1 ps after the release 1.3 change. Added load
+alone costs the loop 23 to 30 ps.
 
 12.7 Spares or new cells
 ------------------------

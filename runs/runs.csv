@@ -68,3 +68,11 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-26,202872d (clean make signoff; sign-off slack),fxr_recon_eco,signoff,35.1,0.0,5.1,0,0,16985,2766.4,58.4,3.4,spares
 2026-12-26,202872d (clean make signoff; sign-off slack),fxr_top_eco,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,spares
 2026-12-26,202872d (release 1.2),block,release,,,,,,,,,,spares
+2026-12-26,working tree before 8159cc5 (ECO on spares; 22 gates; timing not kept),fxr_recon_eco,eco,,,,,,16968,2764.1,58.3,3.4,eco_metal
+2026-12-26,8159cc5 (ECO on spares; 19 gates; flow figures),fxr_recon_eco,eco,7.5,0.0,5.6,0,0,16968,2764.1,58.3,3.4,eco_metal
+2026-12-26,9d3b36b (make signoff from an empty build folder; ECO netlist for sign-off missing),fxr_recon_eco,signoff,37.5,0.0,5.1,0,0,16968,2764.1,58.3,3.4,eco_metal
+2026-12-26,6f7db04 (clean make signoff; sign-off slack),fxr_recon,signoff,37.0,0.0,5.1,0,0,16968,2764.1,58.3,3.4,eco_metal
+2026-12-26,6f7db04 (clean make signoff; sign-off slack),fxr_top,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,eco_metal
+2026-12-26,6f7db04 (clean make signoff; sign-off slack),fxr_recon_eco,signoff,37.5,0.0,5.1,0,0,16968,2764.1,58.3,3.4,eco_metal
+2026-12-26,6f7db04 (clean make signoff; sign-off slack),fxr_top_eco,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,eco_metal
+2026-12-26,6f7db04 (release 1.3),block,release,,,,,,,,,,eco_metal
