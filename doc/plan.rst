@@ -871,8 +871,10 @@ Logic                            about 40 gates and 3 flops, on the D input of
                                  the select flop, adding no depth to the loop
 Cells added or moved             at most 150 per partition
 Top                              untouched
-Clock tree                       frozen, new flops on existing clock leaves
-Scan                             new flops join existing chains
+Clock tree                       frozen; new flops on existing clock leaves, and
+                                 from release 1.3 spare flops already on the tree
+Scan                             new flops join existing chains; from release 1.3
+                                 the chains and their order stay the base's
 ================================ ================================================
 
 The base revision already carries what the change needs from the phase
