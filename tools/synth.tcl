@@ -11,6 +11,7 @@ set out_dir    $::env(SYNTH_OUT)
 set sdc_file   $::env(SYNTH_SDC)
 set rtl_files  $::env(SYNTH_RTL)
 set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : ""}]
+set defines    [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
 
 set_thread_count $::env(THREADS)
@@ -65,6 +66,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A derivative sets its sizes by defines, such as the buffer depth
+foreach define $defines {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}$rtl_files
 
 read_sdc -read_dir /opt/signoff $sdc_file

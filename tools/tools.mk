@@ -11,11 +11,11 @@ export PLATFORM_DIR LAYOUT_HOOKS
 # Synthesis
 # ----------------------------------------------------------------------
 
-# $(call synthesize,top,out_dir,sdc,rtl,block_libs[,only_cells])
+# $(call synthesize,top,out_dir,sdc,rtl,block_libs[,only_cells[,defines]])
 define synthesize
 	mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
-	SYNTH_BLOCK_LIBS="$(5)" SYNTH_ONLY_CELLS="$(6)" THREADS=$(THREADS) \
+	SYNTH_BLOCK_LIBS="$(5)" SYNTH_ONLY_CELLS="$(6)" SYNTH_DEFINES="$(7)" THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(2)/synth.log
 endef
