@@ -18,10 +18,18 @@ package fxr_model_pkg;
   localparam logic [65:0] ERROR_BLOCK       = {2'b10, {8{7'h1E}}, 8'h1E};
   localparam logic [23:0] RATE_NOMINAL      = 24'h6A_AAAB;
 
+  // Buffer depth: 1,024 blocks in the deep-buffer derivative, whose
+  // configurations define FXR_EB_DEPTH, else 512
+`ifdef FXR_EB_DEPTH
+  localparam int          BUFFER_DEPTH      = `FXR_EB_DEPTH;
+`else
+  localparam int          BUFFER_DEPTH      = 512;
+`endif
+
   localparam int          LATENCY_TARGET    = 256;
   localparam int          LATENCY_BAND      = 40;
   localparam int          FILL_LOW          = 8;
-  localparam int          FILL_HIGH         = 504;
+  localparam int          FILL_HIGH         = BUFFER_DEPTH - 8;
   localparam int          CENTRE_MIN        = 10;
   localparam int          DESKEW_LIMIT      = 252;
 

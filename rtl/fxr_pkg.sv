@@ -4,8 +4,13 @@
 
 package fxr_pkg;
 
-  // Elastic buffer depth in blocks
+  // Elastic buffer depth in blocks: 512 in the base revision, 1,024 in
+  // the deep-buffer derivative, whose configurations define FXR_EB_DEPTH
+`ifdef FXR_EB_DEPTH
+  localparam int EB_DEPTH = `FXR_EB_DEPTH;
+`else
   localparam int EB_DEPTH = 512;
+`endif
 
   // Depth guard
   localparam bit EB_DEPTH_OK = (EB_DEPTH == 512) || (EB_DEPTH == 1024);
@@ -17,8 +22,9 @@ package fxr_pkg;
   localparam int EB_LOW_LIMIT  = PREFETCH + 2;
   localparam int EB_HIGH_LIMIT = EB_DEPTH - PREFETCH - 2;
 
-  // Latency target in output positions
-  localparam int LATENCY_TARGET = EB_DEPTH / 2;
+  // Latency target in output positions, 256 at both depths: the deeper
+  // buffer's added blocks are all burst headroom
+  localparam int LATENCY_TARGET = 256;
 
   // Calendar
   localparam int SLOTS        = 20;
