@@ -10,14 +10,14 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE help ci-flow equivalence equivalence-final place layout images power-sources check-floorplan check-floorplan-cases check-ci-cases \
+.PHONY: FORCE help ci-flow equivalence equivalence-final place layout layout-deep images power-sources check-floorplan check-floorplan-cases check-ci-cases \
         abstract-fxr_recon tool-versions
 
 help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL clock-LEVEL global-LEVEL route-LEVEL"
-	@echo "         final-LEVEL (GDS), LEVEL fxr_recon or fxr_top"
-	@echo "         abstract-fxr_recon (from the routed partition), place (the top on it)"
-	@echo "         layout (both levels to GDS), images, power-sources"
+	@echo "         final-LEVEL (GDS), LEVEL fxr_recon, fxr_top, fxr_recon_deep or fxr_top_deep"
+	@echo "         abstract-fxr_recon abstract-fxr_recon_deep (from the routed partition), place (the top on it)"
+	@echo "         layout (both base levels to GDS), layout-deep (the derivative's), images, power-sources"
 	@echo "checks:  ci-flow equivalence equivalence-final check-floorplan check-floorplan-cases check-ci-cases"
 	@echo "         recovery-map (hold cells, repair buffers and power by class)"
 	@echo "ECO:     eco (both levels from the routed base), eco-fxr_recon eco-fxr_top equivalence-eco"
@@ -44,6 +44,8 @@ BLOCK_LIBS_fxr_top := $(ABSTRACT)/fxr_recon.SS.lib
 BLOCK_LEFS_fxr_top := $(ABSTRACT)/fxr_recon.lef
 BLOCK_VIEWS_fxr_top := $(ABSTRACT)/fxr_recon.lef $(foreach corner,SS TT FF,$(ABSTRACT)/fxr_recon.$(corner).lib)
 CHECK_LEFS_fxr_top := $(BLOCK_LEFS_fxr_top)
+ENV_fxr_top        := ABSTRACT=$(ABSTRACT) PARTITION_POWER=0.0344
+PINS_fxr_top       := constraints/fxr_top.pins.txt
 
 FLOW_COMMON        := flow/lib.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 
@@ -51,6 +53,40 @@ FLOW_COMMON        := flow/lib.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 # and the top's holds the repair to the sign-off limits.
 SETUP_HOOKS_fxr_recon := tools/hooks/power_aim.tcl
 SETUP_HOOKS_fxr_top   := tools/hooks/repair_scope.tcl
+
+# ----------------------------------------------------------------------
+# Deep-buffer derivative
+# ----------------------------------------------------------------------
+
+# Its two levels run the base's RTL, constraints and scripts, with the
+# buffer depth set at synthesis. The scripts query the macros and the
+# partition's size, and take the rest from the environment below.
+DEEP_DEFINES := FXR_EB_DEPTH=1024
+DEEP_ABSTRACT := $(B)/fxr_recon_deep/abstract
+
+FLOW_fxr_recon_deep        := fxr_recon
+DEFINES_fxr_recon_deep     := $(DEEP_DEFINES)
+RTL_fxr_recon_deep         := $(RTL_fxr_recon)
+SDC_fxr_recon_deep         := $(SDC_fxr_recon)
+SETUP_HOOKS_fxr_recon_deep := $(SETUP_HOOKS_fxr_recon)
+
+FLOW_fxr_top_deep          := fxr_top
+DEFINES_fxr_top_deep       := $(DEEP_DEFINES)
+RTL_fxr_top_deep           := $(RTL_fxr_top)
+SDC_fxr_top_deep           := $(SDC_fxr_top)
+SETUP_HOOKS_fxr_top_deep   := $(SETUP_HOOKS_fxr_top)
+BLOCK_LIBS_fxr_top_deep    := $(DEEP_ABSTRACT)/fxr_recon.SS.lib
+BLOCK_LEFS_fxr_top_deep    := $(DEEP_ABSTRACT)/fxr_recon.lef
+BLOCK_VIEWS_fxr_top_deep   := $(DEEP_ABSTRACT)/fxr_recon.lef $(foreach corner,SS TT FF,$(DEEP_ABSTRACT)/fxr_recon.$(corner).lib)
+CHECK_LEFS_fxr_top_deep    := $(BLOCK_LEFS_fxr_top_deep)
+PINS_fxr_top_deep          := $(PINS_fxr_top)
+
+# The top's drop analysis charges each partition the power that its
+# sign-off gives: 34.4 mW in the base, about 64 mW deep.
+ENV_fxr_top_deep := ABSTRACT=$(DEEP_ABSTRACT) PARTITION_POWER=0.064
+
+# The script folder and module of a level
+flow_of = $(or $(FLOW_$(1)),$(1))
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -89,8 +125,14 @@ $(B)/fxr_recon/synth.sum: FORCE
 $(B)/fxr_top/synth.sum: FORCE $(BLOCK_LIBS_fxr_top)
 	$(call stamp,$@,$(RTL_fxr_top) $(SDC_fxr_top) tools/synth.tcl tools/tools.mk $(BLOCK_LIBS_fxr_top),)
 
+$(B)/fxr_recon_deep/synth.sum: FORCE
+	$(call stamp,$@,$(RTL_fxr_recon_deep) $(SDC_fxr_recon_deep) tools/synth.tcl tools/tools.mk,$(DEFINES_fxr_recon_deep))
+
+$(B)/fxr_top_deep/synth.sum: FORCE $(BLOCK_LIBS_fxr_top_deep)
+	$(call stamp,$@,$(RTL_fxr_top_deep) $(SDC_fxr_top_deep) tools/synth.tcl tools/tools.mk $(BLOCK_LIBS_fxr_top_deep),$(DEFINES_fxr_top_deep))
+
 $(B)/%/synth.v: $(B)/%/synth.sum
-	$(call synthesize,$*,$(B)/$*,constraints/$*.func.sdc,$(RTL_$*),$(BLOCK_LIBS_$*))
+	$(call synthesize,$(call flow_of,$*),$(B)/$*,constraints/$(call flow_of,$*).func.sdc,$(RTL_$*),$(BLOCK_LIBS_$*),,$(DEFINES_$*))
 
 synth-%: $(B)/%/synth.v
 	@cat $(B)/$*/synth.results.rpt
@@ -100,11 +142,11 @@ synth-%: $(B)/%/synth.v
 # ----------------------------------------------------------------------
 
 $(B)/%/floorplan.sum: FORCE $(B)/%/synth.v
-	$(call stamp,$@,$(B)/$*/synth.v $(FLOW_COMMON) $(SDC_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl $(BLOCK_LIBS_$*) $(BLOCK_LEFS_$*),)
+	$(call stamp,$@,$(B)/$*/synth.v $(FLOW_COMMON) $(SDC_$*) $(SETUP_HOOKS_$*) $(addprefix flow/$(call flow_of,$*)/,setup.tcl floorplan.tcl pdn.tcl) $(BLOCK_LIBS_$*) $(BLOCK_LEFS_$*) $(PINS_$*),$(ENV_$*))
 
 $(B)/%/floorplan.odb: $(B)/%/floorplan.sum
 	rm -f $(B)/$*/figures.txt
-	$(call layout,flow/$*/floorplan.tcl,$(B)/$*,floorplan)
+	$(call layout,flow/$(call flow_of,$*)/floorplan.tcl,$(B)/$*,floorplan,LEVEL=$* $(ENV_$*))
 
 floorplan-%: $(B)/%/floorplan.odb ;
 
@@ -113,10 +155,10 @@ floorplan-%: $(B)/%/floorplan.odb ;
 # ----------------------------------------------------------------------
 
 $(B)/%/place.sum: FORCE $(B)/%/floorplan.odb
-	$(call stamp,$@,$(B)/$*/floorplan.odb $(FLOW_COMMON) flow/spares.tcl $(SDC_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/place.tcl,)
+	$(call stamp,$@,$(B)/$*/floorplan.odb $(FLOW_COMMON) flow/spares.tcl $(SDC_$*) $(SETUP_HOOKS_$*) $(addprefix flow/$(call flow_of,$*)/,setup.tcl place.tcl),$(ENV_$*))
 
 $(B)/%/place.odb: $(B)/%/place.sum
-	$(call layout,flow/$*/place.tcl,$(B)/$*,place)
+	$(call layout,flow/$(call flow_of,$*)/place.tcl,$(B)/$*,place,LEVEL=$* $(ENV_$*))
 
 place-%: $(B)/%/place.odb ;
 
@@ -129,10 +171,10 @@ place: place-fxr_top
 # $(call staged,stage,previous,more inputs)
 define staged
 $(B)/%/$(1).sum: FORCE $(B)/%/$(2).odb
-	$$(call stamp,$$@,$(B)/$$*/$(2).odb $(FLOW_COMMON) $(3) $$(SDC_$$*) $$(BLOCK_VIEWS_$$*) $$(SETUP_HOOKS_$$*) flow/$$*/setup.tcl flow/$$*/$(1).tcl,)
+	$$(call stamp,$$@,$(B)/$$*/$(2).odb $(FLOW_COMMON) $(3) $$(SDC_$$*) $$(BLOCK_VIEWS_$$*) $$(SETUP_HOOKS_$$*) $$(addprefix flow/$$(call flow_of,$$*)/,setup.tcl $(1).tcl),$$(ENV_$$*))
 
 $(B)/%/$(1).odb: $(B)/%/$(1).sum
-	$$(call layout,flow/$$*/$(1).tcl,$(B)/$$*,$(1))
+	$$(call layout,flow/$$(call flow_of,$$*)/$(1).tcl,$(B)/$$*,$(1),LEVEL=$$* $$(ENV_$$*))
 endef
 
 $(eval $(call staged,clock,place,flow/sram_clocks.tcl tools/hooks/clock_tree.tcl))
@@ -156,14 +198,15 @@ CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 
 # The SRAM model has no layout and is streamed as an empty cell. The top
 # takes each partition's layout from the partition's own GDS.
-GDS_EMPTY          := fakeregfile_*
-BLOCK_GDS_fxr_top  := $(B)/fxr_recon/final.gds
+GDS_EMPTY               := fakeregfile_*
+BLOCK_GDS_fxr_top       := $(B)/fxr_recon/final.gds
+BLOCK_GDS_fxr_top_deep  := $(B)/fxr_recon_deep/final.gds
 
 $(B)/%/final.sum: FORCE $(B)/%/route.odb
-	$(call stamp,$@,$(B)/$*/route.odb $(FLOW_COMMON) $(SDC_$*) $(BLOCK_VIEWS_$*) $(BLOCK_GDS_$*) $(SETUP_HOOKS_$*) flow/$*/setup.tcl flow/$*/finish.tcl flow/stream.py,)
+	$(call stamp,$@,$(B)/$*/route.odb $(FLOW_COMMON) $(SDC_$*) $(BLOCK_VIEWS_$*) $(BLOCK_GDS_$*) $(SETUP_HOOKS_$*) $(addprefix flow/$(call flow_of,$*)/,setup.tcl finish.tcl) flow/stream.py,$(ENV_$*))
 
 $(B)/%/final.gds: $(B)/%/final.sum
-	$(call layout,flow/$*/finish.tcl,$(B)/$*,finish)
+	$(call layout,flow/$(call flow_of,$*)/finish.tcl,$(B)/$*,finish,LEVEL=$* $(ENV_$*))
 	klayout -zz -r flow/stream.py -rd design=$(B)/$*/final.def -rd output=$(B)/$*/final.gds \
 	    -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS_$*)" -rd cell_gds="$(CELL_GDS) $(BLOCK_GDS_$*)" \
 	    -rd allow_empty="$(GDS_EMPTY)" > $(B)/$*/stream.log 2>&1 || { tail -20 $(B)/$*/stream.log; exit 1; }
@@ -173,6 +216,9 @@ final-%: $(B)/%/final.gds ;
 
 # Both levels to GDS; the top takes the routed partition's views.
 layout: final-fxr_recon final-fxr_top
+
+# The derivative's two levels
+layout-deep: final-fxr_recon_deep final-fxr_top_deep
 
 # ----------------------------------------------------------------------
 # Pictures and feed points
@@ -208,17 +254,23 @@ power-sources: $(B)/fxr_top/final.gds
 # Each corner's view is written from the routed partition in a session
 # of its own, from constraints without the port drivers, which the
 # timing model would otherwise count into every arc.
-$(ABSTRACT)/abstract.sum: FORCE $(B)/fxr_recon/final.gds
-	$(call stamp,$@,$(B)/fxr_recon/final.odb $(B)/fxr_recon/final.spef flow/lib.tcl flow/fxr_recon/abstract.tcl $(SDC_fxr_recon),)
+# $(call partition_abstract,level)
+define partition_abstract
+$(B)/$(1)/abstract/abstract.sum: FORCE $(B)/$(1)/final.gds
+	$$(call stamp,$$@,$(B)/$(1)/final.odb $(B)/$(1)/final.spef flow/lib.tcl flow/fxr_recon/abstract.tcl $(SDC_fxr_recon),)
 
-$(ABSTRACT)/fxr_recon.SS.lib: $(ABSTRACT)/abstract.sum
-	mkdir -p $(ABSTRACT)/constraints
-	for file in $(SDC_fxr_recon); do sed '/set_driving_cell/d' $$file > $(ABSTRACT)/$$file; done
-	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.SS,CORNER=SS ROUTED=$(B)/fxr_recon)
-	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.TT,CORNER=TT ROUTED=$(B)/fxr_recon)
-	$(call layout,flow/fxr_recon/abstract.tcl,$(ABSTRACT),abstract.FF,CORNER=FF ROUTED=$(B)/fxr_recon)
+$(B)/$(1)/abstract/fxr_recon.SS.lib: $(B)/$(1)/abstract/abstract.sum
+	mkdir -p $(B)/$(1)/abstract/constraints
+	for file in $(SDC_fxr_recon); do sed '/set_driving_cell/d' $$$$file > $(B)/$(1)/abstract/$$$$file; done
+	$$(call layout,flow/fxr_recon/abstract.tcl,$(B)/$(1)/abstract,abstract.SS,CORNER=SS ROUTED=$(B)/$(1))
+	$$(call layout,flow/fxr_recon/abstract.tcl,$(B)/$(1)/abstract,abstract.TT,CORNER=TT ROUTED=$(B)/$(1))
+	$$(call layout,flow/fxr_recon/abstract.tcl,$(B)/$(1)/abstract,abstract.FF,CORNER=FF ROUTED=$(B)/$(1))
 
-abstract-fxr_recon: $(ABSTRACT)/fxr_recon.SS.lib ;
+abstract-$(1): $(B)/$(1)/abstract/fxr_recon.SS.lib ;
+endef
+
+$(eval $(call partition_abstract,fxr_recon))
+$(eval $(call partition_abstract,fxr_recon_deep))
 
 # ----------------------------------------------------------------------
 # Checks

@@ -5,9 +5,13 @@
 include = "signoff/fxr_recon_deep.limits.toml"
 design  = "designs/fxr_recon_deep.json"
 
+# -D stage=floorplan checks power and drop at the first floorplan
+[vars]
+stage = "final"
+
 [files]
 synth = "build/fxr_recon_deep/synth.v"
-def   = "build/fxr_recon_deep/final.def"
+def   = "build/fxr_recon_deep/$stage.def"
 gds   = "build/fxr_recon_deep/final.gds"
 
 # ----------------------------------------------------------------------

@@ -5,9 +5,13 @@
 include = "signoff/fxr_top_deep.limits.toml"
 design  = "designs/fxr_top_deep.json"
 
+# -D stage=floorplan checks power and drop at the first floorplan
+[vars]
+stage = "final"
+
 [files]
 synth = "build/fxr_top_deep/synth.v"
-def   = "build/fxr_top_deep/final.def"
+def   = "build/fxr_top_deep/$stage.def"
 gds   = "build/fxr_top_deep/final.gds"
 
 # ----------------------------------------------------------------------

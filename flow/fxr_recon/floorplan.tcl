@@ -35,26 +35,29 @@ set core_top  [expr {$margin + $core_height}]
 # Elastic buffer macros
 # ----------------------------------------------------------------------
 
-# Two back-to-back pairs against the north edge, mid-width, with one
-# 18 um channel between them for the two inner pin edges. Pins sit on
-# the west edge in R0, so the outer pin edges face the input logic on
-# the west and the read logic on the east. The channel is 18.02 um, so
-# that the second pair stands on the M3 tracks as the first does.
+# Back-to-back pairs against the north edge, mid-width, with an 18 um
+# channel between facing pin edges: two pairs in the base, four in the
+# deep buffer. Pins sit on the west edge in R0, so the outer pin edges
+# face the input logic on the west and the read logic on the east. The
+# channel is 18.02 um, so that every pair stands on the M3 tracks as
+# the first does.
 set channel 18.02
 set macros  [instances_of fakeregfile_128x64]
-if {[llength $macros] != 4} {
-    error "expected four elastic buffer macros, found [llength $macros]"
+if {[llength $macros] ni {4 8}} {
+    error "expected four or eight elastic buffer macros, found [llength $macros]"
 }
+set macro_count  [llength $macros]
 set macro_width  [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
-set row_width    [expr {4 * $macro_width + $channel}]
+set row_width    [expr {$macro_count * $macro_width + ($macro_count / 2 - 1) * $channel}]
 set macro_y      [expr {$core_top - $macro_height}]
 set macro_x      [clear_of_tracks [expr {$core_left + ($core_width - $row_width) / 2}]]
 
-set offsets [list 0 $macro_width [expr {2 * $macro_width + $channel}] [expr {3 * $macro_width + $channel}]]
-foreach macro $macros offset $offsets orientation {R0 MY R0 MY} {
+for {set index 0} {$index < $macro_count} {incr index} {
+    set macro  [lindex $macros $index]
+    set offset [expr {$index * $macro_width + ($index / 2) * $channel}]
     place_macro -macro_name [$macro getName] -exact \
-        -location [list [expr {$macro_x + $offset}] $macro_y] -orientation $orientation
+        -location [list [expr {$macro_x + $offset}] $macro_y] -orientation [lindex {R0 MY} [expr {$index % 2}]]
     $macro setPlacementStatus FIRM
 }
 
@@ -102,7 +105,7 @@ source flow/scan_swap.tcl
 source flow/fxr_recon/pdn.tcl
 
 record_settings [list \
-    level        fxr_recon \
+    level        $::env(LEVEL) \
     utilization  $utilization \
     aspect       $aspect \
     keep_out     $keep_out \

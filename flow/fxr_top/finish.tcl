@@ -49,7 +49,7 @@ record_figures final
 # Static drop
 # ----------------------------------------------------------------------
 
-# As at placement, but each partition draws the 34.4 mW of its own
+# As at placement, but each partition draws the power of its own
 # sign-off run, and the grid is the routed one.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
@@ -57,7 +57,7 @@ foreach sram [instances_of fakeregfile_128x64] {
     set_pdnsim_inst_power -inst [$sram getName] -power 0.002
 }
 foreach partition [instances_of fxr_recon] {
-    set_pdnsim_inst_power -inst [$partition getName] -power 0.0344
+    set_pdnsim_inst_power -inst [$partition getName] -power $::env(PARTITION_POWER)
 }
 
 set die [[ord::get_db_block] getDieArea]

@@ -100,11 +100,20 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 # Every pin stands where release 1.1 placed it, so that chip integration
 # keeps the same pin positions and order. The partitions' views change
 # the top's netlist a little from release to release, and the pin
-# placer's choice changed with it.
-set pin_sizes {M4 {0.084 0.024} M5 {0.024 0.084}}
+# placer's choice changed with it. On a die of another size, such as the
+# deep buffer's, each pin keeps its order and its share of its edge,
+# moved to the nearest track of its layer.
+set pin_sizes  {M4 {0.084 0.024} M5 {0.024 0.084}}
+set pin_track  {M4 {0.012 0.048} M5 {0.012 0.048}}
 set placed 0
 set pins [open constraints/fxr_top.pins.txt]
 while {[gets $pins line] >= 0} {
+    if {[regexp {, ([0-9.]+) x ([0-9.]+) um,} $line -> file_width file_height]} {
+        set scale_x [expr {$die_width / $file_width}]
+        set scale_y [expr {$die_height / $file_height}]
+        set rescale [expr {abs($scale_x - 1.0) > 1e-9 || abs($scale_y - 1.0) > 1e-9}]
+        continue
+    }
     if {[string match #* [string trim $line]] || [string trim $line] eq ""} {
         continue
     }
@@ -114,6 +123,17 @@ while {[gets $pins line] >= 0} {
     }
     if {![dict exists $pin_sizes $layer] || [[ord::get_db_block] findBTerm $name] eq "NULL"} {
         error "pins: unknown layer or port in '$line'"
+    }
+    if {![info exists rescale]} {
+        error "pins: no die size in the pin file's header"
+    }
+    if {$rescale} {
+        lassign [dict get $pin_track $layer] offset pitch
+        if {$edge in {west east}} {
+            set y [format %.3f [expr {$offset + round(($y * $scale_y - $offset) / $pitch) * $pitch}]]
+        } else {
+            set x [format %.3f [expr {$offset + round(($x * $scale_x - $offset) / $pitch) * $pitch}]]
+        }
     }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $pin_sizes $layer] \
         -force_to_die_boundary

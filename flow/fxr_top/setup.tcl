@@ -9,7 +9,7 @@ set results  $::env(RESULTS)
 
 # The partition stands as a block: the LEF of its routed layout and its
 # timing view at each corner read.
-set abstract $results/../fxr_recon/abstract
+set abstract $::env(ABSTRACT)
 if {![info exists corners]} {
     set corners SS
 }
