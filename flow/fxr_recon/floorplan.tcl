@@ -61,6 +61,14 @@ for {set index 0} {$index < $macro_count} {incr index} {
     $macro setPlacementStatus FIRM
 }
 
+# With four pairs, every phase of the M5 tracks meets some pin edge, and
+# the router dropped vias onto the pins of two pairs, whose M4 enclosure
+# reaches the macro's own supply rails. The base's two pairs routed clean
+# without the keep-out and stay as released.
+if {$macro_count > 4} {
+    keep_vias_off_sram_pins
+}
+
 # ----------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------
