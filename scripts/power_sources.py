@@ -6,8 +6,9 @@
 """Print the [power] table of the top's sign-off configuration.
 
 The bumps stand on a 25 um checkerboard, VDD and VSS alternating, so each
-rail is fed at most 50 um apart (35 um on the diagonal). Each bump is a
-16 um pad, given as points every 2 um along the supply straps of its net
+rail is fed at most 50 um apart (35 um on the diagonal). A bump whose
+pad would overhang the die belongs to the chip around the block and is
+left out. Each bump is a 16 um pad, given as points every 2 um along the supply straps of its net
 on the top supply layer that run under the pad. A bump with no strap of
 its net under it is an error, since that rail would then go unfed there.
 """
@@ -59,9 +60,9 @@ def main():
 
     points = {"VDD": [], "VSS": []}
     column = 0
-    while PITCH / 2 + PITCH * column < die[2]:
+    while PITCH / 2 + PITCH * column + PAD / 2 <= die[2]:
         row = 0
-        while PITCH / 2 + PITCH * row < die[3]:
+        while PITCH / 2 + PITCH * row + PAD / 2 <= die[3]:
             x = PITCH / 2 + PITCH * column
             y = PITCH / 2 + PITCH * row
             net = "VDD" if (column + row) % 2 == 0 else "VSS"

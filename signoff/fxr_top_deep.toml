@@ -15,6 +15,135 @@ def   = "build/fxr_top_deep/$stage.def"
 gds   = "build/fxr_top_deep/final.gds"
 
 # ----------------------------------------------------------------------
+# Power feed points
+# ----------------------------------------------------------------------
+
+# Written by scripts/power_sources.py from the routed top's DEF: one
+# line a bump, each 16 um pad as points on its net's straps under it.
+[power]
+sources.VDD = [
+    ["M9", 14.100, 5.500], ["M9", 14.100, 7.500], ["M9", 14.100, 9.500], ["M9", 14.100, 11.500], ["M9", 14.100, 13.500], ["M9", 14.100, 15.500], ["M9", 14.100, 17.500], ["M9", 14.100, 19.500],
+    ["M9", 14.100, 55.500], ["M9", 14.100, 57.500], ["M9", 14.100, 59.500], ["M9", 14.100, 61.500], ["M9", 14.100, 63.500], ["M9", 14.100, 65.500], ["M9", 14.100, 67.500], ["M9", 14.100, 69.500],
+    ["M9", 14.100, 105.500], ["M9", 14.100, 107.500], ["M9", 14.100, 109.500], ["M9", 14.100, 111.500], ["M9", 14.100, 113.500], ["M9", 14.100, 115.500], ["M9", 14.100, 117.500], ["M9", 14.100, 119.500],
+    ["M9", 14.100, 155.500], ["M9", 14.100, 157.500], ["M9", 14.100, 159.500], ["M9", 14.100, 161.500], ["M9", 14.100, 163.500], ["M9", 14.100, 165.500], ["M9", 14.100, 167.500], ["M9", 14.100, 169.500],
+    ["M9", 14.100, 205.500], ["M9", 14.100, 207.500], ["M9", 14.100, 209.500], ["M9", 14.100, 211.500], ["M9", 14.100, 213.500], ["M9", 14.100, 215.500], ["M9", 14.100, 217.500], ["M9", 14.100, 219.500],
+    ["M9", 14.100, 255.500], ["M9", 14.100, 257.500], ["M9", 14.100, 259.500], ["M9", 14.100, 261.500], ["M9", 14.100, 263.500], ["M9", 14.100, 265.500], ["M9", 14.100, 267.500], ["M9", 14.100, 269.500],
+    ["M9", 14.100, 305.500], ["M9", 14.100, 307.500], ["M9", 14.100, 309.500], ["M9", 14.100, 311.500], ["M9", 14.100, 313.500], ["M9", 14.100, 315.500], ["M9", 14.100, 317.500], ["M9", 14.100, 319.500],
+    ["M9", 39.100, 30.500], ["M9", 39.100, 32.500], ["M9", 39.100, 34.500], ["M9", 39.100, 36.500], ["M9", 39.100, 38.500], ["M9", 39.100, 40.500], ["M9", 39.100, 42.500], ["M9", 39.100, 44.500],
+    ["M9", 39.100, 80.500], ["M9", 39.100, 82.500], ["M9", 39.100, 84.500], ["M9", 39.100, 86.500], ["M9", 39.100, 88.500], ["M9", 39.100, 90.500], ["M9", 39.100, 92.500], ["M9", 39.100, 94.500],
+    ["M9", 39.100, 130.500], ["M9", 39.100, 132.500], ["M9", 39.100, 134.500], ["M9", 39.100, 136.500], ["M9", 39.100, 138.500], ["M9", 39.100, 140.500], ["M9", 39.100, 142.500], ["M9", 39.100, 144.500],
+    ["M9", 39.100, 180.500], ["M9", 39.100, 182.500], ["M9", 39.100, 184.500], ["M9", 39.100, 186.500], ["M9", 39.100, 188.500], ["M9", 39.100, 190.500], ["M9", 39.100, 192.500], ["M9", 39.100, 194.500],
+    ["M9", 39.100, 230.500], ["M9", 39.100, 232.500], ["M9", 39.100, 234.500], ["M9", 39.100, 236.500], ["M9", 39.100, 238.500], ["M9", 39.100, 240.500], ["M9", 39.100, 242.500], ["M9", 39.100, 244.500],
+    ["M9", 39.100, 280.500], ["M9", 39.100, 282.500], ["M9", 39.100, 284.500], ["M9", 39.100, 286.500], ["M9", 39.100, 288.500], ["M9", 39.100, 290.500], ["M9", 39.100, 292.500], ["M9", 39.100, 294.500],
+    ["M9", 64.100, 5.500], ["M9", 64.100, 7.500], ["M9", 64.100, 9.500], ["M9", 64.100, 11.500], ["M9", 64.100, 13.500], ["M9", 64.100, 15.500], ["M9", 64.100, 17.500], ["M9", 64.100, 19.500],
+    ["M9", 64.100, 55.500], ["M9", 64.100, 57.500], ["M9", 64.100, 59.500], ["M9", 64.100, 61.500], ["M9", 64.100, 63.500], ["M9", 64.100, 65.500], ["M9", 64.100, 67.500], ["M9", 64.100, 69.500],
+    ["M9", 64.100, 105.500], ["M9", 64.100, 107.500], ["M9", 64.100, 109.500], ["M9", 64.100, 111.500], ["M9", 64.100, 113.500], ["M9", 64.100, 115.500], ["M9", 64.100, 117.500], ["M9", 64.100, 119.500],
+    ["M9", 64.100, 155.500], ["M9", 64.100, 157.500], ["M9", 64.100, 159.500], ["M9", 64.100, 161.500], ["M9", 64.100, 163.500], ["M9", 64.100, 165.500], ["M9", 64.100, 167.500], ["M9", 64.100, 169.500],
+    ["M9", 64.100, 205.500], ["M9", 64.100, 207.500], ["M9", 64.100, 209.500], ["M9", 64.100, 211.500], ["M9", 64.100, 213.500], ["M9", 64.100, 215.500], ["M9", 64.100, 217.500], ["M9", 64.100, 219.500],
+    ["M9", 64.100, 255.500], ["M9", 64.100, 257.500], ["M9", 64.100, 259.500], ["M9", 64.100, 261.500], ["M9", 64.100, 263.500], ["M9", 64.100, 265.500], ["M9", 64.100, 267.500], ["M9", 64.100, 269.500],
+    ["M9", 64.100, 305.500], ["M9", 64.100, 307.500], ["M9", 64.100, 309.500], ["M9", 64.100, 311.500], ["M9", 64.100, 313.500], ["M9", 64.100, 315.500], ["M9", 64.100, 317.500], ["M9", 64.100, 319.500],
+    ["M9", 89.100, 30.500], ["M9", 89.100, 32.500], ["M9", 89.100, 34.500], ["M9", 89.100, 36.500], ["M9", 89.100, 38.500], ["M9", 89.100, 40.500], ["M9", 89.100, 42.500], ["M9", 89.100, 44.500],
+    ["M9", 89.100, 80.500], ["M9", 89.100, 82.500], ["M9", 89.100, 84.500], ["M9", 89.100, 86.500], ["M9", 89.100, 88.500], ["M9", 89.100, 90.500], ["M9", 89.100, 92.500], ["M9", 89.100, 94.500],
+    ["M9", 89.100, 130.500], ["M9", 89.100, 132.500], ["M9", 89.100, 134.500], ["M9", 89.100, 136.500], ["M9", 89.100, 138.500], ["M9", 89.100, 140.500], ["M9", 89.100, 142.500], ["M9", 89.100, 144.500],
+    ["M9", 89.100, 180.500], ["M9", 89.100, 182.500], ["M9", 89.100, 184.500], ["M9", 89.100, 186.500], ["M9", 89.100, 188.500], ["M9", 89.100, 190.500], ["M9", 89.100, 192.500], ["M9", 89.100, 194.500],
+    ["M9", 89.100, 230.500], ["M9", 89.100, 232.500], ["M9", 89.100, 234.500], ["M9", 89.100, 236.500], ["M9", 89.100, 238.500], ["M9", 89.100, 240.500], ["M9", 89.100, 242.500], ["M9", 89.100, 244.500],
+    ["M9", 89.100, 280.500], ["M9", 89.100, 282.500], ["M9", 89.100, 284.500], ["M9", 89.100, 286.500], ["M9", 89.100, 288.500], ["M9", 89.100, 290.500], ["M9", 89.100, 292.500], ["M9", 89.100, 294.500],
+    ["M9", 114.100, 5.500], ["M9", 114.100, 7.500], ["M9", 114.100, 9.500], ["M9", 114.100, 11.500], ["M9", 114.100, 13.500], ["M9", 114.100, 15.500], ["M9", 114.100, 17.500], ["M9", 114.100, 19.500],
+    ["M9", 114.100, 55.500], ["M9", 114.100, 57.500], ["M9", 114.100, 59.500], ["M9", 114.100, 61.500], ["M9", 114.100, 63.500], ["M9", 114.100, 65.500], ["M9", 114.100, 67.500], ["M9", 114.100, 69.500],
+    ["M9", 114.100, 105.500], ["M9", 114.100, 107.500], ["M9", 114.100, 109.500], ["M9", 114.100, 111.500], ["M9", 114.100, 113.500], ["M9", 114.100, 115.500], ["M9", 114.100, 117.500], ["M9", 114.100, 119.500],
+    ["M9", 114.100, 155.500], ["M9", 114.100, 157.500], ["M9", 114.100, 159.500], ["M9", 114.100, 161.500], ["M9", 114.100, 163.500], ["M9", 114.100, 165.500], ["M9", 114.100, 167.500], ["M9", 114.100, 169.500],
+    ["M9", 114.100, 205.500], ["M9", 114.100, 207.500], ["M9", 114.100, 209.500], ["M9", 114.100, 211.500], ["M9", 114.100, 213.500], ["M9", 114.100, 215.500], ["M9", 114.100, 217.500], ["M9", 114.100, 219.500],
+    ["M9", 114.100, 255.500], ["M9", 114.100, 257.500], ["M9", 114.100, 259.500], ["M9", 114.100, 261.500], ["M9", 114.100, 263.500], ["M9", 114.100, 265.500], ["M9", 114.100, 267.500], ["M9", 114.100, 269.500],
+    ["M9", 114.100, 305.500], ["M9", 114.100, 307.500], ["M9", 114.100, 309.500], ["M9", 114.100, 311.500], ["M9", 114.100, 313.500], ["M9", 114.100, 315.500], ["M9", 114.100, 317.500], ["M9", 114.100, 319.500],
+    ["M9", 139.100, 30.500], ["M9", 139.100, 32.500], ["M9", 139.100, 34.500], ["M9", 139.100, 36.500], ["M9", 139.100, 38.500], ["M9", 139.100, 40.500], ["M9", 139.100, 42.500], ["M9", 139.100, 44.500],
+    ["M9", 139.100, 80.500], ["M9", 139.100, 82.500], ["M9", 139.100, 84.500], ["M9", 139.100, 86.500], ["M9", 139.100, 88.500], ["M9", 139.100, 90.500], ["M9", 139.100, 92.500], ["M9", 139.100, 94.500],
+    ["M9", 139.100, 130.500], ["M9", 139.100, 132.500], ["M9", 139.100, 134.500], ["M9", 139.100, 136.500], ["M9", 139.100, 138.500], ["M9", 139.100, 140.500], ["M9", 139.100, 142.500], ["M9", 139.100, 144.500],
+    ["M9", 139.100, 180.500], ["M9", 139.100, 182.500], ["M9", 139.100, 184.500], ["M9", 139.100, 186.500], ["M9", 139.100, 188.500], ["M9", 139.100, 190.500], ["M9", 139.100, 192.500], ["M9", 139.100, 194.500],
+    ["M9", 139.100, 230.500], ["M9", 139.100, 232.500], ["M9", 139.100, 234.500], ["M9", 139.100, 236.500], ["M9", 139.100, 238.500], ["M9", 139.100, 240.500], ["M9", 139.100, 242.500], ["M9", 139.100, 244.500],
+    ["M9", 139.100, 280.500], ["M9", 139.100, 282.500], ["M9", 139.100, 284.500], ["M9", 139.100, 286.500], ["M9", 139.100, 288.500], ["M9", 139.100, 290.500], ["M9", 139.100, 292.500], ["M9", 139.100, 294.500],
+    ["M9", 164.100, 5.500], ["M9", 164.100, 7.500], ["M9", 164.100, 9.500], ["M9", 164.100, 11.500], ["M9", 164.100, 13.500], ["M9", 164.100, 15.500], ["M9", 164.100, 17.500], ["M9", 164.100, 19.500],
+    ["M9", 164.100, 55.500], ["M9", 164.100, 57.500], ["M9", 164.100, 59.500], ["M9", 164.100, 61.500], ["M9", 164.100, 63.500], ["M9", 164.100, 65.500], ["M9", 164.100, 67.500], ["M9", 164.100, 69.500],
+    ["M9", 164.100, 105.500], ["M9", 164.100, 107.500], ["M9", 164.100, 109.500], ["M9", 164.100, 111.500], ["M9", 164.100, 113.500], ["M9", 164.100, 115.500], ["M9", 164.100, 117.500], ["M9", 164.100, 119.500],
+    ["M9", 164.100, 155.500], ["M9", 164.100, 157.500], ["M9", 164.100, 159.500], ["M9", 164.100, 161.500], ["M9", 164.100, 163.500], ["M9", 164.100, 165.500], ["M9", 164.100, 167.500], ["M9", 164.100, 169.500],
+    ["M9", 164.100, 205.500], ["M9", 164.100, 207.500], ["M9", 164.100, 209.500], ["M9", 164.100, 211.500], ["M9", 164.100, 213.500], ["M9", 164.100, 215.500], ["M9", 164.100, 217.500], ["M9", 164.100, 219.500],
+    ["M9", 164.100, 255.500], ["M9", 164.100, 257.500], ["M9", 164.100, 259.500], ["M9", 164.100, 261.500], ["M9", 164.100, 263.500], ["M9", 164.100, 265.500], ["M9", 164.100, 267.500], ["M9", 164.100, 269.500],
+    ["M9", 164.100, 305.500], ["M9", 164.100, 307.500], ["M9", 164.100, 309.500], ["M9", 164.100, 311.500], ["M9", 164.100, 313.500], ["M9", 164.100, 315.500], ["M9", 164.100, 317.500], ["M9", 164.100, 319.500],
+    ["M9", 189.100, 30.500], ["M9", 189.100, 32.500], ["M9", 189.100, 34.500], ["M9", 189.100, 36.500], ["M9", 189.100, 38.500], ["M9", 189.100, 40.500], ["M9", 189.100, 42.500], ["M9", 189.100, 44.500],
+    ["M9", 189.100, 80.500], ["M9", 189.100, 82.500], ["M9", 189.100, 84.500], ["M9", 189.100, 86.500], ["M9", 189.100, 88.500], ["M9", 189.100, 90.500], ["M9", 189.100, 92.500], ["M9", 189.100, 94.500],
+    ["M9", 189.100, 130.500], ["M9", 189.100, 132.500], ["M9", 189.100, 134.500], ["M9", 189.100, 136.500], ["M9", 189.100, 138.500], ["M9", 189.100, 140.500], ["M9", 189.100, 142.500], ["M9", 189.100, 144.500],
+    ["M9", 189.100, 180.500], ["M9", 189.100, 182.500], ["M9", 189.100, 184.500], ["M9", 189.100, 186.500], ["M9", 189.100, 188.500], ["M9", 189.100, 190.500], ["M9", 189.100, 192.500], ["M9", 189.100, 194.500],
+    ["M9", 189.100, 230.500], ["M9", 189.100, 232.500], ["M9", 189.100, 234.500], ["M9", 189.100, 236.500], ["M9", 189.100, 238.500], ["M9", 189.100, 240.500], ["M9", 189.100, 242.500], ["M9", 189.100, 244.500],
+    ["M9", 189.100, 280.500], ["M9", 189.100, 282.500], ["M9", 189.100, 284.500], ["M9", 189.100, 286.500], ["M9", 189.100, 288.500], ["M9", 189.100, 290.500], ["M9", 189.100, 292.500], ["M9", 189.100, 294.500],
+    ["M9", 214.100, 5.500], ["M9", 214.100, 7.500], ["M9", 214.100, 9.500], ["M9", 214.100, 11.500], ["M9", 214.100, 13.500], ["M9", 214.100, 15.500], ["M9", 214.100, 17.500], ["M9", 214.100, 19.500],
+    ["M9", 214.100, 55.500], ["M9", 214.100, 57.500], ["M9", 214.100, 59.500], ["M9", 214.100, 61.500], ["M9", 214.100, 63.500], ["M9", 214.100, 65.500], ["M9", 214.100, 67.500], ["M9", 214.100, 69.500],
+    ["M9", 214.100, 105.500], ["M9", 214.100, 107.500], ["M9", 214.100, 109.500], ["M9", 214.100, 111.500], ["M9", 214.100, 113.500], ["M9", 214.100, 115.500], ["M9", 214.100, 117.500], ["M9", 214.100, 119.500],
+    ["M9", 214.100, 155.500], ["M9", 214.100, 157.500], ["M9", 214.100, 159.500], ["M9", 214.100, 161.500], ["M9", 214.100, 163.500], ["M9", 214.100, 165.500], ["M9", 214.100, 167.500], ["M9", 214.100, 169.500],
+    ["M9", 214.100, 205.500], ["M9", 214.100, 207.500], ["M9", 214.100, 209.500], ["M9", 214.100, 211.500], ["M9", 214.100, 213.500], ["M9", 214.100, 215.500], ["M9", 214.100, 217.500], ["M9", 214.100, 219.500],
+    ["M9", 214.100, 255.500], ["M9", 214.100, 257.500], ["M9", 214.100, 259.500], ["M9", 214.100, 261.500], ["M9", 214.100, 263.500], ["M9", 214.100, 265.500], ["M9", 214.100, 267.500], ["M9", 214.100, 269.500],
+    ["M9", 214.100, 305.500], ["M9", 214.100, 307.500], ["M9", 214.100, 309.500], ["M9", 214.100, 311.500], ["M9", 214.100, 313.500], ["M9", 214.100, 315.500], ["M9", 214.100, 317.500], ["M9", 214.100, 319.500],
+]
+sources.VSS = [
+    ["M9", 9.300, 30.500], ["M9", 9.300, 32.500], ["M9", 9.300, 34.500], ["M9", 9.300, 36.500], ["M9", 9.300, 38.500], ["M9", 9.300, 40.500], ["M9", 9.300, 42.500], ["M9", 9.300, 44.500],
+    ["M9", 9.300, 80.500], ["M9", 9.300, 82.500], ["M9", 9.300, 84.500], ["M9", 9.300, 86.500], ["M9", 9.300, 88.500], ["M9", 9.300, 90.500], ["M9", 9.300, 92.500], ["M9", 9.300, 94.500],
+    ["M9", 9.300, 130.500], ["M9", 9.300, 132.500], ["M9", 9.300, 134.500], ["M9", 9.300, 136.500], ["M9", 9.300, 138.500], ["M9", 9.300, 140.500], ["M9", 9.300, 142.500], ["M9", 9.300, 144.500],
+    ["M9", 9.300, 180.500], ["M9", 9.300, 182.500], ["M9", 9.300, 184.500], ["M9", 9.300, 186.500], ["M9", 9.300, 188.500], ["M9", 9.300, 190.500], ["M9", 9.300, 192.500], ["M9", 9.300, 194.500],
+    ["M9", 9.300, 230.500], ["M9", 9.300, 232.500], ["M9", 9.300, 234.500], ["M9", 9.300, 236.500], ["M9", 9.300, 238.500], ["M9", 9.300, 240.500], ["M9", 9.300, 242.500], ["M9", 9.300, 244.500],
+    ["M9", 9.300, 280.500], ["M9", 9.300, 282.500], ["M9", 9.300, 284.500], ["M9", 9.300, 286.500], ["M9", 9.300, 288.500], ["M9", 9.300, 290.500], ["M9", 9.300, 292.500], ["M9", 9.300, 294.500],
+    ["M9", 34.300, 5.500], ["M9", 34.300, 7.500], ["M9", 34.300, 9.500], ["M9", 34.300, 11.500], ["M9", 34.300, 13.500], ["M9", 34.300, 15.500], ["M9", 34.300, 17.500], ["M9", 34.300, 19.500],
+    ["M9", 34.300, 55.500], ["M9", 34.300, 57.500], ["M9", 34.300, 59.500], ["M9", 34.300, 61.500], ["M9", 34.300, 63.500], ["M9", 34.300, 65.500], ["M9", 34.300, 67.500], ["M9", 34.300, 69.500],
+    ["M9", 34.300, 105.500], ["M9", 34.300, 107.500], ["M9", 34.300, 109.500], ["M9", 34.300, 111.500], ["M9", 34.300, 113.500], ["M9", 34.300, 115.500], ["M9", 34.300, 117.500], ["M9", 34.300, 119.500],
+    ["M9", 34.300, 155.500], ["M9", 34.300, 157.500], ["M9", 34.300, 159.500], ["M9", 34.300, 161.500], ["M9", 34.300, 163.500], ["M9", 34.300, 165.500], ["M9", 34.300, 167.500], ["M9", 34.300, 169.500],
+    ["M9", 34.300, 205.500], ["M9", 34.300, 207.500], ["M9", 34.300, 209.500], ["M9", 34.300, 211.500], ["M9", 34.300, 213.500], ["M9", 34.300, 215.500], ["M9", 34.300, 217.500], ["M9", 34.300, 219.500],
+    ["M9", 34.300, 255.500], ["M9", 34.300, 257.500], ["M9", 34.300, 259.500], ["M9", 34.300, 261.500], ["M9", 34.300, 263.500], ["M9", 34.300, 265.500], ["M9", 34.300, 267.500], ["M9", 34.300, 269.500],
+    ["M9", 34.300, 305.500], ["M9", 34.300, 307.500], ["M9", 34.300, 309.500], ["M9", 34.300, 311.500], ["M9", 34.300, 313.500], ["M9", 34.300, 315.500], ["M9", 34.300, 317.500], ["M9", 34.300, 319.500],
+    ["M9", 59.300, 30.500], ["M9", 59.300, 32.500], ["M9", 59.300, 34.500], ["M9", 59.300, 36.500], ["M9", 59.300, 38.500], ["M9", 59.300, 40.500], ["M9", 59.300, 42.500], ["M9", 59.300, 44.500],
+    ["M9", 59.300, 80.500], ["M9", 59.300, 82.500], ["M9", 59.300, 84.500], ["M9", 59.300, 86.500], ["M9", 59.300, 88.500], ["M9", 59.300, 90.500], ["M9", 59.300, 92.500], ["M9", 59.300, 94.500],
+    ["M9", 59.300, 130.500], ["M9", 59.300, 132.500], ["M9", 59.300, 134.500], ["M9", 59.300, 136.500], ["M9", 59.300, 138.500], ["M9", 59.300, 140.500], ["M9", 59.300, 142.500], ["M9", 59.300, 144.500],
+    ["M9", 59.300, 180.500], ["M9", 59.300, 182.500], ["M9", 59.300, 184.500], ["M9", 59.300, 186.500], ["M9", 59.300, 188.500], ["M9", 59.300, 190.500], ["M9", 59.300, 192.500], ["M9", 59.300, 194.500],
+    ["M9", 59.300, 230.500], ["M9", 59.300, 232.500], ["M9", 59.300, 234.500], ["M9", 59.300, 236.500], ["M9", 59.300, 238.500], ["M9", 59.300, 240.500], ["M9", 59.300, 242.500], ["M9", 59.300, 244.500],
+    ["M9", 59.300, 280.500], ["M9", 59.300, 282.500], ["M9", 59.300, 284.500], ["M9", 59.300, 286.500], ["M9", 59.300, 288.500], ["M9", 59.300, 290.500], ["M9", 59.300, 292.500], ["M9", 59.300, 294.500],
+    ["M9", 84.300, 5.500], ["M9", 84.300, 7.500], ["M9", 84.300, 9.500], ["M9", 84.300, 11.500], ["M9", 84.300, 13.500], ["M9", 84.300, 15.500], ["M9", 84.300, 17.500], ["M9", 84.300, 19.500],
+    ["M9", 84.300, 55.500], ["M9", 84.300, 57.500], ["M9", 84.300, 59.500], ["M9", 84.300, 61.500], ["M9", 84.300, 63.500], ["M9", 84.300, 65.500], ["M9", 84.300, 67.500], ["M9", 84.300, 69.500],
+    ["M9", 84.300, 105.500], ["M9", 84.300, 107.500], ["M9", 84.300, 109.500], ["M9", 84.300, 111.500], ["M9", 84.300, 113.500], ["M9", 84.300, 115.500], ["M9", 84.300, 117.500], ["M9", 84.300, 119.500],
+    ["M9", 84.300, 155.500], ["M9", 84.300, 157.500], ["M9", 84.300, 159.500], ["M9", 84.300, 161.500], ["M9", 84.300, 163.500], ["M9", 84.300, 165.500], ["M9", 84.300, 167.500], ["M9", 84.300, 169.500],
+    ["M9", 84.300, 205.500], ["M9", 84.300, 207.500], ["M9", 84.300, 209.500], ["M9", 84.300, 211.500], ["M9", 84.300, 213.500], ["M9", 84.300, 215.500], ["M9", 84.300, 217.500], ["M9", 84.300, 219.500],
+    ["M9", 84.300, 255.500], ["M9", 84.300, 257.500], ["M9", 84.300, 259.500], ["M9", 84.300, 261.500], ["M9", 84.300, 263.500], ["M9", 84.300, 265.500], ["M9", 84.300, 267.500], ["M9", 84.300, 269.500],
+    ["M9", 84.300, 305.500], ["M9", 84.300, 307.500], ["M9", 84.300, 309.500], ["M9", 84.300, 311.500], ["M9", 84.300, 313.500], ["M9", 84.300, 315.500], ["M9", 84.300, 317.500], ["M9", 84.300, 319.500],
+    ["M9", 109.300, 30.500], ["M9", 109.300, 32.500], ["M9", 109.300, 34.500], ["M9", 109.300, 36.500], ["M9", 109.300, 38.500], ["M9", 109.300, 40.500], ["M9", 109.300, 42.500], ["M9", 109.300, 44.500],
+    ["M9", 109.300, 80.500], ["M9", 109.300, 82.500], ["M9", 109.300, 84.500], ["M9", 109.300, 86.500], ["M9", 109.300, 88.500], ["M9", 109.300, 90.500], ["M9", 109.300, 92.500], ["M9", 109.300, 94.500],
+    ["M9", 109.300, 130.500], ["M9", 109.300, 132.500], ["M9", 109.300, 134.500], ["M9", 109.300, 136.500], ["M9", 109.300, 138.500], ["M9", 109.300, 140.500], ["M9", 109.300, 142.500], ["M9", 109.300, 144.500],
+    ["M9", 109.300, 180.500], ["M9", 109.300, 182.500], ["M9", 109.300, 184.500], ["M9", 109.300, 186.500], ["M9", 109.300, 188.500], ["M9", 109.300, 190.500], ["M9", 109.300, 192.500], ["M9", 109.300, 194.500],
+    ["M9", 109.300, 230.500], ["M9", 109.300, 232.500], ["M9", 109.300, 234.500], ["M9", 109.300, 236.500], ["M9", 109.300, 238.500], ["M9", 109.300, 240.500], ["M9", 109.300, 242.500], ["M9", 109.300, 244.500],
+    ["M9", 109.300, 280.500], ["M9", 109.300, 282.500], ["M9", 109.300, 284.500], ["M9", 109.300, 286.500], ["M9", 109.300, 288.500], ["M9", 109.300, 290.500], ["M9", 109.300, 292.500], ["M9", 109.300, 294.500],
+    ["M9", 134.300, 5.500], ["M9", 134.300, 7.500], ["M9", 134.300, 9.500], ["M9", 134.300, 11.500], ["M9", 134.300, 13.500], ["M9", 134.300, 15.500], ["M9", 134.300, 17.500], ["M9", 134.300, 19.500],
+    ["M9", 134.300, 55.500], ["M9", 134.300, 57.500], ["M9", 134.300, 59.500], ["M9", 134.300, 61.500], ["M9", 134.300, 63.500], ["M9", 134.300, 65.500], ["M9", 134.300, 67.500], ["M9", 134.300, 69.500],
+    ["M9", 134.300, 105.500], ["M9", 134.300, 107.500], ["M9", 134.300, 109.500], ["M9", 134.300, 111.500], ["M9", 134.300, 113.500], ["M9", 134.300, 115.500], ["M9", 134.300, 117.500], ["M9", 134.300, 119.500],
+    ["M9", 134.300, 155.500], ["M9", 134.300, 157.500], ["M9", 134.300, 159.500], ["M9", 134.300, 161.500], ["M9", 134.300, 163.500], ["M9", 134.300, 165.500], ["M9", 134.300, 167.500], ["M9", 134.300, 169.500],
+    ["M9", 134.300, 205.500], ["M9", 134.300, 207.500], ["M9", 134.300, 209.500], ["M9", 134.300, 211.500], ["M9", 134.300, 213.500], ["M9", 134.300, 215.500], ["M9", 134.300, 217.500], ["M9", 134.300, 219.500],
+    ["M9", 134.300, 255.500], ["M9", 134.300, 257.500], ["M9", 134.300, 259.500], ["M9", 134.300, 261.500], ["M9", 134.300, 263.500], ["M9", 134.300, 265.500], ["M9", 134.300, 267.500], ["M9", 134.300, 269.500],
+    ["M9", 134.300, 305.500], ["M9", 134.300, 307.500], ["M9", 134.300, 309.500], ["M9", 134.300, 311.500], ["M9", 134.300, 313.500], ["M9", 134.300, 315.500], ["M9", 134.300, 317.500], ["M9", 134.300, 319.500],
+    ["M9", 159.300, 30.500], ["M9", 159.300, 32.500], ["M9", 159.300, 34.500], ["M9", 159.300, 36.500], ["M9", 159.300, 38.500], ["M9", 159.300, 40.500], ["M9", 159.300, 42.500], ["M9", 159.300, 44.500],
+    ["M9", 159.300, 80.500], ["M9", 159.300, 82.500], ["M9", 159.300, 84.500], ["M9", 159.300, 86.500], ["M9", 159.300, 88.500], ["M9", 159.300, 90.500], ["M9", 159.300, 92.500], ["M9", 159.300, 94.500],
+    ["M9", 159.300, 130.500], ["M9", 159.300, 132.500], ["M9", 159.300, 134.500], ["M9", 159.300, 136.500], ["M9", 159.300, 138.500], ["M9", 159.300, 140.500], ["M9", 159.300, 142.500], ["M9", 159.300, 144.500],
+    ["M9", 159.300, 180.500], ["M9", 159.300, 182.500], ["M9", 159.300, 184.500], ["M9", 159.300, 186.500], ["M9", 159.300, 188.500], ["M9", 159.300, 190.500], ["M9", 159.300, 192.500], ["M9", 159.300, 194.500],
+    ["M9", 159.300, 230.500], ["M9", 159.300, 232.500], ["M9", 159.300, 234.500], ["M9", 159.300, 236.500], ["M9", 159.300, 238.500], ["M9", 159.300, 240.500], ["M9", 159.300, 242.500], ["M9", 159.300, 244.500],
+    ["M9", 159.300, 280.500], ["M9", 159.300, 282.500], ["M9", 159.300, 284.500], ["M9", 159.300, 286.500], ["M9", 159.300, 288.500], ["M9", 159.300, 290.500], ["M9", 159.300, 292.500], ["M9", 159.300, 294.500],
+    ["M9", 184.300, 5.500], ["M9", 184.300, 7.500], ["M9", 184.300, 9.500], ["M9", 184.300, 11.500], ["M9", 184.300, 13.500], ["M9", 184.300, 15.500], ["M9", 184.300, 17.500], ["M9", 184.300, 19.500],
+    ["M9", 184.300, 55.500], ["M9", 184.300, 57.500], ["M9", 184.300, 59.500], ["M9", 184.300, 61.500], ["M9", 184.300, 63.500], ["M9", 184.300, 65.500], ["M9", 184.300, 67.500], ["M9", 184.300, 69.500],
+    ["M9", 184.300, 105.500], ["M9", 184.300, 107.500], ["M9", 184.300, 109.500], ["M9", 184.300, 111.500], ["M9", 184.300, 113.500], ["M9", 184.300, 115.500], ["M9", 184.300, 117.500], ["M9", 184.300, 119.500],
+    ["M9", 184.300, 155.500], ["M9", 184.300, 157.500], ["M9", 184.300, 159.500], ["M9", 184.300, 161.500], ["M9", 184.300, 163.500], ["M9", 184.300, 165.500], ["M9", 184.300, 167.500], ["M9", 184.300, 169.500],
+    ["M9", 184.300, 205.500], ["M9", 184.300, 207.500], ["M9", 184.300, 209.500], ["M9", 184.300, 211.500], ["M9", 184.300, 213.500], ["M9", 184.300, 215.500], ["M9", 184.300, 217.500], ["M9", 184.300, 219.500],
+    ["M9", 184.300, 255.500], ["M9", 184.300, 257.500], ["M9", 184.300, 259.500], ["M9", 184.300, 261.500], ["M9", 184.300, 263.500], ["M9", 184.300, 265.500], ["M9", 184.300, 267.500], ["M9", 184.300, 269.500],
+    ["M9", 184.300, 305.500], ["M9", 184.300, 307.500], ["M9", 184.300, 309.500], ["M9", 184.300, 311.500], ["M9", 184.300, 313.500], ["M9", 184.300, 315.500], ["M9", 184.300, 317.500], ["M9", 184.300, 319.500],
+    ["M9", 209.300, 30.500], ["M9", 209.300, 32.500], ["M9", 209.300, 34.500], ["M9", 209.300, 36.500], ["M9", 209.300, 38.500], ["M9", 209.300, 40.500], ["M9", 209.300, 42.500], ["M9", 209.300, 44.500],
+    ["M9", 209.300, 80.500], ["M9", 209.300, 82.500], ["M9", 209.300, 84.500], ["M9", 209.300, 86.500], ["M9", 209.300, 88.500], ["M9", 209.300, 90.500], ["M9", 209.300, 92.500], ["M9", 209.300, 94.500],
+    ["M9", 209.300, 130.500], ["M9", 209.300, 132.500], ["M9", 209.300, 134.500], ["M9", 209.300, 136.500], ["M9", 209.300, 138.500], ["M9", 209.300, 140.500], ["M9", 209.300, 142.500], ["M9", 209.300, 144.500],
+    ["M9", 209.300, 180.500], ["M9", 209.300, 182.500], ["M9", 209.300, 184.500], ["M9", 209.300, 186.500], ["M9", 209.300, 188.500], ["M9", 209.300, 190.500], ["M9", 209.300, 192.500], ["M9", 209.300, 194.500],
+    ["M9", 209.300, 230.500], ["M9", 209.300, 232.500], ["M9", 209.300, 234.500], ["M9", 209.300, 236.500], ["M9", 209.300, 238.500], ["M9", 209.300, 240.500], ["M9", 209.300, 242.500], ["M9", 209.300, 244.500],
+    ["M9", 209.300, 280.500], ["M9", 209.300, 282.500], ["M9", 209.300, 284.500], ["M9", 209.300, 286.500], ["M9", 209.300, 288.500], ["M9", 209.300, 290.500], ["M9", 209.300, 292.500], ["M9", 209.300, 294.500],
+]
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

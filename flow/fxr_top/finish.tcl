@@ -65,8 +65,8 @@ set die_width  [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 foreach {supply parity volts} {VDD 0 0.63 VSS 1 0} {
     set bumps [open $results/final.bumps.$supply.csv w]
-    for {set column 0} {12.5 + 25 * $column < $die_width} {incr column} {
-        for {set row 0} {12.5 + 25 * $row < $die_height} {incr row} {
+    for {set column 0} {12.5 + 25 * $column + 8 <= $die_width} {incr column} {
+        for {set row 0} {12.5 + 25 * $row + 8 <= $die_height} {incr row} {
             if {($column + $row) % 2 == $parity} {
                 puts $bumps "[expr {12.5 + 25 * $column}],[expr {12.5 + 25 * $row}],16,$volts"
             }
