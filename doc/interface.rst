@@ -243,11 +243,13 @@ and a loss of frame lock that also ends multiframe lock counts once.
 4.3 Elastic buffer and centring
 -------------------------------
 
-The buffer holds EB_DEPTH (512) blocks in two banks of two 128 x 64
-macros. Two blocks written in one cycle go to different banks, and so do
-two blocks read in one cycle. A macro entry is read only at least one
-cycle after it was written, so a read and a write of one address never
-meet in one cycle.
+The buffer holds EB_DEPTH blocks in two banks of 128 x 64 macros.
+EB_DEPTH is 512 (two macros a bank) in the base and ECO revisions and
+1,024 (four macros a bank) in the deep-buffer derivative. Two blocks
+written in one cycle go to different banks, and so do two blocks read in
+one cycle. A macro entry is read only at least one cycle after it was
+written, so a read and a write of one address never meet in one
+cycle.
 
 The fill is the number of blocks written and not yet emitted. The latency
 is the fill counted in output positions, fill x R. The read side has two
@@ -260,25 +262,26 @@ IDLE
    multiframe is recorded (the block that sets multiframe lock counts).
    Blocks before it are discarded, so FILL counts from the recorded
    block. When the latency counted from that block reaches the target of
-   EB_DEPTH/2 (256) output positions, and at least seven cycles after the
-   record, the read side starts at that block as overhead position 0 of
-   a multiframe and enters RUN two cycles later.
+   256 output positions (at either depth), and at least seven cycles
+   after the record, the read side starts at that block as overhead
+   position 0 of a multiframe and enters RUN two cycles later.
 
 RUN
    Output positions follow section 4.4. ``out_locked`` is 1 from the
    cycle whose lane carries that first overhead block.
 
-In RUN the fill is compared every cycle with a low limit of 8 blocks and a
-high limit of EB_DEPTH - 8 (504) blocks. The limits are the prefetch depth
-of 6 plus two. A fill outside them, or a block needed by the output
-that is not yet back from the macros, is a breach: the read side returns to
-IDLE within three cycles and counts it once in BREACH. Loss of
-multiframe lock, an overhead position whose buffered block is not an
-overhead block (section 4.4) and a write of CTRL.RECENTRE also return it
-to IDLE. No block is repeated or emitted out of order in the output
-stream, and after a return to IDLE no block that was written before the
-return is emitted. Valid blocks can still leave for up to three cycles
-after the breach, before ``out_locked`` falls.
+In RUN the fill is compared every cycle with a low limit of 8 blocks and
+a high limit of EB_DEPTH - 8 blocks (504 at 512, 1,016 at 1,024). The
+limits are the prefetch depth of 6 plus two. A fill outside them, or a
+block needed by the output that is not yet back from the macros, is a
+breach: the read side returns to IDLE within three cycles and counts it
+once in BREACH. Loss of multiframe lock, an overhead position whose
+buffered block is not an overhead block (section 4.4) and a write of
+CTRL.RECENTRE also return it to IDLE. No block is repeated or emitted
+out of order in the output stream, and after a return to IDLE no block
+that was written before the return is emitted. Valid blocks can still
+leave for up to three cycles after the breach, before ``out_locked``
+falls.
 
 The read side stays in IDLE, with STATUS.CENTRE_FAIL set, while the
 target fill, 256 / R blocks, is below 10. This happens only at k = 0 with
@@ -622,7 +625,8 @@ mask select follows CTRL.MASK_SEL, and everything else in this document
 holds for both. The base revision switches at the register write
 (section 4.4). The ECO revision holds the switch until the multiframe at
 which the transport changes calendar, so that a resize of the transport
-is hitless.
+is hitless. The deep-buffer derivative (section 4.3) switches as the
+base revision does.
 
 8.1 Deferred mask switch
 ------------------------

@@ -176,12 +176,13 @@ fill instead would give each mask its own latency. At n = 1023 a fill of
 instances with these masks would reach the top 256 blocks apart, which
 is the whole deskew depth before any transport skew.
 
-The target is half the buffer in positions, 256 at an EB_DEPTH of 512
-(153.6 cycles at five blocks every three cycles). The target fill is
-256 / R blocks. In RUN the fill must stay between a low limit of 8 and a
-high limit of 504 blocks, the prefetch depth of 6 plus two at each end.
-The PI trim holds the latency within 256 +/- 40 positions (the interface
-specification, section 4.5), which is 40 / R blocks of fill.
+The target is 256 positions at both buffer depths (153.6 cycles at five
+blocks every three cycles). The target fill is 256 / R blocks. In RUN
+the fill must stay between a low limit of 8 and a high limit of
+EB_DEPTH - 8 blocks (504 at 512, 1,016 at 1,024), the prefetch depth of
+6 plus two at each end. The PI trim holds the latency within
+256 +/- 40 positions (the interface specification, section 4.5), which
+is 40 / R blocks of fill.
 
 Centring is refused, with STATUS.CENTRE_FAIL set, while the target fill
 is below 10 blocks. At the worst accepted case (k = 1, n = 1023) the
@@ -189,11 +190,13 @@ band of 40 positions is 2.0 blocks, so a target of 10 keeps the fill at
 or above the low limit of 8. Only k = 0 with n > 1 is refused (at n = 2
 the target fill is 6.2 blocks).
 
-The target fill and the band are listed below for the planned depth and
-for a depth of 256, whose target would be 128 positions.
+The target fill and the band are listed below. They are the same at
+512 and 1,024 blocks. The fourth column is for a depth of 256, which
+would need a target of 128 positions.
 
 ====== ===== ======================= ======================= ==============
-n      k     Target fill at 512      Target fill at 256      Band (blocks)
+n      k     Target fill             Target fill at 128      Band (blocks)
+                                     positions
 ====== ===== ======================= ======================= ==============
 1      20    256                     128                     40
 1      10    134.1                   67.0                    21.0
@@ -205,13 +208,15 @@ n      k     Target fill at 512      Target fill at 256      Band (blocks)
 1023   0     0.013 (refused)         0.006 (refused)         0.002
 ====== ===== ======================= ======================= ==============
 
-EB_DEPTH is 512 or 1,024. At 256 an instance with one available slot
-could never stay locked at the reset spacing, because its target fill of
-6.4 blocks is below the low limit. A depth of 768 would put three macros
-in a bank, which one address bit cannot select, and the pointer would
-need a modulo wrap inside the one-cycle update. At 1,024 the target
-becomes 512 positions and the high limit 1,016 blocks, and the interface
-specification, section 4.3, changes with it.
+EB_DEPTH is 512 or 1,024. At 256 the target fill of 256 blocks at
+k = 20 would lie above the high limit of 248, and with the target
+halved to 128 positions an instance with one available slot could never
+stay locked at the reset spacing, because its target fill of 6.4 blocks
+is below the low limit. A depth of 768 would put three macros in a bank,
+which one address bit cannot select, and the pointer would need a
+modulo wrap inside the one-cycle update. At 1,024 the target stays at
+256 positions and only the high limit moves, to 1,016 blocks, so the
+added depth is all burst headroom (section 13.2).
 
 4 Deskew budget
 ===============
@@ -337,8 +342,9 @@ reset).
 =======
 
 The sizing parameter is EB_DEPTH in ``fxr_pkg``, 512 blocks, with 1,024
-allowed. The memories are listed below. Every macro is the kit's
-two-port ``fakeregfile_128x64`` behind ``fxr_sram_2p``.
+allowed and used by the deep-buffer derivative (section 13). The
+memories are listed below. Every macro is the kit's two-port
+``fakeregfile_128x64`` behind ``fxr_sram_2p``.
 
 =============== ==================== ======== ==========================
 Level           Memory               Macros   Sideband flops
@@ -1058,3 +1064,384 @@ The script starts from the base database, so a second change on top of
 this one needs the script to start from the ECO's database and count
 the spares that this change took as used, which it does from their
 connections.
+
+13 Deep-buffer derivative
+=========================
+
+The deep-buffer derivative serves line cards whose demapper bursts
+longer than a buffer of 512 blocks can absorb. Its partition holds 1,024
+blocks in eight macros, four in each bank, with 3,072 sideband flops,
+and its top holds four such partitions beside the base's deskew slices
+and their eight macros. Throughput, ports, clocks, modes and every
+target are the base's. The function is the base revision's, with the
+mask switch at the register write. The deferred switch of the
+functional change (section 11) is a patch of the base revision and is
+not applied to the derivative.
+
+The derivative's main figures are listed below beside the base's. The
+cell counts come from the synthesis of each level at this revision, the
+die sizes from the floorplan scripts, and the base's power, as sign-off
+charges it, from the run records of the partition and top power
+grids.
+
+=================================== ====================== ======================
+Figure                              Base                   Derivative
+=================================== ====================== ======================
+Buffer depth                        512 blocks             1,024 blocks
+Macros in a partition               4                      8
+Macros in the block                 24                     40
+Sideband flops in a partition       1,536                  3,072
+Clock gates in a partition          50                     82
+Synthesized cells, partition        14,488                 20,436
+Synthesized registers, partition    4,001                  5,552
+Partition die                       134.0 x 56.2 um,       166.5 x 69.1 um,
+                                    7,527 um2              11,507 um2
+Top die                             205.2 x 272.2 um,      237.6 x 324.0 um,
+                                    55,847 um2             76,982 um2
+Partition power at sign-off         34.4 mW, measured      about 64 mW, budget
+Top power at sign-off               204.2 mW, measured     about 320 mW, budget
+=================================== ====================== ======================
+
+13.1 Configuration
+------------------
+
+One RTL serves both depths. The package takes EB_DEPTH from the define
+FXR_EB_DEPTH, and takes 512 where the define is absent. The design
+descriptions of ``fxr_recon_deep`` and ``fxr_top_deep`` set it to 1,024,
+and the build passes it to synthesis for those two levels alone. Only
+512 and 1,024 are accepted, and the buffer stops elaboration at any
+other depth. The reference model takes its depth and its high limit
+from the same define, so the derivative's bench is the locked testbench,
+unchanged.
+
+The base levels carry no define, so their netlists stay as released. A
+rebuild of both base levels at this revision was compared with ``cmp``
+against the release 1.3 build. The partition's synthesized netlist, and
+the floorplan, placement, DEF and GDS of the partition and of the top,
+are equal to release 1.3's byte for byte.
+
+The derivative's levels run the base's constraints and layout scripts.
+The scripts find the macros, the partitions and their sizes by query, so
+the outlines below follow from the same rules with the derivative's
+figures. Only two steps act on the derivative alone, the M5 keep-out
+of section 13.6 and the scaling of the top's pins to its die (section
+13.9).
+
+13.2 Latency target and headroom
+--------------------------------
+
+The latency target is 256 positions at both depths (LATENCY_TARGET in
+the package, no longer EB_DEPTH / 2). The latency (153.6 cycles), the
+deskew budget of section 4 and the centring rule of section 3 are
+therefore the base's. The low limit stays at 8 blocks and the high limit
+is EB_DEPTH - 8, which is 1,016 blocks at 1,024 and 504 at 512. Every
+added block is burst headroom.
+
+The headroom is counted from the target fill, 256 / R blocks, to each
+limit. A demapper burst delivers two blocks every cycle, which is what
+the testbench's demapper sends in a burst. The output takes (5/3) / R
+blocks a cycle. The trim reaches its limit of 2^-8 emits a cycle at an
+error of two positions (proportional gain 2^-9), so it stands at that
+limit through a burst or a pause. A burst therefore fills the buffer by
+2 - (5/3 + 1/256) / R blocks a cycle, and a pause drains it by
+(5/3 - 1/256) / R blocks a cycle.
+
+The headroom is listed below at the spacing of the testbench's buffer
+run (n = 1) and at the reset spacing (n = 1023). Each entry gives the
+blocks between the target fill and the limit and, in parentheses, the
+cycles that a burst or a pause takes to cross them. The pause headroom
+is the same at both depths, because the target and the low limit are.
+
+====== ===== ======== ========= ========= ============== ============== ============
+n      k     Target   Burst     Pause     Burst at 512   Burst at       Pause, both
+             fill     rise      drain                    1,024          depths
+====== ===== ======== ========= ========= ============== ============== ============
+1      20    256.0    0.329     1.663     248 (753)      760 (2,307)    248 (149)
+1      10    134.1    1.125     0.871     370 (329)      882 (784)      126 (145)
+1      1     24.4     1.841     0.158     480 (261)      992 (539)      16.4 (103)
+1023   20    256.0    0.329     1.663     248 (753)      760 (2,307)    248 (149)
+1023   10    128.0    1.165     0.831     376 (323)      888 (762)      120 (144)
+1023   1     12.8     1.916     0.084     491 (256)      1,003 (523)    4.8 (58)
+====== ===== ======== ========= ========= ============== ============== ============
+
+Rise and drain are in blocks a cycle. At 1,024 a burst is absorbed 3.1
+times as long as at 512 at k = 20, about 2.4 times at k = 10 and about
+2.1 times at k = 1.
+
+The bench check of ``fxr_recon_deep`` measured the same breach. Its
+buffer run, at n = 1 and 1,024 blocks, reported::
+
+   buffer burst at k = 20: group fell after 2324 cycles at an estimated fill of 1019.6
+   buffer burst at k = 10: group fell after 799 cycles at an estimated fill of 1031.8
+
+These are 17 and 15 cycles after the derived 2,307 and 784. The
+estimated fills above 1,016 account for 11 and 14 of them, the cycles
+between the breach and the group's fall, in which the burst goes on.
+The rest is a start 2.0 and 1.1 blocks below the target fill, inside the
+latency band.
+
+A target of half the buffer, 512 positions at 1,024, was refused,
+because two cases of the locked testbench then fail (the design review,
+DV-01):
+
+- With no available slot at a spacing of 2 (R = 41), the target fill
+  would be 12.5 blocks, at least the centring minimum of 10. The
+  partition would centre and the group align, where the fill run
+  expects CENTRE_FAIL and no alignment. At 256 positions the target fill
+  is 6.2 blocks and centring is refused.
+- At k = 1 and n = 1 the target fill would be 48.8 blocks, 40.8 above
+  the low limit, which a pause drains in about 257 cycles at the
+  trimmed rate, three cycles before the buffer run's 260-cycle pause
+  ends. With the latency anywhere in its band (3.8 blocks, 24 cycles
+  each way) the pause can end before the fill crosses the limit, where
+  the run expects a breach. At 256 positions the fill crosses it after
+  103 cycles.
+
+13.3 Sideband flops and clock gating
+------------------------------------
+
+Each block keeps its sync header and parity in three flops, 3,072 in a
+partition at 1,024. Each bank holds 512 rows of three flops. The rows
+are grouped by 16 behind one clock gate each, 32 gates a bank and 64 in
+all (32 in the base). A group's gate opens when its bank writes a row of
+the group, and the row's four low bits then pick the one row written, so
+every flop holds its value through an enable mux of its own. With the
+eight gates of the prefetch queue and ten on registers, counters and the
+rate word, the partition has 82 clock gates (50 in the base).
+
+The write enable decode compares the five upper row bits of each bank's
+write with each group (four in the base) and the four low bits with
+each row. The macro enables decode the two upper row bits into one of
+four macros a bank. On the read side each bank selects the three bits
+of one of its 512 rows (a 512:1 select, 256:1 in the base) and the read
+data of one of its four macros.
+
+13.4 Read select and timing
+---------------------------
+
+The landing row is the fetched row, registered as the macros are read.
+In the next cycle it selects the read data of one of the four macros of
+its bank, which arrives 218 ps after the clock, and the sideband bits of
+one of the bank's 512 rows. Both selects end at the entry flops of the
+prefetch queue, and the deeper buffer adds one 2:1 level to each. No
+pipeline stage was added. Timed on the two synthesized netlists at SS
+with ideal clocks and pin loads alone, the sideband select, the later of
+the two, arrives at the queue 681 ps after the clock, against 623 ps in
+the base, which leaves 332 ps.
+
+Synthesis keeps 40 ps of setup margin beyond the constraints and times
+with ideal clocks. Its worst path in the derivative was -133 ps, from
+``u_ebuf.fetch_ptr[1]`` to ``fetch_ptr[8]``, the wider fetch pointer's
+compare and add, against -67 ps in the base (in the phase generator's
+multiplier). The fetch pointer is a one-cycle loop, like the other
+pointer updates (section 1.3), so no stage can be put into it. The
+largest step of the path is one inverter of ``fetch_ptr[1]``, 174 ps at
+a slew of 344 ps, because it drives the read address of the four macros
+of a bank where the base's drives two. Layout buffers such a net, and
+the first placed and routed deep partition met setup at SS with no
+change to the RTL.
+
+13.5 Size
+---------
+
+The plan estimated the derivative as the base's cells plus 1,536
+sideband flops and about 1,500 cells of write enables, clock gates and
+the deeper read select, about 3,000 cells more. The first synthesis gave
+20,436 cells, 5,552 registers and 82 clock gates (14,488, 4,001 and 50
+in the base) and 5,224 um2 with the macros (3,317 um2). At the
+floorplan the partition has 20,428 cells and 3,427.7 um2 of standard
+cells, each flop counted as its scan flop (2,507.8 um2 in the base). With
+the eight macros (2,247 um2) the design area is 5,675 um2.
+
+The growth of 5,948 cells is shared out below, counted on the two
+synthesized netlists by master and by the cells that serve one sideband
+flop or lie between the sideband flops and the prefetch queue. The
+enable muxes, the read select and the clock gates, for which the
+estimate allowed about 1,500 cells, came to 4,096.
+
+========================================== ============
+Part                                       Cells added
+========================================== ============
+Sideband flops                             1,536
+Enable muxes of the sideband flops         3,360
+Sideband read select                       704
+Clock gates                                32
+Macros                                     4
+Wider pointers (15 registers) and the rest 312
+In all                                     5,948
+========================================== ============
+
+A sideband flop has only an inverted output, and its group's gate opens
+for a write to any of the group's 16 rows. Each flop therefore holds its
+value through its own mux, an AO21 that takes the new bit when its row
+is written and its own output, through an inverter, when it is not, or
+an OAI21 that reads the inverted output directly. The 3,072 flops carry
+5,952 such cells (2,880 AO21, 2,880 inverters and 192 OAI21), against
+2,592 for the base's 1,536, so each added flop brings about two cells of
+enable with it where the estimate allowed a share of a row decode. Each
+added flop is also one more input of its bank's read select, which
+synthesis builds from OA332 and AND trees, about 0.46 cells an input.
+Each added flop therefore costs about 3.7 cells.
+
+The outline is derived from the design as synthesized. No cell is added
+to pad it or removed to fit it.
+
+13.6 Partition floorplan
+------------------------
+
+The partition follows the base's rule of section 7.1. The core is 2.5
+times as wide as tall at 54% utilization, its height a whole number of
+2.16 um steps, and the margin is 2.16 um. The outline is derived below
+beside the base's.
+
+========================================== ================== ==================
+Item                                       Base               Derivative
+========================================== ================== ==================
+Standard cells, scan flops counted         2,507.8 um2        3,427.7 um2
+Macros (8.36 x 33.6 um each)               4, 1,123.6 um2     8, 2,247.2 um2
+Design area                                3,631.4 um2        5,674.9 um2
+Core at 54%                                6,725 um2          10,509 um2
+Core                                       129.708 x 51.84 um 162.162 x 64.8 um
+Die                                        134.028 x 56.16 um 166.482 x 69.12 um
+Die area                                   7,527 um2          11,507 um2
+Die-area goal                              7,600 um2          11,000 um2
+========================================== ================== ==================
+
+The derivative's goal of 11,000 um2 was derived from the estimate of
+section 13.5, which expected about 10,400 um2. At the specified 54% the
+design as synthesized needs 11,507 um2, so the partition's die-area
+goal is open (section 13.11). The goal was added when the design
+review found the derivative's limits without an outline (DV-04).
+Meeting it would need 56.6% utilization (a core of 159.96 x 62.64 um),
+and neither that packing nor a cut of the design is taken.
+
+The eight macros stand in one row against the north edge at mid-width,
+as four back-to-back pairs (R0 and MY). Facing pin edges have an
+18.02 um pin channel between them, three channels in all, and every
+other gap between macros is zero. The row is 8 x 8.36 + 3 x 18.02 =
+120.94 um wide, which leaves 20.6 um of tapped rows on each side to the
+core edge and 31.2 um of full rows below the macros. The keep-out round
+each macro is 1.08 um, and the rows are tapped as in the base. The
+units stand as in section 7.1, the input stage and locator on the west,
+the prefetch queue, predictor and assembler on the east, and the phase
+generator and registers along the south edge.
+
+An M5 keep-out 0.1 um wide covers each macro's pin edge. With four
+pairs every phase of the M5 tracks meets some pin edge, and the first
+route dropped vias onto the pins of two pairs, whose M4 enclosure
+reaches the macro's own supply rails. That route left 809 violations
+at those two pairs' pin edges, and none remained with the keep-out. The
+base's two pairs route clean without it, and its layout stays as
+released.
+
+The pins follow the base's edges and order. The west edge holds 159
+pins on 69.1 um (0.43 um apart), the east 137 (0.50 um), and the south
+86 on 166.5 um (1.9 um). Spare groups follow section 7.3, so every
+register lies within 20 um of a group, with a covered disc of 15 um and
+a band of 4 um kept before each macro's pins.
+
+13.7 Power
+----------
+
+Sign-off charges each macro the limits' 2 mW of access on top of the
+kit model's clock-pin energy. The base partition reads 34.4 mW at
+sign-off (run record of the partition power grid), of which 5.55 mW is
+standard cells (run record of the spare cells), so each of its four
+macros is charged about 7.2 mW, about 5.2 mW of it for the clock pins
+at 937.5 MHz. The derivative's budget is derived below (the design
+review, DV-02).
+
+=================================== ===================================== ==========
+Item                                Derivation                            Power
+=================================== ===================================== ==========
+Macro                               5.2 mW clock pins and 2 mW access     7.2 mW
+Macros of a partition               8 x 7.2 mW                            57.5 mW
+Deep partition                      macros and about 6.5 mW of cells      about 64 mW
+                                    (5.55 mW in the base)
+Deep top                            4 x 64 mW, 8 deskew macros            about 320 mW
+                                    (57.5 mW) and the top's cells
+                                    (8.5 mW)
+=================================== ===================================== ==========
+
+The partition's grid is the base's (M5 straps 1.35 um apart in the core
+and over the macros, M6 straps 5.4 um apart), unless the drop at the
+first floorplan exceeds the partition's 0.4%. The top's M7 to M9 mesh
+over each partition is sized to hold 1.6% with 64 mW a partition, which
+the top's drop analysis in the flow charges to each. A deep partition
+draws about 1.9 times the base's current, so the mesh over it needs
+about half the base's resistance. The first-floorplan drop figures are
+in the derivative's run record.
+
+13.8 Clock budget
+-----------------
+
+The clock targets are the base's. Insertion delay is at most 600 ps
+and skew at most 100 ps, flat over every register and macro clock pin
+of both levels, with the split of section 8.3. The release 1.3 run
+measured 375.9 ps of insertion delay and 69.1 ps of skew across the
+ECO revision's top and partitions, whose tree is the base's (run record
+of the metal-only change), which leaves 224 ps of insertion delay and
+31 ps of skew in hand. The deep partition is 1.24 times as wide and
+1.23 times as tall as the base's, and its tree carries 1,551 more
+registers, 32 more clock gates and four more macro clock pins. Its
+macro clock pins join the register tree by the rule of section 8.3.
+
+13.9 Top floorplan
+------------------
+
+The top follows the base's rule of section 7.2. The partitions are
+stacked on the west, unrotated, 16.4 um from the die edge, with 10.8 um
+channels between them and below the lowest. East of them an 18 um pin
+channel leads to the deskew pairs, each centred on its partition as in
+the base, and 16 um of read logic and output registers lie east of the
+pairs. The width is rounded up to whole 2.16 um steps. The outline is
+derived below.
+
+========================================== ================== ==================
+Item                                       Base               Derivative
+========================================== ================== ==================
+West margin                                16.416 um          16.416 um
+Partition width                            134.028 um         166.482 um
+Pin channel, deskew pair, east, margin     18 + 16.72 + 16    18 + 16.72 + 16
+                                           + 2.16 um          + 2.16 um
+Width                                      205.2 um           237.6 um
+Height, 4 x (10.8 + partition) + 4.32      272.16 um          324.0 um
+Aspect (height to width)                   1.33               1.36
+Die area                                   55,847 um2         76,982 um2
+Die-area goal                              56,400 um2         75,000 um2
+========================================== ================== ==================
+
+The top's goal of 75,000 um2 was derived as four partitions at their
+goal of 11,000 um2 with the base's margins and channels. With the deep
+partition at 11,507 um2 the top needs 76,982 um2, so its die-area goal
+is open for the partition's reason alone (section 13.11).
+
+The pins keep the base's order by edge. Each pin stands at its share of
+its edge in the base's pin order, moved to the nearest track of its
+layer. The west edge holds 636 pins on 324.0 um (0.51 um apart on
+average), the east 533 (0.61 um), and the south 113 on 237.6 um
+(2.1 um).
+
+13.10 Names and views
+---------------------
+
+The derivative keeps the module and cell names ``fxr_top`` and
+``fxr_recon``, because the locked testbench instantiates ``fxr_top`` and
+sign-off binds the partition by its module name (the design review,
+DV-03). Its views are told apart from the base's by their file names and
+release. A chip library holds either the base or the derivative, never
+both. No view is renamed after sign-off, so every view handed off is
+the one that sign-off read.
+
+13.11 Open items
+----------------
+
+The derivative's open items are listed below.
+
+=================================== ============== ============== ==============================
+Item                                Goal           Figure         Cause
+=================================== ============== ============== ==============================
+Partition die area                  11,000 um2     11,507 um2     goal derived from the estimate,
+                                                                  design at 54% as synthesized
+Top die area                        75,000 um2     76,982 um2     the partition's die area
+=================================== ============== ============== ==============================
