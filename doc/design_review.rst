@@ -13,14 +13,20 @@ The plan was reviewed before design work began, by reading it against
 the block's requirements and working concrete cases through it step by
 step. The cases covered area and pin counts against the floorplan,
 timing budgets across the boundaries and corners, the clock and power
-plans, and the design's own hazards. Findings DR-01 to DR-11 come from the first review, and
-R2-1 to R2-4 from a second review of the revised plan. R3-1 to R3-4 come
-from a review of the changed clock plan of release 1.1 (section 4),
-and R4-1 to R4-11 from a review of the spare cells of release 1.2
-(section 5). Each fix below is
-in the plan or in the interface specification. Nothing was run at that
-point. The cover column gives each test or run and its result on the
-commits of the first sign-off and the runs after it.
+plans, and the design's own hazards. Findings DR-01 to DR-11 come from
+the first review, and R2-1 to R2-4 from a second review of the revised
+plan. Each of their fixes is in the plan or in the interface
+specification. Nothing was run at that point. The cover column of
+section 2 gives each test or run and its result on the commits of the
+first sign-off and the runs after it.
+
+Later reviews follow the same method. R3-1 to R3-4 come from a review
+of the changed clock plan of release 1.1 (section 4), R4-1 to R4-11
+from a review of the spare cells of release 1.2 (section 5), R5-1 to
+R5-11 from a review of the metal-only change (section 6), and R6-1 to
+R6-10 from a review of the deep-buffer derivative (section 7), which
+also carries DV-01 to DV-04 from the review of the derivative's
+architecture.
 
 2 Findings
 ==========
@@ -563,3 +569,346 @@ findings are listed below with their fix and cover.
      - The plan's table of section 11 lists the signals that the patch
        reads.
      - plan, section 11
+
+7 Review of the deep-buffer derivative
+======================================
+
+Section 13 of the plan (the deep-buffer derivative), with the parts of
+its sections 3 and 6 and of the interface specification, section 4.3,
+that changed for it, was reviewed by reading, in one pass over ordinary
+operation, limits and budgets. It was read against the requirements,
+the RTL (the package, the elastic buffer and every user of EB_DEPTH),
+the reference model, the locked testbench, the derivative's two limits
+files, the Makefile and the floorplan, power grid and finish scripts of
+both levels as they apply to the derivative, and the base's sign-off
+figures and closure record. Every figure and derivation of section 13
+was recomputed by hand. Nothing was run for the review, and each cover
+below is marked run or not yet run as the committed run records show
+it. Where a finding was a textual error, the text of the plan was
+corrected in the same change. DV-01 to DV-04 come from the review of the
+derivative's architecture and are listed with the fix that the plan
+adopted.
+
+The findings are listed below with their severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 80
+
+   * - Id
+     - Severity
+     - Finding
+   * - DV-01
+     - serious
+     - A latency target of half the buffer fails two runs of the locked
+       testbench
+   * - DV-02
+     - serious
+     - The grids were sized for 2 mW a macro, while sign-off charges
+       about 7.2 mW
+   * - DV-03
+     - moderate
+     - Cell names of the derivative's own cannot run the locked testbench
+   * - DV-04
+     - moderate
+     - The derivative's limits had no outline and accepted any area
+   * - R6-1
+     - serious
+     - The top's grid over the deep partitions is the base's, so
+       sign-off's drop comes to about 2.4 to 2.8% against 1.6%
+   * - R6-2
+     - serious
+     - No make target signs off, checks or hands off the derivative's
+       levels, so the targets that the own checks measure are never
+       measured on it
+   * - R6-3
+     - moderate
+     - The two open die-area goals have no pending row, and no attempt to
+       meet them is recorded
+   * - R6-4
+     - moderate
+     - Run figures of section 13 name no run record, and one sentence
+       cited a record that does not exist
+   * - R6-5
+     - moderate
+     - The block's standard-cell power goal is said to be held for the
+       derivative, which its own estimate misses by about 6 mW
+   * - R6-6
+     - minor
+     - The base's power figures came from early runs and did not multiply
+       out
+   * - R6-7
+     - minor
+     - The deep partition adds eight macro clock pins, not four
+   * - R6-8
+     - minor
+     - The pause drain at n = 1023 and k = 1 is 0.083 blocks a cycle, not
+       0.084
+   * - R6-9
+     - minor
+     - The core quoted for the 11,000 um2 goal gives 11,000.2 um2 and lies
+       off the site grid
+   * - R6-10
+     - minor
+     - Synthesized cell counts include the macros in section 13 and leave
+       them out in section 6, without saying so
+
+7.1 DV-01 Latency target at 1,024 blocks
+----------------------------------------
+
+:Case: With the target at half the buffer, 512 positions at 1,024, the
+   target fill with no available slot at a spacing of 2 (R = 41) is
+   12.5 blocks, at least the centring minimum of 10. The partition
+   centres and the group aligns, where the locked fill run expects
+   CENTRE_FAIL and no alignment. At k = 1 and n = 1 the target fill is
+   48.8 blocks, 40.8 above the low limit, which the buffer run's
+   260-cycle pause drains in about 257 cycles, so a latency high in its
+   band outlasts the pause without the breach that the run expects.
+:Fix: The latency target is 256 positions at both depths, and the high
+   limit is EB_DEPTH - 8, 1,016 blocks at 1,024 (the plan, sections 3
+   and 13.2, and the interface specification, section 4.3). The package
+   sets LATENCY_TARGET to 256 for the phase generator and the centring
+   logic, and the model takes its depth and high limit from the same
+   define. All the added depth is burst headroom, 760 blocks above the
+   target fill at k = 20 against 248 in the base.
+:Cover: Every run of the locked testbench at the derivative's depth.
+   A bench check of ``fxr_recon_deep`` has been run, since the plan,
+   section 13.2, quotes two lines of its buffer run. No run record or
+   row of the run table holds that check's verdicts, so no pass of the
+   twelve runs is claimed here (R6-4). The burst case that the
+   derivative absorbs and the base breaches is not yet run, and tests/
+   holds no such case yet.
+
+7.2 DV-02 Power as sign-off charges it
+--------------------------------------
+
+:Case: Sign-off adds the limits' 2 mW of access to the macro model's
+   clock-pin energy, about 5.2 mW at 937.5 MHz. The base partition
+   reads 34.3 mW at sign-off with 5.55 mW of standard cells, 7.2 mW a
+   macro. A deep partition then draws about 64 mW and the deep top about
+   320 mW. The base top held 1.49% of its 1.6% at 34.46 mW a partition,
+   so the same mesh under about 1.9 times the current exceeds its share.
+:Fix: The plan, section 13.7, budgets 7.2 mW a macro, about 64 mW a
+   partition and about 320 mW for the deep top. The partition keeps the
+   base's grid unless its first-floorplan drop exceeds 0.4%. The top's
+   mesh over each partition is to have about half the base's
+   resistance, and the finish stage's drop analysis charges each deep
+   partition 64 mW. The mesh change is not in the flow yet (R6-1).
+:Cover: Sign-off's power and ir groups on each derivative level at its
+   first floorplan (both configurations take ``-D stage=floorplan``)
+   and at sign-off are not yet run. No run record or row of the run
+   table holds either.
+
+7.3 DV-03 Cell names of the derivative
+--------------------------------------
+
+:Case: The locked testbench instantiates ``fxr_top``, and sign-off binds
+   the partition by its module name, so a derivative with names of its
+   own could not run the locked bench. Names changed after sign-off
+   would hand off views that no sign-off read.
+:Fix: The derivative keeps ``fxr_top`` and ``fxr_recon`` (the plan,
+   section 13.10). Its design descriptions name those tops, and the deep
+   top's configuration names the deep partition's own views and
+   sign-off report. Its views are told apart by file name and release,
+   and a chip library holds either the base or the derivative.
+:Cover: The derivative's hand-off views, built from its signed-off
+   databases, and the integration notes are not yet run or written.
+   ``make handoff`` builds the base and ECO revisions alone, and the
+   integration notes do not mention the derivative (R6-2).
+
+7.4 DV-04 Outline of the derivative
+-----------------------------------
+
+:Case: The derivative's limits carried no die-area goal, and the limits
+   cannot change later, so sign-off would accept any outline.
+:Fix: The limits hold goals of at most 11,000 um2 for the partition,
+   from the estimate of about 10,400 um2 at 54%, and at most 75,000 um2
+   for the top, four partitions at that ceiling with the base's margins
+   and channels.
+:Cover: Sign-off's die-area goal at both derivative levels and the own
+   outline check at 54% are not yet run. The floorplan scripts give
+   11,507 and 76,982 um2 (the plan, sections 13.6 and 13.9), which
+   exceed both goals, so this cover shows the goals open (R6-3). The own
+   outline check reads the base levels alone (R6-2).
+
+7.5 R6-1 Top grid over the deep partitions
+------------------------------------------
+
+:Case: Sign-off charges a partition's whole current at its pins on the
+   centre column (run record of the top power grid, section 4). The
+   base partition's 49.2 mA gave 10.4 mV there, 1.49% of the typical
+   corner's 0.70 V, while the top's own cells read at most 3.3 mV. The
+   top's power grid script has no setting for the derivative, so the
+   deep top gets the base's M7 at 2.7 um and M8 at 5 um over its
+   partitions. A deep partition draws about 64 mW, 91 mA, 1.86 times
+   the base's current. Scaled whole, the 10.4 mV becomes 19.3 mV
+   (2.8%). Scaling only the 7.1 mV above the top's own cells gives
+   16.5 mV (2.4%). Either is over the 1.6% share, yet the plan, section
+   13.7, says that the mesh is sized for 64 mW a partition. The
+   placement stage's drop analysis of the top also charges each
+   partition 8 mW, the base's four macros at 2 mW, where the deep
+   partition's eight macros alone take 57.5 mW at sign-off.
+:Fix: The top's grid gets a setting for the derivative that about
+   halves the resistance from the feed points to a deep partition's
+   centre column, and the plan states which layers carry it. M7 already
+   stands 2.7 um apart over the partitions and carries most of the top's
+   M7 signal wire there (19,200 of 25,200 um in the base), so the change
+   most likely falls to M8 over the partitions and its vias to M7, or to
+   wider M7 straps, with the top's routing checked on it. The placement
+   stage charges each partition PARTITION_POWER, as the finish stage
+   does. This needs a flow change, which was not made here.
+:Cover: ``signoff run signoff/fxr_top_deep.toml -D stage=floorplan
+   --only power,ir`` on the first floorplan, passing at 1.6% before
+   placement, and then the full sign-off of ``fxr_top_deep``. Not yet
+   run.
+
+7.6 R6-2 Sign-off, checks and hand-off of the derivative
+--------------------------------------------------------
+
+:Case: ``make signoff`` builds ``layout`` and ``eco`` and runs
+   ``fxr_recon``, ``fxr_top`` and their ECO configurations. Neither
+   ``layout-deep`` nor the two derivative configurations are in it or in
+   ``make release``. The own checks read ``build/fxr_recon``
+   and ``build/fxr_top``, and the targets script names those two levels
+   and their spare-group counts (17 and 56). The derivative's flat
+   insertion delay and skew, SLVT share, 54% utilization, channels,
+   spare distance, scan shift and four-state reset are therefore never
+   measured, though section 13 holds it to every target of the base.
+   ``make handoff`` builds the base and ECO revisions alone. CI runs the
+   bench, the early run and the floorplan check on the base levels
+   alone, while the requirements ask for the early run on every level.
+   Section 13 does not say how the derivative is signed off.
+:Fix: ``make signoff`` builds ``layout-deep`` and runs
+   ``fxr_recon_deep`` and then ``fxr_top_deep``, whose levels check
+   reads the deep partition's report. The own checks run on the
+   derivative's build folders, with the targets script given the
+   derivative's level names and spare-group counts. ``make handoff``
+   builds the derivative's views under a release of its own. CI adds
+   the derivative's bench, early runs and floorplan check. Section 13
+   then names these runs. This needs Makefile and script changes, which
+   were not made here.
+:Cover: One ``make signoff`` from a clean checkout that gives a verdict
+   for all six configurations and runs the own checks on the
+   derivative's build. Not yet run.
+
+7.7 R6-3 Open die-area goals
+----------------------------
+
+:Case: Section 13.11 lists the partition's 11,507 um2 against 11,000
+   and the top's 76,982 um2 against 75,000 as open, but the pending
+   file has no row for ``fxr_recon_deep`` or ``fxr_top_deep``, so both
+   sign-offs would end in SIGNOFF FAIL, not OPEN. Section 13.6 also
+   declines every attempt to meet the partition's goal, where the
+   requirements keep a target open only after three well-founded
+   attempts. No outline within the own check's 54% +/- 1% meets the
+   goal, since 55% still gives a die of about 11,306 um2. A die within
+   11,000 um2 at 54% (a core of 159.948 x 62.64 um) holds 3,163 um2 of
+   standard cells beside the eight macros, 265 um2 (7.7%) below the
+   3,427.7 um2 that synthesis gave.
+:Fix: The pending file gets a row for each goal with its figure and
+   cause. Attempts at the 265 um2 are made and recorded before the goals
+   stay open. The sideband's 5,952 enable cells (about 400 um2 at the x1
+   sizes) and its 512:1 read selects are the largest added part. The
+   top's goal follows the partition's. This needs pending rows and a run
+   record, which were not made here.
+:Cover: Sign-off of both derivative levels ending in SIGNOFF OPEN on the
+   two die-area goals alone, and the record of the attempts. Not yet
+   run.
+
+7.8 R6-4 Run figures without a record
+-------------------------------------
+
+:Case: The runs folder holds no record of the derivative, and the run
+   table has no row for ``fxr_recon_deep`` or ``fxr_top_deep``. Section
+   13 quotes the bench check's buffer run (13.2), the synthesized
+   timing of 681 ps and -133 ps and a routed partition that met setup
+   at SS (13.4), a first route with 809 violations (13.6) and a
+   byte-for-byte rebuild of the base levels (13.1), none of which can
+   be checked from the repository. Section 13.7 said that the
+   first-floorplan drop figures are in the derivative's run record,
+   which does not exist.
+:Fix: The text of section 13.7 was corrected to say that no run record
+   of the derivative holds a first-floorplan drop yet. A run record of
+   the derivative (synthesis, floorplan, the first route with and
+   without the M5 keep-out, the bench check with its twelve verdicts and
+   the comparison of the rebuilt base) and its rows in the run table are
+   still to be written, and section 13 then names it.
+:Cover: That run record and its rows in the run table. Not yet written.
+
+7.9 R6-5 Block standard-cell power
+----------------------------------
+
+:Case: Both derivative configurations record the standard-cell power
+   "for the block's goal of at most 28.5 mW", which, they say, make
+   checks holds. The own checks read the base levels alone (R6-2). The
+   plan's own budget, about 6.5 mW of cells a partition and the top's
+   8.48 mW, gives about 34.5 mW for the block, 6 mW over the goal, which
+   the base already misses at 30.68 mW (listed as pending). Section
+   13.11 did not list it.
+:Fix: Section 13.11 now lists the goal as open, with the figure marked
+   as an estimate. The pending row and the targets check on the
+   derivative follow R6-2, and the two configurations' comment is true
+   only once that check runs. The plan's text was corrected here, and the
+   rest needs script and pending changes.
+:Cover: The targets check of ``make checks`` on the derivative's
+   sign-off power. Not yet run.
+
+7.10 R6-6 Base power figures
+----------------------------
+
+:Case: Section 13.7 took 34.4 mW from the run record of the partition
+   power grid and 5.55 mW from release 1.2, which give 7.21 mW a
+   macro, and then wrote 8 x 7.2 mW = 57.5 mW (57.6 mW). The release 1.3
+   sign-off records 34.29 mW for the partition and 203.19 mW for the
+   top, where the plan's first table gave 34.4 and 204.2 mW.
+:Fix: The text was corrected to 34.3 and 203.2 mW from the release 1.3
+   sign-off, 7.19 mW a macro and 57.5 mW for eight.
+:Cover: The power figures recorded by the release 1.3 sign-off (run).
+   The derivative's own figures come from its sign-off, not yet run.
+
+7.11 R6-7 Macro clock pins
+--------------------------
+
+:Case: Each ``fakeregfile_128x64`` has a write and a read clock pin,
+   both tied to ``clk`` in ``fxr_sram_2p``, and section 8.3 counts two
+   clock pins a macro. Four more macros bring eight more clock pins into
+   the partition's tree, 16 in all, where section 13.8 said four.
+:Fix: The text was corrected.
+:Cover: Flat timing over every register and macro clock pin of the
+   derivative. Not yet run (R6-2).
+
+7.12 R6-8 Pause drain at the reset spacing
+------------------------------------------
+
+:Case: At n = 1023 and k = 1, R = 20461 / 1024 = 19.981, so the drain
+   is (5/3 - 1/256) / R = 0.0832 blocks a cycle, not 0.084. The 58
+   cycles beside it follow from 0.0832 (4.81 / 0.0832 = 57.8).
+:Fix: The text was corrected.
+:Cover: Arithmetic alone. The locked testbench and the long partition
+   bench pause at the test spacing only, so no run measures this row.
+
+7.13 R6-9 Core for the partition's goal
+---------------------------------------
+
+:Case: A core of 159.96 x 62.64 um with 2.16 um margins gives a die of
+   164.28 x 66.96 um, 11,000.2 um2, over the goal, and 159.96 um is
+   2,962.2 sites of 0.054 um where the floorplan script snaps the width
+   to whole sites. The widest core on the site grid within the goal is
+   2,962 sites, 159.948 um, for a die of 10,999.4 um2 at 56.6%.
+:Fix: The text was corrected.
+:Cover: Arithmetic against the partition's floorplan script, which
+   snaps the core width to whole sites.
+
+7.14 R6-10 Synthesized counts with and without macros
+-----------------------------------------------------
+
+:Case: Section 6 gives the base partition 14,484 synthesized cells,
+   sign-off's count without the four macros. Section 13 gave 14,488 and
+   20,436, which count four and eight macros, and then 20,428 cells at
+   the floorplan, the same netlist without its macros, which reads as
+   eight cells lost.
+:Fix: The text was corrected. Section 13's table and section 13.5 say
+   that the synthesized counts include the macros and that 20,428 are
+   standard cells.
+:Cover: The synthesized cell count of the derivative's sign-off
+   figures, when its sign-off runs. Not yet run.

@@ -1081,8 +1081,7 @@ not applied to the derivative.
 The derivative's main figures are listed below beside the base's. The
 cell counts come from the synthesis of each level at this revision, the
 die sizes from the floorplan scripts, and the base's power, as sign-off
-charges it, from the run records of the partition and top power
-grids.
+charges it, from the sign-off figures recorded by the release 1.3 run.
 
 =================================== ====================== ======================
 Figure                              Base                   Derivative
@@ -1092,14 +1091,14 @@ Macros in a partition               4                      8
 Macros in the block                 24                     40
 Sideband flops in a partition       1,536                  3,072
 Clock gates in a partition          50                     82
-Synthesized cells, partition        14,488                 20,436
+Synthesized cells, partition        14,488 with 4 macros   20,436 with 8 macros
 Synthesized registers, partition    4,001                  5,552
 Partition die                       134.0 x 56.2 um,       166.5 x 69.1 um,
                                     7,527 um2              11,507 um2
 Top die                             205.2 x 272.2 um,      237.6 x 324.0 um,
                                     55,847 um2             76,982 um2
-Partition power at sign-off         34.4 mW, measured      about 64 mW, budget
-Top power at sign-off               204.2 mW, measured     about 320 mW, budget
+Partition power at sign-off         34.3 mW, measured      about 64 mW, budget
+Top power at sign-off               203.2 mW, measured     about 320 mW, budget
 =================================== ====================== ======================
 
 13.1 Configuration
@@ -1161,7 +1160,7 @@ n      k     Target   Burst     Pause     Burst at 512   Burst at       Pause, b
 1      1     24.4     1.841     0.158     480 (261)      992 (539)      16.4 (103)
 1023   20    256.0    0.329     1.663     248 (753)      760 (2,307)    248 (149)
 1023   10    128.0    1.165     0.831     376 (323)      888 (762)      120 (144)
-1023   1     12.8     1.916     0.084     491 (256)      1,003 (523)    4.8 (58)
+1023   1     12.8     1.916     0.083     491 (256)      1,003 (523)    4.8 (58)
 ====== ===== ======== ========= ========= ============== ============== ============
 
 Rise and drain are in blocks a cycle. At 1,024 a burst is absorbed 3.1
@@ -1249,7 +1248,9 @@ sideband flops and about 1,500 cells of write enables, clock gates and
 the deeper read select, about 3,000 cells more. The first synthesis gave
 20,436 cells, 5,552 registers and 82 clock gates (14,488, 4,001 and 50
 in the base) and 5,224 um2 with the macros (3,317 um2). At the
-floorplan the partition has 20,428 cells and 3,427.7 um2 of standard
+floorplan the partition has 20,428 standard cells (the synthesized
+count less its eight macros, which the synthesized counts above include
+and the counts of section 6 leave out) and 3,427.7 um2 of standard
 cells, each flop counted as its scan flop (2,507.8 um2 in the base). With
 the eight macros (2,247 um2) the design area is 5,675 um2.
 
@@ -1312,8 +1313,9 @@ section 13.5, which expected about 10,400 um2. At the specified 54% the
 design as synthesized needs 11,507 um2, so the partition's die-area
 goal is open (section 13.11). The goal was added when the design
 review found the derivative's limits without an outline (DV-04).
-Meeting it would need 56.6% utilization (a core of 159.96 x 62.64 um),
-and neither that packing nor a cut of the design is taken.
+Meeting it would need 56.6% utilization (a core of 2,962 sites by 29
+steps, 159.948 x 62.64 um, for a die of 10,999 um2), and neither that
+packing nor a cut of the design is taken.
 
 The eight macros stand in one row against the north edge at mid-width,
 as four back-to-back pairs (R0 and MY). Facing pin edges have an
@@ -1344,18 +1346,17 @@ a band of 4 um kept before each macro's pins.
 ----------
 
 Sign-off charges each macro the limits' 2 mW of access on top of the
-kit model's clock-pin energy. The base partition reads 34.4 mW at
-sign-off (run record of the partition power grid), of which 5.55 mW is
-standard cells (run record of the spare cells), so each of its four
-macros is charged about 7.2 mW, about 5.2 mW of it for the clock pins
-at 937.5 MHz. The derivative's budget is derived below (the design
-review, DV-02).
+kit model's clock-pin energy. The base partition reads 34.3 mW in the
+sign-off figures recorded by the release 1.3 run, of which 5.55 mW is
+standard cells, so each of its four macros is charged 7.19 mW, about
+5.2 mW of it for the clock pins at 937.5 MHz. The derivative's budget
+is derived below (the design review, DV-02).
 
 =================================== ===================================== ==========
 Item                                Derivation                            Power
 =================================== ===================================== ==========
 Macro                               5.2 mW clock pins and 2 mW access     7.2 mW
-Macros of a partition               8 x 7.2 mW                            57.5 mW
+Macros of a partition               8 x 7.19 mW                           57.5 mW
 Deep partition                      macros and about 6.5 mW of cells      about 64 mW
                                     (5.55 mW in the base)
 Deep top                            4 x 64 mW, 8 deskew macros            about 320 mW
@@ -1369,8 +1370,8 @@ first floorplan exceeds the partition's 0.4%. The top's M7 to M9 mesh
 over each partition is sized to hold 1.6% with 64 mW a partition, which
 the top's drop analysis in the flow charges to each. A deep partition
 draws about 1.9 times the base's current, so the mesh over it needs
-about half the base's resistance. The first-floorplan drop figures are
-in the derivative's run record.
+about half the base's resistance. No run record of the derivative holds
+a first-floorplan drop yet.
 
 13.8 Clock budget
 -----------------
@@ -1383,8 +1384,9 @@ ECO revision's top and partitions, whose tree is the base's (run record
 of the metal-only change), which leaves 224 ps of insertion delay and
 31 ps of skew in hand. The deep partition is 1.24 times as wide and
 1.23 times as tall as the base's, and its tree carries 1,551 more
-registers, 32 more clock gates and four more macro clock pins. Its
-macro clock pins join the register tree by the rule of section 8.3.
+registers, 32 more clock gates and eight more macro clock pins (four
+more macros, each with a write and a read clock pin). Its macro clock
+pins join the register tree by the rule of section 8.3.
 
 13.9 Top floorplan
 ------------------
@@ -1444,4 +1446,7 @@ Item                                Goal           Figure         Cause
 Partition die area                  11,000 um2     11,507 um2     goal derived from the estimate,
                                                                   design at 54% as synthesized
 Top die area                        75,000 um2     76,982 um2     the partition's die area
+Block standard-cell power           28.5 mW        about 34.5 mW, the base's miss (30.68 mW) and
+                                                   estimate       about 1 mW more in each
+                                                                  partition (section 13.7)
 =================================== ============== ============== ==============================
