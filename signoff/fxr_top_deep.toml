@@ -5,14 +5,16 @@
 include = "signoff/fxr_top_deep.limits.toml"
 design  = "designs/fxr_top_deep.json"
 
-# -D stage=floorplan checks power and drop at the first floorplan
+# -D stage=floorplan checks power and drop at the first floorplan, and
+# -D layouts=FOLDER a trial's build in a folder of its own
 [vars]
-stage = "final"
+stage   = "final"
+layouts = "build"
 
 [files]
-synth = "build/fxr_top_deep/synth.v"
-def   = "build/fxr_top_deep/$stage.def"
-gds   = "build/fxr_top_deep/final.gds"
+synth = "$layouts/fxr_top_deep/synth.v"
+def   = "$layouts/fxr_top_deep/$stage.def"
+gds   = "$layouts/fxr_top_deep/final.gds"
 
 # ----------------------------------------------------------------------
 # Power feed points

@@ -73,7 +73,7 @@ write_verilog $results/place.v
 
 # The platform gives M8 and M9 no resistance; these are the extraction
 # rules' values. Each SRAM draws 2 mW at full access, and each partition
-# at least its four SRAMs' 8 mW; other cells take their computed power.
+# the power of its own sign-off run; other cells take their computed power.
 # Bumps sit on a 25 um checkerboard, VDD and VSS alternating, so each
 # rail is fed every 50 um, by 16 um pads on the M9 straps.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
@@ -82,7 +82,7 @@ foreach sram [instances_of fakeregfile_128x64] {
     set_pdnsim_inst_power -inst [$sram getName] -power 0.002
 }
 foreach partition [instances_of fxr_recon] {
-    set_pdnsim_inst_power -inst [$partition getName] -power 0.008
+    set_pdnsim_inst_power -inst [$partition getName] -power $::env(PARTITION_POWER)
 }
 
 set die [[ord::get_db_block] getDieArea]
@@ -90,8 +90,8 @@ set die_width  [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 foreach {supply parity volts} {VDD 0 0.63 VSS 1 0} {
     set bumps [open $results/bumps.$supply.csv w]
-    for {set column 0} {12.5 + 25 * $column < $die_width} {incr column} {
-        for {set row 0} {12.5 + 25 * $row < $die_height} {incr row} {
+    for {set column 0} {12.5 + 25 * $column + 8 <= $die_width} {incr column} {
+        for {set row 0} {12.5 + 25 * $row + 8 <= $die_height} {incr row} {
             if {($column + $row) % 2 == $parity} {
                 puts $bumps "[expr {12.5 + 25 * $column}],[expr {12.5 + 25 * $row}],16,$volts"
             }
