@@ -276,3 +276,4 @@ include eco.mk
 include eco_flow.mk
 include handoff.mk
 include recovery.mk
+include burst.mk
