@@ -447,13 +447,14 @@ module fxr_burst_tb;
       fail($sformatf("probe: BREACH %0d after %0d with the group aligned", value, breaches));
     if (!result.held && value == breaches)
       fail("probe: the group fell without a buffer breach");
-    $display({"PROBE kind=%s slots=%0d cycles=%0d blocks=%0.1f start_fill=%0.0f fill_low=%0.1f ",
-              "fill_high=%0.1f end_fill=%0d fell_after=%0d result=%s depth=%0d low_limit=%0d high_limit=%0d ",
-              "target_fill=%0.3f ratio=%0.5f input_rate=%0.5f"},
-             pause ? "pause" : "burst", slots_of(p), cycles, result.blocks, result.start_fill,
-             result.fill_low, result.fill_high, result.end_fill, result.fell_after,
-             result.held ? "held" : "breached", BUFFER_DEPTH, FILL_LOW, FILL_HIGH,
-             target_fill(RUN_SPACING, slots_of(p)), ratio_of(p), input_rate(p));
+    $write("PROBE kind=%s slots=%0d cycles=%0d blocks=%0.1f start_fill=%0.0f ",
+           pause ? "pause" : "burst", slots_of(p), cycles, result.blocks, result.start_fill);
+    $write("fill_low=%0.1f fill_high=%0.1f end_fill=%0d fell_after=%0d result=%s ",
+           result.fill_low, result.fill_high, result.end_fill, result.fell_after,
+           result.held ? "held" : "breached");
+    $display("depth=%0d low_limit=%0d high_limit=%0d target_fill=%0.3f ratio=%0.5f input_rate=%0.5f",
+             BUFFER_DEPTH, FILL_LOW, FILL_HIGH, target_fill(RUN_SPACING, slots_of(p)), ratio_of(p),
+             input_rate(p));
   endtask
 
   // ====================================================================
