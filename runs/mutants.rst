@@ -66,3 +66,55 @@ expectations flipped one at a time, each refused) take about 30 minutes
 and are not part of CI. The latency saturation arm of the phase
 generator and the ERROR answer for a target that never acknowledges are
 not reached by any run.
+
+4 Deep-buffer derivative
+========================
+
+The same five checks were run on the derivative's two configurations,
+``signoff run signoff/fxr_recon_deep.toml --only
+lock,design,bench,coverage,mutants -j 8`` and the same for
+``signoff/fxr_top_deep.toml``, on the sources of d66c49e with the locked
+testbench. Both passed all five checks with the exclusions of the base
+and none of their own. The scores are listed below against the bars.
+
+================ ================ ================ ========== ===========
+Level            Mutants, all     Mutants, control Lines      Branches
+================ ================ ================ ========== ===========
+fxr_top_deep     27 of 30 (26)    17 of 20 (14)    99.63%     98.98%
+fxr_recon_deep   28 of 30 (26)    17 of 20 (14)    99.39%     98.94%
+================ ================ ================ ========== ===========
+
+The points not reached are those of the base, in the overhead locator
+(``fxr_oh_locator`` lines 271 to 279) and the phase generator's latency
+saturation, and at the top also one arm of the alignment's fill test and
+the ring's ERROR answer. The base top's coverage, run again on the same
+sources (``--only design,coverage``), left the same five branches. None
+of them depends on the depth, so no exclusion for 1,024 was needed.
+
+The top's six survivors are the base top's six of section 2 (an SRAM
+read enable stuck at 1, a multiplier operand bit, divider ratio bit 3,
+divider busy, the all-flags term and the realign term). They are drawn
+from the same expressions, and their reasons stand. The partition's
+survivors are listed below. Three are the base partition's. The other
+two fall on row groups of the sideband flops, and group 31 exists only
+at 1,024. Both configurations run the locked testbench alone, which is
+not changed, so each survivor is recorded here with its reason instead
+of a better test. No survivor was proved equivalent.
+
+=============================================== =========================================
+Survivor                                        Reason it is not seen
+=============================================== =========================================
+partition: clock of the sideband gate of row    the group's flops take the write half a
+group 31, side 1, inverted                      cycle early with the same data, and a
+                                                row is read only cycles after its
+                                                write, so only static timing would
+                                                see it
+partition: bank write enable stuck at 1 in the  the group also writes when no block is
+gate enable of row group 15, side 0             written, at the row of the write
+                                                pointer or the one after it, which
+                                                holds no block still to be read and is
+                                                written again before any read
+partition: recorded_age reset bit stuck at 1    as in the base
+partition: integral frozen while running        as in the base
+partition: MISPLACE counter gate always on      as in the base
+=============================================== =========================================
