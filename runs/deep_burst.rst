@@ -138,6 +138,13 @@ cycles between the derived and measured pause. The pauses are the same
 at both depths, as they must be with the target unchanged, and the
 burst headroom at 1,024 is 2.0 to 3.1 times that at 512.
 
+The search stops with a MISS when a zero length breaches, when the
+upper bound holds, when a probe prints no outcome or fails, and when
+the bench was built at another depth than the one named. The last was
+seen once: given the base build under the name 1,024, each of its six
+searches stopped with "built at depth 512, expected 1024", and the
+script exited with 1.
+
 5 Locked testbench at 1,024
 ===========================
 
