@@ -114,10 +114,47 @@ ps of setup, so no binding was changed for timing.
 
 The partition's worst setup and hold paths are not changed paths, and
 the partition's figures move by less than 1 ps against the base.
-Sign-off counts 39 rerouted nets where the stage rewired 38; which net
-it counts beyond the stage's list was not looked into. In the final DEF
-the changed nets' wiring holds 279 V1, 305 V2, 117 V3, 77 V4 and 24 V5
-vias, and its M1 shapes are the landings of the V1 vias alone.
+Sign-off counts 39 rerouted nets where the stage rewired 38 (section
+3.1). In the final DEF the changed nets' wiring holds 279 V1, 305 V2,
+117 V3, 77 V4 and 24 V5 vias, and its M1 shapes are the landings of the
+V1 vias alone.
+
+3.1 The net beyond the stage's list
+-----------------------------------
+
+The 39th net is ``_15222_``, which in the base joins the output of the
+AO32 gate ``_25651_`` to the D input of
+``u_mask_select.select_changed``. The ECO stage moves that D input to
+``eco_net_10`` and then retires ``_25651_``, whose output it
+disconnects. The net is left without a pin, so the stage deletes it
+with its wiring (15.7 um on M2 to M4) and takes it off its list of
+touched nets. That list is the route session's work list, and it is
+also what ``eco.rpt`` counts as rerouted. Sign-off's frozen check counts
+the removed wiring as a changed net.
+
+The two final DEF files of the release 1.3 build were compared net by
+net with ``scripts/def_wiring_diff.py``, against the stage's
+``eco.nets``. The 19 added and 19 rewired nets are the 38 of the list.
+Every line outside the NETS sections is equal in the two files. The
+comparison gave, besides the listed nets::
+
+   removed  _15222_: 2 pins, 15.67 um (M2 6.94 M3 0.41 M4 8.32), 9 vias -> absent  [not listed]
+   def_wiring_diff: 17848 and 17866 nets; 19 added, 1 removed, 19 rewired, 0 pins; 1 not in eco.nets, 0 listed but equal
+
+The base DEF, the ECO DEF and the stage's log show the move::
+
+   - _15222_ ( _25651_ Y ) ( u_mask_select.select_changed$_SDFF_PP0_ D ) + USE SIGNAL
+   - eco_net_10 ( spare_08_nor2x1_0 Y ) ( spare_01_oai21x1_0 A2 ) ( u_mask_select.select_changed$_SDFF_PP0_ D ) + USE SIGNAL
+   eco: _25651_ retired, inputs on spare_02_low
+
+The layout is right, since a net without pins must lose its wires. The
+fault is in the stage's record: ``eco.rpt`` and ``eco.nets`` leave out
+every net that the stage deletes, so the stage's count of rerouted nets
+(38 in this record and in the integration notes) misses the deleted
+one. A fix would list deleted nets in ``eco.rpt`` apart from
+``eco.nets``, which ``scripts/def_splice.py`` reads as the nets to
+splice. It was not made here, and the ECO stage's scripts and the ECO
+revision's DEF and GDS files stay those of release 1.3.
 
 4 What was run
 ==============
