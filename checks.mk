@@ -30,18 +30,28 @@ checks-cases: flat-timing-cases flat-timing-run-case check-targets-cases xprop-c
 # Summary
 # ----------------------------------------------------------------------
 
+# make -n runs every recipe line that holds $(MAKE), and each sub-make
+# then only lists its commands and ends with zero. A line that judges a
+# sub-make's status or output tests DRY_RUN first and says that it was
+# not run, so that make -n prints no verdict and overwrites no log.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# $(call dry_run_skip,name)
+dry_run_skip = $(if $(DRY_RUN),echo "skip  $(1) not run under make -n"; exit 0;)
+
 # Every check runs to its end whatever the others gave, with its exit
 # status in status/NAME and its output in status/NAME.log. The summary
 # then reads each status and report, and fails on any miss that is not
 # listed in signoff/pending. The loop is marked as recursive, since make
-# -n does not see the $(MAKE) inside a call.
+# -n does not see the $(MAKE) inside a call. Under make -n it only lists
+# each check's commands and records no status.
 # $(call run_checks,folder,checks,suffix of their targets)
 define run_checks
 	rm -rf $(1)/status
 	mkdir -p $(1)/status
 	touch $(1)/status/start
 	+@mkdir -p $(1)/status; for check in $(2); do \
-	    { $(MAKE) --no-print-directory $$check$(3); echo $$? > $(1)/status/$$check; } 2>&1 | tee $(1)/status/$$check.log; \
+	    $(if $(DRY_RUN),$(MAKE) --no-print-directory $$check$(3);,{ $(MAKE) --no-print-directory $$check$(3); echo $$? > $(1)/status/$$check; } 2>&1 | tee $(1)/status/$$check.log;) \
 	done
 endef
 

@@ -96,7 +96,7 @@ equivalence-eco: $(ECO_RECON)/final.gds
 
 # Against the base RTL, the same netlist must differ.
 equivalence-eco-case: $(ECO_RECON)/final.gds
-	@work=$(realpath $(B))/eco/fxr_recon/equivalence_base_rtl; \
+	@$(call dry_run_skip,base_rtl)work=$(realpath $(B))/eco/fxr_recon/equivalence_base_rtl; \
 	if $(MAKE) --no-print-directory equivalence-eco EQUIV_ECO_RTL="$(abspath $(RTL_fxr_recon))" EQUIV_ECO_WORK=$$work \
 	        > $(ECO_RECON)/equivalence_base_rtl.log 2>&1; then \
 	    echo "MISS  base_rtl proved equivalent"; exit 1; \
@@ -205,7 +205,7 @@ scan-shift-eco-cases: $(ECO_TOP)/final.gds
 	flop=$$(awk '$$2 ~ /^spare_/ && $$3 ~ /^SDFH/ {print $$2; exit}' $(ECO_RECON)/eco.rpt); \
 	test -n "$$flop" || { echo "MISS  no spare flop in $(ECO_RECON)/eco.rpt"; exit 1; }; \
 	$(PYTHON) tests/cases/scan/drop_flop.py --chains $(ECO_RECON)/scan_chains.txt --flop $$flop --output $(ECO_SHORT_CHAINS)
-	$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS)/cases/short_chains CHECK_LEVELS=$(ECO) \
+	$(call dry_run_skip,short_chains)$(MAKE) --no-print-directory scan-shift CHECKS=$(ECO_CHECKS)/cases/short_chains CHECK_LEVELS=$(ECO) \
 	    CHECK_STAGE=final SCAN_PARTITION_CHAINS=$(ECO_SHORT_CHAINS) > $(ECO_CHECKS)/short_chains.log 2>&1 \
 	    && { echo "MISS  short_chains passed"; exit 1; } || true
 	@if grep -q "^SCAN SHIFT FAIL" $(ECO_CHECKS)/cases/short_chains/scan/fxr_recon/run.log; then \
