@@ -132,7 +132,7 @@ compare-equivalence: $(COMPARE)/current/synth.v
 # proof is a miss too.
 compare-equivalence-case: $(COMPARE)/current/synth.v
 	@test -d $(CASE_DIR)/ref || { echo "MISS  $(CASE_NAME) has no reference copy"; exit 1; }
-	@work=$(realpath $(B))/compare/cases/$(CASE_NAME)/equivalence; \
+	@$(call dry_run_skip,$(CASE_NAME))work=$(realpath $(B))/compare/cases/$(CASE_NAME)/equivalence; \
 	if $(MAKE) --no-print-directory compare-equivalence EQUIV_REFERENCE=$(CASE_DIR)/ref EQUIV_WORK=$$work \
 	        > $(CASE_DIR)/equivalence.log 2>&1; then \
 	    echo "MISS  $(CASE_NAME) proved equivalent"; exit 1; \

@@ -13,11 +13,14 @@ SIGNOFF_CONFIGS    := fxr_recon fxr_top fxr_recon_eco fxr_top_eco
 # jobs to stay within the machine's memory. Each run's output goes to
 # build/signoff-NAME.log and its verdict is echoed. Every step runs even
 # after a failure, so that one run shows all that is open, and the own
-# checks follow. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# checks follow. SIGNOFF_FLAGS=--record renews runs/signoff.csv. Under
+# make -n each run's commands are listed, and no log or verdict is
+# written.
 # $(call signoff_pairs,target prefix)
 define signoff_pairs
 	status=0; \
 	for pair in "fxr_recon fxr_recon_eco" "fxr_top fxr_top_eco"; do \
+	    $(if $(DRY_RUN),for config in $$pair; do $(MAKE) --no-print-directory $(1)$$config; done; continue;) \
 	    pids=""; \
 	    for config in $$pair; do \
 	        $(MAKE) --no-print-directory $(1)$$config > $(B)/$(1)$$config.log 2>&1 & pids="$$pids $$!"; \
