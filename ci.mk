@@ -5,10 +5,10 @@
 CI_OUT  := $(B)/ci
 CI_JOBS ?= 8
 
-.PHONY: ci ci-lock ci-function ci-early ci-handoff-cases check-depth-cases
+.PHONY: ci ci-lock ci-function ci-early ci-handoff-cases ci-handoff-eco check-depth-cases
 
 ci: ci-lock check-depth-cases check-targets-cases check-summary-cases flat-timing-cases xprop-cases xprop-eco-cases \
-    ci-function ci-flow equivalence ci-early scan-shift-cases ci-handoff-cases check-floorplan-cases check-ci-cases
+    ci-function ci-flow equivalence ci-early scan-shift-cases ci-handoff-cases ci-handoff-eco check-floorplan-cases check-ci-cases
 	$(MAKE) --no-print-directory check-floorplan LEVEL=fxr_top
 
 ci-lock:
@@ -29,18 +29,34 @@ check-depth-cases:
 	tests/cases/depth/run_cases.sh $(CI_OUT)/depth
 
 # Hand-off cases on the routed partition, which CI builds for the top's
-# placement. Only the base partition's views that the cases read are
-# written, with its functional SDC of the slow corner, which must first
-# pass the check against the project's constraints.
-CI_HANDOFF      := $(CI_OUT)/handoff
-CI_HANDOFF_BASE := $(CI_HANDOFF)/base/fxr_recon
-CI_HANDOFF_WORK := $(CI_HANDOFF)/work/base/fxr_recon
+# placement. Only the partition's views that the checks and cases read
+# are written, with its functional SDC of the slow corner, which must
+# first pass the check against the project's constraints, and its LEF,
+# whose pins must stand where the layout has them.
+CI_HANDOFF := $(CI_OUT)/handoff
+
+# $(call ci_handoff_views,revision)
+define ci_handoff_views
+	+$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) REVISION=$(1) HANDOFF=$(CI_HANDOFF) HANDOFF_LEVELS=fxr_recon THREADS=1 \
+	    $(addprefix $(CI_HANDOFF)/$(1)/fxr_recon/fxr_recon,.lef .pins.txt) \
+	    $(addprefix $(CI_HANDOFF)/work/$(1)/fxr_recon/,lef_pins.txt standalone.func.SS.log)
+	$(PYTHON) scripts/check_handoff_sdc.py --name "$(1) fxr_recon func SS" --output $(CI_HANDOFF)/work/$(1)/fxr_recon/check.func.SS.txt \
+	    --pair SS $(CI_HANDOFF)/work/$(1)/fxr_recon/reference.func.SS.log $(CI_HANDOFF)/work/$(1)/fxr_recon/standalone.func.SS.log \
+	    > /dev/null || { cat $(CI_HANDOFF)/work/$(1)/fxr_recon/check.func.SS.txt; exit 1; }
+	grep -h "^HANDOFF SDC\|^LEF PINS" $(addprefix $(CI_HANDOFF)/work/$(1)/fxr_recon/,check.func.SS.txt lef_pins.txt)
+endef
 
 ci-handoff-cases: abstract-fxr_recon
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) REVISION=base HANDOFF=$(CI_HANDOFF) HANDOFF_LEVELS=fxr_recon THREADS=1 \
-	    $(CI_HANDOFF_BASE)/fxr_recon.lef $(CI_HANDOFF_BASE)/fxr_recon.pins.txt $(CI_HANDOFF_WORK)/standalone.func.SS.log
-	$(PYTHON) scripts/check_handoff_sdc.py --name "base fxr_recon func SS" --output $(CI_HANDOFF_WORK)/check.func.SS.txt \
-	    --pair SS $(CI_HANDOFF_WORK)/reference.func.SS.log $(CI_HANDOFF_WORK)/standalone.func.SS.log \
-	    > /dev/null || { cat $(CI_HANDOFF_WORK)/check.func.SS.txt; exit 1; }
-	grep -h "^HANDOFF SDC" $(CI_HANDOFF_WORK)/check.func.SS.txt
+	$(call ci_handoff_views,base)
 	$(MAKE) --no-print-directory handoff-cases HANDOFF=$(CI_HANDOFF)
+
+# The ECO partition, built from the routed base by make eco's partition
+# stage, gets the same views and checks, and its pins must stand exactly
+# where the base's do. The ECO top is not built.
+CI_PIN_ORDER := $(CI_HANDOFF)/work/pin_order.fxr_recon.txt
+
+ci-handoff-eco: ci-handoff-cases eco-abstract
+	$(call ci_handoff_views,eco)
+	$(PYTHON) scripts/pin_order.py compare $(CI_HANDOFF)/base/fxr_recon/fxr_recon.pins.txt \
+	    $(CI_HANDOFF)/eco/fxr_recon/fxr_recon.pins.txt > $(CI_PIN_ORDER) || { cat $(CI_PIN_ORDER); exit 1; }
+	cat $(CI_PIN_ORDER)
