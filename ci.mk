@@ -14,15 +14,28 @@ ci: ci-lock check-depth-cases check-targets-cases check-summary-cases flat-timin
 ci-lock:
 	signoff lock
 
+# The two levels' runs go side by side, each into its own log, and both
+# logs are shown when both runs have ended. Each run's output folder is
+# emptied by the run, so the log stands beside it.
+# $(call ci_signoff_pair,first,second,folder suffix,first's arguments,second's arguments)
+define ci_signoff_pair
+	mkdir -p $(CI_OUT)
+	signoff run signoff/$(1).toml $(4) -j $(CI_JOBS) --out $(CI_OUT)/$(1).$(3) > $(CI_OUT)/$(1).$(3).log 2>&1 & first=$$!; \
+	signoff run signoff/$(2).toml $(5) -j $(CI_JOBS) --out $(CI_OUT)/$(2).$(3) > $(CI_OUT)/$(2).$(3).log 2>&1; second=$$?; \
+	wait $$first; first=$$?; \
+	cat $(CI_OUT)/$(1).$(3).log $(CI_OUT)/$(2).$(3).log; \
+	test $$first -eq 0 && test $$second -eq 0
+endef
+
 # Bench, coverage and mutants on the sources, once for each level
+CI_FUNCTION := --only lock,design,bench,coverage,mutants
+
 ci-function:
-	signoff run signoff/fxr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/fxr_top.function
-	signoff run signoff/fxr_recon.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/fxr_recon.function
+	$(call ci_signoff_pair,fxr_top,fxr_recon,function,$(CI_FUNCTION),$(CI_FUNCTION))
 
 # Constraints and taps on each placed level
 ci-early: place-fxr_recon place
-	signoff run signoff/fxr_recon.toml --early $(B)/fxr_recon/place.def -j $(CI_JOBS) --out $(CI_OUT)/fxr_recon.early
-	signoff run signoff/fxr_top.toml --early $(B)/fxr_top/place.def -j $(CI_JOBS) --out $(CI_OUT)/fxr_top.early
+	$(call ci_signoff_pair,fxr_recon,fxr_top,early,--early $(B)/fxr_recon/place.def,--early $(B)/fxr_top/place.def)
 
 # The buffer depth is refused at elaboration unless it is 512 or 1024
 check-depth-cases:
