@@ -87,15 +87,17 @@ $(ECO_RECON)/final.gds: $(ECO_RECON)/eco.sum
 
 eco-fxr_recon: $(ECO_RECON)/final.gds $(ECO_RECON)/synth.v ;
 
-# The routed ECO netlist against the patched RTL, by the base's recipe
+# The routed ECO netlist against the patched RTL, by the base's recipe.
+# The proof's hints are the stages of the patched RTL's own synthesis,
+# which the layout does not build, so its netlist is named here.
 EQUIV_ECO_RTL  ?= $(abspath $(ECO_RTL_fxr_recon))
 EQUIV_ECO_WORK ?= $(realpath $(B))/eco/fxr_recon/equivalence
 
-equivalence-eco: $(ECO_RECON)/final.gds
+equivalence-eco: $(ECO_RECON)/final.gds $(ECO_RECON)/synth.v
 	$(call equivalence,fxr_recon,$(ECO_RECON)/final.eq.v,$(EQUIV_ECO_WORK),$(EQUIV_ECO_RTL),$(ECO_RECON)/stages)
 
 # Against the base RTL, the same netlist must differ.
-equivalence-eco-case: $(ECO_RECON)/final.gds
+equivalence-eco-case: $(ECO_RECON)/final.gds $(ECO_RECON)/synth.v
 	@$(call dry_run_skip,base_rtl)work=$(realpath $(B))/eco/fxr_recon/equivalence_base_rtl; \
 	if $(MAKE) --no-print-directory equivalence-eco EQUIV_ECO_RTL="$(abspath $(RTL_fxr_recon))" EQUIV_ECO_WORK=$$work \
 	        > $(ECO_RECON)/equivalence_base_rtl.log 2>&1; then \
