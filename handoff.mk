@@ -327,3 +327,21 @@ handoff-cases: $(foreach vt,LVT SLVT,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS
 	else \
 	    echo "ok    moved_pin refused: $$(grep -m 1 '^fault' $(CASE_WORK)/moved_pin.txt | cut -c7-)"; \
 	fi
+	@pins=$(CASE_WORK)/swapped_pins.pins.txt; \
+	sed -f tests/cases/handoff/pins/swapped_pins.sed $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt > $$pins; \
+	if cmp -s $$pins $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt; then echo "MISS  swapped_pins changed nothing"; exit 1; fi; \
+	if $(PYTHON) scripts/pin_order.py compare --by-order $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt $$pins \
+	        > $(CASE_WORK)/swapped_pins.txt; then \
+	    echo "MISS  swapped_pins passed the order comparison"; exit 1; \
+	else \
+	    echo "ok    swapped_pins refused by the order comparison: $$(grep -m 1 '^fault' $(CASE_WORK)/swapped_pins.txt | cut -c7-)"; \
+	fi
+	@pins=$(CASE_WORK)/other_edge.pins.txt; \
+	sed -f tests/cases/handoff/pins/other_edge.sed $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt > $$pins; \
+	if cmp -s $$pins $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt; then echo "MISS  other_edge changed nothing"; exit 1; fi; \
+	if $(PYTHON) scripts/pin_order.py compare --by-edge $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt $$pins \
+	        > $(CASE_WORK)/other_edge.txt; then \
+	    echo "MISS  other_edge passed the edge comparison"; exit 1; \
+	else \
+	    echo "ok    other_edge refused by the edge comparison: $$(grep -m 1 '^fault' $(CASE_WORK)/other_edge.txt | cut -c7-)"; \
+	fi

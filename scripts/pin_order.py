@@ -99,13 +99,23 @@ def write(path, output):
     print(f"pin order: {len(rows)} signal pins and {len(supplies)} supplies of {design} to {output}")
 
 
-def compare(base, other):
+def compare(base, other, rule="exact"):
     def rows(path):
         with open(path) as handle:
             found = [line.split() for line in handle if line.strip() and not line.startswith("#")]
         if not found:
             sys.exit(f"pin order: no pins in {path}")
         return found
+
+    # By order, a pin keeps its edge, its place in the edge's order, its
+    # layer and direction, and may stand elsewhere along the edge. By
+    # edge, its place in the order may change as well.
+    def fields(row):
+        if rule == "order":
+            return row[:3] + row[5:-1]
+        if rule == "edge":
+            return [row[0], row[2]] + row[5:-1]
+        return row[:-1]
 
     first, second = rows(base), rows(other)
     faults = []
@@ -116,14 +126,26 @@ def compare(base, other):
             faults.append(f"{name} missing from {other}")
         elif name not in names:
             faults.append(f"{name} not in {base}")
-        elif names[name] != others[name]:
-            faults.append(f"{name}: {' '.join(names[name][:-1])} against {' '.join(others[name][:-1])}")
+        elif fields(names[name]) != fields(others[name]):
+            faults.append(f"{name}: {' '.join(fields(names[name]))} against {' '.join(fields(others[name]))}")
     for fault in faults[:20]:
         print(f"fault {fault}")
     if faults:
-        print(f"PIN ORDER DIFFERS: {len(faults)} pins")
+        verdict = {"exact": "PIN ORDER DIFFERS", "order": "PIN ORDER DIFFERS BY EDGE", "edge": "PIN EDGES DIFFER"}
+        print(f"{verdict[rule]}: {len(faults)} pins")
         return 1
-    print(f"PIN ORDER EQUAL: {len(first)} pins")
+    if rule == "exact":
+        print(f"PIN ORDER EQUAL: {len(first)} pins")
+        return 0
+
+    _, base_width, base_height, _ = read_pin_order(base)
+    _, width, height, _ = read_pin_order(other)
+    moved = sum(1 for name, row in names.items() if row[3:5] != others[name][3:5])
+    reordered = sum(1 for name, row in names.items() if row[1] != others[name][1])
+    counts = f"{moved} moved" if rule == "order" else f"{reordered} in another order along their edge"
+    verdict = "PIN ORDER EQUAL BY EDGE" if rule == "order" else "PIN EDGES EQUAL"
+    print(f"{verdict}: {len(first)} pins, {counts}, "
+          f"{width:.3f} x {height:.3f} um against {base_width:.3f} x {base_height:.3f} um")
     return 0
 
 
@@ -196,6 +218,9 @@ def main():
     compared = commands.add_parser("compare")
     compared.add_argument("base")
     compared.add_argument("other")
+    rules = compared.add_mutually_exclusive_group()
+    rules.add_argument("--by-order", dest="rule", action="store_const", const="order", default="exact")
+    rules.add_argument("--by-edge", dest="rule", action="store_const", const="edge")
     abstract = commands.add_parser("lef")
     abstract.add_argument("--lef", required=True)
     abstract.add_argument("--pins", required=True)
@@ -206,7 +231,7 @@ def main():
         return 0
     if arguments.command == "lef":
         return check_lef(arguments.lef, arguments.pins)
-    return compare(arguments.base, arguments.other)
+    return compare(arguments.base, arguments.other, arguments.rule)
 
 
 if __name__ == "__main__":
