@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------
-# handoff.mk    Hand-off views of both revisions and both levels
+# handoff.mk    Hand-off views of every revision and level
 # ----------------------------------------------------------------------
 
 HANDOFF         ?= $(B)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_LEVELS  := fxr_recon fxr_top
+HANDOFF_DEEP    := fxr_recon_deep fxr_top_deep
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_JOBS    ?= 4
@@ -20,6 +21,17 @@ TIMING_SESSION = openroad -no_splash -no_init -threads 1 -exit
 # Inputs by revision
 # ----------------------------------------------------------------------
 
+# Levels of each revision, partition first. The derivative's levels keep
+# the base's cell and module names, and only their files take the
+# level's name.
+LEVELS_base := $(HANDOFF_LEVELS)
+LEVELS_eco  := $(HANDOFF_LEVELS)
+LEVELS_deep := $(HANDOFF_DEEP)
+
+CELL_fxr_recon_deep := fxr_recon
+CELL_fxr_top_deep   := fxr_top
+cell_of = $(or $(CELL_$(1)),$(1))
+
 # Each level's layout (GDS, DEF, netlist) and its database with
 # parasitics. The ECO top keeps the base top's database, placement and
 # routes, and takes the ECO partition's views and GDS.
@@ -34,7 +46,13 @@ DATABASE_eco_fxr_top    := $(B)/fxr_top
 VIEWS_base              := $(ABSTRACT)
 VIEWS_eco               := $(ECO_ABSTRACT)
 
-handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(LAYOUT_$(1)_$(level))/,final.gds final.def final.v) \
+LAYOUT_deep_fxr_recon_deep   := $(B)/fxr_recon_deep
+LAYOUT_deep_fxr_top_deep     := $(B)/fxr_top_deep
+DATABASE_deep_fxr_recon_deep := $(B)/fxr_recon_deep
+DATABASE_deep_fxr_top_deep   := $(B)/fxr_top_deep
+VIEWS_deep                   := $(DEEP_ABSTRACT)
+
+handoff_inputs = $(foreach level,$(LEVELS_$(1)),$(addprefix $(LAYOUT_$(1)_$(level))/,final.gds final.def final.v) \
     $(addprefix $(DATABASE_$(1)_$(level))/,final.odb final.spef)) \
     $(VIEWS_$(1))/fxr_recon.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_$(1))/fxr_recon.$(corner).lib)
 
@@ -62,24 +80,25 @@ handoff_liberty = $(foreach vt,LVT SLVT,$(CELL_LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1
     $(CELL_LIBERTY)/fakeregfile_128x64.lib
 
 # ----------------------------------------------------------------------
-# Both revisions
+# Every revision
 # ----------------------------------------------------------------------
 
-# The layouts and the ECO are built first. handoff-views then takes the
-# built revisions as they stand, each in a make of its own with its
-# timing sessions side by side.
-handoff: layout abstract-fxr_recon eco eco-abstract
+# The layouts, the ECO and the derivative are built first. handoff-views
+# then takes the built revisions as they stand, each in a make of its
+# own with its timing sessions side by side.
+handoff: layout abstract-fxr_recon eco eco-abstract layout-deep abstract-fxr_recon_deep
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=base THREADS=1
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=eco THREADS=1
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=deep THREADS=1
 	$(MAKE) --no-print-directory handoff-pins
 	cd $(HANDOFF) && for revision in base eco; do \
 	    (cd $$revision && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256); \
 	done
 	grep -h "^HANDOFF SDC\|^LEF PINS\|PIN ORDER" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt \
-	    $(HANDOFF)/eco/pin_order.txt
+	    $(HANDOFF)/eco/pin_order.txt $(HANDOFF)/deep/checks.txt
 
 # The ECO revision's pins must stand exactly where the base's do.
 handoff-pins:
@@ -103,11 +122,30 @@ ifneq ($(REVISION),)
 OUT  := $(HANDOFF)/$(REVISION)
 WORK := $(HANDOFF_WORK)/$(REVISION)
 
-HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
+LEVELS := $(LEVELS_$(REVISION))
+ifeq ($(LEVELS),)
+$(error handoff: no revision $(REVISION), only base, eco and deep)
+endif
+PARTITION_LEVEL := $(firstword $(LEVELS))
+TOP_LEVEL       := $(lastword $(LEVELS))
+
+# The timing sessions read the partition's views under its cell name.
+# The base's and the ECO's hand-off files carry that name already.
+ifeq ($(PARTITION_LEVEL),fxr_recon)
+CELL_VIEWS := $(OUT)/fxr_recon
+else
+CELL_VIEWS := $(WORK)/$(PARTITION_LEVEL)/cell
+
+$(CELL_VIEWS)/fxr_recon.%: $(OUT)/$(PARTITION_LEVEL)/$(PARTITION_LEVEL).%
+	mkdir -p $(dir $@)
+	cp $< $@
+endif
+
+HANDOFF_FILES := $(foreach level,$(LEVELS), \
     $(addprefix $(OUT)/$(level)/$(level),.gds .v .lef .pins.txt \
         $(foreach corner,$(HANDOFF_CORNERS),.$(corner).lib .$(corner).spef) \
         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc))))
-HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(WORK)/$(level)/lef_pins.txt \
+HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(WORK)/$(level)/lef_pins.txt \
     $(foreach mode,$(HANDOFF_MODES),$(WORK)/$(level)/check.$(mode).txt))
 
 handoff-revision: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
@@ -123,13 +161,13 @@ $(WORK)/$(1)/lef_pins.txt: $(OUT)/$(1)/$(1).lef $(OUT)/$(1)/$(1).pins.txt $(call
 	mv $$@.new $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call lef_pins,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call lef_pins,$(level))))
 
 # A revision that is not built stops here, before any session starts.
 HANDOFF_INPUTS  := $(call handoff_inputs,$(REVISION))
 HANDOFF_MISSING := $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(HANDOFF_MISSING),)
-$(error handoff: the $(REVISION) revision is not built, missing $(HANDOFF_MISSING) (make layout and make eco build both revisions))
+$(error handoff: the $(REVISION) revision is not built, missing $(HANDOFF_MISSING) (make layout, make eco and make layout-deep build the revisions))
 endif
 
 # The views follow the sums of the revision's inputs, not the inputs'
@@ -163,15 +201,15 @@ $(OUT)/$(1)/$(1).pins.txt: $(INPUTS) $(call sums,scripts/pin_order.py)
 	$(PYTHON) scripts/pin_order.py write --def $(LAYOUT_$(REVISION)_$(1))/final.def --output $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call copied_views,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call copied_views,$(level))))
 
 # The partition's views are those that the revision's top was built and
 # timed with.
-$(OUT)/fxr_recon/fxr_recon.lef: $(INPUTS)
+$(OUT)/$(PARTITION_LEVEL)/$(PARTITION_LEVEL).lef: $(INPUTS)
 	mkdir -p $(dir $@)
 	cp $(VIEWS_$(REVISION))/fxr_recon.lef $@
 
-$(OUT)/fxr_recon/fxr_recon.%.lib: $(INPUTS)
+$(OUT)/$(PARTITION_LEVEL)/$(PARTITION_LEVEL).%.lib: $(INPUTS)
 	mkdir -p $(dir $@)
 	cp $(VIEWS_$(REVISION))/fxr_recon.$*.lib $@
 
@@ -182,25 +220,25 @@ $(OUT)/fxr_recon/fxr_recon.%.lib: $(INPUTS)
 # Written as the partition's are: one corner a session, from the routed
 # top with its constraints less the port drivers, reading the
 # partition's views of the same corner.
-TOP_VIEWS := $(WORK)/fxr_top/views
+TOP_VIEWS := $(WORK)/$(TOP_LEVEL)/views
 
-$(TOP_VIEWS)/constraints.ok: $(call sums,$(SDC_fxr_top))
+$(TOP_VIEWS)/constraints.ok: $(call sums,$(SDC_$(TOP_LEVEL)))
 	mkdir -p $(TOP_VIEWS)/constraints
-	for file in $(SDC_fxr_top); do sed '/set_driving_cell/d' $$file > $(TOP_VIEWS)/$$file; done
+	for file in $(SDC_$(TOP_LEVEL)); do sed '/set_driving_cell/d' $$file > $(TOP_VIEWS)/$$file; done
 	touch $@
 
 $(TOP_VIEWS)/fxr_top.%.lib: $(TOP_VIEWS)/constraints.ok $(call sums,flow/fxr_top/abstract.tcl flow/lib.tcl) \
-        $(INPUTS) $(OUT)/fxr_recon/fxr_recon.lef $(OUT)/fxr_recon/fxr_recon.%.lib
+        $(INPUTS) $(CELL_VIEWS)/fxr_recon.lef $(CELL_VIEWS)/fxr_recon.%.lib
 	$(call layout,flow/fxr_top/abstract.tcl,$(TOP_VIEWS),abstract.$*,CORNER=$* \
-	    ROUTED=$(DATABASE_$(REVISION)_fxr_top) BLOCK_VIEWS=$(OUT)/fxr_recon)
+	    ROUTED=$(DATABASE_$(REVISION)_$(TOP_LEVEL)) BLOCK_VIEWS=$(CELL_VIEWS))
 
 $(TOP_VIEWS)/fxr_top.lef: $(TOP_VIEWS)/fxr_top.SS.lib ;
 
-$(OUT)/fxr_top/fxr_top.lef: $(TOP_VIEWS)/fxr_top.lef
+$(OUT)/$(TOP_LEVEL)/$(TOP_LEVEL).lef: $(TOP_VIEWS)/fxr_top.lef
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(OUT)/fxr_top/fxr_top.%.lib: $(TOP_VIEWS)/fxr_top.%.lib
+$(OUT)/$(TOP_LEVEL)/$(TOP_LEVEL).%.lib: $(TOP_VIEWS)/fxr_top.%.lib
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -211,15 +249,15 @@ $(OUT)/fxr_top/fxr_top.%.lib: $(TOP_VIEWS)/fxr_top.%.lib
 # $(call timing_session,level,corner,sdc,role,log[,arrivals])
 # The log is judged afterwards, so a session that stops still leaves
 # one, and the judgement fails on what it lacks.
-timing_session = LEVEL=$(1) CORNER=$(2) SDC=$(3) ROLE=$(4) ARRIVALS=$(6) \
-    NETLIST=$(OUT)/$(1)/$(1).v SPEF=$(OUT)/$(1)/$(1).$(2).spef BLOCK_VIEWS=$(OUT)/fxr_recon \
+timing_session = LEVEL=$(call cell_of,$(1)) CORNER=$(2) SDC=$(3) ROLE=$(4) ARRIVALS=$(6) \
+    NETLIST=$(OUT)/$(1)/$(1).v SPEF=$(OUT)/$(1)/$(1).$(2).spef BLOCK_VIEWS=$(CELL_VIEWS) \
     LIBERTY="$(call handoff_liberty,$(2)) $(level_liberty_$(1))" \
     $(TIMING_SESSION) scripts/handoff_timing.tcl > $(5) 2>&1
 
-level_views_fxr_recon :=
-level_views_fxr_top   := $(OUT)/fxr_recon/fxr_recon.lef $(foreach corner,$(HANDOFF_CORNERS),$(OUT)/fxr_recon/fxr_recon.$(corner).lib)
-level_liberty_fxr_recon =
-level_liberty_fxr_top   = $(OUT)/fxr_recon/fxr_recon.$*.lib
+level_views_$(PARTITION_LEVEL)   :=
+level_views_$(TOP_LEVEL)         := $(CELL_VIEWS)/fxr_recon.lef $(foreach corner,$(HANDOFF_CORNERS),$(CELL_VIEWS)/fxr_recon.$(corner).lib)
+level_liberty_$(PARTITION_LEVEL)  =
+level_liberty_$(TOP_LEVEL)        = $(CELL_VIEWS)/fxr_recon.$*.lib
 
 # $(call constraints,level,mode)
 define constraints
@@ -228,7 +266,7 @@ $(WORK)/$(1)/arrivals.$(2).%.txt: $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1).%.spef $(l
         $(call sums,$(SDC_$(1)) scripts/handoff_timing.tcl)
 	mkdir -p $$(dir $$@)
 	rm -f $$@
-	$$(call timing_session,$(1),$$*,constraints/$(1).$(2).sdc,reference,$(WORK)/$(1)/reference.$(2).$$*.log,$$@) \
+	$$(call timing_session,$(1),$$*,constraints/$(call cell_of,$(1)).$(2).sdc,reference,$(WORK)/$(1)/reference.$(2).$$*.log,$$@) \
 	    || { tail -20 $(WORK)/$(1)/reference.$(2).$$*.log; exit 1; }
 	test -s $$@
 
@@ -236,8 +274,8 @@ $(WORK)/$(1)/arrivals.$(2).%.txt: $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1).%.spef $(l
 # no single register matches within 1 ps at every corner.
 $(OUT)/$(1)/$(1).$(2).%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt) \
         $(INPUTS) $(level_views_$(1)) $(call sums,scripts/handoff_sdc.tcl flow/lib.tcl)
-	$$(call layout,scripts/handoff_sdc.tcl,$(WORK)/$(1),writer.$(2).$$*,LEVEL=$(1) MODE=$(2) CORNER=$$* \
-	    LAYOUT=$(DATABASE_$(REVISION)_$(1)) BLOCK_VIEWS=$(OUT)/fxr_recon OUTPUT=$$@ \
+	$$(call layout,scripts/handoff_sdc.tcl,$(WORK)/$(1),writer.$(2).$$*,LEVEL=$(call cell_of,$(1)) MODE=$(2) CORNER=$$* \
+	    LAYOUT=$(DATABASE_$(REVISION)_$(1)) BLOCK_VIEWS=$(CELL_VIEWS) OUTPUT=$$@ \
 	    ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/arrivals.$(2).$(corner).txt)")
 	grep -h "^handoff_sdc:" $(WORK)/$(1)/writer.$(2).$$*.log
 
@@ -252,7 +290,7 @@ $(WORK)/$(1)/check.$(2).txt: $(foreach corner,$(HANDOFF_CORNERS),$(WORK)/$(1)/st
 	mv $$@.new $$@
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call constraints,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call constraints,$(level),$(mode)))))
 
 endif
 
