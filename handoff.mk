@@ -15,7 +15,7 @@ HANDOFF_CASES   := $(basename $(notdir $(wildcard tests/cases/handoff/*.sed)))
 # integration would, one corner a session.
 TIMING_SESSION = openroad -no_splash -no_init -threads 1 -exit
 
-.PHONY: handoff handoff-views handoff-revision handoff-pins handoff-cases release-pins
+.PHONY: handoff handoff-views handoff-revision handoff-pins handoff-pins-deep handoff-cases release-pins
 
 # ----------------------------------------------------------------------
 # Inputs by revision
@@ -94,11 +94,12 @@ handoff-views:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=eco THREADS=1
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=deep THREADS=1
 	$(MAKE) --no-print-directory handoff-pins
+	$(MAKE) --no-print-directory handoff-pins-deep
 	cd $(HANDOFF) && for revision in base eco; do \
 	    (cd $$revision && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256); \
 	done
-	grep -h "^HANDOFF SDC\|^LEF PINS\|PIN ORDER" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt \
-	    $(HANDOFF)/eco/pin_order.txt $(HANDOFF)/deep/checks.txt
+	grep -h "^HANDOFF SDC\|^LEF PINS\|PIN ORDER\|PIN EDGES" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt \
+	    $(HANDOFF)/eco/pin_order.txt $(HANDOFF)/deep/checks.txt $(HANDOFF)/deep/pin_order.txt
 
 # The ECO revision's pins must stand exactly where the base's do.
 handoff-pins:
@@ -112,6 +113,23 @@ handoff-pins:
 	for level in $(HANDOFF_LEVELS); do sed "s/^/$$level: /" $(HANDOFF_WORK)/pin_order.$$level.txt; done \
 	    > $(HANDOFF)/eco/pin_order.txt
 	cat $(HANDOFF)/eco/pin_order.txt
+
+# The derivative's dies are larger. Its top must keep the base top's
+# edges and order, and only the positions may differ. Its partition is
+# held to the base's edges only, because the pin placer orders each
+# edge by the partition's own placement.
+handoff-pins-deep:
+	rm -f $(HANDOFF)/deep/pin_order.txt
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/pin_order.py compare --by-edge $(HANDOFF)/base/fxr_recon/fxr_recon.pins.txt \
+	    $(HANDOFF)/deep/fxr_recon_deep/fxr_recon_deep.pins.txt > $(HANDOFF_WORK)/pin_order.fxr_recon_deep.txt \
+	    || { cat $(HANDOFF_WORK)/pin_order.fxr_recon_deep.txt; exit 1; }
+	$(PYTHON) scripts/pin_order.py compare --by-order $(HANDOFF)/base/fxr_top/fxr_top.pins.txt \
+	    $(HANDOFF)/deep/fxr_top_deep/fxr_top_deep.pins.txt > $(HANDOFF_WORK)/pin_order.fxr_top_deep.txt \
+	    || { cat $(HANDOFF_WORK)/pin_order.fxr_top_deep.txt; exit 1; }
+	for level in $(HANDOFF_DEEP); do sed "s/^/$$level: /" $(HANDOFF_WORK)/pin_order.$$level.txt; done \
+	    > $(HANDOFF)/deep/pin_order.txt
+	cat $(HANDOFF)/deep/pin_order.txt
 
 # ----------------------------------------------------------------------
 # One revision
