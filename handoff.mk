@@ -95,7 +95,7 @@ handoff-views:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-revision REVISION=deep THREADS=1
 	$(MAKE) --no-print-directory handoff-pins
 	$(MAKE) --no-print-directory handoff-pins-deep
-	cd $(HANDOFF) && for revision in base eco; do \
+	cd $(HANDOFF) && for revision in base eco deep; do \
 	    (cd $$revision && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256); \
 	done
 	grep -h "^HANDOFF SDC\|^LEF PINS\|PIN ORDER\|PIN EDGES" $(HANDOFF)/base/checks.txt $(HANDOFF)/eco/checks.txt \
