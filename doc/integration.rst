@@ -101,7 +101,7 @@ Top netlist         routed top                              the base's (the top 
 ``clk`` enters on M5 at the top's southwest corner, 8.22 um from the
 west edge on the south edge, beside the chip's clock point that the
 demapper and the demux share. ``ring_clk`` enters on the south edge at
-129.3 um. The tree runs north in the west margin and along each channel
+139.1 um. The tree runs north in the west margin and along each channel
 to the partitions' clock pins at mid-width of their south edges. The
 top's own registers are balanced to the partitions' insertion delay.
 From release 1.1 every SRAM of both levels is clocked about one tree
