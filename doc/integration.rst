@@ -27,7 +27,8 @@ changed. M1 changes only where a new V1 lands on a cell pin. The ECO top
 is the base top's database, placement and routing, with the ECO
 partition's views and GDS. Both revisions are written by
 ``make handoff`` into ``build/handoff/base/`` and ``build/handoff/eco/``,
-one folder for each level.
+one folder for each level. The deep-buffer derivative's views are written
+beside them into ``build/handoff/deep/`` (section 13).
 
 1.1 Files
 ---------
@@ -723,3 +724,221 @@ of this one starts from the ECO database instead, where the binding
 script counts the spares that this change took as used, from their
 connections. Whether a change is made on spares or with new cells
 follows the design plan, section 12.7.
+
+13 Deep-buffer derivative
+=========================
+
+The deep-buffer derivative serves line cards whose demapper bursts are
+longer than the base's elastic buffer can absorb. Each partition's
+buffer holds 1,024 blocks in eight ``fakeregfile_128x64`` macros, four
+in each bank, where the base holds 512 blocks in four. Its function is
+the base revision's, with the mask switch at the register write, and
+the ECO revision's deferred switch is not applied to it. Clocks, modes,
+ports, registers, port budgets and resets are the base's (sections 2 to
+5). Both levels are built from the same RTL with the buffer depth set at
+synthesis (``make layout-deep abstract-fxr_recon_deep``), and
+``make handoff`` writes their views into ``build/handoff/deep/``.
+
+13.1 Cell names and files
+-------------------------
+
+The derivative keeps the cell and module names ``fxr_recon`` and
+``fxr_top``, because the testbench instantiates ``fxr_top`` and sign-off
+binds the partition by its module name. Its views are told apart from
+the base's by their file names and by the release that carries them, and
+no view is renamed after sign-off. A chip library must therefore hold
+either the base or the derivative, never both. The two define cells of
+the same names with different outlines, which a GDS merge or a netlist
+read cannot tell apart. The deep top's GDS holds the deep
+partition's layout under the cell name ``fxr_recon``.
+
+The files of the derivative are listed below against the base's
+(``CORNER`` is SS, TT or FF, and ``MODE`` is func or shift). Their
+contents are those of section 1.1.
+
+================================== ============================= ==============================
+Derivative                         Base                          Name inside
+================================== ============================= ==============================
+``fxr_recon_deep.gds``             ``fxr_recon.gds``             top cell ``fxr_recon``
+``fxr_recon_deep.lef``             ``fxr_recon.lef``             macro ``fxr_recon``
+``fxr_recon_deep.CORNER.lib``      ``fxr_recon.CORNER.lib``      cell ``fxr_recon``, library
+                                                                 ``fxr_recon_CORNER``
+``fxr_recon_deep.v``               ``fxr_recon.v``               module ``fxr_recon``
+``fxr_recon_deep.CORNER.spef``     ``fxr_recon.CORNER.spef``     design ``fxr_recon``
+``fxr_recon_deep.MODE.CORNER.sdc`` ``fxr_recon.MODE.CORNER.sdc`` ports and pins of ``fxr_recon``
+``fxr_recon_deep.pins.txt``        ``fxr_recon.pins.txt``        pin order of ``fxr_recon``
+``fxr_top_deep.*``                 ``fxr_top.*``                 the same for ``fxr_top``
+================================== ============================= ==============================
+
+The partition's files are in ``deep/fxr_recon_deep/`` and the top's in
+``deep/fxr_top_deep/``. The folder ``deep/`` also holds ``checks.txt``,
+``pin_order.txt`` and ``MANIFEST.sha256``, as the other revisions' do.
+
+13.2 Outlines, macros and pins
+------------------------------
+
+The outlines and macro counts are listed below, from the final DEF of
+each level.
+
+=========================== ====================== ======================
+Item                        Base                   Derivative
+=========================== ====================== ======================
+Partition outline           134.028 x 56.160 um    166.482 x 69.120 um
+Partition area              7,527 um2              11,507 um2
+Top outline                 205.200 x 272.160 um   237.600 x 324.000 um
+Top area                    55,847 um2             76,982 um2
+Macros in each partition    4                      8
+Deskew macros in the top    8                      8
+Macros in the block         24                     40
+=========================== ====================== ======================
+
+The top's 1,282 signal pins keep the base's edges (636 west, 113 south,
+533 east), layers and order along each edge. On the larger die each pin
+stands at the same fraction of its edge's length as in the base, moved
+to the nearest track of its layer, so every signal pin has a new
+position. Some of them are listed below, as the distance along the edge
+from the southwest corner. ``fxr_top_deep.pins.txt`` gives every pin.
+
+=================== ======= ============ ============
+Pin                 Edge    Base         Derivative
+=================== ======= ============ ============
+``clk``             south   8.220 um     9.516 um
+``scan_in[0]``      south   49.932 um    57.804 um
+``rst_n``           south   102.540 um   118.716 um
+``ring_clk``        south   139.116 um   161.100 um
+``dmp_block[0]``    west    45.132 um    53.724 um
+``dmx_block[0]``    east    24.300 um    28.908 um
+``dmx_aligned``     east    99.564 um    118.524 um
+=================== ======= ============ ============
+
+The partition's pins keep the base's edges and layers, with the clock
+pin at mid-width of the south edge (83.244 um). Their order along an
+edge is not the base's, because the pin placer orders each edge by the
+partition's own placement, and 290 of the 382 signal pins take another
+place in their edge's order. The partition is placed only inside the
+top, so its pin order does not reach the chip.
+
+13.3 Clock arrival
+------------------
+
+The mean arrivals of both clocks at the top's registers are listed
+below, from the timing sessions of ``make handoff`` on each revision
+(``work/REVISION/LEVEL/arrivals.func.CORNER.txt``). The port budgets
+count from these arrivals (section 3.1), so the demapper's and the
+demux's registers should see ``clk`` about 349 ps after the chip's clock
+point at SS (212 ps at FF) when they border the derivative.
+
+=================== ========= ========= =========
+Mean arrival        SS        TT        FF
+=================== ========= ========= =========
+``clk``, base       333.3 ps  248.7 ps  201.2 ps
+``clk``, deep       349.5 ps  261.8 ps  212.1 ps
+``ring_clk``, base  98.8 ps   73.6 ps   59.2 ps
+``ring_clk``, deep  85.3 ps   63.3 ps   51.3 ps
+=================== ========= ========= =========
+
+13.4 Power and drop
+-------------------
+
+The power and the static drop of each level are listed below, from the
+derivative's first sign-off runs, made on the layouts that these views
+were written from (``signoff run signoff/fxr_recon_deep.toml -j 8``,
+then ``signoff run signoff/fxr_top_deep.toml -j 4``). As in section 7,
+sign-off takes the sustained workload's activity at the typical corner
+(0.70 V) and charges each macro the kit model's clock-pin energy and
+2 mW of access, so the figures are estimates (section 8). The current is
+the power over 0.70 V.
+
+================= =============== ============ ============= ======================
+Level             Power           Current a    Drop share    Drop measured
+                                  rail
+================= =============== ============ ============= ======================
+Partition         64.07 mW        91.5 mA      0.4%          0.25% VDD (1.74 mV),
+                                                             0.25% VSS (1.76 mV)
+Top, all          322.18 mW       460 mA       1.6%          2.69% VDD (18.8 mV),
+                                                             2.96% VSS (20.7 mV)
+================= =============== ============ ============= ======================
+
+The partition's eight macros take 57.45 mW, about 7.2 mW each. The top
+counts each partition at its own run's 64.07 mW, its eight deskew macros
+at 57.55 mW and its own cells at 8.35 mW. The partition holds its share
+and the top does not. The top's worst drop lies over ``u_recon_3``, the
+northmost partition, and the two levels together (22.5 mV on VSS) are
+well over the 2% limit of 14.0 mV at 0.70 V. The derivative is therefore
+not signed off (section 13.7).
+
+13.5 Buffer headroom
+--------------------
+
+The latency target stays at 256 output positions, as in the base, so the
+target fill at k = 20 is 256 blocks at both depths and all the added
+depth is burst headroom. The limits are those of the interface
+specification, section 4.3, with EB_DEPTH at 1,024. The headroom at
+k = 20 is listed below.
+
+=================================== ============ ============
+Item                                Base         Derivative
+=================================== ============ ============
+Buffer depth                        512 blocks   1,024 blocks
+Target fill at k = 20               256 blocks   256 blocks
+High limit (EB_DEPTH - 8)           504 blocks   1,016 blocks
+Low limit                           8 blocks     8 blocks
+Burst headroom (high limit less     248 blocks   760 blocks
+target fill)
+Pause headroom (target fill less    248 blocks   248 blocks
+low limit)
+=================================== ============ ============
+
+A demapper pause is therefore absorbed as by the base, and a burst of
+up to about 760 blocks above the steady fill is absorbed where the base
+breaches at 248. These figures are derived from the limits and were not
+measured in a run.
+
+13.6 Hand-off checks
+--------------------
+
+``make handoff`` runs the checks of section 3.3 on the derivative's
+views, on the same layouts as the sign-off runs of section 13.4, and
+compares its pin orders with the base's. The top's must keep
+the base's edges and order, with the positions free. The partition's
+must keep the base's edges. The results are listed below.
+
+=================== ============ ============ ================ ==========================
+Level               func, gap    shift, gap   LEF pins         Pin order against the base
+=================== ============ ============ ================ ==========================
+``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 290 pins in
+                                                               another order
+``fxr_top_deep``    0.00 ps      0.00 ps      1,282 equal      order by edge equal, 1,282
+                                                               pins moved
+=================== ============ ============ ================ ==========================
+
+Every stand-alone SDC file read without a warning, and check_setup
+reported nothing in any session. On the hand-off netlist and SPEF the
+top's worst setup slack is +193.95 ps at SS, on an output path, and its
+worst hold slack +1.44 ps at FF, on an input path. The order and edge
+comparisons each refused a broken pin order in ``make handoff-cases``
+(two pins swapped on one edge, one pin moved to another edge). The base's and the ECO's views written in
+the same run are byte for byte those of release 1.3 (their manifests are
+equal), and ``make release-pins`` against release 1.3 found no
+difference at either level.
+
+13.7 Not checked
+----------------
+
+The following items were not run or not met for the derivative:
+
+- Neither level of the derivative is signed off. The partition's
+  sign-off failed on its die-area goal (11,507 um2, at most 11,000) and
+  on its record check, because ``runs/signoff.csv`` has no row for it
+  yet. The top's failed on its static drop (section 13.4), its die-area
+  goal (76,982 um2, at most 75,000), the partition's verdict and its
+  record check. Every other check passed or did not apply. The views are
+  handed over from these layouts as they stand.
+- The flat timing, scan shift and four-state checks of ``make checks``
+  were not run on the derivative, so the flat insertion delay and skew
+  of section 2 are not given for it.
+- The burst headroom was derived from the limits and not measured.
+- The items of section 10 that concern the base's views (timing models
+  against flat timing, SPEF against sign-off's extraction, LEF
+  obstructions, the clock-gate Liberty change for shift mode) hold for
+  the derivative as well.
