@@ -104,13 +104,17 @@ XPROP_BENCH  := sim/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_L.sv test
 XPROP_DESIGN ?= designs/fxr_top.json
 XPROP_CASES  ?= tests/cases/xprop/cases.txt
 
+# Plusargs of the runs, such as the depth that a probe holds them to
+XPROP_PLUSARGS ?=
+XPROP_LIST      = $(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) $(addprefix --plusarg ,$(XPROP_PLUSARGS))
+
 # A case names its file from the root of the sources. XPROP_SOURCES
 # points at a copy of them, such as the ECO revision's patched sources.
 XPROP_SOURCES ?=
 XPROP_ROOT     = $(if $(XPROP_SOURCES),$(XPROP_SOURCES)/)
 
 xprop:
-	$(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --output $(XPROP)/files.f $(XPROP_BENCH)
+	$(XPROP_LIST) --output $(XPROP)/files.f $(XPROP_BENCH)
 	$(call check_sim,$(XPROP)/files.f,fxr_xprop_tb,$(CHECK_SEED),$(XPROP)/run.log) \
 	    || { grep -m 20 'xprop: ' $(XPROP)/run.log; tail -1 $(XPROP)/run.log; exit 1; }
 	tail -1 $(XPROP)/run.log
@@ -123,8 +127,7 @@ xprop-cases:
 	@grep -v '^#' $(XPROP_CASES) | while read name source register; do \
 	    file=$(XPROP_ROOT)$$source; dir=$(CHECKS)/cases/xprop/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
 	    $(PYTHON) tests/cases/xprop/drop_reset.py $$file $$register $$copy || exit 1; \
-	    $(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --replace $$file=$$copy \
-	        --output $$dir/files.f $(XPROP_BENCH) || exit 1; \
+	    $(XPROP_LIST) --replace $$file=$$copy --output $$dir/files.f $(XPROP_BENCH) || exit 1; \
 	    if $(call check_sim,$$dir/files.f,fxr_xprop_tb,$(CHECK_SEED),$$dir/run.log); then \
 	        echo "MISS  $$name passed"; exit 1; \
 	    elif grep -q "^XPROP FAIL" $$dir/run.log; then \
