@@ -14,6 +14,12 @@ SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_SUFFIX ?=
 FLOORPLANS     ?= $(CHECK_LEVELS)
 
+# A derivative names its rows after itself, and may have other macro
+# counts and no spare group counts in the plan.
+CHECK_REVISION         ?=
+CHECK_PARTITION_MACROS ?= 4
+CHECK_SPARE_GROUPS     ?= plan
+
 .PHONY: checks checks-cases flat-timing flat-timing-cases flat-timing-run-case check-targets check-targets-cases \
         xprop xprop-cases scan-shift scan-shift-cases check-summary-cases
 
@@ -90,7 +96,8 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --levels $(CHECK_LEVELS) --floorplans $(FLOORPLANS) --stage $(CHECK_STAGE) \
 	    --lef-dir $(PLATFORM_DIR)/lef --partition-lef $(CHECK_LEVELS)/fxr_recon/abstract/fxr_recon.lef \
 	    --flat $(CHECKS)/flat --sdc $(wildcard constraints/*.sdc) --signoff $(SIGNOFF_OUT) \
-	    --signoff-suffix "$(SIGNOFF_SUFFIX)" --report $(CHECKS)/targets.rpt
+	    --signoff-suffix "$(SIGNOFF_SUFFIX)" --revision "$(CHECK_REVISION)" \
+	    --partition-macros $(CHECK_PARTITION_MACROS) --spare-groups $(CHECK_SPARE_GROUPS) --report $(CHECKS)/targets.rpt
 
 check-targets-cases:
 	$(PYTHON) tests/cases/targets/cases.py $(CHECKS)/cases/targets $(PLATFORM_DIR)/lef

@@ -30,6 +30,12 @@ INSERTION_MAX = 600.0
 SKEW_MAX = 100.0
 PARTITIONS = 4
 
+# SRAM macros of each level: four a partition in the base, eight in the
+# deep-buffer derivative (--partition-macros), and eight at the top
+MACRO = "fakeregfile_128x64"
+PARTITION_MACROS = 4
+TOP_MACROS = 8
+
 # Goals of the hold, buffer and power recovery, for the whole block
 HOLD_CELLS_MAX = 6500
 TOP_REPAIR_BUFFERS_MAX = 2000
@@ -53,11 +59,24 @@ STANDARD = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 
 
 class Results:
-    def __init__(self):
+    """Rows of the report. A derivative's rows carry its own names (the
+    level as fxr_recon_deep, other rows after 'deep'), so that a pending
+    row of the base revision never stands for a derivative's miss."""
+
+    def __init__(self, revision=""):
         self.rows = []
+        self.revision = revision
+
+    def named(self, name):
+        if not self.revision:
+            return name
+        first, _, rest = name.partition(" ")
+        if first in ("fxr_recon", "fxr_top"):
+            return f"{first}_{self.revision} {rest}"
+        return f"{self.revision} {name}"
 
     def add(self, name, value, target, state):
-        self.rows.append((name, value, target, state))
+        self.rows.append((self.named(name), value, target, state))
 
     def judge(self, name, value, target, good):
         self.add(name, value, target, "PASS" if good else "FAIL")
@@ -149,6 +168,15 @@ def check_channels(results, top, masters):
 
 
 # ----------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------
+
+def check_macros(results, level, design, expected):
+    count = sum(component["master"] == MACRO for component in design["components"].values())
+    results.judge(f"{level} SRAM macros", f"{count}", f"{expected}", count == expected)
+
+
+# ----------------------------------------------------------------------
 # Threshold voltage mix
 # ----------------------------------------------------------------------
 
@@ -211,14 +239,19 @@ def centre(component, masters):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def check_spares(results, level, design, masters):
+def check_spares(results, level, design, masters, planned):
     groups = {}
     for name, component in design["components"].items():
         match = SPARE.match(name)
         if match and component["location"] is not None:
             groups.setdefault(match.group(1), []).append(component)
-    expected = SPARE_GROUPS[level]
-    results.judge(f"{level} spare groups", f"{len(groups)}", f"{expected}, as the plan derives", len(groups) == expected)
+    if planned:
+        expected = SPARE_GROUPS[level]
+        results.judge(f"{level} spare groups", f"{len(groups)}", f"{expected}, as the plan derives",
+                      len(groups) == expected)
+    else:
+        results.add(f"{level} spare groups", f"{len(groups)}", "none (the plan derives the base outline's)",
+                    "REPORTED")
 
     short = []
     for group, cells in sorted(groups.items()):
@@ -386,10 +419,15 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--signoff", help="sign-off output folder, for the power of each level")
     parser.add_argument("--signoff-suffix", default="", help="suffix of each level's sign-off name (_eco)")
+    parser.add_argument("--revision", default="", help="derivative whose rows carry its own names (deep)")
+    parser.add_argument("--partition-macros", type=int, default=PARTITION_MACROS)
+    parser.add_argument("--spare-groups", choices=["plan", "report"], default="plan",
+                        help="judge each level's group count by the plan, or only report it")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    results = Results()
+    results = Results(args.revision)
+    macros = {"fxr_recon": args.partition_macros, "fxr_top": TOP_MACROS}
     lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
     masters = masters_for(lefs + ([args.partition_lef] if os.path.isfile(args.partition_lef) else []))
     if not os.path.isfile(args.partition_lef):
@@ -405,7 +443,8 @@ def main():
                        f"{level} {args.stage} layout", f"the {args.stage} DEF")
         if final is not None:
             check_aspect(results, level, final)
-            check_spares(results, level, final, masters)
+            check_macros(results, level, final, macros[level])
+            check_spares(results, level, final, masters, args.spare_groups == "plan")
             designs[level] = final
     if "fxr_top" in designs:
         check_channels(results, designs["fxr_top"], masters)

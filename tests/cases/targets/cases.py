@@ -53,19 +53,19 @@ def cells(count, slvt_share, prefix, origin, named=()):
     return [(name, CELL + ("SL" if index < slvt else "L"), origin) for index, name in enumerate(names)]
 
 
-def partition(masters, utilization=0.54, slvt=0.20, die=(137.0, 55.0), holds=800):
+def partition(masters, utilization=0.54, slvt=0.20, die=(137.0, 55.0), holds=800, macros=4):
     core = (2.16, 2.16, die[0] - 2.16, die[1] - 2.16)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macro_area = 4 * masters[MACRO]["size"][0] * masters[MACRO]["size"][1]
+    macro_area = macros * masters[MACRO]["size"][0] * masters[MACRO]["size"][1]
     cell_area = masters[CELL + "L"]["size"][0] * masters[CELL + "L"]["size"][1]
     count = round((utilization * core_area - macro_area) / cell_area)
-    components = [(f"u_sram_{index}", MACRO, (20.0 + 9 * index, 18.0)) for index in range(4)]
+    components = [(f"u_sram_{index}", MACRO, (20.0 + 9 * index, 18.0)) for index in range(macros)]
     return die, core, components + cells(count, slvt, "cell_", (3.0, 3.0), [("hold", holds)])
 
 
-def top(channel=10.8, die=(204.12, 261.36), raise_partition=0.0, holds=1000, repairs=500):
+def top(channel=10.8, die=(204.12, 261.36), raise_partition=0.0, holds=1000, repairs=500, macros=8):
     core = (0.0, 2.16, die[0] - 2.16, die[1] - 2.16)
-    components = []
+    components = [(f"u_slice_{index}", MACRO, (170.0, 30.0 + 25.0 * index)) for index in range(macros)]
     for index in range(4):
         y = 2.16 + channel + index * (55.0 + channel) + (raise_partition if index == 2 else 0.0)
         components.append((f"u_recon_{index}", "fxr_recon", (16.0, y)))
@@ -163,6 +163,8 @@ def build(folder, masters, case):
     return levels
 
 
+DEEP = ["--revision", "deep", "--partition-macros", "8", "--spare-groups", "report"]
+
 CASES = {
     "good": ({}, None),
     "low_utilization": ({"partition": {"utilization": 0.45}}, "fxr_recon utilization"),
@@ -186,6 +188,17 @@ CASES = {
     "spare_group_missing": ({"partition_spares": {"groups": 16}}, "fxr_recon spare groups"),
     "spare_mix_short": ({"partition_spares": {"short": (3,)}}, "fxr_recon spare group mix"),
     "spare_far": ({"top_spares": {"far": True}}, "fxr_top register to spare group"),
+    "macro_missing": ({"partition_final": {"macros": 3}}, "fxr_recon SRAM macros"),
+    "top_macro_missing": ({"top": {"macros": 7}}, "fxr_top SRAM macros"),
+
+    # The derivative: its own row names, eight macros a partition, and
+    # group counts that the plan does not give
+    "deep_good": ({"partition_final": {"macros": 8}, "partition_spares": {"groups": 12}, "args": DEEP}, None),
+    "deep_base_macros": ({"args": DEEP}, "fxr_recon_deep SRAM macros"),
+    "deep_power_over": ({"partition_final": {"macros": 8}, "power": {"powers": (31.0, 61.0)}, "args": DEEP},
+                        "deep block standard-cell power"),
+    "deep_spare_far": ({"partition_final": {"macros": 8}, "top_spares": {"far": True}, "args": DEEP},
+                       "fxr_top_deep register to spare group"),
 }
 
 
@@ -204,7 +217,7 @@ def main():
                    "--partition-lef", os.path.join(folder, "fxr_recon.lef"), "--flat", os.path.join(folder, "flat"),
                    "--sdc", *sorted(glob.glob(os.path.join(folder, "constraints", "*.sdc"))),
                    "--signoff", os.path.join(folder, "signoff"),
-                   "--report", os.path.join(folder, "targets.rpt")]
+                   "--report", os.path.join(folder, "targets.rpt"), *case.get("args", [])]
         result = subprocess.run(command, capture_output=True, text=True)
         refused = [line for line in result.stdout.splitlines() if line.rstrip().endswith(("FAIL", "MISSING"))]
         if expected is None:
