@@ -70,7 +70,8 @@ check-summary-cases:
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py run --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS) \
-	    --signoff $(SIGNOFF_OUT) --revision "$(SIGNOFF_SUFFIX)" --out $(CHECKS)/flat --session "$(CHECK_SESSION)"
+	    --signoff $(SIGNOFF_OUT) --revision "$(SIGNOFF_SUFFIX)" --partition-macros $(CHECK_PARTITION_MACROS) \
+	    --out $(CHECKS)/flat --session "$(CHECK_SESSION)"
 
 flat-timing-cases:
 	$(PYTHON) tests/cases/flat/cases.py $(CHECKS)/cases/flat
@@ -79,6 +80,7 @@ flat-timing-cases:
 flat-timing-run-case:
 	$(PYTHON) tests/cases/flat/fast_clock.py constraints $(CHECKS)/cases/flat_run/constraints
 	@if $(PYTHON) scripts/flat_timing.py run --stage final --levels $(CHECK_LEVELS) --signoff $(SIGNOFF_OUT) \
+	        --revision "$(SIGNOFF_SUFFIX)" --partition-macros $(CHECK_PARTITION_MACROS) \
 	        --out $(CHECKS)/cases/flat_run --session "$(CHECK_SESSION)" \
 	        --sdc-dir $(CHECKS)/cases/flat_run/constraints > $(CHECKS)/cases/flat_run.log 2>&1; then \
 	    echo "MISS  fast_clock passed"; exit 1; \

@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -17,6 +19,12 @@ CORNERS = ("SS", "FF")
 PARTITIONS = ("u_recon_0", "u_recon_1", "u_recon_2", "u_recon_3")
 SESSION_TIMEOUT_S = 1800
 
+# SRAM macros of the top and of one partition (four in the base, eight
+# in the deep-buffer derivative). Each one has two clock pins on clk.
+TOP_MACROS = 8
+PARTITION_MACROS = 4
+MACRO_CLOCK_PINS = 2
+
 # Clock limits of clk, in ps
 INSERTION_MAX = 600.0
 SKEW_MAX = 100.0
@@ -28,8 +36,33 @@ PARTITION_INSIDE_MAX = 250.0
 # Sources
 # ----------------------------------------------------------------------
 
-def newer(path, than):
-    return os.path.getmtime(path) >= os.path.getmtime(than)
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_layout(signoff, name, layout):
+    """Why a sign-off output is not of this layout, or None if it is."""
+    path = os.path.join(signoff, "report.json")
+    if not os.path.isfile(path):
+        return "it has no report.json"
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        inputs = report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return f"its report.json is unreadable ({type(error).__name__})"
+    if report.get("name") != name:
+        return f"its report.json is of {report.get('name')}"
+    if not os.path.isfile(layout):
+        return f"{layout} is missing"
+    sums = {value for key, value in inputs.items() if key.endswith("/final.def")}
+    if sha256(layout) not in sums:
+        return f"it was run on another final.def than {layout}"
+    return None
 
 
 def choose_source(level, args, faults):
@@ -42,16 +75,19 @@ def choose_source(level, args, faults):
             return None
         return {"netlist": netlist, "SS": "", "FF": "", "from": "placed netlist, no parasitics"}
 
+    # A sign-off output is taken only where its report names this
+    # level's final DEF by content. Without that check a deep or ECO
+    # run whose own output is missing would time the base's netlist.
     layout = os.path.join(build, "final.def")
     signoff = os.path.join(args.signoff, level + args.revision)
     netlist = os.path.join(signoff, "layout", "final.v")
     spefs = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS}
     present = [path for path in [netlist] + list(spefs.values()) if os.path.isfile(path)]
     if len(present) == 1 + len(CORNERS):
-        if os.path.isfile(layout) and not newer(netlist, layout):
-            print(f"flat timing: {level}: sign-off output in {signoff} is older than {layout}, not used")
-        else:
+        reason = signoff_layout(signoff, level + args.revision, layout)
+        if reason is None:
             return dict(netlist=netlist, **spefs, **{"from": f"sign-off output {signoff}"})
+        print(f"flat timing: {level}: sign-off output {signoff} not used, since {reason}")
 
     database = os.path.join(build, "final.odb")
     if not os.path.isfile(database):
@@ -130,6 +166,7 @@ FIELDS = {
               ("early_min_ps", NUMBER), ("skew_ps", NUMBER), ("latest", r"\S+"), ("earliest", r"\S+")],
     "partition": [("sinks", r"\d+"), ("pin_ps", NUMBER), ("inside_max_ps", NUMBER), ("inside_min_ps", NUMBER)],
     "slew": [("pins", r"\d+"), ("max_ps", NUMBER), ("worst", r"\S+")],
+    "macros": [("cells", r"\d+"), ("clk_pins", r"\d+")],
 }
 
 
@@ -185,7 +222,7 @@ def read_report(path, faults):
                     report[key] = values
                     continue
             faults.append(f"{where}: unparsed line: {line.rstrip()}")
-    for section in ("session", "annotation", "slack", "slew", "end"):
+    for section in ("session", "annotation", "slack", "macros", "slew", "end"):
         if section not in report:
             faults.append(f"{path}: no {section} section")
     if len(report["sources"]) != 2:
@@ -213,11 +250,11 @@ def judge(args, faults, sources):
                 faults.append(f"{path}: session is {session['mode']} {session['corner']}, expected {mode} {corner}")
             if session and session["stage"] != args.stage:
                 faults.append(f"{path}: stage {session['stage']}, expected {args.stage}")
-            judge_session(name, report, faults, rows, worst)
+            judge_session(name, report, faults, rows, worst, args)
     return finish(args, faults, rows, worst, sources)
 
 
-def judge_session(name, report, faults, rows, worst):
+def judge_session(name, report, faults, rows, worst, args):
     def limit(figure, value, bound, what):
         worst[figure] = max(worst.get(figure, value), value)
         if value > bound:
@@ -236,6 +273,15 @@ def judge_session(name, report, faults, rows, worst):
                 faults.append(f"{name}: {figure.split('_')[0]} slack {slack[figure]:.1f} ps")
         for figure in ("setup_tns_ps", "hold_tns_ps"):
             worst[figure] = min(worst.get(figure, slack[figure]), slack[figure])
+
+    # Every macro of both levels must be in the timed design, with both
+    # clock pins on clk, so that the clock figures cover them.
+    macros = report.get("macros")
+    expected = len(PARTITIONS) * args.partition_macros + TOP_MACROS
+    if macros and (macros["cells"], macros["clk_pins"]) != (expected, MACRO_CLOCK_PINS * expected):
+        faults.append(f"{name}: {macros['cells']:.0f} macros with {macros['clk_pins']:.0f} clk pins, expected "
+                      f"{expected} ({len(PARTITIONS)} x {args.partition_macros} + {TOP_MACROS}) with "
+                      f"{MACRO_CLOCK_PINS * expected}")
 
     for clock, values in report["clocks"].items():
         if values["unclocked"]:
@@ -305,6 +351,7 @@ def main():
     parser.add_argument("--session", help="command line of one timing session, the script appended")
     parser.add_argument("--sdc-dir", default="constraints", help="folder of the top's constraints")
     parser.add_argument("--revision", default="", help="suffix of the sign-off configurations, such as _eco")
+    parser.add_argument("--partition-macros", type=int, default=PARTITION_MACROS, help="SRAM macros of one partition")
     args = parser.parse_args()
     if args.action == "run":
         if not (args.levels and args.signoff and args.session):

@@ -118,6 +118,7 @@ report_checks -path_delay min -group_path_count 10 > $::env(PATHS).hold
 # cells, not sinks, although the timer lists them with the registers.
 set macro_cells [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 set sink_kind [dict create]
+set clk_macro_pins 0
 
 foreach clock [all_clocks] {
     set name  [get_name $clock]
@@ -135,6 +136,9 @@ foreach clock [all_clocks] {
         }
     }
     set sink_kind [dict merge $sink_kind $sinks]
+    if {$name eq "clk"} {
+        set clk_macro_pins [llength [lsearch -all -exact [dict values $sinks] macro]]
+    }
 
     set unclocked 0
     set late_max  -1e30
@@ -190,6 +194,8 @@ foreach clock [all_clocks] {
             inside_min_ps [format %.2f [expr {[tcl::mathfunc::min {*}$arrivals] - $pin_arrival}]]
     }
 }
+
+record macros cells [llength $macro_cells] clk_pins $clk_macro_pins
 
 # ----------------------------------------------------------------------
 # Clock tree slew

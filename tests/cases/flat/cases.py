@@ -3,6 +3,7 @@
 # cases.py    Flat timing reports that the judge must refuse
 # ----------------------------------------------------------------------
 
+import json
 import os
 import shutil
 import subprocess
@@ -29,6 +30,7 @@ def good_report(mode, corner):
     lines += [
         "clock ring_clk sinks 174 unclocked 0 latency_max_ps 210.00 latency_min_ps 140.00 "
         "early_min_ps 104.00 skew_ps 70.00 latest c/CLK earliest d/CLK",
+        "macros cells 24 clk_pins 48",
         "slew pins 22075 max_ps 48.00 worst u_recon_3/a/CLK",
         "end",
     ]
@@ -46,6 +48,7 @@ def drop(prefix):
 
 
 # name: (session to edit or None for all, edit, expected words in a fault)
+# A name may carry arguments of the judge after a colon.
 CASES = {
     "good": (None, None, None),
     "setup_negative": ("func.SS", replace("setup_wns_ps 12.50", "setup_wns_ps -3.20"), "setup slack -3.2"),
@@ -66,7 +69,15 @@ CASES = {
     "missing_end": ("shift.FF", drop("end"), "no end section"),
     "missing_report": ("shift.FF", "delete", "missing report"),
     "wrong_stage": (None, replace("stage final", "stage place"), "stage place, expected final"),
+    "macro_missing": ("func.FF", replace("macros cells 24 clk_pins 48", "macros cells 23 clk_pins 46"),
+                      "23 macros with 46 clk pins, expected 24"),
+    "macro_unclocked": ("shift.SS", replace("clk_pins 48", "clk_pins 47"), "24 macros with 47 clk pins"),
+    "missing_macros": ("func.SS", drop("macros "), "no macros section"),
+    "base_as_deep": (None, None, "24 macros with 48 clk pins, expected 40 (4 x 8 + 8)"),
 }
+
+# Arguments of the judge beyond --out
+JUDGE_ARGUMENTS = {"base_as_deep": ["--partition-macros", "8"]}
 
 
 def write_case(folder, session, edit):
@@ -83,6 +94,33 @@ def write_case(folder, session, edit):
                 report.write("\n".join(lines) + "\n")
 
 
+def foreign_signoff(out):
+    """A sign-off output whose report names another final DEF must not be
+    timed. With no database to extract, the run must then fail."""
+    folder = os.path.join(out, "foreign_signoff")
+    for level in ("fxr_recon", "fxr_top"):
+        build = os.path.join(folder, "build", level)
+        signoff = os.path.join(folder, "signoff", level + "_deep")
+        for path in (os.path.join(signoff, "layout", "final.v"),
+                     *(os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS)):
+            os.makedirs(os.path.dirname(path), exist_ok=True)
+            open(path, "w").close()
+        os.makedirs(build, exist_ok=True)
+        with open(os.path.join(build, "final.def"), "w") as layout:
+            layout.write(f"DESIGN {level} ;\n")
+        inputs = {f"build/{level}/final.def": "0" * 64}
+        with open(os.path.join(signoff, "report.json"), "w") as report:
+            json.dump({"name": level + "_deep", "inputs": inputs}, report)
+    result = subprocess.run([sys.executable, JUDGE, "run", "--out", os.path.join(folder, "flat"),
+                             "--levels", os.path.join(folder, "build"), "--signoff", os.path.join(folder, "signoff"),
+                             "--revision", "_deep", "--session", "false"], capture_output=True, text=True)
+    refused = [line for line in result.stdout.splitlines() if "not used, since it was run on another" in line]
+    good = result.returncode != 0 and len(refused) == 2 and "fault fxr_recon: missing" in result.stdout
+    print(f"{'ok   ' if good else 'MISS '} {'foreign_signoff':<18} " +
+          (f"refused: {refused[0][len('flat timing: '):]}" if good else "not refused as expected (another final.def)"))
+    return good
+
+
 def main():
     out = sys.argv[1]
     shutil.rmtree(out, ignore_errors=True)
@@ -90,7 +128,7 @@ def main():
     for name, (session, edit, expected) in CASES.items():
         folder = os.path.join(out, name)
         write_case(folder, session, edit)
-        result = subprocess.run([sys.executable, JUDGE, "judge", "--out", folder],
+        result = subprocess.run([sys.executable, JUDGE, "judge", "--out", folder, *JUDGE_ARGUMENTS.get(name, [])],
                                 capture_output=True, text=True)
         faults = [line for line in result.stdout.splitlines() if line.startswith("fault ")]
         if expected is None:
@@ -114,7 +152,9 @@ def main():
           (f"refused: {hit[0][6:]}" if good else "not refused as expected (missing)"))
     misses += not good
 
-    print(f"{len(CASES) + 1 - misses} passed, {misses} failed")
+    misses += not foreign_signoff(out)
+
+    print(f"{len(CASES) + 2 - misses} passed, {misses} failed")
     sys.exit(1 if misses else 0)
 
 
