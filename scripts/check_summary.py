@@ -185,6 +185,24 @@ def log_judge(logs, word):
     return judge
 
 
+def judge_floorplan(run, status):
+    lines, fault = run.report("status/check-floorplan.log")
+    if lines is None:
+        return "ERROR", fault, []
+    levels = [line for line in lines if re.fullmatch(r"\S+: \d+ passed, \d+ failed", line.strip())]
+    faults = [line.strip()[len("FAIL  "):] for line in lines if line.startswith("FAIL  ")]
+    if not levels:
+        return "ERROR", f"exit {status}, no closing line in status/check-floorplan.log", []
+    failed = sum(int(line.split()[-2]) for line in levels)
+    detail = "; ".join(line.strip() for line in levels)
+    if status == 0 and failed == 0 and not faults:
+        return "PASS", detail, []
+    if status != 0 and failed and faults:
+        more = f" and {len(faults) - 3} more" if len(faults) > 3 else ""
+        return "FAIL", f"{detail}; " + "; ".join(faults[:3]) + more, []
+    return "ERROR", f"exit {status}; {detail}", []
+
+
 def judge_compare(run, status):
     lines, fault = run.report("status/compare-top.log")
     if lines is None:
@@ -205,6 +223,7 @@ JUDGES = {
     "xprop": log_judge([("", "xprop/run.log")], "XPROP"),
     "scan-shift": log_judge([(f"{level}: ", f"scan/{level}/run.log") for level in SCAN_LEVELS], "SCAN SHIFT"),
     "compare-top": judge_compare,
+    "check-floorplan": judge_floorplan,
 }
 
 
@@ -218,6 +237,8 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--revision", default="base")
     parser.add_argument("--suffix", default="", help="suffix of each check's make target (-eco)")
+    parser.add_argument("--own-keys", action="store_true",
+                        help="pending keys of the checks take the suffix too, as a derivative's do")
     parser.add_argument("names", nargs="+", choices=sorted(JUDGES))
     args = parser.parse_args()
 
@@ -242,7 +263,7 @@ def main():
             verdict, detail, items = JUDGES[name](run, status)
         judged = [(item, *listed(item, state, text)) for item, state, text in items]
         if not judged:
-            verdict, detail = listed(name, verdict, detail)
+            verdict, detail = listed(name + args.suffix if args.own_keys else name, verdict, detail)
         states = [verdict] + [state for _, state, _ in judged]
         verdict = next(state for state in ("ERROR", "FAIL", "OPEN", "PASS") if state in states)
         rows.append((name + args.suffix, verdict, detail))

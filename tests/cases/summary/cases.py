@@ -65,11 +65,14 @@ def write_run(folder, case):
     if "compare" in case:
         write(folder, "status/compare-top.log", case["compare"])
         statuses["compare-top"] = case.get("compare_status", 0)
+    if "floorplan" in case:
+        write(folder, "status/check-floorplan.log", case["floorplan"])
+        statuses["check-floorplan"] = case.get("floorplan_status", 0)
 
     for name, status in statuses.items():
         if status is not None:
             write(folder, f"status/{name}", f"{status}\n")
-    return [name for name in BASE_CHECKS + ["compare-top"] if name in statuses]
+    return [name for name in BASE_CHECKS + ["compare-top", "check-floorplan"] if name in statuses]
 
 
 def stale_targets(folder):
@@ -84,6 +87,17 @@ def stale_targets(folder):
 
 POWER_MISS = state(TARGETS, "block standard-cell power", "FAIL")
 POWER_LISTED = f"block_standard_cell_power   {POWER_REASON}\nfxr_top_eco:frozen   tool: refuses the start\n"
+
+DEEP = ["--revision", "deep", "--suffix=-deep", "--own-keys"]
+DEEP_POWER_MISS = [(f"deep {row[0]}" if row[0].startswith(("block", "clk", "clock")) else
+                    row[0].replace("fxr_recon", "fxr_recon_deep").replace("fxr_top", "fxr_top_deep"), *row[1:3],
+                    "FAIL" if row[0] == "block standard-cell power" else row[3]) for row in TARGETS]
+DEEP_POWER_LISTED = f"deep_block_standard_cell_power   {POWER_REASON}\n"
+FLAT_MISS = "fault func.SS: setup slack -3.10 ps\nstage final\nverdict FAIL\n"
+FLOORPLAN_PASS = "pass  aspect: core 160.0 x 64.0 um\nfxr_recon_deep: 41 passed, 0 failed\n" \
+                 "pass  aspect: core 230.0 x 300.0 um\nfxr_top_deep: 52 passed, 0 failed\n"
+FLOORPLAN_FAULT = FLOORPLAN_PASS.replace("fxr_top_deep: 52 passed, 0 failed",
+                                         "FAIL  settings level: fxr_top for fxr_top_deep\nfxr_top_deep: 51 passed, 1 failed")
 
 # name: (case, expected verdict of the whole run, line that must show it)
 CASES = {
@@ -113,6 +127,23 @@ CASES = {
     "no_reason": ({"targets": POWER_MISS, "pending": "block_standard_cell_power\n"}, "FAIL", "pending"),
     "compare_differs": ({"compare": "compare_top_gds: cell DECAPx4 differs on layer 18/0\n", "compare_status": 2},
                         "FAIL", "compare-top"),
+
+    # The derivative's rows and checks take keys of their own, so a row
+    # of the base revision leaves its miss a failure.
+    "deep_base_row": ({"targets": DEEP_POWER_MISS, "pending": POWER_LISTED, "args": DEEP},
+                      "FAIL", "deep block standard-cell power"),
+    "deep_listed_row": ({"targets": DEEP_POWER_MISS, "pending": DEEP_POWER_LISTED, "args": DEEP},
+                        "OPEN", "deep block standard-cell power"),
+    "deep_base_check": ({"flat": FLAT_MISS, "status": {"flat-timing": 2},
+                         "pending": "flat_timing   setup of func.SS missed after three attempts\n", "args": DEEP},
+                        "FAIL", "flat-timing-deep"),
+    "deep_listed_check": ({"flat": FLAT_MISS, "status": {"flat-timing": 2},
+                           "pending": "flat_timing_deep   setup of func.SS missed after three attempts\n",
+                           "args": DEEP}, "OPEN", "flat-timing-deep"),
+    "floorplan_pass": ({"floorplan": FLOORPLAN_PASS}, "PASS", None),
+    "floorplan_fault": ({"floorplan": FLOORPLAN_FAULT, "floorplan_status": 2}, "FAIL", "check-floorplan"),
+    "floorplan_cut": ({"floorplan": FLOORPLAN_PASS.split("fxr_top_deep:")[0], "floorplan_status": 2},
+                      "FAIL", "check-floorplan"),
 }
 
 
@@ -122,7 +153,7 @@ def run_case(out, name, case):
     if case.get("stale"):
         stale_targets(folder)
     command = [sys.executable, SUMMARY, "--checks", folder, "--pending", os.path.join(folder, "signoff", "pending"),
-               *names]
+               *case.get("args", []), *names]
     result = subprocess.run(command, capture_output=True, text=True)
     lines = result.stdout.splitlines()
     closing = lines[-1] if lines else result.stderr.strip()
