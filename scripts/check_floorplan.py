@@ -52,6 +52,11 @@ TARGETS = {
     },
 }
 
+# The deep-buffer derivative's levels run the base's scripts and keep
+# the base's outline rules, pins, layers and chains.
+TARGETS["fxr_recon_deep"] = TARGETS["fxr_recon"]
+TARGETS["fxr_top_deep"] = TARGETS["fxr_top"]
+
 UTILIZATION_TOLERANCE = 0.03
 ASPECT_TOLERANCE = 0.10
 GAP_MIN = 16.0
