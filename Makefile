@@ -329,3 +329,4 @@ include eco_flow.mk
 include handoff.mk
 include recovery.mk
 include burst.mk
+include deep.mk
