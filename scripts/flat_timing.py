@@ -12,6 +12,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 
 LEVELS = ("fxr_recon", "fxr_top")
 MODES = ("func", "shift")
@@ -44,7 +45,19 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_layout(signoff, name, layout):
+def configured_layout(configs, name):
+    """The layout file that a sign-off configuration names, or None."""
+    try:
+        with open(os.path.join(configs, f"{name}.toml"), "rb") as handle:
+            config = tomllib.load(handle)
+        words = config.get("vars", {})
+        path = re.sub(r"\$(\w+)", lambda match: str(words[match.group(1)]), config["files"]["def"])
+    except (OSError, ValueError, KeyError, TypeError):
+        return None
+    return path
+
+
+def signoff_layout(signoff, name, layout, configs):
     """Why a sign-off output is not of this layout, or None if it is."""
     path = os.path.join(signoff, "report.json")
     if not os.path.isfile(path):
@@ -57,11 +70,18 @@ def signoff_layout(signoff, name, layout):
         return f"its report.json is unreadable ({type(error).__name__})"
     if report.get("name") != name:
         return f"its report.json is of {report.get('name')}"
+
+    # An ECO's report also lists the base layout that it started from, so
+    # only the layout that the configuration names is compared.
+    configured = configured_layout(configs, name)
+    if configured is None:
+        return f"{configs}/{name}.toml names no readable [files] def"
+    if configured not in inputs:
+        return f"its report.json lists no {configured}"
     if not os.path.isfile(layout):
         return f"{layout} is missing"
-    sums = {value for key, value in inputs.items() if key.endswith("/final.def")}
-    if sha256(layout) not in sums:
-        return f"it was run on another final.def than {layout}"
+    if sha256(layout) != inputs[configured]:
+        return f"it was run on a {configured} other than {layout}"
     return None
 
 
@@ -84,7 +104,7 @@ def choose_source(level, args, faults):
     spefs = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS}
     present = [path for path in [netlist] + list(spefs.values()) if os.path.isfile(path)]
     if len(present) == 1 + len(CORNERS):
-        reason = signoff_layout(signoff, level + args.revision, layout)
+        reason = signoff_layout(signoff, level + args.revision, layout, args.configs)
         if reason is None:
             return dict(netlist=netlist, **spefs, **{"from": f"sign-off output {signoff}"})
         print(f"flat timing: {level}: sign-off output {signoff} not used, since {reason}")
@@ -351,6 +371,7 @@ def main():
     parser.add_argument("--session", help="command line of one timing session, the script appended")
     parser.add_argument("--sdc-dir", default="constraints", help="folder of the top's constraints")
     parser.add_argument("--revision", default="", help="suffix of the sign-off configurations, such as _eco")
+    parser.add_argument("--configs", default="signoff", help="folder of the sign-off configurations")
     parser.add_argument("--partition-macros", type=int, default=PARTITION_MACROS, help="SRAM macros of one partition")
     args = parser.parse_args()
     if args.action == "run":

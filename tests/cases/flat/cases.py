@@ -3,6 +3,7 @@
 # cases.py    Flat timing reports that the judge must refuse
 # ----------------------------------------------------------------------
 
+import hashlib
 import json
 import os
 import shutil
@@ -94,10 +95,14 @@ def write_case(folder, session, edit):
                 report.write("\n".join(lines) + "\n")
 
 
-def foreign_signoff(out):
-    """A sign-off output whose report names another final DEF must not be
-    timed. With no database to extract, the run must then fail."""
-    folder = os.path.join(out, "foreign_signoff")
+def foreign_signoff(out, name, start):
+    """A sign-off output whose report gives another sum for the layout that
+    its configuration names must not be timed, even where the layout is
+    listed as an ECO's start. With no database to extract, the run must
+    then fail."""
+    folder = os.path.join(out, name)
+    configs = os.path.join(folder, "configs")
+    os.makedirs(configs, exist_ok=True)
     for level in ("fxr_recon", "fxr_top"):
         build = os.path.join(folder, "build", level)
         signoff = os.path.join(folder, "signoff", level + "_deep")
@@ -106,18 +111,24 @@ def foreign_signoff(out):
             os.makedirs(os.path.dirname(path), exist_ok=True)
             open(path, "w").close()
         os.makedirs(build, exist_ok=True)
+        text = f"DESIGN {level} ;\n"
         with open(os.path.join(build, "final.def"), "w") as layout:
-            layout.write(f"DESIGN {level} ;\n")
-        inputs = {f"build/{level}/final.def": "0" * 64}
+            layout.write(text)
+        with open(os.path.join(configs, f"{level}_deep.toml"), "w") as config:
+            config.write(f'[vars]\nstage = "final"\n\n[files]\ndef = "build/{level}_deep/$stage.def"\n')
+        inputs = {f"build/{level}_deep/final.def": "0" * 64}
+        if start:
+            inputs[f"build/{level}/final.def"] = hashlib.sha256(text.encode()).hexdigest()
         with open(os.path.join(signoff, "report.json"), "w") as report:
             json.dump({"name": level + "_deep", "inputs": inputs}, report)
     result = subprocess.run([sys.executable, JUDGE, "run", "--out", os.path.join(folder, "flat"),
                              "--levels", os.path.join(folder, "build"), "--signoff", os.path.join(folder, "signoff"),
-                             "--revision", "_deep", "--session", "false"], capture_output=True, text=True)
-    refused = [line for line in result.stdout.splitlines() if "not used, since it was run on another" in line]
+                             "--configs", configs, "--revision", "_deep", "--session", "false"],
+                            capture_output=True, text=True)
+    refused = [line for line in result.stdout.splitlines() if "not used, since it was run on a" in line]
     good = result.returncode != 0 and len(refused) == 2 and "fault fxr_recon: missing" in result.stdout
-    print(f"{'ok   ' if good else 'MISS '} {'foreign_signoff':<18} " +
-          (f"refused: {refused[0][len('flat timing: '):]}" if good else "not refused as expected (another final.def)"))
+    print(f"{'ok   ' if good else 'MISS '} {name:<18} " +
+          (f"refused: {refused[0][len('flat timing: '):]}" if good else "not refused as expected (another layout)"))
     return good
 
 
@@ -152,9 +163,10 @@ def main():
           (f"refused: {hit[0][6:]}" if good else "not refused as expected (missing)"))
     misses += not good
 
-    misses += not foreign_signoff(out)
+    misses += not foreign_signoff(out, "foreign_signoff", start=False)
+    misses += not foreign_signoff(out, "start_layout_only", start=True)
 
-    print(f"{len(CASES) + 2 - misses} passed, {misses} failed")
+    print(f"{len(CASES) + 3 - misses} passed, {misses} failed")
     sys.exit(1 if misses else 0)
 
 
