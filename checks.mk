@@ -14,6 +14,12 @@ SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_SUFFIX ?=
 FLOORPLANS     ?= $(CHECK_LEVELS)
 
+# A derivative names its rows after itself, and may have other macro
+# counts and no spare group counts in the plan.
+CHECK_REVISION         ?=
+CHECK_PARTITION_MACROS ?= 4
+CHECK_SPARE_GROUPS     ?= plan
+
 .PHONY: checks checks-cases flat-timing flat-timing-cases flat-timing-run-case check-targets check-targets-cases \
         xprop xprop-cases scan-shift scan-shift-cases check-summary-cases
 
@@ -64,7 +70,8 @@ check-summary-cases:
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py run --stage $(CHECK_STAGE) --levels $(CHECK_LEVELS) \
-	    --signoff $(SIGNOFF_OUT) --revision "$(SIGNOFF_SUFFIX)" --out $(CHECKS)/flat --session "$(CHECK_SESSION)"
+	    --signoff $(SIGNOFF_OUT) --revision "$(SIGNOFF_SUFFIX)" --partition-macros $(CHECK_PARTITION_MACROS) \
+	    --out $(CHECKS)/flat --session "$(CHECK_SESSION)"
 
 flat-timing-cases:
 	$(PYTHON) tests/cases/flat/cases.py $(CHECKS)/cases/flat
@@ -73,6 +80,7 @@ flat-timing-cases:
 flat-timing-run-case:
 	$(PYTHON) tests/cases/flat/fast_clock.py constraints $(CHECKS)/cases/flat_run/constraints
 	@if $(PYTHON) scripts/flat_timing.py run --stage final --levels $(CHECK_LEVELS) --signoff $(SIGNOFF_OUT) \
+	        --revision "$(SIGNOFF_SUFFIX)" --partition-macros $(CHECK_PARTITION_MACROS) \
 	        --out $(CHECKS)/cases/flat_run --session "$(CHECK_SESSION)" \
 	        --sdc-dir $(CHECKS)/cases/flat_run/constraints > $(CHECKS)/cases/flat_run.log 2>&1; then \
 	    echo "MISS  fast_clock passed"; exit 1; \
@@ -90,7 +98,8 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --levels $(CHECK_LEVELS) --floorplans $(FLOORPLANS) --stage $(CHECK_STAGE) \
 	    --lef-dir $(PLATFORM_DIR)/lef --partition-lef $(CHECK_LEVELS)/fxr_recon/abstract/fxr_recon.lef \
 	    --flat $(CHECKS)/flat --sdc $(wildcard constraints/*.sdc) --signoff $(SIGNOFF_OUT) \
-	    --signoff-suffix "$(SIGNOFF_SUFFIX)" --report $(CHECKS)/targets.rpt
+	    --signoff-suffix "$(SIGNOFF_SUFFIX)" --revision "$(CHECK_REVISION)" \
+	    --partition-macros $(CHECK_PARTITION_MACROS) --spare-groups $(CHECK_SPARE_GROUPS) --report $(CHECKS)/targets.rpt
 
 check-targets-cases:
 	$(PYTHON) tests/cases/targets/cases.py $(CHECKS)/cases/targets $(PLATFORM_DIR)/lef
@@ -104,13 +113,17 @@ XPROP_BENCH  := sim/fakeregfile_128x64.sv tests/models/ICGx1_ASAP7_75t_L.sv test
 XPROP_DESIGN ?= designs/fxr_top.json
 XPROP_CASES  ?= tests/cases/xprop/cases.txt
 
+# Plusargs of the runs, such as the depth that a probe holds them to
+XPROP_PLUSARGS ?=
+XPROP_LIST      = $(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) $(addprefix --plusarg ,$(XPROP_PLUSARGS))
+
 # A case names its file from the root of the sources. XPROP_SOURCES
 # points at a copy of them, such as the ECO revision's patched sources.
 XPROP_SOURCES ?=
 XPROP_ROOT     = $(if $(XPROP_SOURCES),$(XPROP_SOURCES)/)
 
 xprop:
-	$(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --output $(XPROP)/files.f $(XPROP_BENCH)
+	$(XPROP_LIST) --output $(XPROP)/files.f $(XPROP_BENCH)
 	$(call check_sim,$(XPROP)/files.f,fxr_xprop_tb,$(CHECK_SEED),$(XPROP)/run.log) \
 	    || { grep -m 20 'xprop: ' $(XPROP)/run.log; tail -1 $(XPROP)/run.log; exit 1; }
 	tail -1 $(XPROP)/run.log
@@ -123,8 +136,7 @@ xprop-cases:
 	@grep -v '^#' $(XPROP_CASES) | while read name source register; do \
 	    file=$(XPROP_ROOT)$$source; dir=$(CHECKS)/cases/xprop/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
 	    $(PYTHON) tests/cases/xprop/drop_reset.py $$file $$register $$copy || exit 1; \
-	    $(PYTHON) scripts/sim_file_list.py --design $(XPROP_DESIGN) --replace $$file=$$copy \
-	        --output $$dir/files.f $(XPROP_BENCH) || exit 1; \
+	    $(XPROP_LIST) --replace $$file=$$copy --output $$dir/files.f $(XPROP_BENCH) || exit 1; \
 	    if $(call check_sim,$$dir/files.f,fxr_xprop_tb,$(CHECK_SEED),$$dir/run.log); then \
 	        echo "MISS  $$name passed"; exit 1; \
 	    elif grep -q "^XPROP FAIL" $$dir/run.log; then \
