@@ -82,8 +82,14 @@ CHECK_LEFS_fxr_top_deep    := $(BLOCK_LEFS_fxr_top_deep)
 PINS_fxr_top_deep          := $(PINS_fxr_top)
 
 # The top's drop analysis charges each partition the power that its
-# sign-off gives: 34.4 mW in the base, about 64 mW deep.
-ENV_fxr_top_deep := ABSTRACT=$(DEEP_ABSTRACT) PARTITION_POWER=0.064
+# sign-off gives: 34.4 mW in the base, about 64 mW deep. For that load
+# the top's grid takes M7 every 1.8 um over the partitions, centred on
+# their middle, M8 at its widest, and two M9 straps of each net under
+# every bump pad (runs/deep_layout.rst).
+ENV_fxr_top_deep := ABSTRACT=$(DEEP_ABSTRACT) PARTITION_POWER=0.064 \
+    GRID_PARTITION_M7_PITCH=1.8 GRID_PARTITION_M7_SPACING=0.072 GRID_PARTITION_M7_CENTRED=1 \
+    GRID_M8_WIDTH=2.0 GRID_M8_SPACING=1.0 GRID_M8_PITCH=6.0 \
+    GRID_M9_PER_PAD=2 GRID_M9_WIDTH=2.0 GRID_M9_EDGE=6.9
 
 # The script folder and module of a level
 flow_of = $(or $(FLOW_$(1)),$(1))
@@ -229,7 +235,7 @@ doc/images/%.png: $(B)/%/final.gds $(call sums,scripts/layout_image.py)
 	    -rd lefs="$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" -rd width=800
 
 images: doc/images/fxr_recon.png doc/images/fxr_top.png doc/images/spares_fxr_recon.svg doc/images/spares_fxr_top.svg \
-        doc/images/eco_fxr_recon.svg
+        doc/images/eco_fxr_recon.svg doc/images/fxr_recon_deep.png doc/images/fxr_top_deep.png
 
 # Spare groups and registers of each level, from its routed DEF
 SPARE_MAP_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

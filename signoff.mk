@@ -2,17 +2,17 @@
 # signoff.mk    Sign-off of both levels, all three revisions
 # ----------------------------------------------------------------------
 
-SIGNOFF_JOBS_RECON ?= 8
+SIGNOFF_JOBS_RECON ?= 5
 SIGNOFF_JOBS_TOP   ?= 4
 SIGNOFF_CONFIGS    := fxr_recon fxr_top fxr_recon_eco fxr_top_eco fxr_recon_deep fxr_top_deep
 
 # Configurations run side by side in one wave, and the waves one after
 # another. Each partition comes a wave ahead of its top, since the top's
-# levels check reads the partition's report. A partition runs with 8
-# jobs and a top with 4 (about 7 GB), so that two of either stay within
-# the machine's cores and memory. The derivative has waves of its own,
-# so that its runs never slow a base or ECO run into a time-out.
-SIGNOFF_WAVES := fxr_recon,fxr_recon_eco fxr_top,fxr_top_eco fxr_recon_deep fxr_top_deep
+# levels check reads the partition's report. The three partitions run
+# with 5 jobs each, within the machine's 15 cores, and the three tops
+# with 4 each, within its memory (about 7 GB for a base top and 16 GB
+# for the deep one).
+SIGNOFF_WAVES := fxr_recon,fxr_recon_eco,fxr_recon_deep fxr_top,fxr_top_eco,fxr_top_deep
 
 .PHONY: signoff release $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 

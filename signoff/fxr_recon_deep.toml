@@ -115,7 +115,7 @@ reason = "the latency is unsigned and the target is 256, so the error is never b
 # ----------------------------------------------------------------------
 
 # Sign-off power less macro power, recorded for the block's goal of at
-# most 28.5 mW (partition four times and top), which make checks holds
+# most 28.5 mW (partition four times and top), which make checks-deep holds
 [[goal]]
 figure = "standard_cell_power_mw"
 value  = "power_mw - macro_power_mw"

@@ -151,7 +151,7 @@ if {$placed != $ports} {
 }
 
 record_settings [list \
-    level        fxr_top \
+    level        $::env(LEVEL) \
     keep_out     $keep_out \
     bottom_layer $bottom_layer \
     top_layer    $top_layer \
