@@ -1,0 +1,115 @@
+.. ----------------------------------------------------------------------
+.. deep_layout.rst    Layout of the deep-buffer derivative, release 1.4
+.. ----------------------------------------------------------------------
+
+==================================================
+Run record: deep-buffer derivative, release 1.4
+==================================================
+
+1 Build
+=======
+
+The derivative's two levels, ``fxr_recon_deep`` and ``fxr_top_deep``,
+run the base's RTL with ``FXR_EB_DEPTH=1024`` and the base's stage
+scripts (``make layout-deep``). The Makefile's deep block gives them
+their folders, the top's abstract and partition power, and the top's
+grid settings. Macros, pins, the top's feed points and the grid's
+offsets are found by query from the layout. The base's synthesized
+netlist, floorplan, placement, DEF and GDS of both levels were rebuilt
+after every flow change of this record and compared with ``cmp``
+against the release 1.3 build: all equal.
+
+A whole layout of both deep levels takes about four minutes at eight
+threads (partition 1 min 10 s).
+
+2 Partition
+===========
+
+The first synthesis gave 20,436 cells and 5,552 registers, against
+14,488 and 4,001 in the base. At the floorplan 20,428 cells and the
+eight macros take 5,675 um2, so the base's rule (54%, 2.5:1, core height
+in 2.16 um steps) gives a 162.162 x 64.8 um core and a 166.482 x 69.12
+um die, 11,507 um2. That is over the 11,000 um2 goal of the derivative's
+limits, which was set from the estimate. The goal is listed in
+``signoff/pending``; the plan, section 13, derives the growth.
+
+The eight macros stand as one row of four back-to-back pairs against the
+north edge. The first route left 809 violations::
+
+   Violations left: 387 Metal Spacing on M4, 104 Lef58EolKeepOut on M4,
+   102 Lef58SpacingEndOfLine on M4, 75 Short on M4, 47 Corner Spacing on M4,
+   28 Lef58EolKeepOut on M5, 16 Short on M6, 14 Cut Spacing on V5.
+
+All but 16 lay on the pin edges of the second pair (x = 57.5 and 74.2
+um). With four pairs 34.74 um apart, the pin edges meet every phase of
+the M5 tracks (0.048 um), and where a track ran over the pins the router
+dropped vias onto them, whose M4 enclosure reached the macro's own supply
+rails. An M5 keep-out over each macro's pin edge, as the top has over
+its SRAMs, left no violation. The base's two pairs had routed clean
+without it and keep their layout.
+
+Sign-off's power and drop checks cannot run on a floorplan alone
+(``-D stage=floorplan`` stopped with "extraction found no routed net"),
+so each level's first floorplan was taken through routing unchanged and
+judged there. The partition's grid is the base's (M5 every 1.35 um, M6
+pins every 5.4 um). Sign-off of the first routed partition read 64.07 mW and a drop of
+0.251% (VSS, 1.76 mV at the second macro's supply pins) against 0.4%,
+so the grid was kept. The drop of the base partition is 0.248% at 34.29
+mW: the macros draw most of the current, and each has its own M5 straps.
+
+3 Top grid
+==========
+
+The top's outline by the base's rule is 237.6 x 324.0 um (76,982 um2,
+1.36:1, 10.8 um channels), over the 75,000 um2 goal for the partition's
+reason alone. The first route with the base's grid read, at 322.18 mW::
+
+   fail drop/VDD: 2.6866 % (at most 1.6), 18.8 mV at u_recon_3 (99.657, 285.477)
+   fail drop/VSS: 2.9571 % (at most 1.6), 20.7 mV at u_recon_0 (99.657, 285.093)
+
+Sign-off takes each partition's 64.07 mW (91.5 mA) from the partition's
+M6 pins at its centre column, x = 99.657 um. The current map shows the
+path: 5 to 6 mA along each pin to the nearest M7 strap of its net, up M7
+to M8, then up to 10 um along M8 to the nearest M9 strap of the net. The
+bump columns stand at 87.5 and 112.5 um, so the centre column lies
+almost midway between two of them. In the base it lies 4 um from one.
+
+Each trial below was a whole top layout in a build folder of its own,
+judged by ``signoff run --only power,ir``. Where the M9 straps moved,
+the run read a copy of the deep top's configuration whose feed points
+``scripts/power_sources.py`` wrote from that trial's DEF.
+
+================================================ ========= ========= ==============================
+Grid over the deep partitions                    VDD       VSS       Note
+================================================ ========= ========= ==============================
+base: M7 2.7 um, M8 1.4 um every 5 um, one M9    2.69%     2.96%     first floorplan
+pair a bump column
+M7 1.8 um (spacing 0.256)                        2.25%     2.52%     M6 and M7 runs shorter
+M8 2.0 um every 6 um                             2.43%     2.70%     M8 is at its widest
+both                                             2.03%     2.29%
+both, two M9 straps of each net under each pad   1.46%     1.80%     M8 run halved
+as above, M7 1.35 um (spacing 0.131)             1.68%     1.42%     M7 crowds signals: setup
+                                                                     margin 152 to 10 ps,
+                                                                     1,500 more cells
+as above, M9 2.0 um                              1.59%     1.39%
+M7 1.8 um centred on the partitions' middle,     1.41%     1.44%     chosen; setup margin as
+spacing 0.072, M8 2.0 um, two M9 straps 2.0 um                       before (153.8 ps)
+a net under each pad
+================================================ ========= ========= ==============================
+
+The drop moved between VDD and VSS with the distance from the centre
+column to each net's nearest M7 strap: at 0.24 um VDD read 1.46% and
+VSS at 0.56 um 1.80%. The chosen grid stands one strap pair on either
+side of the column, 0.31 um from it, computed from the partition's width.
+It rests on sign-off's load model as the base's grid did (its run record
+of the top's grid, section 4). The partition's cells in fact feed the
+pins along their whole length.
+
+4 Not checked
+=============
+
+- The drop of a deep partition's load spread along its pins was not
+  computed; sign-off's centre-column load is the only figure.
+- The M7 straps over the partitions no longer line up with the core's
+  M7 in the channels. Sign-off's DRC samples windows and need not hold
+  the partitions' edges.
