@@ -1365,13 +1365,34 @@ Deep top                            4 x 64 mW, 8 deskew macros            about 
 =================================== ===================================== ==========
 
 The partition's grid is the base's (M5 straps 1.35 um apart in the core
-and over the macros, M6 straps 5.4 um apart), unless the drop at the
-first floorplan exceeds the partition's 0.4%. The top's M7 to M9 mesh
-over each partition is sized to hold 1.6% with 64 mW a partition, which
-the top's drop analysis in the flow charges to each. A deep partition
-draws about 1.9 times the base's current, so the mesh over it needs
-about half the base's resistance. No run record of the derivative holds
-a first-floorplan drop yet.
+and over the macros, M6 straps 5.4 um apart). Its first floorplan,
+routed unchanged, read 0.251% against 0.4% at 64.07 mW, so it was kept.
+Sign-off charges a partition's whole current at the centre column of
+its M6 pins, which for the deep partition lies at x = 99.657 um, almost
+midway between the bump columns at 87.5 and 112.5 um. With the base's
+top grid the first floorplan, routed unchanged, read 2.69% on VDD and
+2.96% on VSS against 1.6%. The current ran along the pins to the
+nearest M7 strap, up M7 to M8, and up to 10 um along M8 to the nearest
+M9 strap of the net. The top's grid over the deep partitions therefore
+takes the settings below, which the Makefile gives the deep top alone.
+It read 1.41% and 1.44% (the derivative's run record, section 3).
+
+================= ====================================== ====================================
+Layer             Base top                               Deep top
+================= ====================================== ====================================
+M7 over a         0.544 um every 2.7 um, spacing 0.5     0.544 um every 1.8 um, spacing
+partition                                                0.072, a VSS and VDD pair on either
+                                                         side of the partition's centre
+M8                1.4 um every 5 um, spacing 1.1         2.0 um (the layer's widest) every
+                                                         6 um, spacing 1.0
+M9                one 1.6 um pair a bump column          two 2.0 um straps of each net under
+                                                         every 16 um pad, 6.9 and 2.4 um
+                                                         from its centre
+================= ====================================== ====================================
+
+The M9 change halves the M8 run to the nearest strap of the net. The
+margin of 0.16% rests on sign-off's centre-column load, as the base's
+did; the partition's cells in fact feed their pins along their length.
 
 13.8 Clock budget
 -----------------
@@ -1446,7 +1467,14 @@ Item                                Goal           Figure         Cause
 Partition die area                  11,000 um2     11,507 um2     goal derived from the estimate,
                                                                   design at 54% as synthesized
 Top die area                        75,000 um2     76,982 um2     the partition's die area
-Block standard-cell power           28.5 mW        about 34.5 mW, the base's miss (30.68 mW) and
-                                                   estimate       about 1 mW more in each
+Block standard-cell power           28.5 mW        34.84 mW       the base's miss (30.68 mW) and
+                                                                  1.07 mW more in each
                                                                   partition (section 13.7)
+Block hold and delay cells          6,500          7,149          1,551 more flops a partition,
+                                                                  no recovery tried
 =================================== ============== ============== ==============================
+
+The last two are the base's own goals, which the derivative takes over.
+Their figures come from the own targets check of the deep layouts of
+commit a53a393, with the partition's sign-off output; signoff/pending
+lists all four.

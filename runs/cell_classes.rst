@@ -55,7 +55,41 @@ The partition synthesizes to 14,484 cells and gains 2,271 hold cells and
 749 repair and port buffers, which leaves it at 17,959 against its
 estimate of 21,000.
 
-3 Not checked
+3 Deep-buffer derivative
+========================
+
+The derivative's routed DEF files at commit a53a393, the commit of the
+release 1.4 run, were counted in the same way::
+
+   python3 scripts/cell_classes.py --rst fxr_recon_deep=build/fxr_recon_deep/final.def fxr_top_deep=build/fxr_top_deep/final.def
+
+======================= ============== ============
+class                   fxr_recon_deep fxr_top_deep
+======================= ============== ============
+fill                    140689         711376
+taps and end caps       1851           6699
+macros                  8              12
+spare cells             494            1159
+clock tree              476            429
+sequential              5552           5487
+hold and delay          1367           1681
+repair and ports        1191           1842
+repair remapped         97             68
+tie cells               512            516
+combinational           14636          12684
+placed (sign-off count) 24325          23866
+======================= ============== ============
+
+Against the base partition as release 1.3 routed it (16,968 placed
+cells: 4,001 sequential, 10,354 combinational, 942 hold and delay, 323
+spare), the deep partition adds 1,551 sequential cells, 4,282
+combinational cells (mostly the sideband rows' enable and read-select
+multiplexers), 425 hold and delay cells, 256 tie cells and 171 spare
+cells for its larger outline. The deep top synthesizes as the base top
+does (5,487 sequential cells), and its other counts differ from the base
+top's by repair and hold cells.
+
+4 Not checked
 =============
 
 The classes rest on the flow's naming of the cells it inserts. A cell
