@@ -145,7 +145,7 @@ ifeq ($(LEVELS),)
 $(error handoff: no revision $(REVISION), only base, eco and deep)
 endif
 PARTITION_LEVEL := $(firstword $(LEVELS))
-TOP_LEVEL       := $(lastword $(LEVELS))
+TOP_LEVEL       := $(word 2,$(LEVELS))
 
 # The timing sessions read the partition's views under its cell name.
 # The base's and the ECO's hand-off files carry that name already.
@@ -237,7 +237,9 @@ $(OUT)/$(PARTITION_LEVEL)/$(PARTITION_LEVEL).%.lib: $(INPUTS)
 
 # Written as the partition's are: one corner a session, from the routed
 # top with its constraints less the port drivers, reading the
-# partition's views of the same corner.
+# partition's views of the same corner. A hand-off of the partition
+# alone, as in CI, has no top.
+ifneq ($(TOP_LEVEL),)
 TOP_VIEWS := $(WORK)/$(TOP_LEVEL)/views
 
 $(TOP_VIEWS)/constraints.ok: $(call sums,$(SDC_$(TOP_LEVEL)))
@@ -259,6 +261,7 @@ $(OUT)/$(TOP_LEVEL)/$(TOP_LEVEL).lef: $(TOP_VIEWS)/fxr_top.lef
 $(OUT)/$(TOP_LEVEL)/$(TOP_LEVEL).%.lib: $(TOP_VIEWS)/fxr_top.%.lib
 	mkdir -p $(dir $@)
 	cp $< $@
+endif
 
 # ----------------------------------------------------------------------
 # Stand-alone constraints
