@@ -76,3 +76,14 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-26,6f7db04 (clean make signoff; sign-off slack),fxr_recon_eco,signoff,37.5,0.0,5.1,0,0,16968,2764.1,58.3,3.4,eco_metal
 2026-12-26,6f7db04 (clean make signoff; sign-off slack),fxr_top_eco,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,eco_metal
 2026-12-26,6f7db04 (release 1.3),block,release,,,,,,,,,,eco_metal
+2026-12-26,f3b61d7 (first deep layout),fxr_recon_deep,synth,,,,,,20436,5224.5,,,deep_layout
+2026-12-26,f3b61d7 (first deep layout),fxr_recon_deep,route,6.4,0.0,8.0,0,809,24345,3820.6,58.3,1.6,deep_layout
+2026-12-26,4c93746 (M5 keep-out over the macros' pins),fxr_recon_deep,final,14.8,0.0,4.8,0,0,24325,3819.6,58.2,1.6,deep_layout
+2026-12-26,7924d21 (deep top on the base's grid; drop 2.69% VDD and 2.96% VSS),fxr_top_deep,final,155.6,0.0,1.6,0,0,23857,3803.7,69.5,0.5,deep_layout
+2026-12-26,trial of M7 1.8 um over the partitions (drop 2.25% and 2.52%),fxr_top_deep,final,155.6,0.0,-0.1,0,0,23875,3805.0,69.5,0.6,deep_layout
+2026-12-26,trial of M8 2.0 um every 6 um (drop 2.43% and 2.70%),fxr_top_deep,final,153.3,0.0,1.7,0,0,23854,3803.5,69.5,0.5,deep_layout
+2026-12-26,trial of both (drop 2.03% and 2.29%),fxr_top_deep,final,152.0,0.0,2.1,0,0,23902,3807.6,69.5,0.5,deep_layout
+2026-12-26,trial adding two M9 straps a net under each pad (drop 1.46% and 1.80%),fxr_top_deep,final,152.0,0.0,2.2,0,0,23902,3807.6,69.5,0.5,deep_layout
+2026-12-26,trial with M7 1.35 um (drop 1.68% and 1.42%),fxr_top_deep,final,9.9,0.0,-0.7,0,0,25404,3941.4,69.6,0.7,deep_layout
+2026-12-26,trial with M7 1.35 um and M9 2.0 um (drop 1.59% and 1.39%),fxr_top_deep,final,9.9,0.0,-0.8,0,0,25404,3941.4,69.6,0.7,deep_layout
+2026-12-26,a53a393 (M7 1.8 um centred; drop 1.41% and 1.44%),fxr_top_deep,final,153.8,0.0,0.5,0,0,23866,3804.3,69.5,0.5,deep_layout
