@@ -53,8 +53,10 @@ set_input_delay {*}$core -min -24 $top_scan_in
 # sign-off read the worst hold end 4.1 ps below the repair's target, and
 # flat timing 0.1 ps below that. With the SRAM feeds moved down the tree
 # in release 1.2, a top SRAM's write data lost 5.7 ps from an 8 ps
-# target to flat timing, so the top keeps 2 ps more.
-set hold_margin 10
+# target to flat timing, so the top keeps 2 ps more. The deep top's
+# SRAM write data lost 10.8 ps to sign-off at that margin, and its
+# configuration asks for more.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 
 detailed_placement
