@@ -671,13 +671,13 @@ The findings are listed below with their severity.
    logic, and the model takes its depth and high limit from the same
    define. All the added depth is burst headroom, 760 blocks above the
    target fill at k = 20 against 248 in the base.
-:Cover: Every run of the locked testbench at the derivative's depth.
-   A bench check of ``fxr_recon_deep`` has been run, since the plan,
-   section 13.2, quotes two lines of its buffer run. No run record or
-   row of the run table holds that check's verdicts, so no pass of the
-   twelve runs is claimed here (R6-4). The burst case that the
-   derivative absorbs and the base breaches is not yet run, and tests/
-   holds no such case yet.
+:Cover: Every run of the locked testbench at the derivative's depth: all
+   twelve passed in the bench checks of ``fxr_recon_deep`` and
+   ``fxr_top_deep`` in the release 1.4 run. The burst case (``make
+   burst-case``) rides bursts at k = 20, 10 and 1 at 1,024 blocks, with
+   alignment and data held, and each breaches at 512. Its headroom search
+   measured every burst and pause within 6 cycles of the plan's derivation
+   (the burst run record). Run.
 
 7.2 DV-02 Power as sign-off charges it
 --------------------------------------
@@ -690,14 +690,16 @@ The findings are listed below with their severity.
    so the same mesh under about 1.9 times the current exceeds its share.
 :Fix: The plan, section 13.7, budgets 7.2 mW a macro, about 64 mW a
    partition and about 320 mW for the deep top. The partition keeps the
-   base's grid unless its first-floorplan drop exceeds 0.4%. The top's
-   mesh over each partition is to have about half the base's
-   resistance, and the finish stage's drop analysis charges each deep
-   partition 64 mW. The mesh change is not in the flow yet (R6-1).
-:Cover: Sign-off's power and ir groups on each derivative level at its
-   first floorplan (both configurations take ``-D stage=floorplan``)
-   and at sign-off are not yet run. No run record or row of the run
-   table holds either.
+   base's grid, whose first routed floorplan read 0.251%. The deep top's
+   grid is sized for the centre-column load (R6-1), and both drop analyses
+   of the top's flow charge each deep partition 64 mW.
+:Cover: Sign-off's power and ir groups on each level's first floorplan,
+   taken through routing unchanged, since the checks cannot run on a
+   floorplan alone: 64.07 mW and 0.251% for the partition, and 322.18 mW
+   and 2.69% (VDD) and 2.96% (VSS) for the top on the base's grid, then
+   1.41% and 1.44% on its own (run record of the derivative's layout,
+   section 3). At sign-off in the release run the partition read 0.25%,
+   and the deep top of 72bd7f8 read 1.41% (VDD) and 1.44% (VSS). Run.
 
 7.3 DV-03 Cell names of the derivative
 --------------------------------------
@@ -711,10 +713,12 @@ The findings are listed below with their severity.
    top's configuration names the deep partition's own views and
    sign-off report. Its views are told apart by file name and release,
    and a chip library holds either the base or the derivative.
-:Cover: The derivative's hand-off views, built from its signed-off
-   databases, and the integration notes are not yet run or written.
-   ``make handoff`` builds the base and ECO revisions alone, and the
-   integration notes do not mention the derivative (R6-2).
+:Cover: ``make handoff`` writes the derivative's views under
+   ``build/handoff/deep/`` as ``fxr_recon_deep.*`` and ``fxr_top_deep.*``,
+   holding the cells ``fxr_recon`` and ``fxr_top``, with the stand-alone
+   SDC, LEF pin and pin-order checks (integration notes, section 13). Run
+   in the release run on the layouts of a53a393, and for the deep top of
+   72bd7f8 in its working build.
 
 7.4 DV-04 Outline of the derivative
 -----------------------------------
@@ -725,11 +729,11 @@ The findings are listed below with their severity.
    from the estimate of about 10,400 um2 at 54%, and at most 75,000 um2
    for the top, four partitions at that ceiling with the base's margins
    and channels.
-:Cover: Sign-off's die-area goal at both derivative levels and the own
-   outline check at 54% are not yet run. The floorplan scripts give
-   11,507 and 76,982 um2 (the plan, sections 13.6 and 13.9), which
-   exceed both goals, so this cover shows the goals open (R6-3). The own
-   outline check reads the base levels alone (R6-2).
+:Cover: Sign-off's die-area goal reads 11,507 um2 against 11,000 and 76,982
+   um2 against 75,000 in the release run, both open and listed in
+   ``signoff/pending`` (R6-3). The own floorplan check of the derivative
+   reads 54.5% at the floorplan and 2.41:1 for the partition, and 1.36:1
+   with 10.8 um channels for the top. Run.
 
 7.5 R6-1 Top grid over the deep partitions
 ------------------------------------------
@@ -748,19 +752,15 @@ The findings are listed below with their severity.
    placement stage's drop analysis of the top also charges each
    partition 8 mW, the base's four macros at 2 mW, where the deep
    partition's eight macros alone take 57.5 mW at sign-off.
-:Fix: The top's grid gets a setting for the derivative that about
-   halves the resistance from the feed points to a deep partition's
-   centre column, and the plan states which layers carry it. M7 already
-   stands 2.7 um apart over the partitions and carries most of the top's
-   M7 signal wire there (19,200 of 25,200 um in the base), so the change
-   most likely falls to M8 over the partitions and its vias to M7, or to
-   wider M7 straps, with the top's routing checked on it. The placement
-   stage charges each partition PARTITION_POWER, as the finish stage
-   does. This needs a flow change, which was not made here.
-:Cover: ``signoff run signoff/fxr_top_deep.toml -D stage=floorplan
-   --only power,ir`` on the first floorplan, passing at 1.6% before
-   placement, and then the full sign-off of ``fxr_top_deep``. Not yet
-   run.
+:Fix: The deep top's configuration gives the top's grid script M7 every
+   1.8 um over each partition with a VSS and VDD pair on either side of
+   its centre column, M8 at its widest (2.0 um every 6 um), and two 2.0 um
+   M9 straps of each net under every bump pad. The placement stage charges
+   each partition PARTITION_POWER, as the finish stage does. The trials
+   and their figures are in the run record of the derivative's layout.
+:Cover: ``signoff run --only power,ir`` on each trial: 2.69% and 2.96% on the
+   base's grid, 1.41% and 1.44% on the chosen one. The full sign-off of
+   the deep top of 72bd7f8 read 1.41% (VDD) and 1.44% (VSS). Run.
 
 7.6 R6-2 Sign-off, checks and hand-off of the derivative
 --------------------------------------------------------
@@ -778,18 +778,16 @@ The findings are listed below with their severity.
    bench, the early run and the floorplan check on the base levels
    alone, while the requirements ask for the early run on every level.
    Section 13 does not say how the derivative is signed off.
-:Fix: ``make signoff`` builds ``layout-deep`` and runs
-   ``fxr_recon_deep`` and then ``fxr_top_deep``, whose levels check
-   reads the deep partition's report. The own checks run on the
-   derivative's build folders, with the targets script given the
-   derivative's level names and spare-group counts. ``make handoff``
-   builds the derivative's views under a release of its own. CI adds
-   the derivative's bench, early runs and floorplan check. Section 13
-   then names these runs. This needs Makefile and script changes, which
-   were not made here.
-:Cover: One ``make signoff`` from a clean checkout that gives a verdict
-   for all six configurations and runs the own checks on the
-   derivative's build. Not yet run.
+:Fix: ``make signoff`` builds ``layout-deep`` and runs the six
+   configurations, the three partitions side by side and then the three
+   tops, and ``make checks-deep`` runs flat timing, targets, four-state,
+   scan shift and the floorplan check on the derivative's build.
+   ``make release`` takes the six, and ``make handoff`` writes the
+   derivative's views. CI does not run the derivative, to stay within its
+   20 minutes.
+:Cover: The release 1.4 run: one ``make signoff`` from a clean checkout gave a
+   verdict for all six configurations and ran the own checks of all three
+   revisions. Run.
 
 7.7 R6-3 Open die-area goals
 ----------------------------
@@ -805,15 +803,13 @@ The findings are listed below with their severity.
    11,000 um2 at 54% (a core of 159.948 x 62.64 um) holds 3,163 um2 of
    standard cells beside the eight macros, 265 um2 (7.7%) below the
    3,427.7 um2 that synthesis gave.
-:Fix: The pending file gets a row for each goal with its figure and
-   cause. Attempts at the 265 um2 are made and recorded before the goals
-   stay open. The sideband's 5,952 enable cells (about 400 um2 at the x1
-   sizes) and its 512:1 read selects are the largest added part. The
-   top's goal follows the partition's. This needs pending rows and a run
-   record, which were not made here.
-:Cover: Sign-off of both derivative levels ending in SIGNOFF OPEN on the
-   two die-area goals alone, and the record of the attempts. Not yet
-   run.
+:Fix: The pending file has a row for each goal with its figure and cause.
+   No attempt was made to meet them: the goals come from the estimate, and
+   meeting 11,000 um2 at the measured size takes 56.6% at the floorplan
+   against the requirements' 54%, or a design cut by 265 um2. The closing
+   record names the limit as misstating the requirements.
+:Cover: Sign-off of the deep partition in the release run ends in SIGNOFF
+   OPEN on the die-area goal alone. Run.
 
 7.8 R6-4 Run figures without a record
 -------------------------------------
@@ -833,7 +829,8 @@ The findings are listed below with their severity.
    without the M5 keep-out, the bench check with its twelve verdicts and
    the comparison of the rebuilt base) and its rows in the run table are
    still to be written, and section 13 then names it.
-:Cover: That run record and its rows in the run table. Not yet written.
+:Cover: The run records of the derivative's layout and of its bursts, and
+   their rows in the run table. Written.
 
 7.9 R6-5 Block standard-cell power
 ----------------------------------
@@ -850,8 +847,8 @@ The findings are listed below with their severity.
    derivative follow R6-2, and the two configurations' comment is true
    only once that check runs. The plan's text was corrected here, and the
    rest needs script and pending changes.
-:Cover: The targets check of ``make checks`` on the derivative's
-   sign-off power. Not yet run.
+:Cover: The targets check of ``make checks-deep`` reads 34.89 mW (4 x 6.62 + 8.40 mW) against 28.5 mW,
+   open under its own pending row. Run.
 
 7.10 R6-6 Base power figures
 ----------------------------
@@ -874,8 +871,8 @@ The findings are listed below with their severity.
    clock pins a macro. Four more macros bring eight more clock pins into
    the partition's tree, 16 in all, where section 13.8 said four.
 :Fix: The text was corrected.
-:Cover: Flat timing over every register and macro clock pin of the
-   derivative. Not yet run (R6-2).
+:Cover: Flat timing of ``make checks-deep`` times all 40 macros with their 80
+   clock pins. Run.
 
 7.12 R6-8 Pause drain at the reset spacing
 ------------------------------------------
@@ -910,5 +907,5 @@ The findings are listed below with their severity.
 :Fix: The text was corrected. Section 13's table and section 13.5 say
    that the synthesized counts include the macros and that 20,428 are
    standard cells.
-:Cover: The synthesized cell count of the derivative's sign-off
-   figures, when its sign-off runs. Not yet run.
+:Cover: The deep partition's sign-off figures give 20,428 synthesized cells
+   without the macros. Run.

@@ -841,13 +841,12 @@ Mean arrival        SS        TT        FF
 -------------------
 
 The power and the static drop of each level are listed below, from the
-derivative's first sign-off runs, made on the layouts that these views
-were written from (``signoff run signoff/fxr_recon_deep.toml -j 8``,
-then ``signoff run signoff/fxr_top_deep.toml -j 4``). As in section 7,
-sign-off takes the sustained workload's activity at the typical corner
-(0.70 V) and charges each macro the kit model's clock-pin energy and
-2 mW of access, so the figures are estimates (section 8). The current is
-the power over 0.70 V.
+partition's sign-off in the release 1.4 run and from the deep top's
+sign-off on the layouts of commit 72bd7f8. As in section 7, sign-off
+takes the sustained workload's activity at the typical corner (0.70 V)
+and charges each macro the kit model's clock-pin energy and 2 mW of
+access, so the figures are estimates (section 8). The current is the
+power over 0.70 V.
 
 ================= =============== ============ ============= ======================
 Level             Power           Current a    Drop share    Drop measured
@@ -855,17 +854,17 @@ Level             Power           Current a    Drop share    Drop measured
 ================= =============== ============ ============= ======================
 Partition         64.07 mW        91.5 mA      0.4%          0.25% VDD (1.74 mV),
                                                              0.25% VSS (1.76 mV)
-Top, all          322.18 mW       460 mA       1.6%          2.69% VDD (18.8 mV),
-                                                             2.96% VSS (20.7 mV)
+Top, all          322.23 mW       460 mA       1.6%          1.41% VDD (9.83 mV),
+                                                             1.44% VSS (10.1 mV)
 ================= =============== ============ ============= ======================
 
 The partition's eight macros take 57.45 mW, about 7.2 mW each. The top
 counts each partition at its own run's 64.07 mW, its eight deskew macros
-at 57.55 mW and its own cells at 8.35 mW. The partition holds its share
-and the top does not. The top's worst drop lies over ``u_recon_3``, the
-northmost partition, and the two levels together (22.5 mV on VSS) are
-well over the 2% limit of 14.0 mV at 0.70 V. The derivative is therefore
-not signed off (section 13.7).
+at 57.55 mW and its own cells at 8.40 mW. The two levels together read
+11.9 mV on VSS, within the 2% limit of 14.0 mV at 0.70 V. The deep
+top's grid differs from the base top's over the partitions and on M8
+and M9 (design plan, section 13.7): the chip's bumps stand on the same
+25 um checkerboard, and each 16 um pad covers two M9 straps of its net.
 
 13.5 Buffer headroom
 --------------------
@@ -891,8 +890,12 @@ low limit)
 
 A demapper pause is therefore absorbed as by the base, and a burst of
 up to about 760 blocks above the steady fill is absorbed where the base
-breaches at 248. These figures are derived from the limits and were not
-measured in a run.
+breaches at 248. ``make burst-headroom`` measured the longest burst and
+pause that each depth rides through, at k = 20, 10 and 1 on the buffer
+run's calendars: at k = 20 768.7 blocks (2,312 cycles) of burst at
+1,024 against 250.7 (758) at 512, and 246.7 blocks (148 cycles) of
+pause at both, each within 6 cycles of the derivation (the burst run
+record).
 
 13.6 Hand-off checks
 --------------------
@@ -928,16 +931,18 @@ difference at either level.
 The following items were not run or not met for the derivative:
 
 - Neither level of the derivative is signed off. The partition's
-  sign-off failed on its die-area goal (11,507 um2, at most 11,000) and
-  on its record check, because ``runs/signoff.csv`` has no row for it
-  yet. The top's failed on its static drop (section 13.4), its die-area
-  goal (76,982 um2, at most 75,000), the partition's verdict and its
-  record check. Every other check passed or did not apply. The views are
-  handed over from these layouts as they stand.
-- The flat timing, scan shift and four-state checks of ``make checks``
-  were not run on the derivative, so the flat insertion delay and skew
-  of section 2 are not given for it.
-- The burst headroom was derived from the limits and not measured.
+  sign-off is open on its die-area goal alone (11,507 um2, at most
+  11,000), and the top's on its die-area goal (76,982 um2, at most
+  75,000) and on the partition's verdict. Both goals were set from the
+  size estimate, and both stand in ``signoff/pending``.
+- The deep top handed over is that of commit 72bd7f8, whose hold repair
+  keeps 16 ps in hand. It was signed off and checked in a working build,
+  not in the clean release run, whose deep top (commit a53a393) missed
+  hold by 0.76 ps. The release bars were not run on it.
+- The block's standard-cell power (34.89 mW) and hold and delay cells
+  (9,048) miss the base's goals, as listed in ``signoff/pending``.
+- The partition's pins do not keep the base's order along each edge
+  (section 13.2).
 - The items of section 10 that concern the base's views (timing models
   against flat timing, SPEF against sign-off's extraction, LEF
   obstructions, the clock-gate Liberty change for shift mode) hold for

@@ -1467,14 +1467,15 @@ Item                                Goal           Figure         Cause
 Partition die area                  11,000 um2     11,507 um2     goal derived from the estimate,
                                                                   design at 54% as synthesized
 Top die area                        75,000 um2     76,982 um2     the partition's die area
-Block standard-cell power           28.5 mW        34.84 mW       the base's miss (30.68 mW) and
+Block standard-cell power           28.5 mW        34.89 mW       the base's miss (30.68 mW) and
                                                                   1.07 mW more in each
                                                                   partition (section 13.7)
-Block hold and delay cells          6,500          7,149          1,551 more flops a partition,
-                                                                  no recovery tried
+Block hold and delay cells          6,500          9,048          1,551 more flops a partition,
+                                                                  16 ps of hold margin at the
+                                                                  top, no recovery tried
 =================================== ============== ============== ==============================
 
 The last two are the base's own goals, which the derivative takes over.
 Their figures come from the own targets check of the deep layouts of
-commit a53a393, with the partition's sign-off output; signoff/pending
+commit 72bd7f8, with both levels' sign-off outputs; signoff/pending
 lists all four.

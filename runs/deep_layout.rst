@@ -105,7 +105,42 @@ It rests on sign-off's load model as the base's grid did (its run record
 of the top's grid, section 4). The partition's cells in fact feed the
 pins along their whole length.
 
-4 Not checked
+4 Release run and hold
+======================
+
+One clean checkout of commit a53a393 with an empty ``build/`` ran
+``make signoff SIGNOFF_FLAGS=--record``. Its base and ECO layouts, with
+the base's synthesized netlists, are release 1.3's byte for byte
+(``cmp`` on ``synth.v``, ``final.v``, ``final.def`` and ``final.gds`` of
+every base and ECO level), and their verdicts are release 1.3's. The
+derivative gave::
+
+   SIGNOFF OPEN fxr_recon_deep (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fxr_top_deep (not signed off): 26 passed; failed: slack; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   fail hold/func/FF: -0.000761 ns (at least 0), u_deskew_1.in_block[66]$_DFF_P_/QN to u_deskew_1.u_sram_even.u_macro/wdata_in[0]; 3 of 12611 endpoints miss, by 0.001585 ns in all
+
+The flow's own final report of that top had read +0.5 ps of hold at FF,
+and the own flat timing read -0.8 ps on the same pins. The top repairs
+hold at global route with 10 ps in hand, which the base top keeps at
++5.6 ps. Two repair margins were tried on the deep top, each judged by
+``signoff run --only slack``:
+
+============== ============ ============= ==========================
+Hold margin    Top cells    Hold at FF    Setup at SS
+============== ============ ============= ==========================
+10 ps          23,866       -0.76 ps      +189.2 ps
+12 ps          24,367       +0.45 ps      +190.4 ps
+16 ps          25,765       +6.2 ps       +188.8 ps
+============== ============ ============= ==========================
+
+Commit 72bd7f8 sets 16 ps for the deep top alone. Its full sign-off, in
+the working build on the release run's deep partition, passed slack and
+every other check but the two open ones (levels, goals). Its own checks
+read +20.0 ps setup and +4.6 ps hold flat over both levels, 400.7 ps of
+insertion delay and 79.5 ps of skew (``make checks-deep``: CHECKS OPEN,
+the open item being the base's hold-cell and power goals).
+
+5 Not checked
 =============
 
 - The drop of a deep partition's load spread along its pins was not
@@ -113,3 +148,8 @@ pins along their whole length.
 - The M7 straps over the partitions no longer line up with the core's
   M7 in the channels. Sign-off's DRC samples windows and need not hold
   the partitions' edges.
+- The deep top of 72bd7f8 was not built in a clean checkout, and the
+  release bars were not run on it.
+- Cheaper hold fixes (delay cells on the three endpoints alone, by an
+  ECO on the routed top) were not tried; the 16 ps margin costs 1,899
+  hold cells against the 10 ps build.
