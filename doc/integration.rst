@@ -825,16 +825,16 @@ The mean arrivals of both clocks at the top's registers are listed
 below, from the timing sessions of ``make handoff`` on each revision
 (``work/REVISION/LEVEL/arrivals.func.CORNER.txt``). The port budgets
 count from these arrivals (section 3.1), so the demapper's and the
-demux's registers should see ``clk`` about 349 ps after the chip's clock
-point at SS (212 ps at FF) when they border the derivative.
+demux's registers should see ``clk`` about 352 ps after the chip's clock
+point at SS (214 ps at FF) when they border the derivative.
 
 =================== ========= ========= =========
 Mean arrival        SS        TT        FF
 =================== ========= ========= =========
 ``clk``, base       333.3 ps  248.7 ps  201.2 ps
-``clk``, deep       349.5 ps  261.8 ps  212.1 ps
+``clk``, deep       352.2 ps  263.9 ps  213.9 ps
 ``ring_clk``, base  98.8 ps   73.6 ps   59.2 ps
-``ring_clk``, deep  85.3 ps   63.3 ps   51.3 ps
+``ring_clk``, deep  85.9 ps   63.7 ps   51.6 ps
 =================== ========= ========= =========
 
 13.4 Power and drop
@@ -901,7 +901,8 @@ record).
 --------------------
 
 ``make handoff`` runs the checks of section 3.3 on the derivative's
-views, on the same layouts as the sign-off runs of section 13.4, and
+views, on the same layouts as the sign-off runs of section 13.4 (the
+deep top of 72bd7f8, in its working build), and
 compares its pin orders with the base's. The top's must keep
 the base's edges and order, with the positions free. The partition's
 must keep the base's edges. The results are listed below.
@@ -917,8 +918,8 @@ Level               func, gap    shift, gap   LEF pins         Pin order against
 
 Every stand-alone SDC file read without a warning, and check_setup
 reported nothing in any session. On the hand-off netlist and SPEF the
-top's worst setup slack is +193.95 ps at SS, on an output path, and its
-worst hold slack +1.44 ps at FF, on an input path. The order and edge
+top's worst setup slack is +190.48 ps at SS and its worst hold slack
++6.68 ps at FF. The order and edge
 comparisons each refused a broken pin order in ``make handoff-cases``
 (two pins swapped on one edge, one pin moved to another edge). The base's and the ECO's views written in
 the same run are byte for byte those of release 1.3 (their manifests are
