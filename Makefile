@@ -85,7 +85,9 @@ PINS_fxr_top_deep          := $(PINS_fxr_top)
 # sign-off gives: 34.4 mW in the base, about 64 mW deep. For that load
 # the top's grid takes M7 every 1.8 um over the partitions, centred on
 # their middle, M8 at its widest, and two M9 straps of each net under
-# every bump pad (runs/deep_layout.rst).
+# every bump pad. At the base's 10 ps of hold margin three deskew SRAM
+# write-data pins of the deep top ended 0.8 ps short at sign-off, so it
+# repairs with 16 ps in hand.
 ENV_fxr_top_deep := ABSTRACT=$(DEEP_ABSTRACT) PARTITION_POWER=0.064 \
     GRID_PARTITION_M7_PITCH=1.8 GRID_PARTITION_M7_SPACING=0.072 GRID_PARTITION_M7_CENTRED=1 \
     GRID_M8_WIDTH=2.0 GRID_M8_SPACING=1.0 GRID_M8_PITCH=6.0 \

@@ -581,8 +581,9 @@ the RTL (the package, the elastic buffer and every user of EB_DEPTH),
 the reference model, the locked testbench, the derivative's two limits
 files, the Makefile and the floorplan, power grid and finish scripts of
 both levels as they apply to the derivative, and the base's sign-off
-figures and closure record. Every figure and derivation of section 13
-was recomputed by hand. Nothing was run for the review, and each cover
+figures and closure record. Every figure and derivation that section 13
+held at the review was recomputed by hand. Figures added since from
+runs name their run records and were not recomputed. Nothing was run for the review, and each cover
 below is marked run or not yet run as the committed run records show
 it. Where a finding was a textual error, the text of the plan was
 corrected in the same change. DV-01 to DV-04 come from the review of the
@@ -686,7 +687,9 @@ The findings are listed below with their severity.
    clock-pin energy, about 5.2 mW at 937.5 MHz. The base partition
    reads 34.3 mW at sign-off with 5.55 mW of standard cells, 7.2 mW a
    macro. A deep partition then draws about 64 mW and the deep top about
-   320 mW. The base top held 1.49% of its 1.6% at 34.46 mW a partition,
+   320 mW. The base top held 1.49% of its 1.6% at 34.46 mW a partition in the
+   run record of the top power grid (1.48% at 34.3 mW in the release 1.3
+   sign-off),
    so the same mesh under about 1.9 times the current exceeds its share.
 :Fix: The plan, section 13.7, budgets 7.2 mW a macro, about 64 mW a
    partition and about 320 mW for the deep top. The partition keeps the
@@ -806,8 +809,9 @@ The findings are listed below with their severity.
 :Fix: The pending file has a row for each goal with its figure and cause.
    No attempt was made to meet them: the goals come from the estimate, and
    meeting 11,000 um2 at the measured size takes 56.6% at the floorplan
-   against the requirements' 54%, or a design cut by 265 um2. The closing
-   record names the limit as misstating the requirements.
+   against the requirements' 54%, or a design cut by 265 um2. The limits
+   are taken as misstating the requirements there, so the three
+   attempts that the requirements ask of a missed target were not made.
 :Cover: Sign-off of the deep partition in the release run ends in SIGNOFF
    OPEN on the die-area goal alone. Run.
 
@@ -823,14 +827,15 @@ The findings are listed below with their severity.
    be checked from the repository. Section 13.7 said that the
    first-floorplan drop figures are in the derivative's run record,
    which does not exist.
-:Fix: The text of section 13.7 was corrected to say that no run record
-   of the derivative holds a first-floorplan drop yet. A run record of
-   the derivative (synthesis, floorplan, the first route with and
-   without the M5 keep-out, the bench check with its twelve verdicts and
-   the comparison of the rebuilt base) and its rows in the run table are
-   still to be written, and section 13 then names it.
-:Cover: The run records of the derivative's layout and of its bursts, and
-   their rows in the run table. Written.
+:Fix: Section 13.7 first cited a run record of the derivative that did
+   not exist. The run records of the derivative's layout and of its
+   bursts now hold the synthesis, the floorplan, the first route with and
+   without the M5 keep-out, the comparison of the rebuilt base and the
+   bench check with its twelve verdicts, and section 13 names them.
+:Cover: The run records of the derivative's layout and of its bursts. The
+   run table has rows for the layout runs up to a53a393 and for the deep
+   top's grid trials, and none for the burst runs or the hold-margin
+   trials of 72bd7f8. Written.
 
 7.9 R6-5 Block standard-cell power
 ----------------------------------
@@ -842,12 +847,12 @@ The findings are listed below with their severity.
    8.48 mW, gives about 34.5 mW for the block, 6 mW over the goal, which
    the base already misses at 30.68 mW (listed as pending). Section
    13.11 did not list it.
-:Fix: Section 13.11 now lists the goal as open, with the figure marked
-   as an estimate. The pending row and the targets check on the
-   derivative follow R6-2, and the two configurations' comment is true
-   only once that check runs. The plan's text was corrected here, and the
-   rest needs script and pending changes.
-:Cover: The targets check of ``make checks-deep`` reads 34.89 mW (4 x 6.62 + 8.40 mW) against 28.5 mW,
+:Fix: Section 13.11 lists the goal as open with the figure of the targets
+   check, and the goal has its own pending row. The targets check of
+   ``make checks-deep`` (R6-2) measures it, so the two configurations'
+   comment now holds.
+:Cover: The targets check of ``make checks-deep`` in the working build of
+   72bd7f8 reads 34.89 mW (4 x 6.62 + 8.40 mW) against 28.5 mW,
    open under its own pending row. Run.
 
 7.10 R6-6 Base power figures
@@ -860,8 +865,10 @@ The findings are listed below with their severity.
    top, where the plan's first table gave 34.4 and 204.2 mW.
 :Fix: The text was corrected to 34.3 and 203.2 mW from the release 1.3
    sign-off, 7.19 mW a macro and 57.5 mW for eight.
-:Cover: The power figures recorded by the release 1.3 sign-off (run).
-   The derivative's own figures come from its sign-off, not yet run.
+:Cover: The power figures recorded by the release 1.3 sign-off. The
+   derivative's own figures come from its sign-off in the release 1.4
+   run (64.07 mW a partition) and from the deep top of 72bd7f8 (322.23
+   mW, integration notes, section 13.4). Run.
 
 7.11 R6-7 Macro clock pins
 --------------------------

@@ -16,7 +16,7 @@ into the top's GDS. The partition's own views are handed over as well,
 for flat timing and for review of the merged layout. Chip integration
 places only the top.
 
-The block ships in two revisions. The base revision is built from the
+The block ships in three revisions, the third being the deep-buffer derivative of section 13. The base revision is built from the
 frozen RTL. The ECO revision applies the deferred mask switch (the
 interface specification, section 8) as a metal-only change on the routed
 base partition, built on the partition's spare cells (section 12). Every
@@ -25,7 +25,7 @@ and the two partitions differ only in the layers M1 to M6 and V1 to V5,
 the layers that sign-off's frozen check of the ECO partition finds
 changed. M1 changes only where a new V1 lands on a cell pin. The ECO top
 is the base top's database, placement and routing, with the ECO
-partition's views and GDS. Both revisions are written by
+partition's views and GDS. The base and ECO revisions are written by
 ``make handoff`` into ``build/handoff/base/`` and ``build/handoff/eco/``,
 one folder for each level. The deep-buffer derivative's views are written
 beside them into ``build/handoff/deep/`` (section 13).
@@ -891,11 +891,11 @@ low limit)
 A demapper pause is therefore absorbed as by the base, and a burst of
 up to about 760 blocks above the steady fill is absorbed where the base
 breaches at 248. ``make burst-headroom`` measured the longest burst and
-pause that each depth rides through, at k = 20, 10 and 1 on the buffer
-run's calendars: at k = 20 768.7 blocks (2,312 cycles) of burst at
-1,024 against 250.7 (758) at 512, and 246.7 blocks (148 cycles) of
-pause at both, each within 6 cycles of the derivation (the burst run
-record).
+pause that each depth rides through at k = 20, 10 and 1 on the buffer
+run's calendars. At k = 20 a burst of 768.7 blocks (2,312 cycles) held
+at 1,024 against 250.7 blocks (758 cycles) at 512, and a pause of 246.7
+blocks (148 cycles) held at both. Every measured length lies within 6
+cycles of the derivation (run record of the deep-buffer bursts).
 
 13.6 Hand-off checks
 --------------------
@@ -921,8 +921,8 @@ reported nothing in any session. On the hand-off netlist and SPEF the
 top's worst setup slack is +190.48 ps at SS and its worst hold slack
 +6.68 ps at FF. The order and edge
 comparisons each refused a broken pin order in ``make handoff-cases``
-(two pins swapped on one edge, one pin moved to another edge). The base's and the ECO's views written in
-the same run are byte for byte those of release 1.3 (their manifests are
+(two pins swapped on one edge, one pin moved to another edge). The base's and the ECO's views written by ``make handoff`` in the clean
+run of a53a393 are byte for byte those of release 1.3 (their manifests are
 equal), and ``make release-pins`` against release 1.3 found no
 difference at either level.
 
@@ -937,13 +937,15 @@ The following items were not run or not met for the derivative:
   75,000) and on the partition's verdict. Both goals were set from the
   size estimate, and both stand in ``signoff/pending``.
 - The deep top handed over is that of commit 72bd7f8, whose hold repair
-  keeps 16 ps in hand. It was signed off and checked in a working build,
+  keeps 16 ps in hand. It was run through sign-off and checked in a working build,
   not in the clean release run, whose deep top (commit a53a393) missed
   hold by 0.76 ps. The release bars were not run on it.
 - The block's standard-cell power (34.89 mW) and hold and delay cells
   (9,048) miss the base's goals, as listed in ``signoff/pending``.
 - The partition's pins do not keep the base's order along each edge
   (section 13.2).
+- CI runs no level of the derivative, so the early sign-off run is not
+  made on them at each landing.
 - The items of section 10 that concern the base's views (timing models
   against flat timing, SPEF against sign-off's extraction, LEF
   obstructions, the clock-gate Liberty change for shift mode) hold for

@@ -1122,9 +1122,10 @@ are equal to release 1.3's byte for byte.
 The derivative's levels run the base's constraints and layout scripts.
 The scripts find the macros, the partitions and their sizes by query, so
 the outlines below follow from the same rules with the derivative's
-figures. Only two steps act on the derivative alone, the M5 keep-out
-of section 13.6 and the scaling of the top's pins to its die (section
-13.9).
+figures. Four settings act on the derivative alone: the M5 keep-out
+of section 13.6, the scaling of the top's pins to its die (section
+13.9), the top's grid over the deep partitions (section 13.7) and the
+top's hold repair with 16 ps in hand (section 13.11).
 
 13.2 Latency target and headroom
 --------------------------------
@@ -1336,7 +1337,7 @@ at those two pairs' pin edges, and none remained with the keep-out. The
 base's two pairs route clean without it, and its layout stays as
 released.
 
-The pins follow the base's edges and order. The west edge holds 159
+The pins keep the base's edges. Their order along an edge follows the partition's own placement, so 290 of the 382 signal pins stand in another place than in the base (integration notes, section 13.2). The west edge holds 159
 pins on 69.1 um (0.43 um apart), the east 137 (0.50 um), and the south
 86 on 166.5 um (1.9 um). Spare groups follow section 7.3, so every
 register lies within 20 um of a group, with a covered disc of 15 um and
@@ -1392,7 +1393,7 @@ M9                one 1.6 um pair a bump column          two 2.0 um straps of ea
 
 The M9 change halves the M8 run to the nearest strap of the net. The
 margin of 0.16% rests on sign-off's centre-column load, as the base's
-did; the partition's cells in fact feed their pins along their length.
+did. The partition's cells in fact feed their pins along their length.
 
 13.8 Clock budget
 -----------------
@@ -1477,5 +1478,5 @@ Block hold and delay cells          6,500          9,048          1,551 more flo
 
 The last two are the base's own goals, which the derivative takes over.
 Their figures come from the own targets check of the deep layouts of
-commit 72bd7f8, with both levels' sign-off outputs; signoff/pending
-lists all four.
+commit 72bd7f8, with both levels' sign-off outputs. All four stand in
+``signoff/pending``.

@@ -136,7 +136,7 @@ cycles). At k = 1 a crunched block arrives every 6.3 cycles, so the
 fill read before a pause can be a block off its mean, which is the 5
 cycles between the derived and measured pause. The pauses are the same
 at both depths, as they must be with the target unchanged, and the
-burst headroom at 1,024 is 2.0 to 3.1 times that at 512.
+burst headroom at 1,024 is 2.1 to 3.1 times that at 512.
 
 The search stops with a MISS when a zero length breaches, when the
 upper bound holds, when a probe prints no outcome or fails, and when

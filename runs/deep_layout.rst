@@ -31,7 +31,7 @@ eight macros take 5,675 um2, so the base's rule (54%, 2.5:1, core height
 in 2.16 um steps) gives a 162.162 x 64.8 um core and a 166.482 x 69.12
 um die, 11,507 um2. That is over the 11,000 um2 goal of the derivative's
 limits, which was set from the estimate. The goal is listed in
-``signoff/pending``; the plan, section 13, derives the growth.
+``signoff/pending``, and the design plan, section 13.5, derives the growth.
 
 The eight macros stand as one row of four back-to-back pairs against the
 north edge. The first route left 809 violations::
@@ -55,7 +55,7 @@ judged there. The partition's grid is the base's (M5 every 1.35 um, M6
 pins every 5.4 um). Sign-off of the first routed partition read 64.07 mW and a drop of
 0.251% (VSS, 1.76 mV at the second macro's supply pins) against 0.4%,
 so the grid was kept. The drop of the base partition is 0.248% at 34.29
-mW: the macros draw most of the current, and each has its own M5 straps.
+mW. The macros draw most of the current, and each has its own M5 straps.
 
 3 Top grid
 ==========
@@ -101,8 +101,8 @@ The drop moved between VDD and VSS with the distance from the centre
 column to each net's nearest M7 strap: at 0.24 um VDD read 1.46% and
 VSS at 0.56 um 1.80%. The chosen grid stands one strap pair on either
 side of the column, 0.31 um from it, computed from the partition's width.
-It rests on sign-off's load model as the base's grid did (its run record
-of the top's grid, section 4). The partition's cells in fact feed the
+It rests on sign-off's load model as the base's grid did (run record of
+the top power grid, section 4). The partition's cells in fact feed the
 pins along their whole length.
 
 4 Release run and hold
@@ -144,12 +144,12 @@ the open item being the base's hold-cell and power goals).
 =============
 
 - The drop of a deep partition's load spread along its pins was not
-  computed; sign-off's centre-column load is the only figure.
+  computed. Sign-off's centre-column load gives the only figure.
 - The M7 straps over the partitions no longer line up with the core's
   M7 in the channels. Sign-off's DRC samples windows and need not hold
   the partitions' edges.
 - The deep top of 72bd7f8 was not built in a clean checkout, and the
   release bars were not run on it.
 - Cheaper hold fixes (delay cells on the three endpoints alone, by an
-  ECO on the routed top) were not tried; the 16 ps margin costs 1,899
+  ECO on the routed top) were not tried. The 16 ps margin costs 1,899
   hold cells against the 10 ps build.

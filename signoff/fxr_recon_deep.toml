@@ -5,7 +5,8 @@
 include = "signoff/fxr_recon_deep.limits.toml"
 design  = "designs/fxr_recon_deep.json"
 
-# -D stage=floorplan checks power and drop at the first floorplan
+# -D stage=floorplan points the layout at the floorplan's DEF (power and
+# drop need a routed one)
 [vars]
 stage = "final"
 
