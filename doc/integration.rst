@@ -438,7 +438,7 @@ Write of the active copy         no change                         disarms a pen
 Partition cells                  16,968 placed                     the same 16,968 in the same places;
                                                                    19 spare gates and 3 spare flops
                                                                    wired in, 1 gate retired, 38 nets
-                                                                   rerouted (section 12)
+                                                                   rewired and one deleted (section 12)
 ================================ ================================= ===================================
 
 Software that writes the mask and then CTRL.MASK_SEL works with both
@@ -568,9 +568,19 @@ Top pins placed from release 1.1's pin    pin positions and order of release 1.1
 order                                     kept, 1,282 signal pins
 Top hold repaired with 10 ps in hand      flat hold from +2.3 to +2.9 ps            runs/spares.rst
 ECO in metal on the base's spares, cones  cells added from 18 to 0, base layers      runs/eco_metal.rst
-mapped onto the spare masters, other      kept, 38 nets rerouted; changed
-nets held as special wiring               registers 586.0 ps setup at SS, 36.7 ps
-(release 1.3)                             hold at FF in the flow
+mapped onto the spare masters, other      kept, 38 nets rewired (39 counted by
+nets held as special wiring               sign-off); changed registers 586.0 ps
+(release 1.3)                             setup at SS, 36.7 ps hold at FF in the
+                                          flow
+Latency target held at 256 positions at   every locked bench run passes at 1,024    runs/deep_burst.rst
+both depths (derivative)                  blocks, bursts of 760 more blocks ridden
+M5 keep-out over the deep partition's     809 router violations to 0                runs/deep_layout.rst
+macro pin edges
+Deep top grid: M7 every 1.8 um centred    deep top drop from 2.96% to 1.44%         runs/deep_layout.rst
+on each partition, M8 2 um, two M9
+straps of each net under each pad
+Deep top hold repaired with 16 ps in      hold at FF from -0.76 to +6.2 ps at       runs/deep_layout.rst
+hand                                      sign-off, 1,899 more hold cells
 ========================================= ========================================= ===============================
 
 12 Spare cells
@@ -651,7 +661,9 @@ reached from M2 by V1, as for every other cell.
 
 The ECO revision of release 1.3 is such a change (the design plan,
 section 12). It keeps every cell and every wire of the other nets, and
-rewires 38 nets on M2 to M6 with new V1 landings on M1.
+rewires 38 nets on M2 to M6 with new V1 landings on M1. Sign-off counts
+39 rerouted nets, since the retired gate's output net is deleted with
+its wiring.
 
 12.1 Spares used by the ECO revision
 ------------------------------------
