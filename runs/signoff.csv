@@ -58,20 +58,20 @@ fxr_top,synth_cells,18348
 fxr_top,timed_endpoints,26402
 fxr_top,wire_length_um,168427
 fxr_top_deep,bench_blocks_per_3_cycles,5
-fxr_top_deep,cell_area_um2,3804.33
+fxr_top_deep,cell_area_um2,3924.79
 fxr_top_deep,core_area_um2,75265.5
 fxr_top_deep,die_area_um2,76982.4
 fxr_top_deep,excepted_endpoints,368
 fxr_top_deep,exceptions,8
-fxr_top_deep,hold_slack_ns,-0.000761
+fxr_top_deep,hold_slack_ns,0.006235
 fxr_top_deep,max_delays_ns,1
 fxr_top_deep,period_ns,1.06667
-fxr_top_deep,power_mw,322.181
-fxr_top_deep,setup_slack_ns,0.189245
-fxr_top_deep,standard_cell_power_mw,8.35254
+fxr_top_deep,power_mw,322.226
+fxr_top_deep,setup_slack_ns,0.18884
+fxr_top_deep,standard_cell_power_mw,8.39646
 fxr_top_deep,synth_cells,18338
 fxr_top_deep,timed_endpoints,26422
-fxr_top_deep,wire_length_um,181871
+fxr_top_deep,wire_length_um,182889
 fxr_top_eco,bench_blocks_per_3_cycles,5
 fxr_top_eco,cell_area_um2,3814.17
 fxr_top_eco,core_area_um2,54382.2
