@@ -833,9 +833,9 @@ The findings are listed below with their severity.
    without the M5 keep-out, the comparison of the rebuilt base and the
    bench check with its twelve verdicts, and section 13 names them.
 :Cover: The run records of the derivative's layout and of its bursts. The
-   run table has rows for the layout runs up to a53a393 and for the deep
-   top's grid trials, and none for the burst runs or the hold-margin
-   trials of 72bd7f8. Written.
+   run table has rows for the layout runs, the deep top's grid and
+   hold-margin trials and the release run, and none for the burst runs.
+   Written.
 
 7.9 R6-5 Block standard-cell power
 ----------------------------------
