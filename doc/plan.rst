@@ -1093,10 +1093,10 @@ Sideband flops in a partition       1,536                  3,072
 Clock gates in a partition          50                     82
 Synthesized cells, partition        14,488 with 4 macros   20,436 with 8 macros
 Synthesized registers, partition    4,001                  5,552
-Partition die                       134.0 x 56.2 um,       166.5 x 65.9 um,
-                                    7,527 um2              10,968 um2
-Top die                             205.2 x 272.2 um,      237.6 x 315.4 um,
-                                    55,847 um2             74,930 um2
+Partition die                       134.0 x 56.2 um,       167.9 x 65.3 um,
+                                    7,527 um2              10,970 um2
+Top die                             205.2 x 272.2 um,      237.6 x 307.3 um,
+                                    55,847 um2             73,005 um2
 Partition power at sign-off         34.3 mW, measured      about 64 mW, budget
 Top power at sign-off               203.2 mW, measured     about 320 mW, budget
 =================================== ====================== ======================
@@ -1292,11 +1292,13 @@ to pad it or removed to fit it.
 ------------------------
 
 The partition follows the base's rule of section 7.1. The core is 2.5
-times as wide as tall at 54% utilization and its height a whole number
-of 2.16 um steps. The base's die adds 2.16 um on every side; the
-derivative keeps that on the west and east and adds 0.54 um on the north
-and south, to meet its die-area goal. The outline is derived below
-beside the base's.
+times as wide as tall at 54% utilization, and its north edge lies a
+whole number of 2.16 um steps above the die's origin, so that the
+macros flush with it stand on the M4 tracks. The base's die adds
+2.16 um on every side; the derivative keeps that on the west and east
+and adds 0.54 um on the north and south, to meet its die-area goal. Its
+core is then 64.26 um tall, 238 rows and no whole step. The outline is
+derived below beside the base's.
 
 ========================================== ================== ==================
 Item                                       Base               Derivative
@@ -1305,10 +1307,11 @@ Standard cells, scan flops counted         2,507.8 um2        3,427.7 um2
 Macros (8.36 x 33.6 um each)               4, 1,123.6 um2     8, 2,247.2 um2
 Design area                                3,631.4 um2        5,674.9 um2
 Core at 54%                                6,725 um2          10,509 um2
-Core                                       129.708 x 51.84 um 162.162 x 64.8 um
+Core                                       129.708 x 51.84 um 163.566 x 64.26 um
 Margin, west and east / north and south    2.16 / 2.16 um     2.16 / 0.54 um
-Die                                        134.028 x 56.16 um 166.482 x 65.88 um
-Die area                                   7,527 um2          10,968 um2
+Core's north edge above the die's origin   54.0 um, 25 steps  64.8 um, 30 steps
+Die                                        134.028 x 56.16 um 167.886 x 65.34 um
+Die area                                   7,527 um2          10,970 um2
 Die-area goal                              7,600 um2          11,000 um2
 ========================================== ================== ==================
 
@@ -1322,18 +1325,19 @@ of packing the core or cutting the design. 0.54 um is the narrowest
 whole number of two rows and 15 M2 tracks that keeps the rails and
 implants of the outer rows inside the outline: with no margin they
 stood 0.023 um outside it, and the top's routes to the south pins
-shorted against the partition's obstruction. Since 0.54 um is not a
-whole number of M4 tracks, the macros stand on the M4 tracks 0.012 um
-below the core's north edge, and the south pins keep clear of the
-core's M5 strap pairs, which now end 0.54 um from the edge (run record
-of the derivative's layout, section 5).
+shorted against the partition's obstruction. 0.54 um is not a whole
+number of M4 tracks, so the core's height gives way instead: it ends
+on the step at 64.8 um, and the macros stand flush with it on the M4
+tracks. The south pins keep clear of the core's M5 strap pairs, which
+now end 0.54 um from the edge (run record of the derivative's layout,
+section 5).
 
 The eight macros stand in one row against the north edge at mid-width,
 as four back-to-back pairs (R0 and MY). Facing pin edges have an
 18.02 um pin channel between them, three channels in all, and every
 other gap between macros is zero. The row is 8 x 8.36 + 3 x 18.02 =
-120.94 um wide, which leaves 20.6 um of tapped rows on each side to the
-core edge and 31.2 um of full rows below the macros. The keep-out round
+120.94 um wide, which leaves 21.3 um of tapped rows on each side to the
+core edge and 30.66 um of full rows below the macros. The keep-out round
 each macro is 1.08 um, and the rows are tapped as in the base. The
 units stand as in section 7.1, the input stage and locator on the west,
 the prefetch queue, predictor and assembler on the east, and the phase
@@ -1350,8 +1354,8 @@ released.
 The pins keep the base's edges. Their order along an edge follows the
 partition's own placement, so most signal pins stand in another place
 than in the base (290 of the 382 in release 1.4, integration notes,
-section 13.2). The west edge holds 159 pins on 65.9 um (0.41 um apart),
-the east 137 (0.48 um), and the south 86 on 166.5 um (1.9 um), between
+section 13.2). The west edge holds 159 pins on 65.3 um (0.41 um apart),
+the east 137 (0.48 um), and the south 86 on 167.9 um (2.0 um), between
 the core's M5 strap pairs. Spare groups follow section 7.3, so every
 register lies within 20 um of a group, with a covered disc of 15 um and
 a band of 4 um kept before each macro's pins.
@@ -1428,42 +1432,49 @@ pins join the register tree by the rule of section 8.3.
 
 The top follows the base's rule of section 7.2. The partitions are
 stacked on the west, unrotated, 16.4 um from the die edge, with a
-10.8 um channel below the lowest. Each partition's origin stands on a
-whole 2.16 um step, so the channels between partitions are 10.8 um in
-the base and 11.88 um in the derivative, whose partition is 65.88 um
-tall; the limit is 12 um. East of them an 18 um pin channel leads to
-the deskew pairs, each centred on its partition as in the base, and
-16 um of read logic and output registers lie east of the pairs. The
-width and height are rounded up to whole 2.16 um steps. The outline is
-derived below.
+10.8 um channel below the lowest. Each partition's origin stands on
+the whole 2.16 um step nearest to a 10.8 um channel above the partition
+below, so the channels between partitions are 10.8 um in the base and
+10.26 um in the derivative, whose partition is 65.34 um tall; the
+limits are 9 and 12 um. East of them an 18 um pin channel leads to the
+deskew pairs, each centred on its partition as in the base, and 16 um
+of read logic and output registers lie east of the pairs. The width is
+rounded up to a whole 2.16 um step. The core ends at the top of the
+last partition and the die 2.16 um above it, so the derivative's height
+is a whole number of rows but no whole step. The outline is derived
+below.
 
 ========================================== ================== ==================
 Item                                       Base               Derivative
 ========================================== ================== ==================
 West margin                                16.416 um          16.416 um
-Partition width                            134.028 um         166.482 um
+Partition width                            134.028 um         167.886 um
 Pin channel, deskew pair, east, margin     18 + 16.72 + 16    18 + 16.72 + 16
                                            + 2.16 um          + 2.16 um
 Width                                      205.2 um           237.6 um
-Partition height                           56.16 um           65.88 um
-Channels, lowest / between                 10.8 / 10.8 um     10.8 / 11.88 um
-Height, 2.16 + channels + 4 partitions     272.16 um          315.36 um
-+ 2.16, in whole steps
-Aspect (height to width)                   1.33               1.33
-Die area                                   55,847 um2         74,930 um2
+Partition height                           56.16 um           65.34 um
+Channels, lowest / between                 10.8 / 10.8 um     10.8 / 10.26 um
+Height, 2.16 + channels + 4 partitions     272.16 um          307.26 um
++ 2.16
+Aspect (height to width)                   1.33               1.29
+Die area                                   55,847 um2         73,005 um2
 Die-area goal                              56,400 um2         75,000 um2
 ========================================== ================== ==================
 
 The top's goal of 75,000 um2 was derived as four partitions at their
 goal of 11,000 um2 with the base's margins and channels. With the
 partition of release 1.4 (69.12 um tall) the top was 237.6 x 324.0 um,
-76,982 um2. With the narrower partition it is 237.6 x 315.36 um,
-74,930 um2, within the goal by 70 um2.
+76,982 um2. After release 1.4, with 0.54 um partition margins and
+11.88 um channels, it was 237.6 x 315.36 um, 74,930 um2, within the
+goal by 70 um2, but the partitions' macros and the last partition's
+north gap broke the rules of sections 7.1 and 7.2. With the partition
+of section 13.6 and 10.26 um channels it is 237.6 x 307.26 um,
+73,005 um2.
 
 The pins keep the base's order by edge. Each pin stands at its share of
 its edge in the base's pin order, moved to the nearest track of its
-layer. The west edge holds 636 pins on 315.36 um (0.50 um apart on
-average), the east 533 (0.59 um), and the south 113 on 237.6 um
+layer. The west edge holds 636 pins on 307.26 um (0.48 um apart on
+average), the east 533 (0.58 um), and the south 113 on 237.6 um
 (2.1 um).
 
 13.10 Names and views
@@ -1491,19 +1502,12 @@ Block standard-cell power           28.5 mW        34.74 mW       the base's mis
 Block hold and delay cells          6,500          9,448          1,551 more flops a partition,
                                                                   16 ps of hold margin at the
                                                                   top, no recovery tried
-Macros flush with the north core    0 um           0.012 um       the 0.54 um margin is no whole
-edge (section 13.6)                                               number of M4 tracks
-North gap of the top's last         0, or 9 to     1.08 um        the top's die ends on a whole
-partition (section 13.9)            12 um                         2.16 um step
 =================================== ============== ============== ==============================
 
-The first two are the base's own goals, which the derivative takes
-over. Their figures come from the own targets check of the deep layouts
-of section 13.6 in the working build, with both levels' sign-off
-outputs (34.89 mW and 9,048 in release 1.4), and both stand in
-``signoff/pending``. The last two are rules of this plan that the own
-floorplan check holds. They fail on the outline of sections 13.6 and
-13.9, are not listed as pending, and are to be met by the outline: a
-core height whose north edge falls on an M4 track, and a top die that
-ends 2.16 um above its last partition. The die-area goals of both
-levels, open in release 1.4, are met by that outline.
+Both are the base's own goals, which the derivative takes over. Their
+figures come from the own targets check of the deep layouts with both
+levels' sign-off outputs (34.89 mW and 9,048 in release 1.4), and both
+stand in ``signoff/pending``. The die-area goals of both levels, open
+in release 1.4, are met by the outline of sections 13.6 and 13.9, which
+also keeps the plan's rules for flush macros and the gap north of the
+top's last partition.

@@ -111,3 +111,6 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-26,after 1.4: 0.54 um north and south margin (working build; sign-off slack),fxr_recon_deep,signoff,31.7,0.0,1.1,0,0,24363,3818.7,58.2,1.7,deep_layout
 2026-12-26,after 1.4: top with 11.88 um channels between the partitions,fxr_top_deep,final,158.2,0.0,8.6,0,0,26036,3937.9,68.6,0.5,deep_layout
 2026-12-26,after 1.4: top with 11.88 um channels between the partitions (working build; sign-off slack),fxr_top_deep,signoff,174.5,0.0,7.5,0,0,26036,3937.9,68.6,0.5,deep_layout
+2026-12-27,after 1.4: core's north edge on a whole step (64.26 um core),fxr_recon_deep,final,15.9,0.0,6.0,0,0,24318,3828.0,58.3,1.7,deep_layout
+2026-12-27,after 1.4: core's north edge on a whole step (working build; sign-off slack),fxr_recon_deep,signoff,34.8,0.0,2.9,0,0,24318,3828.0,58.3,1.7,deep_layout
+2026-12-27,after 1.4: top with 10.26 um channels and its last partition against the core's north edge,fxr_top_deep,final,148.8,0.0,5.6,0,0,26132,3943.1,70.5,0.3,deep_layout

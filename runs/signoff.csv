@@ -14,19 +14,19 @@ fxr_recon,synth_cells,14484
 fxr_recon,timed_endpoints,17160
 fxr_recon,wire_length_um,101409
 fxr_recon_deep,bench_blocks_per_3_cycles,5
-fxr_recon_deep,cell_area_um2,3818.71
-fxr_recon_deep,core_area_um2,10508.1
-fxr_recon_deep,die_area_um2,10967.8
+fxr_recon_deep,cell_area_um2,3827.99
+fxr_recon_deep,core_area_um2,10510.8
+fxr_recon_deep,die_area_um2,10969.7
 fxr_recon_deep,excepted_endpoints,0
 fxr_recon_deep,exceptions,2
-fxr_recon_deep,hold_slack_ns,0.001133
+fxr_recon_deep,hold_slack_ns,0.002884
 fxr_recon_deep,period_ns,1.06667
-fxr_recon_deep,power_mw,64.0125
-fxr_recon_deep,setup_slack_ns,0.03167
-fxr_recon_deep,standard_cell_power_mw,6.56566
+fxr_recon_deep,power_mw,64.2298
+fxr_recon_deep,setup_slack_ns,0.03483
+fxr_recon_deep,standard_cell_power_mw,6.78252
 fxr_recon_deep,synth_cells,20428
 fxr_recon_deep,timed_endpoints,24104
-fxr_recon_deep,wire_length_um,156425
+fxr_recon_deep,wire_length_um,156482
 fxr_recon_eco,bench_blocks_per_3_cycles,5
 fxr_recon_eco,cell_area_um2,2764.13
 fxr_recon_eco,core_area_um2,6724.06
@@ -58,20 +58,20 @@ fxr_top,synth_cells,18348
 fxr_top,timed_endpoints,26402
 fxr_top,wire_length_um,168427
 fxr_top_deep,bench_blocks_per_3_cycles,5
-fxr_top_deep,cell_area_um2,3937.85
-fxr_top_deep,core_area_um2,73231.3
-fxr_top_deep,die_area_um2,74929.5
+fxr_top_deep,cell_area_um2,3943.13
+fxr_top_deep,core_area_um2,71324.2
+fxr_top_deep,die_area_um2,73005
 fxr_top_deep,excepted_endpoints,368
 fxr_top_deep,exceptions,8
-fxr_top_deep,hold_slack_ns,0.007526
+fxr_top_deep,hold_slack_ns,0.007778
 fxr_top_deep,max_delays_ns,1
 fxr_top_deep,period_ns,1.06667
-fxr_top_deep,power_mw,322.067
-fxr_top_deep,setup_slack_ns,0.174487
-fxr_top_deep,standard_cell_power_mw,8.4739
-fxr_top_deep,synth_cells,18317
-fxr_top_deep,timed_endpoints,26426
-fxr_top_deep,wire_length_um,182296
+fxr_top_deep,power_mw,322.857
+fxr_top_deep,setup_slack_ns,0.163098
+fxr_top_deep,standard_cell_power_mw,8.39415
+fxr_top_deep,synth_cells,18306
+fxr_top_deep,timed_endpoints,26438
+fxr_top_deep,wire_length_um,180537
 fxr_top_eco,bench_blocks_per_3_cycles,5
 fxr_top_eco,cell_area_um2,3814.17
 fxr_top_eco,core_area_um2,54382.2

@@ -9,14 +9,15 @@ source flow/fxr_recon/setup.tcl
 # ----------------------------------------------------------------------
 
 # The core is 2.5 times as wide as tall at 54% utilization, scan flops
-# counted. Its height is a whole number of 2.16 um steps (eight rows and
-# 45 M4 tracks), so that the SRAMs flush with the north edge keep their
-# pins on track. The die adds 2.16 um on each side. The deep buffer's
-# die-area goal leaves no room for that margin on the north and south
-# edges (design plan, section 13.6), so PARTITION_MARGIN_Y may narrow
-# it to a whole number of 0.54 um (two rows, 15 M2 tracks). The cells'
-# rails and implants need some margin, since the block's shapes must
-# stay inside its outline.
+# counted. Its north edge lies a whole number of 2.16 um steps (eight
+# rows and 45 M4 tracks) above the die's origin, so that the SRAMs flush
+# with it keep their pins on track. The die adds 2.16 um on each side.
+# The deep buffer's die-area goal leaves no room for that margin on the
+# north and south edges (design plan, section 13.6), so
+# PARTITION_MARGIN_Y may narrow it to a whole number of 0.54 um (two
+# rows, 15 M2 tracks); the core's height is then a whole number of rows
+# but no whole step. The cells' rails and implants need some margin,
+# since the block's shapes must stay inside its outline.
 set utilization 0.54
 set aspect      2.5
 set step        2.16
@@ -28,7 +29,8 @@ if {$margin_y <= 0 || abs($margin_y / 0.54 - round($margin_y / 0.54)) > 1e-6} {
 }
 
 set core_area   [expr {[design_area] / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $step]
+set core_top    [snap [expr {$margin_y + sqrt($core_area / $aspect)}] $step]
+set core_height [expr {$core_top - $margin_y}]
 set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 puts "core $core_width x $core_height um for [format %.0f [design_area]] um2"
 
@@ -38,7 +40,6 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 set core_left $margin_x
-set core_top  [expr {$margin_y + $core_height}]
 
 # ----------------------------------------------------------------------
 # Elastic buffer macros
@@ -59,9 +60,12 @@ set macro_count  [llength $macros]
 set macro_width  [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 set row_width    [expr {$macro_count * $macro_width + ($macro_count / 2 - 1) * $channel}]
-# Flush with the core's north edge, or just below it on the M4 tracks
-# where the margin is not a whole step.
-set macro_y      [expr {floor(($core_top - $macro_height) / 0.048 + 1e-6) * 0.048}]
+# Flush with the core's north edge. The macro's height is a whole number
+# of M4 tracks, so its origin stays on them.
+set macro_y      [expr {$core_top - $macro_height}]
+if {abs($macro_y / 0.048 - round($macro_y / 0.048)) > 1e-6} {
+    error "elastic buffer macros at y $macro_y um are off the M4 tracks"
+}
 set macro_x      [clear_of_tracks [expr {$core_left + ($core_width - $row_width) / 2}]]
 
 for {set index 0} {$index < $macro_count} {incr index} {

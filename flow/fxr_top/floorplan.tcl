@@ -35,12 +35,20 @@ set sram_master      [[lindex $srams 0] getMaster]
 set sram_width       [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height      [ord::dbu_to_microns [$sram_master getHeight]]
 
-# A partition whose height is not a whole step (the deep buffer's) takes
-# wider channels between the partitions, up to the next whole step, so
-# that each partition's origin stays on the tracks.
-set pitch      [expr {ceil(($partition_height + $channel) / $step - 1e-6) * $step}]
+# A partition whose height is not a whole step (the deep buffer's) sits
+# on the whole step nearest to a 10.8 um channel above the one below, so
+# that each partition's origin stays on the tracks and each channel
+# between partitions stays within 9 to 12 um (design plan, section 7.2).
+# The core ends at the top of the last partition, whose north edge then
+# abuts the core's; the die is a whole number of rows, but no whole step
+# where the partition is not.
+set pitch      [expr {round(($partition_height + $channel) / $step) * $step}]
+set between    [expr {$pitch - $partition_height}]
+if {$between < 9.0 - 1e-6 || $between > 12.0 + 1e-6} {
+    error "channel of [format %.3f $between] um between partitions, outside 9 to 12 um"
+}
 set die_width  [expr {ceil(($west + $partition_width + $pin_channel + 2 * $sram_width + $east + $margin) / $step) * $step}]
-set die_height [expr {ceil(($margin + $channel + 3 * $pitch + $partition_height + $margin) / $step - 1e-6) * $step}]
+set die_height [expr {$margin + $channel + 3 * $pitch + $partition_height + $margin}]
 puts "die $die_width x $die_height um"
 
 # The core starts at the die's west edge, so that the whole west margin
