@@ -674,7 +674,7 @@ The findings are listed below with their severity.
    target fill at k = 20 against 248 in the base.
 :Cover: Every run of the locked testbench at the derivative's depth: all
    twelve passed in the bench checks of ``fxr_recon_deep`` and
-   ``fxr_top_deep`` in the release 1.4 run. The burst case (``make
+   ``fxr_top_deep`` in the release 1.4 and 1.5 runs. The burst case (``make
    burst-case``) rides bursts at k = 20, 10 and 1 at 1,024 blocks, with
    alignment and data held, and each breaches at 512. Its headroom search
    measured every burst and pause within 6 cycles of the plan's derivation
@@ -702,7 +702,9 @@ The findings are listed below with their severity.
    and 2.69% (VDD) and 2.96% (VSS) for the top on the base's grid, then
    1.41% and 1.44% on its own (run record of the derivative's layout,
    section 3). At sign-off in the release 1.4 run the partition read
-   0.25%, and the deep top 1.41% (VDD) and 1.44% (VSS). Run.
+   0.25%, and the deep top 1.41% (VDD) and 1.44% (VSS); in the release
+   1.5 run, on the outlines of R6-3's fix, 0.25%, and 1.45% and 1.47%.
+   Run.
 
 7.3 DV-03 Cell names of the derivative
 --------------------------------------
@@ -720,7 +722,8 @@ The findings are listed below with their severity.
    ``build/handoff/deep/`` as ``fxr_recon_deep.*`` and ``fxr_top_deep.*``,
    holding the cells ``fxr_recon`` and ``fxr_top``, with the stand-alone
    SDC, LEF pin and pin-order checks (integration notes, section 13). Run
-   in the release 1.4 run (commit 395549b).
+   in the release 1.4 run (commit 395549b) and the release 1.5 run
+   (commit 13ef65e).
 
 7.4 DV-04 Outline of the derivative
 -----------------------------------
@@ -733,12 +736,13 @@ The findings are listed below with their severity.
    and channels.
 :Cover: Sign-off's die-area goal read 11,507 um2 against 11,000 and
    76,982 um2 against 75,000 in the release 1.4 run, both open and
-   listed in ``signoff/pending`` (R6-3). After the release the outlines
-   of R6-3's fix read 10,968 um2 and 74,930 um2 at sign-off in the
-   working build, both within their goals. The own floorplan check reads
-   54.5% at the floorplan for the partition and 1.33:1 for the top, and
-   fails on the macros 0.012 um below the partition's north core edge
-   and on the 1.08 um gap north of the top's last partition. Run.
+   listed in ``signoff/pending`` (R6-3). In the release 1.5 run (commit
+   13ef65e) the outlines of R6-3's fix read 10,970 um2 and 73,005 um2
+   at sign-off, both within their goals, and both levels end in SIGNOFF
+   PASS. The own floorplan check reads 54.5% at the floorplan and
+   2.55:1 for the partition's core, 1.29:1 for the top, macros flush
+   with the partition's north core edge and 10.26 um channels between
+   the top's partitions, and passes at both levels. Run.
 
 7.5 R6-1 Top grid over the deep partitions
 ------------------------------------------
@@ -765,8 +769,8 @@ The findings are listed below with their severity.
    and their figures are in the run record of the derivative's layout.
 :Cover: ``signoff run --only power,ir`` on each trial: 2.69% and 2.96% on the
    base's grid, 1.41% and 1.44% on the chosen one. The full sign-off of
-   the deep top in the release 1.4 run read 1.41% (VDD) and 1.44% (VSS).
-   Run.
+   the deep top in the release 1.4 run read 1.41% (VDD) and 1.44% (VSS),
+   and in the release 1.5 run 1.45% and 1.47%. Run.
 
 7.6 R6-2 Sign-off, checks and hand-off of the derivative
 --------------------------------------------------------
@@ -791,9 +795,11 @@ The findings are listed below with their severity.
    ``make release`` takes the six, and ``make handoff`` writes the
    derivative's views. CI does not run the derivative, to stay within its
    20 minutes.
-:Cover: The release 1.4 run: one ``make signoff`` from a clean checkout gave a
-   verdict for all six configurations and ran the own checks of all three
-   revisions. Run.
+:Cover: The release 1.4 and 1.5 runs: each ``make signoff`` from a clean
+   checkout gave a verdict for all six configurations and ran the own
+   checks of all three revisions. In the release 1.5 run the
+   derivative's own checks fail on flat timing (-14.1 ps at SS, run
+   record of the derivative's layout, section 6). Run.
 
 7.7 R6-3 Open die-area goals
 ----------------------------
@@ -817,16 +823,16 @@ The findings are listed below with their severity.
    attempts that the requirements ask of a missed target were not made.
    After release 1.4 that reading was found wrong: the requirements
    set 54% over the core and leave the die's margin free. The deep
-   partition now keeps 0.54 um of margin on its north and south edges
-   (the plan, section 13.6), which gives a die of 10,968 um2 at 54.5%,
-   and the deep top 74,930 um2 with 11.88 um channels between the
-   partitions (section 13.9). Two narrower outlines failed first (run
-   record of the derivative's layout, section 5). Both pending rows are
-   removed.
+   partition now keeps 0.54 um of margin on its north and south edges,
+   with its core's north edge on a whole 2.16 um step (the plan, section
+   13.6), which gives a die of 10,970 um2 at 54.5%, and the deep top
+   73,005 um2 with 10.26 um channels between the partitions (section
+   13.9). Three other outlines were tried first (run record of the
+   derivative's layout, section 5). Both pending rows are removed.
 :Cover: Sign-off of the deep partition in the release 1.4 run ended in
-   SIGNOFF OPEN on the die-area goal alone. With the new outline, in
-   the working build, the deep partition's sign-off ends in SIGNOFF
-   PASS (28 passed) and the deep top's in SIGNOFF PASS (29 passed). Run.
+   SIGNOFF OPEN on the die-area goal alone. In the release 1.5 run the
+   deep partition's sign-off ends in SIGNOFF PASS (28 passed) and the
+   deep top's in SIGNOFF PASS (29 passed). Run.
 
 7.8 R6-4 Run figures without a record
 -------------------------------------

@@ -450,7 +450,9 @@ partition's ECO figures come from the ECO stage's report (``make eco``).
 Both revisions are released in release 1.0, built from commit 4cd4037,
 in release 1.1, built from commit 589a962, in release 1.2, built from
 commit 202872d, and in release 1.3, built from commit 6f7db04 (the ECO
-revision by ``make eco`` from the same commit each time). Up to release
+revision by ``make eco`` from the same commit each time). Releases 1.4
+(commit 395549b) and 1.5 (commit 13ef65e) carry release 1.3's base and
+ECO views byte for byte. Up to release
 1.2 the ECO revision added its cells to the routed partition, so it
 needed base masks of its own. From release 1.3 it is made in metal on
 release 1.2's base, whose layout release 1.3 keeps. The registers behave
@@ -581,6 +583,9 @@ on each partition, M8 2 um, two M9
 straps of each net under each pad
 Deep top hold repaired with 16 ps in      hold at FF from -0.76 to +6.2 ps at       runs/deep_layout.rst
 hand                                      sign-off, 1,899 more hold cells
+Deep partition margins of 0.54 um north   die area 11,507 to 10,970 um2 and 76,982  runs/deep_layout.rst
+and south, core edge on a whole step,     to 73,005 um2, both within their goals
+10.26 um channels at the deep top
 ========================================= ========================================= ===============================
 
 12 Spare cells
@@ -795,17 +800,17 @@ each level.
 =========================== ====================== ======================
 Item                        Base                   Derivative
 =========================== ====================== ======================
-Partition outline           134.028 x 56.160 um    166.482 x 69.120 um
-Partition area              7,527 um2              11,507 um2
-Top outline                 205.200 x 272.160 um   237.600 x 324.000 um
-Top area                    55,847 um2             76,982 um2
+Partition outline           134.028 x 56.160 um    167.886 x 65.340 um
+Partition area              7,527 um2              10,970 um2
+Top outline                 205.200 x 272.160 um   237.600 x 307.260 um
+Top area                    55,847 um2             73,005 um2
 Macros in each partition    4                      8
 Deskew macros in the top    8                      8
 Macros in the block         24                     40
 =========================== ====================== ======================
 
 The top's 1,282 signal pins keep the base's edges (636 west, 113 south,
-533 east), layers and order along each edge. On the larger die each pin
+533 east), layers and order along each edge. On the other die each pin
 stands at the same fraction of its edge's length as in the base, moved
 to the nearest track of its layer, so every signal pin has a new
 position. Some of them are listed below, as the distance along the edge
@@ -818,15 +823,15 @@ Pin                 Edge    Base         Derivative
 ``scan_in[0]``      south   49.932 um    57.804 um
 ``rst_n``           south   102.540 um   118.716 um
 ``ring_clk``        south   139.116 um   161.100 um
-``dmp_block[0]``    west    45.132 um    53.724 um
-``dmx_block[0]``    east    24.300 um    28.908 um
-``dmx_aligned``     east    99.564 um    118.524 um
+``dmp_block[0]``    west    45.132 um    50.940 um
+``dmx_block[0]``    east    24.300 um    27.420 um
+``dmx_aligned``     east    99.564 um    112.428 um
 =================== ======= ============ ============
 
 The partition's pins keep the base's edges and layers, with the clock
-pin at mid-width of the south edge (83.244 um). Their order along an
+pin at mid-width of the south edge (83.964 um). Their order along an
 edge is not the base's, because the pin placer orders each edge by the
-partition's own placement, and 290 of the 382 signal pins take another
+partition's own placement, and 298 of the 382 signal pins take another
 place in their edge's order. The partition is placed only inside the
 top, so its pin order does not reach the chip.
 
@@ -837,23 +842,24 @@ The mean arrivals of both clocks at the top's registers are listed
 below, from the timing sessions of ``make handoff`` on each revision
 (``work/REVISION/LEVEL/arrivals.func.CORNER.txt``). The port budgets
 count from these arrivals (section 3.1), so the demapper's and the
-demux's registers should see ``clk`` about 352 ps after the chip's clock
-point at SS (214 ps at FF) when they border the derivative.
+demux's registers should see ``clk`` about 333 ps after the chip's clock
+point at SS (199 ps at FF) when they border the derivative, as they do
+the base.
 
 =================== ========= ========= =========
 Mean arrival        SS        TT        FF
 =================== ========= ========= =========
 ``clk``, base       333.3 ps  248.7 ps  201.2 ps
-``clk``, deep       352.2 ps  263.9 ps  213.9 ps
+``clk``, deep       333.1 ps  247.2 ps  198.8 ps
 ``ring_clk``, base  98.8 ps   73.6 ps   59.2 ps
-``ring_clk``, deep  85.9 ps   63.7 ps   51.6 ps
+``ring_clk``, deep  76.8 ps   55.2 ps   43.2 ps
 =================== ========= ========= =========
 
 13.4 Power and drop
 -------------------
 
 The power and the static drop of each level are listed below, from the
-sign-off of both levels in the release 1.4 run (commit 395549b). As in
+sign-off of both levels in the release 1.5 run (commit 13ef65e). As in
 section 7, sign-off
 takes the sustained workload's activity at the typical corner (0.70 V)
 and charges each macro the kit model's clock-pin energy and 2 mW of
@@ -864,16 +870,16 @@ power over 0.70 V.
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         64.07 mW        91.5 mA      0.4%          0.25% VDD (1.74 mV),
-                                                             0.25% VSS (1.76 mV)
-Top, all          322.23 mW       460 mA       1.6%          1.41% VDD (9.83 mV),
-                                                             1.44% VSS (10.1 mV)
+Partition         64.23 mW        91.8 mA      0.4%          0.25% VDD (1.72 mV),
+                                                             0.25% VSS (1.74 mV)
+Top, all          322.86 mW       461 mA       1.6%          1.45% VDD (10.1 mV),
+                                                             1.47% VSS (10.3 mV)
 ================= =============== ============ ============= ======================
 
 The partition's eight macros take 57.45 mW, about 7.2 mW each. The top
-counts each partition at its own run's 64.07 mW, its eight deskew macros
-at 57.55 mW and its own cells at 8.40 mW. The two levels together read
-11.9 mV on VSS, within the 2% limit of 14.0 mV at 0.70 V. The deep
+counts each partition at its own run's 64.23 mW, its eight deskew macros
+at 57.55 mW and its own cells at 8.39 mW. The two levels together read
+12.0 mV on VSS, within the 2% limit of 14.0 mV at 0.70 V. The deep
 top's grid differs from the base top's over the partitions and on M8
 and M9 (design plan, section 13.7): the chip's bumps stand on the same
 25 um checkerboard, and each 16 um pad covers two M9 straps of its net.
@@ -921,7 +927,7 @@ must keep the base's edges. The results are listed below.
 =================== ============ ============ ================ ==========================
 Level               func, gap    shift, gap   LEF pins         Pin order against the base
 =================== ============ ============ ================ ==========================
-``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 290 pins in
+``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 298 pins in
                                                                another order
 ``fxr_top_deep``    0.00 ps      0.00 ps      1,282 equal      order by edge equal, 1,282
                                                                pins moved
@@ -929,11 +935,11 @@ Level               func, gap    shift, gap   LEF pins         Pin order against
 
 Every stand-alone SDC file read without a warning, and check_setup
 reported nothing in any session. On the hand-off netlist and SPEF the
-top's worst setup slack is +190.48 ps at SS and its worst hold slack
-+6.68 ps at FF. The order and edge
+top's worst setup slack is +149.42 ps at SS and its worst hold slack
++4.96 ps at FF. The order and edge
 comparisons each refused a broken pin order in ``make handoff-cases``
 (two pins swapped on one edge, one pin moved to another edge). The base's and the ECO's views written by ``make handoff`` in the clean
-run of 395549b are byte for byte those of release 1.3 (their manifests are
+run of 13ef65e are byte for byte those of release 1.3 (their manifests are
 equal), and ``make release-pins`` against release 1.3 found no
 difference at either level.
 
@@ -942,15 +948,16 @@ difference at either level.
 
 The following items were not run or not met for the derivative:
 
-- Neither level of release 1.4's derivative is signed off. The
-  partition's sign-off is open on its die-area goal alone (11,507 um2,
-  at most 11,000), and the top's on its die-area goal (76,982 um2, at
-  most 75,000) and on the partition's verdict. The release bars fail
-  both on their die-area goals, and the deep top also on the deep
-  partition's verdict. Section 13.8 gives the outline that meets both
-  goals after the release.
-- The block's standard-cell power (34.89 mW) and hold and delay cells
-  (9,048) miss the base's goals, as listed in ``signoff/pending``.
+- The own flat timing check fails on the derivative: timed flat over
+  both levels at SS, paths inside the partitions from
+  ``u_phase.feed_forward[4]`` to ``u_phase.increment`` read -14.1 ps at
+  worst, where the partition's sign-off reads +66.45 ps on the same
+  path. The router's timer adds a delay for inputs that switch together
+  on the path's full adders in the flat session alone (run record of the
+  derivative's layout, section 6). The cause is not settled, so the
+  core clock is not shown to be met over the flat derivative.
+- The block's standard-cell power (35.52 mW) and hold and delay cells
+  (9,309) miss the base's goals, as listed in ``signoff/pending``.
 - The partition's pins do not keep the base's order along each edge
   (section 13.2).
 - CI runs no level of the derivative, so the early sign-off run is not
@@ -960,34 +967,30 @@ The following items were not run or not met for the derivative:
   obstructions, the clock-gate Liberty change for shift mode) hold for
   the derivative as well.
 
-13.8 After release 1.4: outlines within the goals
--------------------------------------------------
+13.8 Changes from release 1.4
+-----------------------------
 
-After release 1.4 the deep partition keeps 0.54 um of margin on its
-north and south edges instead of 2.16 um, and the deep top widens the
-channels between partitions to 11.88 um so that each partition's
-origin stays on a whole 2.16 um step (design plan, sections 13.6 and
-13.9). The outlines become:
+Release 1.4 handed over the derivative as not signed off, open on both
+die-area goals. Release 1.5 keeps 0.54 um of margin on the deep
+partition's north and south edges instead of 2.16 um, with the core's
+north edge on a whole 2.16 um step, and the deep top sets each
+partition on the whole step nearest to a 10.8 um channel above the one
+below, which leaves 10.26 um between partitions (design plan, sections
+13.6 and 13.9). Both levels are signed off. The outlines change as
+below, and with them every figure of sections 13.2 to 13.6.
 
 =========================== ====================== ======================
-Item                        Release 1.4            After release 1.4
+Item                        Release 1.4            Release 1.5
 =========================== ====================== ======================
-Partition outline           166.482 x 69.120 um    166.482 x 65.880 um
-Partition area              11,507 um2             10,968 um2
-Top outline                 237.600 x 324.000 um   237.600 x 315.360 um
-Top area                    76,982 um2             74,930 um2
+Partition outline           166.482 x 69.120 um    167.886 x 65.340 um
+Partition area              11,507 um2             10,970 um2
+Top outline                 237.600 x 324.000 um   237.600 x 307.260 um
+Top area                    76,982 um2             73,005 um2
+Channels between partitions 10.8 um                10.26 um
 =========================== ====================== ======================
 
 The pins keep the same edges and, at the top, the base's order by edge;
-their positions move with the shorter edges. The macros inside the
-partition stand 0.012 um lower, on the M4 tracks. These layouts were
-signed off in a working build, not in a clean release run (run record
-of the derivative's layout, section 5). The derivative's part of
-``make handoff`` (its views and ``handoff-pins-deep``) ran on them in
-that build: the stand-alone SDC of both levels and modes read within
-1 ps at all three corners, the LEF pins are equal (382 and 1,282), the
-partition keeps the base's edges (298 pins in another order along
-their edge) and the top the base's order by edge. The pin positions,
-clock arrivals, power and hand-off slacks of sections 13.2 to 13.6 were
-not read again from those views and are release 1.4's. The base and
+the top's west and east pins move with the shorter edges, and its
+south pins stay where release 1.4 put them. The partition's macros
+stand flush with its core's north edge, as in release 1.4. The base and
 ECO revisions do not change.

@@ -1496,18 +1496,29 @@ The derivative's open items are listed below.
 =================================== ============== ============== ==============================
 Item                                Goal           Figure         Cause
 =================================== ============== ============== ==============================
-Block standard-cell power           28.5 mW        34.74 mW       the base's miss (30.68 mW) and
-                                                                  about 1 mW more in each
+Block standard-cell power           28.5 mW        35.52 mW       the base's miss (30.68 mW) and
+                                                                  about 1.2 mW more in each
                                                                   partition (section 13.7)
-Block hold and delay cells          6,500          9,448          1,551 more flops a partition,
+Block hold and delay cells          6,500          9,309          1,551 more flops a partition,
                                                                   16 ps of hold margin at the
                                                                   top, no recovery tried
+Flat setup slack at SS over both    at least 0     -14.1 ps       the router's timer adds delay
+levels (section 8)                                                for inputs that switch
+                                                                  together on the phase
+                                                                  generator's adder chain in
+                                                                  the flat session alone
 =================================== ============== ============== ==============================
 
-Both are the base's own goals, which the derivative takes over. Their
-figures come from the own targets check of the deep layouts with both
-levels' sign-off outputs (34.89 mW and 9,048 in release 1.4), and both
-stand in ``signoff/pending``. The die-area goals of both levels, open
+The first two are the base's own goals, which the derivative takes
+over. Their figures come from the own targets check of the deep
+layouts with both levels' sign-off outputs (34.89 mW and 9,048 in
+release 1.4), and both stand in ``signoff/pending``. The flat reading
+is the own flat timing check's, on the layouts of sections 13.6 and
+13.9. Sign-off's timing of the partition reads +66.45 ps on the same
+path, and the timer's added delay appears only with the functional
+mode's constant on ``scan_en`` set at the top's port (run record of the
+derivative's layout, section 6). It is a miss of the own check, not
+listed as pending. The die-area goals of both levels, open
 in release 1.4, are met by the outline of sections 13.6 and 13.9, which
 also keeps the plan's rules for flush macros and the gap north of the
 top's last partition.

@@ -58,32 +58,37 @@ estimate of 21,000.
 3 Deep-buffer derivative
 ========================
 
-The derivative's routed DEF files in the release 1.4 run (commit
-395549b, the deep top repairing hold with 16 ps in hand) were counted
-in the same way::
+The derivative's routed DEF files in the release 1.5 run (commit
+13ef65e, the outlines within the die-area goals) were counted in the
+same way::
 
    python3 scripts/cell_classes.py --rst fxr_recon_deep=build/fxr_recon_deep/final.def fxr_top_deep=build/fxr_top_deep/final.def
 
 ======================= ============== ============
 class                   fxr_recon_deep fxr_top_deep
 ======================= ============== ============
-fill                    140689         707474
-taps and end caps       1851           6699
+fill                    140464         646404
+taps and end caps       1841           6380
 macros                  8              12
-spare cells             494            1159
-clock tree              476            429
+spare cells             494            1235
+clock tree              468            477
 sequential              5552           5487
-hold and delay          1367           3580
-repair and ports        1191           1842
-repair remapped         97             68
+hold and delay          1367           3841
+repair and ports        1192           1830
+repair remapped         72             0
 tie cells               512            516
-combinational           14636          12684
-placed (sign-off count) 24325          25765
+combinational           14661          12746
+placed (sign-off count) 24318          26132
 ======================= ============== ============
+
+Release 1.4's larger outlines (commit 395549b) counted 24,325 and
+25,765 placed cells, with the same 1,367 hold and delay cells in the
+partition and 3,580 in the top, and 1,159 spare cells in the top
+against 1,235 now.
 
 Against the base partition as release 1.3 routed it (16,968 placed
 cells: 4,001 sequential, 10,354 combinational, 942 hold and delay, 323
-spare), the deep partition adds 1,551 sequential cells, 4,282
+spare), the deep partition adds 1,551 sequential cells, 4,307
 combinational cells (mostly the sideband rows' enable and read-select
 multiplexers), 425 hold and delay cells, 256 tie cells and 171 spare
 cells for its larger outline. The deep top synthesizes as the base top

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. deep_layout.rst    Layout of the deep-buffer derivative, release 1.4
+.. deep_layout.rst    Layout of the deep-buffer derivative, releases 1.4 and 1.5
 .. ----------------------------------------------------------------------
 
-==================================================
-Run record: deep-buffer derivative, release 1.4
-==================================================
+===========================================================
+Run record: deep-buffer derivative, releases 1.4 and 1.5
+===========================================================
 
 1 Build
 =======
@@ -175,10 +175,10 @@ Release 1.4 left both die-area goals open (11,507 um2 against 11,000,
 76,982 um2 against 75,000) and listed them as limits that misstate the
 requirements. They do not: the requirements set 54% over the core and
 leave the die's margin free, and the base's 2.16 um margin on each side
-costs about 1,000 um2 on the deep partition. Three outlines were tried
-in the working build after release 1.4, each with the core unchanged
-(162.162 x 64.8 um at 54.5%) and the base's 2.16 um margin on the west
-and east.
+costs about 1,000 um2 on the deep partition. Four outlines were tried
+in the working build after release 1.4, each with the base's 2.16 um
+margin on the west and east, the first three with the core unchanged
+(162.162 x 64.8 um at 54.5%).
 
 =================================== =================================== ====================================
 Outline                             Result                              Cause
@@ -192,15 +192,25 @@ strap pairs                         +18.2 / +2.4 ps; the top (237.6 x   stand 0.
                                     306.72 um) left 1,040 route         so the partition's obstruction
                                     violations, 484 shorts against the  covers its own south pins
                                     partitions at their south edges
-0.54 um north and south margin,     partition routed clean and signed   chosen: 0.54 um is the narrowest
-166.482 x 65.88 um (10,968 um2);    off (below); top routed clean       margin of whole rows and M2 tracks
-top channels 11.88 um between the                                       that keeps every shape inside the
-partitions, 237.6 x 315.36 um                                           outline
-(74,930 um2)
+0.54 um north and south margin,     partition routed clean and signed   0.54 um is the narrowest margin of
+166.482 x 65.88 um (10,968 um2);    off, top routed clean and signed    whole rows and M2 tracks that keeps
+top channels 11.88 um between the   off (below); own floorplan check    every shape inside the outline; the
+partitions, 237.6 x 315.36 um       fails: macros 0.012 um off the      core's north edge at 65.34 um is no
+(74,930 um2)                        north core edge, 1.08 um north of   M4 track, and the top's die ended
+                                    the top's last partition            on a whole step
+The same margin, core 163.566 x     both levels routed clean and        chosen: the core's north edge at
+64.26 um ending on the step at      signed off, own floorplan check     64.8 um is a whole step; the top's
+64.8 um, 167.886 x 65.34 um         passes (below)                      pitch is the nearest whole step,
+(10,970 um2); top channels 10.26 um                                     its die ends 2.16 um above the
+between the partitions, last                                            last partition
+partition against the core's north
+edge, 237.6 x 307.26 um
+(73,005 um2)
 =================================== =================================== ====================================
 
-With a 0.54 um margin the north edge of the core is no longer on an M4
-track, so the macros stand on the track 0.012 um below it, and the
+With the third outline's 0.54 um margin the north edge of the core is
+no longer on an M4 track, so the macros stand on the track 0.012 um
+below it, and the
 south pins keep 0.1 um clear of each M5 strap pair. The top keeps each
 partition's origin on a whole 2.16 um step, which makes the channels
 between partitions 11.88 um (at most 12 um), and the lowest 10.8 um.
@@ -210,8 +220,8 @@ rebuilt after the change, are release 1.4's byte for byte (``cmp`` on
 ``floorplan.def``), so their later stages were not run again, and their
 final DEF and GDS are release 1.4's (``cmp``).
 
-Sign-off of the new deep partition, in the working build with
-``--record``::
+Sign-off of the third outline's deep partition, in the working build
+with ``--record``::
 
    SIGNOFF PASS fxr_recon_deep: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -244,18 +254,123 @@ handoff-pins-deep``) passed: stand-alone SDC within 1 ps, LEF pins
 equal, the partition's pin edges equal (298 pins in another order along
 their edge), and the top's pin order by edge equal.
 
-6 Not checked
+The fourth outline (commit 13ef65e) keeps the 0.54 um margins and
+meets both rules. The partition's core ends on the whole step at
+64.8 um above the die's origin, so it is 163.566 x 64.26 um (238 rows)
+and the die 167.886 x 65.34 um, 10,970 um2 at 54.5%, and the eight
+macros stand flush with the core's north edge. The top sets each
+partition on the whole step nearest to a 10.8 um channel above the one
+below (a pitch of 75.6 um, 10.26 um between partitions) and ends its
+core at the top of the last partition, 2.16 um below the die's edge:
+237.6 x 307.26 um, 73,005 um2. The script stops where a channel would
+leave 9 to 12 um. The feed points written from the new top's DEF equal
+the third outline's, since no bump moved over or off the die. The
+base's floorplan, final DEF and GDS of both levels were rebuilt and
+equal release 1.4's (``cmp``). Both deep levels routed with no
+violation. Their sign-off in the working build, with ``--record``::
+
+   SIGNOFF PASS fxr_recon_deep: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fxr_top_deep: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with 24,318 placed cells in the partition, setup +34.8 ps at SS, hold
++2.9 ps at FF and 64.23 mW; and 26,132 in the top, setup +163.1 ps,
+hold +7.8 ps, drop 1.45% on VDD and 1.47% on VSS and 322.86 mW. The
+own floorplan check passes at both levels (71 and 122 items).
+
+6 Flat timing of the fourth outline
+===================================
+
+``make checks-deep`` on the fourth outline failed on flat timing::
+
+   flat-timing-deep                   FAIL        func.SS: setup slack -14.1 ps
+
+The failing paths lie inside the partitions, from
+``u_phase.feed_forward[4]`` to bits of ``u_phase.increment``, through a
+chain of 19 full adders: -14.11 ps to bit 4 and -13.93 ps to bit 6 in
+``u_recon_2`` and ``u_recon_3`` (the ten worst paths listed are all in
+those two), and -86.1 ps of total negative slack at SS. Sign-off's own timing of the partition reads +66.45 ps on
+the same path, and so does the router's timer on the partition alone.
+The difference is no wire and no clock: the timer adds a delay for
+inputs of a gate that switch together (``Inputs that switch together:
+delay 5.61`` on the first full adder), 5 to 8 ps more on each adder of
+the chain, and adds it only in the flat session. Timing sessions run
+by hand on the same netlists, without parasitics, give:
+
+================================================= ============
+Session (SS, func)                                Path slack
+================================================= ============
+Partition alone, its own constraints              +99.38 ps
+Flat, the top's constraints                       +19.94 ps
+Flat, without the case on the top's ``scan_en``    +99.38 ps
+Flat, that case on the partitions' ``scan_en``     +99.38 ps
+pins instead
+Flat, the top's constraints and the partitions'   +19.94 ps
+pins too
+================================================= ============
+
+The base's flat session, on the working build's sign-off netlists and
+parasitics of ``fxr_recon`` and ``fxr_top``, reads +107.87 ps on the
+same path with switching together on and off alike.
+
+With parasitics the flat session reads -14.11 ps, and +66.45 ps when
+switching together is turned off. So the added delay follows the
+place of the functional-mode constant on ``scan_en``: set at the top's
+port it appears, and set on the same net at the partitions' pins it
+does not. No input of the chain comes from ``scan_en``. A constant
+makes fewer signals switch, never more, so the reading looks like a
+fault of the timer's model. It was not shown to be one, and the own
+check stays as it is: its miss is listed in the README and is not
+pending. The earlier outlines passed with less in hand on similar
+paths (+4.40 ps on the third outline, +20.04 ps in release 1.4 on
+``u_phase.u_multiplier``). The chain is synthesis's choice for the
+phase generator's adder, so the layout cannot shorten it by much.
+
+7 Release 1.5 run
+=================
+
+One clean checkout of commit 13ef65e with an empty ``build/`` ran ``make
+signoff SIGNOFF_FLAGS=--record`` (107 minutes; exit status 2, since the
+derivative's own checks failed), ``make release`` (91 minutes), ``make
+handoff`` (12 minutes), ``make release-pins`` against release 1.3 and
+``make images``. This run is release 1.5. The base's synthesized
+netlists and the base's and ECO's DEF and GDS are release 1.3's byte for
+byte, and the derivative's DEF and GDS those of the working build of
+section 5 (``cmp``). ``--record`` left ``runs/signoff.csv`` as the
+working build had recorded it at 13ef65e. The derivative gave::
+
+   SIGNOFF PASS fxr_recon_deep: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fxr_top_deep: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and with ``--release``::
+
+   SIGNOFF PASS fxr_recon_deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fxr_top_deep: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The base and ECO verdicts are release 1.4's. The derivative's own
+checks read as in the working build (section 6)::
+
+   flat-timing-deep                   FAIL        func.SS: setup slack -14.1 ps
+   check-targets-deep                 OPEN        25 items, 19 pass, 2 missed, 3 reported, 1 not judged
+   xprop-deep                         PASS        5275 core and 561 ring samples and 66 register reads, nothing unknown
+   scan-shift-deep                    PASS        fxr_recon: 4 chains, 1657 cycles, longest chain 1401; fxr_top: 20 chains, 2069 cycles, longest chain 1813
+   check-floorplan-deep               PASS        fxr_recon_deep: 71 passed, 0 failed; fxr_top_deep: 122 passed, 0 failed
+   CHECKS FAIL: 5 checks, 3 pass, 1 open, 1 fail
+
+``make handoff`` wrote base and ECO views equal to release 1.3's (their
+manifests are equal) and the derivative's views, whose checks passed:
+the stand-alone SDC of both levels and modes within 1 ps at all three
+corners, 382 and 1,282 LEF pins equal, the partition's pin edges equal
+(298 pins in another order along their edge) and the top's pin order by
+edge equal. ``make release-pins`` found 0 differences at either base
+level. ``make images`` rewrote the derivative's layout pictures.
+
+8 Not checked
 =============
 
-- The outline of section 5 has had no clean checkout, no ``make
-  signoff`` over all six configurations and no release bars. Its
-  figures come from the working build.
-- The own floorplan check fails on that outline (section 5). Both rules
-  can be met: the partition's core height can be chosen so that its
-  north edge falls on an M4 track with a 0.54 um margin, and the top's
-  die can end 2.16 um above its last partition instead of on a whole
-  step. Neither was tried.
-
+- The cause of the flat timing miss of section 6 is not settled: no
+  small case was built to show the timer's switching-together delay
+  following the place of a constant, and no change of the design or the
+  layout was tried against it.
 - The drop of a deep partition's load spread along its pins was not
   computed. Sign-off's centre-column load gives the only figure.
 - The M7 straps over the partitions no longer line up with the core's

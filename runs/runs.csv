@@ -114,3 +114,11 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-27,after 1.4: core's north edge on a whole step (64.26 um core),fxr_recon_deep,final,15.9,0.0,6.0,0,0,24318,3828.0,58.3,1.7,deep_layout
 2026-12-27,after 1.4: core's north edge on a whole step (working build; sign-off slack),fxr_recon_deep,signoff,34.8,0.0,2.9,0,0,24318,3828.0,58.3,1.7,deep_layout
 2026-12-27,after 1.4: top with 10.26 um channels and its last partition against the core's north edge,fxr_top_deep,final,148.8,0.0,5.6,0,0,26132,3943.1,70.5,0.3,deep_layout
+2026-12-27,after 1.4: top with 10.26 um channels and its last partition against the core's north edge (working build; sign-off slack),fxr_top_deep,signoff,163.1,0.0,7.8,0,0,26132,3943.1,70.5,0.3,deep_layout
+2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_recon,signoff,37.0,0.0,5.1,0,0,16968,2764.1,58.3,3.4,deep_layout
+2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_top,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,deep_layout
+2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_recon_eco,signoff,37.5,0.0,5.1,0,0,16968,2764.1,58.3,3.4,deep_layout
+2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_top_eco,signoff,214.3,0.0,5.6,0,0,24098,3814.2,66.8,0.5,deep_layout
+2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_recon_deep,signoff,34.8,0.0,2.9,0,0,24318,3828.0,58.3,1.7,deep_layout
+2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_top_deep,signoff,163.1,0.0,7.8,0,0,26132,3943.1,70.5,0.3,deep_layout
+2026-12-27,13ef65e (release 1.5),block,release,,,,,,,,,,deep_layout
