@@ -316,14 +316,18 @@ With parasitics the flat session reads -14.11 ps, and +66.45 ps when
 switching together is turned off. So the added delay follows the
 place of the functional-mode constant on ``scan_en``: set at the top's
 port it appears, and set on the same net at the partitions' pins it
-does not. No input of the chain comes from ``scan_en``. A constant
+does not. No input of the chain comes from ``scan_en``, and the
+timer's list of arcs disabled by constants (``report_disabled_edges``)
+is the same inside the partitions in both flat sessions: the two lists
+differ only in the top's own cells on the ``scan_en`` net. A constant
 makes fewer signals switch, never more, so the reading looks like a
 fault of the timer's model. It was not shown to be one, and the own
 check stays as it is: its miss is listed in the README and is not
-pending. The earlier outlines passed with less in hand on similar
-paths (+4.40 ps on the third outline, +20.04 ps in release 1.4 on
-``u_phase.u_multiplier``). The chain is synthesis's choice for the
-phase generator's adder, so the layout cannot shorten it by much.
+pending. The earlier outlines passed this check narrowly (+4.40 ps on
+the third outline; +20.04 ps in release 1.4, on a
+``u_phase.u_multiplier`` path). The chain is synthesis's choice for the
+phase generator's adder, and FAx1 is the kit's only full adder, so
+sizing cannot shorten it; no change of the layout was tried.
 
 7 Release 1.5 run
 =================
