@@ -38,7 +38,7 @@ module fxr_oh_locator
   logic [1:0]          hits;
   logic [GAP_BITS-1:0] remaining;
   logic                last_c;
-  logic                last_sf_omf;
+  logic [7:0]          omf_history;
   logic                index_sync;
   logic                mf_miss;
   logic [7:0]          oh_index;
@@ -86,7 +86,7 @@ module fxr_oh_locator
   logic [1:0]          state_0;
   logic [1:0]          hits_0;
   logic                last_c_0;
-  logic                last_sf_omf_0;
+  logic [7:0]          omf_history_0;
   logic                index_sync_0;
   logic                mf_lock_0;
   logic                mf_miss_0;
@@ -99,7 +99,7 @@ module fxr_oh_locator
   assign found_0    = valid[0] && rx_overhead[0] && ((state == HUNT) || expect_0);
   assign miss_0     = valid[0] && expect_0 && !rx_overhead[0];
   assign lock_pos_0 = valid[0] && expect_0 && (state == LOCK);
-  assign mf_start_0 = rx_overhead[0] && field_sf[0] && !field_omf[0] && last_sf_omf;
+  assign mf_start_0 = rx_overhead[0] && field_sf[0] && !field_omf[0] && omf_history[7];
   assign mf_pos_0   = lock_pos_0 && index_sync && (oh_index == 8'd255);
 
   // Frame lock
@@ -174,8 +174,21 @@ module fxr_oh_locator
     end
   end
 
-  assign last_c_0      = found_0 ? field_c[0] : last_c;
-  assign last_sf_omf_0 = (found_0 && field_sf[0]) ? field_omf[0] : last_sf_omf;
+  assign last_c_0 = found_0 ? field_c[0] : last_c;
+
+  // OMF at each of the last eight expected positions, newest in bit 0.
+  // A multiframe start is judged against the position eight back, the
+  // previous frame's first overhead block, whatever its SF bit held, so
+  // that a lost SF bit cannot make frame 1 look like a start.
+  always_comb begin
+    if (state_0 == HUNT) begin
+      omf_history_0 = '0;
+    end else if (found_0 || miss_0) begin
+      omf_history_0 = {omf_history[6:0], found_0 && field_omf[0]};
+    end else begin
+      omf_history_0 = omf_history;
+    end
+  end
 
   // Whether lane 1 sits at the expected position
   always_comb begin
@@ -208,12 +221,13 @@ module fxr_oh_locator
   logic [7:0]          oh_index_1;
   logic                frame_loss_1;
   logic                mf_loss_1;
+  logic [7:0]          omf_history_1;
 
   assign expect_1   = (state_0 != HUNT) && rem_zero_0;
   assign found_1    = valid[1] && rx_overhead[1] && ((state_0 == HUNT) || expect_1);
   assign miss_1     = valid[1] && expect_1 && !rx_overhead[1];
   assign lock_pos_1 = valid[1] && expect_1 && (state_0 == LOCK);
-  assign mf_start_1 = rx_overhead[1] && field_sf[1] && !field_omf[1] && last_sf_omf_0;
+  assign mf_start_1 = rx_overhead[1] && field_sf[1] && !field_omf[1] && omf_history_0[7];
   assign mf_pos_1   = lock_pos_1 && index_sync_0 && (oh_index_0 == 8'd255);
 
   // Frame lock
@@ -288,6 +302,16 @@ module fxr_oh_locator
     end
   end
 
+  always_comb begin
+    if (state_1 == HUNT) begin
+      omf_history_1 = '0;
+    end else if (found_1 || miss_1) begin
+      omf_history_1 = {omf_history_0[6:0], found_1 && field_omf[1]};
+    end else begin
+      omf_history_1 = omf_history_0;
+    end
+  end
+
   // Blocks left to the next expected position
   logic [GAP_BITS-1:0] remaining_next;
   logic [GAP_BITS-1:0] remaining_less1;
@@ -326,7 +350,7 @@ module fxr_oh_locator
       hits        <= 2'd0;
       remaining   <= '0;
       last_c      <= 1'b0;
-      last_sf_omf <= 1'b0;
+      omf_history <= '0;
       index_sync  <= 1'b0;
       mf_lock     <= 1'b0;
       mf_miss     <= 1'b0;
@@ -336,7 +360,7 @@ module fxr_oh_locator
       hits        <= hits_1;
       remaining   <= remaining_next;
       last_c      <= found_1 ? field_c[1] : last_c_0;
-      last_sf_omf <= (found_1 && field_sf[1]) ? field_omf[1] : last_sf_omf_0;
+      omf_history <= omf_history_1;
       index_sync  <= index_sync_1;
       mf_lock     <= mf_lock_1;
       mf_miss     <= mf_miss_1;
