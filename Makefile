@@ -81,10 +81,12 @@ BLOCK_VIEWS_fxr_top_deep   := $(DEEP_ABSTRACT)/fxr_recon.lef $(foreach corner,SS
 CHECK_LEFS_fxr_top_deep    := $(BLOCK_LEFS_fxr_top_deep)
 PINS_fxr_top_deep          := $(PINS_fxr_top)
 
-# The deep partition's die-area goal of 11,000 um2 leaves 0.54 um of
-# margin on its north and south edges: 166.482 x 65.88 um, 10,968 um2
-# (design plan, section 13.6).
-ENV_fxr_recon_deep := PARTITION_MARGIN_Y=0.54
+# Both partitions keep the cores of their first releases (design plan,
+# sections 7.1 and 13.6). The deep partition's die-area goal of 11,000
+# um2 leaves 0.54 um of margin on its north and south edges: 167.886 x
+# 65.34 um, 10,970 um2.
+ENV_fxr_recon      := PARTITION_CORE="129.708 51.84"
+ENV_fxr_recon_deep := PARTITION_MARGIN_Y=0.54 PARTITION_CORE="163.566 64.26"
 
 # The top's drop analysis charges each partition the power that its
 # sign-off gives: 34.4 mW in the base, about 64 mW deep. For that load

@@ -32,6 +32,19 @@ set core_area   [expr {[design_area] / $utilization}]
 set core_top    [snap [expr {$margin_y + sqrt($core_area / $aspect)}] $step]
 set core_height [expr {$core_top - $margin_y}]
 set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+
+# A released outline (PARTITION_CORE, width and height in um) is kept
+# through later netlist changes, so that the top, its pins and the
+# SRAMs' places on the tracks stay as released. A change that takes
+# the utilization a point away from the target needs a new outline.
+if {[info exists ::env(PARTITION_CORE)]} {
+    lassign $::env(PARTITION_CORE) core_width core_height
+    set core_top [expr {$margin_y + $core_height}]
+    set filled   [expr {[design_area] / ($core_width * $core_height)}]
+    if {abs($filled - $utilization) > 0.01} {
+        error "released core $core_width x $core_height um is [format %.1f [expr {100 * $filled}]]% full, against [expr {100 * $utilization}]%"
+    }
+}
 puts "core $core_width x $core_height um for [format %.0f [design_area]] um2"
 
 initialize_floorplan -site asap7sc7p5t \
