@@ -344,4 +344,5 @@ include eco_flow.mk
 include handoff.mk
 include recovery.mk
 include burst.mk
+include locator.mk
 include deep.mk

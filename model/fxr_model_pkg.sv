@@ -232,6 +232,7 @@ package fxr_model_pkg;
     bit          next_calendar;
     logic [31:0] spoil_pattern;
     logic [7:0]  omf_pattern;
+    logic [7:0]  sf_pattern;
 
     function new(int stream_id, int spacing, logic [19:0] mask_a, logic [19:0] mask_b,
                  longint first_overhead = 0);
@@ -249,6 +250,7 @@ package fxr_model_pkg;
       next_calendar   = 1'b0;
       spoil_pattern   = '0;
       omf_pattern     = '0;
+      sf_pattern      = '0;
     endfunction
 
     // Next block of the full-rate stream, and whether the crunched stream keeps it
@@ -267,6 +269,11 @@ package fxr_model_pkg;
           if (omf_pattern[0])
             block[9] = 1'b0;
           omf_pattern = omf_pattern >> 1;
+        end
+        if (sf_pattern != '0 && overheads % OH_PER_MULTIFRAME == 0) begin
+          if (sf_pattern[0])
+            block[12] = 1'b0;
+          sf_pattern = sf_pattern >> 1;
         end
         overheads++;
         kept = 1'b1;
@@ -311,6 +318,13 @@ package fxr_model_pkg;
     // locator does not take the multiframe start after each for one
     function void clear_omf(logic [7:0] pattern);
       omf_pattern = pattern;
+    endfunction
+
+    // Clears SF in the first overhead block of the coming multiframes
+    // whose bits are set, the first in bit 0. The block keeps its place
+    // and OMF = 0, and the count still names it as the start.
+    function void clear_sf(logic [7:0] pattern);
+      sf_pattern = pattern;
     endfunction
 
   endclass
