@@ -51,13 +51,18 @@ $(ECO_SPARE_SYNTH)/synth.v: $(ECO_SPARE_SYNTH)/synth.sum
 	$(call synthesize,fxr_recon,$(ECO_SPARE_SYNTH),constraints/fxr_recon.func.sdc,$(ECO_RTL_fxr_recon),,$(ECO_ONLY_CELLS))
 
 # Every register of the mask select is taken, with its fan-in back to
-# registers and ports. The cones of the others are unchanged.
-ECO_REGISTERS := u_mask_select.*
+# registers and ports, and so is the RECENTRE pulse, which also holds the
+# read side in IDLE around a switch. The cones of the others are
+# unchanged.
+ECO_REGISTERS := u_mask_select.* u_regs.recentre$$_*
 ECO_CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS))
 
-$(ECO_RECON)/cones.tcl: $(ECO_SPARE_SYNTH)/synth.v $(call sums,scripts/eco_cones.py)
+$(ECO_RECON)/cones.sum: FORCE $(ECO_SPARE_SYNTH)/synth.v
+	$(call stamp,$@,$(ECO_SPARE_SYNTH)/synth.v scripts/eco_cones.py,$(ECO_REGISTERS))
+
+$(ECO_RECON)/cones.tcl: $(ECO_RECON)/cones.sum
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/eco_cones.py --netlist $< --top fxr_recon $(foreach lef,$(ECO_CELL_LEFS),--lef $(lef)) \
+	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SPARE_SYNTH)/synth.v --top fxr_recon $(foreach lef,$(ECO_CELL_LEFS),--lef $(lef)) \
 	    $(foreach pattern,$(ECO_REGISTERS),--registers '$(pattern)') --output $@
 
 # ----------------------------------------------------------------------
