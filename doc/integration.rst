@@ -283,9 +283,11 @@ side always sees it through its own synchronizer. Each reset ends for
 the logic behind it at the second edge of its clock after the pin rises.
 After ``ring_rst_n`` rises, the word sampled at the third ``ring_clk``
 edge is the first one taken, and the stop is unnumbered until the next
-enumeration (section 5). A command to a core target that reaches the
-stop within four ``ring_clk`` cycles of the release of ``rst_n`` can
-get an ERROR response, which the master retries.
+enumeration (section 5). A command to a core target whose header the
+stop samples at the first ``ring_clk`` edge after ``rst_n`` rises is
+refused, one sampled at the second edge may be refused, and one sampled
+from the third edge on is served (interface specification, section
+2.3). The master retries a refused command.
 
 5 Ring-stop numbering
 =====================

@@ -70,8 +70,9 @@ at the fourth edge are the first taken.
 two-stage synchronizer on ``ring_clk``. The minimum assertion is 30 ns
 (three ``ring_clk`` cycles). It clears the ring side of the stop: the
 stop number, the words held in the stop's forwarding registers and a
-response that has not yet left. During it ``ring_out_valid`` is 0 and
-words on the ``ring_in_`` ports are dropped. The core keeps running and
+response that has not yet left. From the first ``ring_clk`` edge after
+``ring_rst_n`` falls, ``ring_out_valid`` is 0 and words on the
+``ring_in_`` ports are dropped. The core keeps running and
 its registers keep their values. A write that the core side has already
 taken completes. No response is sent for a command whose response had not
 left the stop. A data word whose header was dropped during the reset is
@@ -225,19 +226,26 @@ At a miss in LOCK the next position is taken from the last overhead block
 found. Frame lock (STATUS.FRAME_LOCK) is the LOCK state. OH_FOUND counts
 the overhead blocks found at expected positions in LOCK, not the one
 that completes it. Writes of SPACING and the masks reach the locator
-from the fourth cycle after ``reg_req``.
+from the fourth cycle after ``reg_req``. A write changes the spacing
+counted from the next overhead block found or missed, not a position
+already expected.
 
 Multiframe lock needs frame lock. In frame lock every expected position
-advances an overhead index from 0 to 255, whether its block is an
-overhead block or not. "The block with SF = 1 before it" (section 3.1)
-is the last overhead block with SF = 1 that the locator found. A block at
-an expected position that starts a multiframe while the index is not yet
-synchronized sets the index to 0. Before multiframe lock, a block at
+after the one that completes frame lock advances an overhead index from
+0 to 255, whether its block is an overhead block or not. The locator
+takes "the block with SF = 1 before it" (section 3.1) to be the block at
+the expected position eight positions earlier, which is the first
+overhead block of the previous frame, and reads its OMF bit whatever its
+SF bit holds. A position without an overhead block, and every position
+before the last return to HUNT, counts as OMF = 0. A lost SF bit
+therefore delays multiframe lock and never moves it to another frame. A
+block at an expected position that starts a multiframe while the index
+is not yet synchronized sets the index to 0. Before multiframe lock, a block at
 index 0 that does not start a multiframe clears the synchronization. When the index next
 returns to 0, and the block there again starts a multiframe, multiframe
 lock is set. In multiframe lock, two multiframe positions in a row whose
-block does not start a multiframe clear it. Loss of frame lock clears it
-at once. Each loss of frame or multiframe lock counts once in LOCK_LOSS,
+block does not start a multiframe clear it and the index
+synchronization. Loss of frame lock clears both at once. Each loss of frame or multiframe lock counts once in LOCK_LOSS,
 and a loss of frame lock that also ends multiframe lock counts once.
 
 4.3 Elastic buffer and centring
@@ -285,9 +293,13 @@ falls.
 
 The read side stays in IDLE, with STATUS.CENTRE_FAIL set, while the
 target fill, 256 / R blocks, is below 10. This happens only at k = 0 with
-n > 1. At n = 1023 and k = 1 the target fill is 12.8 blocks. LATENCY is
-fill x R, truncated, so one buffered block is R positions (about 20 at
-k = 1).
+n > 1. Such a partition never reports ``out_locked``, so the alignment
+stays in WAIT (section 6.2): at n > 1 every instance of the group needs
+an available slot. At n = 1023 and k = 1 the target fill is 12.8
+blocks. One buffered block is R positions (about 20 at k = 1). LATENCY
+is f x R', truncated, where f is the fill four cycles earlier (five in
+the cycle after a rate word) and R' is R rounded down to 16 fractional
+bits, so the two fields of one read can differ.
 
 4.4 Output positions
 --------------------
@@ -351,7 +363,9 @@ after the change, the increment is held at its last value and the
 integral term is frozen (STATUS.RATE_HOLD is 1). The output rate then
 stays at its value from before the change. RATIO_READY returns 35
 cycles after the change. A rate word in the same cycle as a change
-counts as received after it.
+counts as received after it. After a core reset the divider runs for
+the reset values, so RATIO_READY rises 35 cycles after the partition's
+reset ends, and RATE_HOLD stays 0.
 
 5 Partition registers
 =====================
@@ -364,7 +378,9 @@ later, with read data on ``reg_rdata`` for a read and zero for a write.
 A request may come in every cycle. A read returns the value after every
 earlier write. A write to a read-only register, and a request to an
 address not listed, are acknowledged and change nothing; a read of such
-an address returns 0. No request is acknowledged while ``rst_n`` is low.
+an address returns 0. Bits outside the listed fields read 0, and
+writes to them are ignored. No request is acknowledged while ``rst_n``
+is low.
 
 Event counters are 32 bits and wrap. A write sets a counter to the
 written value. An event in the same cycle as the write is lost.
@@ -385,7 +401,8 @@ Addr    Name         Type  Reset      Fields
 0x04    MASK_B       RW    0          [19:0] as MASK_A
 0x05    STATUS       RO    0          see below
 0x06    FILL         RO    0          [10:0] fill in blocks, [31:16] latency in
-                                      positions (saturates at 65535)
+                                      positions (section 4.3, saturates at
+                                      65535)
 0x07    RATE         RO    0          [23:0] last rate word received
 0x08    LOCK_LOSS    RW    0          counter
 0x09    BREACH       RW    0          counter
@@ -397,9 +414,10 @@ Addr    Name         Type  Reset      Fields
 ======= ============ ===== ========== =============================================
 
 INJECT_PARITY inverts the stored parity bit of the first block that
-reaches the buffer's write stage from the third cycle after ``reg_req``, so that block leaves as an error control block and counts in
-PARITY (section 4.4), unless it is written before a return to IDLE and
-never emitted.
+reaches the buffer's write stage from the third cycle after
+``reg_req``, so that block leaves as an error control block and counts
+in PARITY (section 4.4), unless it is written before a return to IDLE
+and never emitted. Writes before that block arrives mark it once.
 
 The STATUS bits are listed below.
 
@@ -575,9 +593,15 @@ Addr    Name         Type  Reset      Fields
 ======= ============ ===== ========== =============================================
 0x00    ID           RO    0x46585430 identity
 0x01    CTRL         RW    0          [0] REALIGN (write 1, reads 0),
-                                      [1] INJECT_PARITY (write 1, reads 0): slice 0
+                                      [1] INJECT_PARITY (write 1, reads 0):
+                                      marks the next block that slice 0
+                                      writes, which, if it is read, leaves as
+                                      the error control block and counts in
+                                      PARITY
 0x02    STATUS       RO    0          [0] ALIGNED, [4:1] partition out_locked,
-                                      [8:5] multiframe start recorded per slice
+                                      [8:5] multiframe start recorded per
+                                      slice, held until the alignment returns
+                                      to WAIT
 0x03    SKEW         RO    0          [8:0] skew in blocks at the last alignment
 0x04    REALIGN      RW    0          counter
 0x05    PARITY       RW    0          counter
@@ -645,24 +669,36 @@ no other overhead field is read. A report while the switch is armed
 makes it pending. The pending state is cleared when the switch is taken,
 when the switch is disarmed and when multiframe lock is lost.
 
-A pending switch is taken in a cycle in which STATUS.MF_NEXT is 1 and the
-switch is still armed. STATUS.ACTIVE_SEL changes in the next cycle. The
-new mask therefore applies from slot 0 of the first round after the
-multiframe-start overhead position, which is the first slot that the
-transport crunched with the new calendar. Taking the switch restarts the
-ratio divider, as a select change does in the base revision (section
-4.5). MF_NEXT is also 1 ahead of the recorded multiframe start at which
-the read side leaves IDLE (section 4.3), so a switch that is pending then
-is taken there.
+In RUN a pending switch is taken in a cycle in which STATUS.MF_NEXT is 1
+and the switch is still armed. STATUS.ACTIVE_SEL changes in the next
+cycle. The new mask therefore applies from slot 0 of the first round
+after the multiframe-start overhead position, which is the first slot
+that the transport crunched with the new calendar. Taking the switch
+restarts the ratio divider, as a select change does in the base revision
+(section 4.5).
+
+In IDLE a pending switch is taken at once. From the cycle after it
+becomes pending the read side is held in IDLE as by CTRL.RECENTRE, so it
+drops a recorded multiframe start and makes no start, and the switch is
+taken in that cycle. The hold lasts until the divider has finished for
+the new mask and a rate word has been received after the switch
+(STATUS.RATE_HOLD is 0). The read side then records the next multiframe
+start and centres on the new mask's ratio, so RUN begins at 256
+positions on the new mask, with an increment made from a rate word
+taken after the switch. The same hold follows every restart of the
+divider in IDLE, for a write of SPACING, MASK_A or MASK_B too. A switch
+that becomes pending in the cycle in which the read side starts is
+taken in RUN, at the boundary of the reported block.
 
 A return of the read side to IDLE (RECENTRE, a breach or a misplaced
-overhead block) leaves a pending switch pending, and the switch is taken
-at the restart whatever the C bit of the restart block. One report is
+overhead block) leaves a pending switch pending, and the switch is then
+taken in IDLE, whatever the C bit of the multiframe start at which the
+read side restarts. One report is
 complete, as above, and the C bit is not checked again. Of the events
 that stop the read side, only a loss of multiframe lock clears the
 pending state, because the locator may have missed blocks of the
-transport across it. The read side then restarts at a block that must
-report again. A transport that changes back to the active calendar
+transport across it. The switch then waits for a report in the new
+multiframe lock, and is taken in IDLE before the read side restarts. A transport that changes back to the active calendar
 between the report and a restart therefore runs on one copy while the
 output uses the other. As with a transport change while nothing is
 armed, the partition does not follow it on its own. Software must write
@@ -699,6 +735,8 @@ Event                                           Rule
 Write of CTRL.MASK_SEL                          Arms or disarms from cycle r + 2
 Report of a block in cycle p                    Counts for a write with r <= p + 2
 Switch taken at a boundary in cycle m           STATUS.ACTIVE_SEL changes in cycle m + 1
+Switch pending in IDLE from cycle q             Taken in cycle q + 1, STATUS.ACTIVE_SEL
+                                                changes in cycle q + 2
 Disarming write before a boundary in cycle m    Cancels the switch when r <= m - 2
 =============================================== ==========================================
 
@@ -730,7 +768,9 @@ mask (section 4.5). Until the switch reaches the output, the input carries
 the new calendar while the output still runs on the old one. This lasts
 the buffer latency, at most 296 positions (178 cycles). A demapper that
 sends the new rate word from 200 cycles after the first multiframe start
-of the new calendar meets the rule. The increment is held at its old
+of the new calendar meets the rule. At a start on the calendar that
+CTRL.MASK_SEL names, the demapper may send that calendar's rate word from
+power-up. The increment is held at its old
 value from the switch until that rate word arrives, and the output rate
 stays within its bound meanwhile.
 
@@ -756,13 +796,17 @@ Write in the cycle of a report                  Section 8.2: r <= p + 2 takes th
 Write in the cycle of a boundary                Section 8.2: r <= m - 2 cancels, a later
                                                 write re-arms after the switch
 Write of MASK_A or MASK_B while armed           Arm and pending unchanged; the divider
-                                                restarts (section 4.5)
-Loss of multiframe lock while armed             Pending cleared, arm kept; the read side
-                                                restarts at a multiframe start found in
-                                                lock and switches there if its C bit
-                                                names the armed copy
-RECENTRE, breach or misplace while pending      Pending kept; the read side restarts at a
-                                                later multiframe start and switches there,
+                                                restarts (section 4.5), and in IDLE the
+                                                read side waits for a rate word (section
+                                                8.1)
+Loss of multiframe lock while armed             Pending cleared, arm kept; a multiframe
+                                                start found in lock whose C bit names the
+                                                armed copy makes it pending again, and
+                                                the switch is taken in IDLE before the
+                                                read side restarts (section 8.1)
+RECENTRE, breach or misplace while pending      Pending kept; the switch is taken in IDLE,
+                                                and the read side restarts on the new
+                                                mask at a later multiframe start,
                                                 whatever its C bit (section 8.1)
 Core reset while armed                          Arm and pending cleared; CTRL and STATUS
                                                 read 0 and mask A is active

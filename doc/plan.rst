@@ -691,29 +691,39 @@ to output), so every figure on a macro path is an estimate.
 ------------------
 
 Every partition pin is registered, so a pin path inside the partition is
-one register and a short wire. Each partition pin gets 300 ps inside the
-partition, and the top gets the rest of the period after the setup
-uncertainty, 1,066.7 - 32 - 300 = 735 ps. The derived budgets are listed
-below.
+one register and a short wire. Each pin's budget is the delay outside
+the partition, counted from the mean clock arrival at the partition's
+registers. It is the top's own port budget (section 8.1), or the
+clock-to-output of a top register (65 ps), plus the top's wire and
+buffers to the pin of the farthest partition. Buffered wire costs about
+1.1 ps/um at the slow corner with 5% derate. The budgets are listed
+below, with the delays that the first placement of the top measured
+(run record of the top's first placement).
 
-===================================== ================ ===================================
-Path                                  Partition pin    Top's share
-===================================== ================ ===================================
-demapper port to ``dmp_`` pin         735 ps input     735 - 430 = 305 ps for the port
-                                      delay            buffer and the 16 um margin
-register bus to ``reg_`` pins         735 ps input     735 ps from the ring stop register
-                                      delay
-``out_`` pins to a deskew slice       735 ps output    735 ps to the slice register,
-                                      delay            setup included
-``reg_ack``, ``reg_rdata`` to the     735 ps output    735 ps to the ring stop register
-ring stop                             delay
-reset retiming flop to ``rst_n`` pin  735 ps input     735 ps, the flop stands beside
-                                      delay            the pin
-===================================== ================ ===================================
+===================================== ================================= =========== ========
+Pins                                  Top side                          Budget      Measured
+===================================== ================================= =========== ========
+``dmp_``                              demapper port, 16 um to the pin:  470 ps in   461 ps
+                                      430 + 30 for the buffer
+``reg_`` inputs                       ring stop, up to 250 um away:     400 ps in   337 ps
+                                      65 + 275
+``rst_n``                             retiming flop beside the pin:     150 ps in   107 ps
+                                      65 + 40
+``out_``                              deskew registers at the pins:     400 ps out  30 ps
+                                      wire and setup, 30
+``reg_ack``, ``reg_rdata``            ring stop response mux: 275 + 60  450 ps out  408 ps
+                                      + 30 setup
+``scan_en``, ``scan_in``              south ports, up to 250 um away:   800 ps in   739 ps
+                                      430 + 275
+``scan_out``                          south ports, up to 250 um away:   850 ps out  835 ps
+                                      530 + 275 + 30 setup
+===================================== ================================= =========== ========
 
-The clock skew between a top register and a partition register is taken
-from the partition's 300 ps share, and flat timing across the hierarchy
-checks every such path.
+The ``out_`` budget leaves the top room for logic or a longer wire
+beside the deskew slices. Minimum delays are 0, so the whole hold check
+of a pin path stays in the partition. The clock skew between a top
+register and a partition register is not in these budgets, and flat
+timing across the hierarchy checks every such path.
 
 8.3 Clock tree
 --------------
