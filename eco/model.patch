@@ -1,6 +1,6 @@
 --- a/model/fxr_model_pkg.sv
 +++ b/model/fxr_model_pkg.sv
-@@ -404,6 +404,20 @@
+@@ -426,6 +426,21 @@
      longint      switch_matched;
      int          parity_allowance;
      int          parity_seen;
@@ -18,10 +18,11 @@
 +    bit          open_pending;
 +    bit          open_taken;
 +    int          switches;
++    bit          idle;
  
      function new(int stream_id, int spacing, logic [19:0] mask_a, logic [19:0] mask_b);
        this.stream_id   = stream_id;
-@@ -421,11 +435,29 @@
+@@ -443,11 +458,32 @@
        switch_pending   = 1'b0;
        parity_allowance = 0;
        parity_seen      = 0;
@@ -34,6 +35,7 @@
 +      open_pending     = 1'b0;
 +      open_taken       = 1'b0;
 +      switches         = 0;
++      idle             = 1'b0;
      endfunction
  
      function void push(logic [65:0] block);
@@ -47,19 +49,23 @@
 +          projected    = select;
 +        end
 +        report_open = 1'b0;
++        if (idle)
++          take_idle();
 +      end
        if (!synced && buffered.size() > unsynced_depth)
          void'(buffered.pop_front());
      endfunction
-@@ -457,6 +489,7 @@
+@@ -478,7 +514,9 @@
+             void'(buffered.pop_front());
            synced          = 1'b1;
            ended           = 1'b0;
++          idle            = 1'b0;
            period_position = 0;
 +          resume_select(block);
            return "";
          end
        end
-@@ -502,10 +535,26 @@
+@@ -524,10 +562,26 @@
        if (!synced)
          return "output compared before a multiframe start";
  
@@ -87,7 +93,7 @@
        if (switch_pending) begin
          predict(switch_to, alternative, alternative_takes, alternative_start);
          if (takes != alternative_takes && actual === alternative) begin
-@@ -515,6 +564,16 @@
+@@ -537,6 +591,16 @@
            expected       = alternative;
            takes          = alternative_takes;
            start          = alternative_start;
@@ -104,7 +110,7 @@
          end
        end
  
-@@ -525,6 +584,7 @@
+@@ -547,6 +611,7 @@
          if (takes && actual === ERROR_BLOCK && parity_allowance > 0) begin
            parity_allowance--;
            parity_seen++;
@@ -112,7 +118,7 @@
          end else begin
            message = $sformatf("position %0d after %0d matched: %s, expected %s",
                                period_position, matched, describe(actual), describe(expected));
-@@ -554,9 +614,148 @@
+@@ -576,9 +641,166 @@
        switch_to      = select;
      endfunction
  
@@ -136,9 +142,9 @@
 +
 +    // Output seen again from a multiframe start, after a restart of the
 +    // read side or a realignment. A reported switch whose block has gone
-+    // was taken at its own boundary or at the restart, whatever the C bit
-+    // of the restart block. Otherwise an armed switch is taken here when
-+    // this block reports it.
++    // was taken at its own boundary or in IDLE ahead of the restart,
++    // whatever the C bit of the restart block. Otherwise an armed switch
++    // that this block reports has been taken by now.
 +    function void resume_select(logic [65:0] block);
 +      if (!deferred)
 +        return;
@@ -168,11 +174,29 @@
 +        switch_block = block;
 +    endfunction
 +
-+    // Loss of multiframe lock clears a reported switch and keeps the arm
++    // Loss of multiframe lock clears a reported switch and keeps the arm.
++    // The read side is in IDLE from there until the output is seen again.
 +    function void lose_multiframe_lock();
 +      if (switch_due) begin
 +        switch_due = 1'b0;
 +        projected  = active;
++      end
++      idle = 1'b1;
++    endfunction
++
++    // Return of the read side to IDLE that the testbench caused. The
++    // read side takes a reported switch at once while it is in IDLE, so a
++    // later write or loss of lock does not undo it.
++    function void stop_read();
++      idle = 1'b1;
++      take_idle();
++    endfunction
++
++    function void take_idle();
++      if (switch_due) begin
++        switch_due = 1'b0;
++        active     = !active;
++        switches++;
 +      end
 +    endfunction
 +
@@ -261,7 +285,7 @@
    // Model self-test
    // ====================================================================
  
-@@ -653,7 +852,7 @@
+@@ -675,7 +897,7 @@
          end
        end
      end

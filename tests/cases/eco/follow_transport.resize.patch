@@ -1,15 +1,15 @@
 --- a/rtl/fxr_mask_select.sv
 +++ b/rtl/fxr_mask_select.sv
-@@ -27,7 +27,7 @@
+@@ -33,7 +33,7 @@
    logic take;
  
    assign armed = (mask_sel != active_sel);
--  assign take  = armed && pending && mf_next;
-+  assign take  = pending && mf_next;
+-  assign take  = armed && pending && (read_run ? mf_next : (!run_next && recentre));
++  assign take  = pending && (read_run ? mf_next : (!run_next && recentre));
  
    // Report of a multiframe start and its C bit. The C bit is compared
    // with the select in the same cycle as armed, so that a write landing
-@@ -47,7 +47,7 @@
+@@ -53,7 +53,7 @@
      if (!rst_n) begin
        pending <= 1'b0;
      end else begin

@@ -1,6 +1,6 @@
 --- a/rtl/fxr_recon.sv
 +++ b/rtl/fxr_recon.sv
-@@ -204,7 +204,7 @@
+@@ -205,7 +205,7 @@
      .rst_n          (rst_n),
      .mask_sel       (mask_sel),
      .mf_lock        (mf_lock),
@@ -8,4 +8,4 @@
 +    .mf_mark        (wr_mark & {2{read_run}}),
      .rx_c           (rx_c),
      .mf_next        (mf_next),
-     .active_sel     (active_sel),
+     .read_run       (read_run),
