@@ -44,7 +44,7 @@ BLOCK_LIBS_fxr_top := $(ABSTRACT)/fxr_recon.SS.lib
 BLOCK_LEFS_fxr_top := $(ABSTRACT)/fxr_recon.lef
 BLOCK_VIEWS_fxr_top := $(ABSTRACT)/fxr_recon.lef $(foreach corner,SS TT FF,$(ABSTRACT)/fxr_recon.$(corner).lib)
 CHECK_LEFS_fxr_top := $(BLOCK_LEFS_fxr_top)
-ENV_fxr_top        := ABSTRACT=$(ABSTRACT) PARTITION_POWER=0.0344
+ENV_fxr_top        := ABSTRACT=$(ABSTRACT) PARTITION_POWER=0.0344 HOLD_MARGIN=9
 PINS_fxr_top       := constraints/fxr_top.pins.txt
 
 FLOW_COMMON        := flow/lib.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
@@ -85,7 +85,7 @@ PINS_fxr_top_deep          := $(PINS_fxr_top)
 # sections 7.1 and 13.6). The deep partition's die-area goal of 11,000
 # um2 leaves 0.54 um of margin on its north and south edges: 167.886 x
 # 65.34 um, 10,970 um2.
-ENV_fxr_recon      := PARTITION_CORE="129.708 51.84" HOLD_MARGIN=7
+ENV_fxr_recon      := PARTITION_CORE="129.708 51.84"
 ENV_fxr_recon_deep := PARTITION_MARGIN_Y=0.54 PARTITION_CORE="163.566 64.26"
 
 # The top's drop analysis charges each partition the power that its

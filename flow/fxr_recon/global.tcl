@@ -40,13 +40,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 
-# Hold is repaired with 8 ps in hand at both corners unless the level's
-# configuration names another margin. In release 1.0 sign-off read the
-# worst hold end 4.1 ps below the repair's target, and flat timing 0.1
-# ps below that, so 8 ps leaves about 4 ps at sign-off. The base
-# partition of release 1.6 lost 3.1 ps, and repairs with 7 (run record
-# of release 1.6).
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 8}]
+# Hold is repaired with 8 ps in hand at both corners. In release 1.0
+# sign-off read the worst hold end 4.1 ps below the repair's target, and
+# flat timing 0.1 ps below that, so 8 ps leaves about 4 ps at sign-off.
+set hold_margin 8
 source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 
 detailed_placement

@@ -55,7 +55,9 @@ set_input_delay {*}$core -min -24 $top_scan_in
 # in release 1.2, a top SRAM's write data lost 5.7 ps from an 8 ps
 # target to flat timing, so the top keeps 2 ps more. The deep top's
 # SRAM write data lost 10.8 ps to sign-off at that margin, and its
-# configuration asks for more.
+# configuration asks for more. The base top of release 1.6 read 7.0 ps
+# at sign-off with 10, and its configuration asks for 9, to keep the
+# block's hold cells within their goal (run record of release 1.6).
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 source $::env(LAYOUT_HOOKS)/hold_repair.tcl
 
