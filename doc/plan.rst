@@ -600,7 +600,8 @@ points then left uncovered get a group of their own. Only rows within
 15 um of a register count, so that rows holding only buffers get none.
 The top's ``ring_clk`` registers get one more group beside them, whose
 flops are on ``ring_clk``. The counts are those of the placement script
-on the release 1.2 layouts (run record of the spare cells).
+on the release 1.6 layouts (run record of release 1.6). Release 1.2's
+top placement left two rows uncovered, for 56 groups.
 
 =============================== ================= ===================
 Item                            Partition         Top
@@ -608,15 +609,15 @@ Item                            Partition         Top
 Core                            129.7 x 51.8 um   205.2 x 268.0 um
 Lattice                         7 x 3             10 x 13
 Lattice points kept             17                53
-Groups added for uncovered rows 0                 2
+Groups added for uncovered rows 0                 3
 Groups for ``ring_clk``         0                 1
-Groups                          17                56
-Spare cells                     323               1,064
-Share of the 1.1 placed cells   1.9% of 16,630    4.8% of 22,372
+Groups                          17                57
+Spare cells                     323               1,083
+Share of the placed cells       1.9% of 17,353    4.5% of 24,051
 =============================== ================= ===================
 
-The whole block carries 4 x 323 + 1,064 = 2,356 spare cells, 2.7% of
-its 88,892 placed cells in release 1.1. The top is over the usual 2%
+The whole block carries 4 x 323 + 1,083 = 2,375 spare cells, 2.5% of
+its 93,463 placed cells in release 1.6. The top is over the usual 2%
 because its logic lies in strips about as wide as the covered disc, so
 a disc covers less area there than in a square. In the partition the
 four lattice points over the macros are dropped, and the 18 um channel
@@ -862,7 +863,12 @@ positions, about 154 cycles at every mask) after the locator sees them,
 and three flops cannot delay an event that far. The change therefore
 notes the report where the locator marks the multiframe-start block and
 takes the switch on the read side, at the next multiframe start that the
-predictor flags (the interface specification, section 8.1). Both sides'
+predictor flags (the interface specification, section 8.1). With the
+read side in IDLE the switch is taken at once, and the read side is held
+there until the divider has the new ratio and a rate word has followed
+the switch, so that a restart centres on the new mask. The hold reuses
+the RECENTRE pulse register, whose loads are the read side's stop,
+record and start, so no register of the read side gains logic. The
 signals are registers of the base netlist, listed below.
 
 =================================== ==============================================
@@ -876,6 +882,11 @@ STATUS.MF_NEXT (``u_position``)     predictor flag, one cycle ahead, for the
                                     or this cycle's lane 1
 STATUS.ACTIVE_SEL                   the active select, one flop in
                                     ``fxr_mask_select``
+``u_centre.read_run``,              the read side in RUN, and the start on its
+``u_centre.start_pending``          way to RUN
+STATUS.RATE_HOLD (``u_phase``)      no rate word since the divider restarted
+``u_regs.recentre``                 the RECENTRE pulse, which holds the read side
+                                    in IDLE
 =================================== ==============================================
 
 The limits of the change are listed below.
@@ -883,8 +894,9 @@ The limits of the change are listed below.
 ================================ ================================================
 Item                             Limit
 ================================ ================================================
-Logic                            about 40 gates and 3 flops, on the D input of
-                                 the select flop, adding no depth to the loop
+Logic                            about 50 gates and 3 flops, on the D inputs of
+                                 the select flops and of the RECENTRE pulse,
+                                 adding no depth to the loop
 Cells added or moved             at most 150 per partition
 Top                              untouched
 Clock tree                       frozen; new flops on existing clock leaves, and
@@ -922,34 +934,33 @@ revision, the RTL, the patch and every limit stay as they are.
 12.1 Mapping
 ------------
 
-The changed registers are the five of ``fxr_mask_select``, and their
-cones reach back to registers and ports. The patched RTL is synthesized
-a second time with only the gates of a spare group allowed, together
-with the base's flop, clock gate and tie cells. The hold cell and the
-scan flop of the group are left out, since synthesis places neither.
-The cones then take 22 gates of six masters. Synthesis repeats the
-inverter of ``rst_n`` three times and inverts one copy back, to share
-out fanout that these cones do not need, so the cone script keeps one
-gate of each kind on the same inputs and drops the inverter pair. That
-leaves 19 gates, listed below. With the full library the same cones
-took 15 gates, nine of them of masters that no group holds (AND2, two
-AO32, OR3, OA331, OR5 and inverters of x2 to x5).
+The changed registers are the five of ``fxr_mask_select`` and the
+RECENTRE pulse of ``fxr_regs``, and their cones reach back to registers
+and ports. The patched RTL is synthesized a second time with only the
+gates of a spare group allowed, together with the base's flop, clock
+gate and tie cells. The hold cell and the scan flop of the group are
+left out, since synthesis places neither. The cones then take 53 gates
+of six masters. Synthesis repeats gates on the same inputs and inverts
+some copies back, to share out fanout that these cones do not need, so
+the cone script keeps one gate of each kind on the same inputs and
+drops the inverter pairs. That leaves 48 gates, listed below with the
+flops, in the release 1.6 run.
 
 ============== ========== ========= =================================
 Master         In cones   In group  Groups needed
 ============== ========== ========= =================================
-``INVx1``      5          4         2
-``NAND2x1``    3          2         2
-``NOR2x1``     4          2         2
-``AOI21x1``    4          1         4
-``OAI21x1``    2          1         2
-``AO22x1``     1          2         1
+``INVx1``      13         4         4
+``NAND2x1``    10         2         5
+``NOR2x1``     15         2         8
+``AOI21x1``    5          1         5
+``OAI21x1``    1          1         1
+``AO22x1``     4          2         2
 ``SDFHx1``     3          2         2
-In all         22         14        4
+In all         51         14        8
 ============== ========== ========= =================================
 
-The AOI21, one in each group, sets the count: the change draws on at
-least four of the partition's 17 groups.
+The NOR2, two in each group, sets the count: the change draws on at
+least eight of the partition's 17 groups, and the binding took nine.
 
 12.2 Binding
 ------------
@@ -982,17 +993,18 @@ base layout, so neither the tree nor the chain order changes.
 12.4 Dead logic
 ---------------
 
-The patch leaves one gate of the base without a load, the AO32
-``_25651_`` that formed the old next state of ``select_changed``. The
-gate stays in place. Its output is left open and its inputs move to the
-nearest group's tie-low net, so that none floats and the gate no longer
-toggles. Removing it would change the base layers. A gate whose input
-nets then lose their last load is treated the same way, back to
-registers and ports. In this change there is none, since the inputs of
-``_25651_`` keep other loads. The spare inventory (``make
-spare-inventory``) lists ``_25651_`` as retired. Its master is not in a
-group's mix, so the binding script does not take it, and a later change
-that needs an AO32 there binds it by name.
+The patch leaves two gates of the base without a load, the AO32
+``_25857_`` that formed the old next state of ``select_changed`` and the
+AND2 ``_25862_`` that formed the RECENTRE pulse's (release 1.6 names).
+The gates stay in place. Their outputs are left open and their inputs
+move to the nearest group's tie-low net, so that none floats and the
+gates no longer toggle. Removing them would change the base layers. A
+gate whose input nets then lose their last load is treated the same
+way, back to registers and ports. In this change there is none, since
+the inputs of both keep other loads. The spare inventory (``make
+spare-inventory``) lists both as retired. Their masters are not in a
+group's mix, so the binding script does not take them, and a later
+change that needs an AO32 or an AND2 there binds it by name.
 
 12.5 Layers and routing
 -----------------------
@@ -1018,24 +1030,23 @@ Pad. M1 changes only by the landing of new V1 vias.
 -----------
 
 Spares of one master lie in groups 21 um apart, and a cone spreads over
-three or four groups, so its nets run up to about 40 um. The spare
+several groups (nine in the release 1.6 change), so its nets run up to
+about 40 um and an ``rst_n`` copy up to about 110 um. The spare
 flops' QN nets, about 2 um long in the base, grow to about 40 um. Each
-spare stage then takes 20 to 43 ps at SS with its wire. The longest
-changed path runs from ``rst_n`` through four spares into
-``active_sel``, and the shortest for hold runs from ``u_locator.wr_mark[1]`` through one
-AOI21 into the ``report`` flop. The figures at the changed registers are
-listed below (flow timing on extracted wires).
+spare stage then takes 20 to 43 ps at SS with its wire. In the release
+1.6 change the longest changed path runs from ``rst_n`` through the
+spares into the flop that holds ``report``, and the shortest for hold
+from the flop that holds ``pending`` back into itself. The figures at
+the changed registers are listed below (flow timing on extracted
+wires).
 
 =================================== ============= =============
 Run                                 Setup at SS   Hold at FF
 =================================== ============= =============
 Release 1.2 ECO, new cells          501.2 ps      35.3 ps
 Release 1.3 ECO, spares             586.0 ps      36.7 ps
+Release 1.6 ECO, spares             312.6 ps      37.9 ps
 =================================== ============= =============
-
-Sign-off of the release 1.3 run read 587.9 ps of setup at SS, from
-``rst_n`` into ``active_sel``, and 35.8 ps of hold at FF, from
-``u_locator.wr_mark[1]`` into the spare flop that holds ``report``.
 
 A setup miss would be met by binding the gate to a nearer spare, or by
 a group's ``BUFx2`` ahead of a long wire. A hold miss would be met by
@@ -1054,8 +1065,8 @@ alone costs the loop 23 to 30 ps.
 
 A change is made on spares when every changed path keeps at least 100
 ps of setup at SS after 43 ps for each spare stage that it gains and 30
-ps for each of its nets that gains spare loads. The select's next-state
-logic keeps over 500 ps, so the functional change is made on spares.
+ps for each of its nets that gains spare loads. The changed registers
+keep over 300 ps, so the functional change is made on spares.
 The one-cycle update loop, whose worst path has 155 ps in the base,
 keeps 155 - 30 - 43 = 82 ps with one stage and no more than 125 ps with
 added loads alone, so a change inside the loop is made with new cells
@@ -1064,11 +1075,11 @@ on the base layers, as the release 1.2 ECO was.
 12.8 What is left
 -----------------
 
-After the change the partition keeps 267 free spares in its 17 groups,
-and the top keeps all 952 of its 56 groups, as listed in the integration
-notes. Near the select the change takes most of what two groups held:
-within 20 um of ``active_sel`` both AOI21 and both OAI21 are used, and
-four of eight inverters. A later change in the same unit draws on
+After the release 1.6 change the partition keeps 238 of its 289 free
+spares in its 17 groups, and the top keeps all 952 of its 56 groups, as
+listed in the integration notes. Near the select the change takes about
+half of what three groups held: within 20 um of ``active_sel`` 17 of 35
+spares are used, every NOR2 among them. A later change in the same unit draws on
 groups farther out, with longer nets, and is judged by section 12.7.
 The script starts from the base database, so a second change on top of
 this one needs the script to start from the ECO's database and count
