@@ -613,7 +613,7 @@ Groups added for uncovered rows 0                 3
 Groups for ``ring_clk``         0                 1
 Groups                          17                57
 Spare cells                     323               1,083
-Share of the placed cells       1.9% of 17,353    4.5% of 24,051
+Share of the placed cells       1.9% of 17,353    4.6% of 23,781
 =============================== ================= ===================
 
 The whole block carries 4 x 323 + 1,083 = 2,375 spare cells, 2.5% of
