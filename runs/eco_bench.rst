@@ -16,9 +16,16 @@ the transport changes calendar (interface specification, section 8).
 ``eco/`` there, without fuzz. ``rtl.patch`` changes ``fxr_mask_select``
 and its instance, ``model.patch`` adds the deferred rule to the
 reconstruction model, and ``tb.patch`` adds ``tb/fxr_tb_eco.svh`` with
-five runs and includes it in the testbench. The design files
+eight runs and includes it in the testbench. The design files
 ``designs/fxr_recon_eco.json`` and ``designs/fxr_top_eco.json`` point at
 the copy.
+
+Since fbc46bb the ECO takes a pending switch in IDLE as soon as the read
+side is held there, and holds the read side in IDLE until the divider
+has finished for the new mask and a rate word has followed the switch
+(section 8.1 of the interface specification). In RUN the switch is
+still taken at MF_NEXT. Section 4 gives the runs of that rule and the
+checks that changed with it.
 
 The runs added for the ECO revision are listed below.
 
@@ -37,7 +44,8 @@ eco_cases    every case of the table in section 8.4, with A and B at 18 slots
              each so that an output that keeps the old mask stays predictable.
              Twelve select writes land within a few cycles of a multiframe
              start, and two disarms land near a boundary. A breach and a
-             misplaced overhead block fall between a report and its boundary.
+             misplaced overhead block fall between a report and its boundary,
+             and a relock reports the switch in IDLE.
 masks        the base run with each select write followed by a resize, so
              that the switch is taken at the multiframe start
 restart      a transport that switches to the armed copy and back one
@@ -47,7 +55,22 @@ restart      a transport that switches to the armed copy and back one
              its boundary. A and B at 18 slots each, as in eco_cases.
 empty        a resize from k = 0 to 18 slots at n = 1, at the fill of the
              empty calendar (about 12 blocks, instance 0), after a burst to
-             228 blocks (instance 1) and after one to 296 (instance 2)
+             228 blocks (instance 1) and after one to 296 (instance 2).
+             Calendar B's rate word follows once STATUS.ACTIVE_SEL reads 1.
+start_late   every stream on calendar B from its first block and
+             CTRL.MASK_SEL at B from configuration, at n = 2 with mask
+             pairs of 20 and 11, 13 and 1, 2 and 16, 1 and 20 slots. The
+             demapper sends no rate word until STATUS.ACTIVE_SEL reads 1.
+             RUN must begin on B within 256 +/- 40 positions and hold that
+             band from 20,000 cycles after its start.
+start_rate   as start_late, with B's rate word from the start, every 800 to
+             4,000 cycles
+restart_b    the masks of start_late, locked on A with B armed. Instance 1
+             loses frame lock and relocks on B, instances 0 and 3 recentre
+             and instance 2 meets a misplaced overhead block between the
+             report and its boundary. Instance 3 writes A back in IDLE after
+             the switch. Every read side must restart on B with the bands
+             of start_late.
 ============ ==================================================================
 
 A select write in ``eco_cases`` also sets CTRL.INJECT_PARITY. The block
@@ -89,9 +112,13 @@ start, so its fill (232 blocks at 18 slots) passes the high limit some
 pacer keeps its credit, so the demapper idles after the burst and the
 stream returns to its skew. The overhead block at index 250 of the
 multiframe before the start of instance 3 has its O code spoiled, and
-the output reaches it about 80 cycles after the report. The run expects
-one count in BREACH and one in MISPLACE, the old mask in use until the
-read side restarts one multiframe later, and the new one from there.
+the output reaches it about 80 cycles after the report. Neither
+demapper sends a rate word from before the burst. The run expects one
+count in BREACH and one in MISPLACE. About 300 cycles after each return
+to IDLE it expects the new copy in STATUS.ACTIVE_SEL, OUT_LOCKED at 0
+and RATE_HOLD at 1. The demapper then sends its rate word, and the read
+side must restart on the new mask at the next start, one multiframe
+after the report.
 
 The top captures the first multiframe start written after all four
 partitions are locked, which is the one after a restart. The demux
@@ -100,18 +127,30 @@ there looks the same as one taken a multiframe later. The run reads
 STATUS.ACTIVE_SEL 30 overhead periods into the restart multiframe
 instead, for these two instances, for the RECENTRE case and for the loss
 of lock while armed. Without that read the whole run passed with a
-pending switch cleared in IDLE (case ``pending_idle``). In the loss of
-lock, the first multiframe start after the spoiled blocks synchronizes
-the overhead index and the next one restores multiframe lock and
-restarts the read side. The run reads STATUS after each of the two, and
-expects MF_LOCK and OUT_LOCKED at 0 with the old select after the first,
-and the armed select in use after the second.
+pending switch cleared in IDLE (case ``pending_idle``). The RECENTRE
+case also reads the new copy in STATUS.ACTIVE_SEL just after the write,
+in IDLE.
+
+In the loss of lock the demapper of instance 1 sends no rate word from
+before the spoiled blocks. The first multiframe start after them
+synchronizes the overhead index, and the next one restores multiframe
+lock and reports the switch, which is taken in IDLE. The run reads
+STATUS 30 overhead periods after the first start and after each of the
+three starts that follow. After the first it expects MF_LOCK and
+OUT_LOCKED at 0 with the old select. After the second and the third it
+expects MF_LOCK, the armed select and RATE_HOLD, with OUT_LOCKED still
+at 0, because no rate word has come. The run then sends the rate word,
+and after the fourth start it expects RUN on the armed select.
 
 In ``restart`` each transport switches back to the active copy at the
 multiframe start where its read side restarts, so the restart block
 names the active copy. After a RECENTRE, a breach or a misplaced block
-the switch stays pending and is taken at the restart, and the output
-runs on the armed copy while the transport runs on the other. Both
+the switch is taken in IDLE at once. The run reads the armed copy in
+STATUS.ACTIVE_SEL there, with OUT_LOCKED at 0, and after the breach and
+the misplace also RATE_HOLD at 1, because those two demappers hold their
+rate word until that read. The read side then restarts on the armed
+copy, whatever the C bit of the restart block, and the output runs on
+the armed copy while the transport runs on the other. Both
 copies keep 18 slots, so the overhead stays at its positions and no
 breach or misplace follows. The run then writes the transport's copy,
 which arms a switch back that the next report takes. After a loss of
@@ -130,7 +169,11 @@ REALIGN. Above 256 blocks the model is told that the switch falls due at
 the start one multiframe earlier, still buffered at the report. The run
 expects the output to match the model up to the fall of the group, one
 count in BREACH and none in MISPLACE or LOCK_LOSS, and the instance
-locked on calendar B after the realignment.
+locked on calendar B after the realignment. The demapper holds calendar
+B's rate word from the write of CTRL.MASK_SEL. The run polls STATUS and
+sends the word once ACTIVE_SEL reads 1, as section 8.3 asks. Above 256
+blocks that is after the fall, in IDLE, where the run also expects
+RATE_HOLD at 1.
 
 2 Fault in the first RTL patch
 ==============================
@@ -223,7 +266,102 @@ under the ``restart`` run fails at the RECENTRE case (test case
    MISMATCH  22165.871 ns  demux instance 2 lane 0: position 17 after
              5196 matched: error block, expected data at 37649 (instance 2)
 
-4 Results
+4 Switch taken in IDLE
+======================
+
+Before fbc46bb a switch that was pending when the read side returned to
+IDLE stayed pending through the restart. The read side recorded the next
+multiframe start, centred on the old mask's ratio and took the switch at
+that block's boundary. With copies of different slot counts RUN then
+began far from 256 positions. The RTL patch of fbc46bb takes the switch
+in IDLE in the cycle after it is pending there, and drives RECENTRE's
+register while the switch is due or being taken and until RATE_HOLD
+falls. The read side then records the next start after a rate word and
+centres on the new ratio. The model takes a due switch at once when the
+testbench calls ``stop_read`` or a start reports it while the read side
+is in IDLE.
+
+Runs ``start_late``, ``start_rate`` and ``restart_b`` check that rule at
+n = 2 with mask pairs whose slot counts differ. A read side centred on A
+that runs on B would enter RUN at 456, 2,304, 39 and 19 positions. The
+latency at the start of RUN and at the end of each run is given below,
+as ``FIGURE latency_run_end`` prints it, on the mended sources and with
+case ``take_boundary``, which puts back the take at the boundary and the
+centring on the old ratio. The mended figures come from ``make
+eco-bench`` and the case figures from ``make eco-bench-cases``, both at
+86b83e9 with the changes of this section (section 5).
+
+========= ========== =================== =================== ===================
+Partition Masks A, B start_late          start_rate          restart_b
+          (slots)    mended / case       mended / case       mended / case
+========= ========== =================== =================== ===================
+0         20, 11     270/254 / 472/374   270/254 / 639/527   267/254 / 825/256
+1         13, 1      245/273 / 2309/2227 245/273 / 2473/2555 259/245 / 2473/2705
+2         2, 16      268/257 / 53/145    268/257 / 270/257   268/255 / 40/131
+3         1, 20      269/256 / 33/131    268/256 / 5/256     268/256 / 68/68
+========= ========== =================== =================== ===================
+
+The band is 216 to 296 positions, at the start of RUN and from 20,000
+cycles after it. Every mended figure lies in it. With the case every
+run fails, and the partitions whose copies differ most start RUN
+hundreds or thousands of positions off. Partition 2 of ``start_rate``
+entered RUN about 5,000 cycles after the others under the case and met
+the band there, which was not examined further. Partition 3 of
+``restart_b`` ran on A under the case (STATUS 00000317 at RUN), because
+the switch was still pending in IDLE when A was written back, and the
+write disarmed it. The case figures of ``start_rate`` and ``restart_b``
+come from the case's bench run by hand with those runs, because ``make
+eco-bench-cases`` runs only the run that names a case.
+
+Three older runs still checked the old rule and failed on the mended
+sources, as shown below::
+
+   eco_cases: breach while pending: partition 0 STATUS 00000303, ACTIVE_SEL expected 1
+   eco_cases: misplace while pending: partition 3 STATUS 0000021b, ACTIVE_SEL expected 0
+   eco_cases: loss of lock while armed: partition 1 STATUS 0000021b in the restart
+              multiframe, ACTIVE_SEL expected 1
+   restart:   switch back before a breach: partition 0 STATUS 0000021b, ACTIVE_SEL expected 0
+   restart:   switch back before a misplace: partition 3 STATUS 0000021b, ACTIVE_SEL expected 0
+   empty:     empty calendar above 256 blocks: not aligned after 50000 cycles
+
+The four reads after a breach or a misplace found the switch already
+taken in IDLE, where the old rule kept the old copy until the restart.
+In the loss of lock the hold drops the relock start, so OUT_LOCKED was
+still 0 in the multiframe after it. That message names ACTIVE_SEL, which
+already read 1. In ``empty`` the demapper held calendar B's rate word
+until the group had realigned, while the read side waited in IDLE for a
+rate word after the switch. That demapper broke section 8.3, which asks
+for the new word once STATUS.ACTIVE_SEL has changed.
+
+The changed checks are listed below. Every other check of the three runs
+stays, the hitless switches of ``eco_cases`` and ``restart`` included.
+
+=============================== ============================= =====================================
+Run and event                   Old rule                      Mended rule
+=============================== ============================= =====================================
+eco_cases, breach and misplace  old copy in IDLE, new copy    new copy in IDLE with OUT_LOCKED 0 and
+while pending                   from the restart              RATE_HOLD 1, rate word sent then, RUN
+                                                              on the new copy at the next start
+eco_cases, loss of lock while   RUN on the armed copy in the  armed copy and RATE_HOLD 1 in IDLE for
+armed                           multiframe after the relock   two multiframes without a rate word,
+                                                              RUN at the first start after the word
+eco_cases, RECENTRE while armed new copy after the restart    also read in IDLE just after the write
+restart, RECENTRE, breach and   old copy in IDLE, taken at    new copy in IDLE (with RATE_HOLD 1
+misplace while pending          the restart block             after the breach and the misplace),
+                                                              restart on it whatever the C bit
+empty, every resize             rate word after the switch    rate word once STATUS.ACTIVE_SEL
+                                out (below 256 blocks) or     reads 1, and above 256 blocks
+                                after the realignment         RATE_HOLD 1 in IDLE before it
+=============================== ============================= =====================================
+
+``eco_cases`` and ``restart`` do not call ``stop_read``. Nothing there
+acts on the switch between the return to IDLE and the restart, so the
+model takes it at the restart block instead (section 3) and expects the
+same output. ``restart_b`` calls it, because instance 3 writes A back in
+IDLE after the take, which would disarm a switch that the model still
+held as due.
+
+5 Results
 =========
 
 ``make eco-bench`` builds the testbench on the ECO sources in Verilator
@@ -315,7 +453,31 @@ and the README, and nothing in rtl/, model/, tb/, eco/ or
 tests/cases/eco. The ECO sources that ``make eco-src`` writes were
 compared after the move and are unchanged.
 
-5 Runs where the revisions differ
+At 86b83e9 with the changes of section 4, ``make eco-bench`` passed all
+19 runs (4 min 7 s with the build, on four threads beside other jobs).
+The runs simulate 171 us (eco_cases), 67 us (restart), 46 us (empty),
+52 us (start_late and start_rate) and 72 us (restart_b). The landings of
+``eco_cases``, the throughput figures and the fills of ``empty`` were
+repeated as listed above, except that instance 1 of ``empty`` read a
+latency of 255 after the resize instead of 257, because its rate word
+now follows the STATUS poll. The reads of STATUS print the lines below
+(bit 9 is RATIO_READY and bit 10 RATE_HOLD)::
+
+   loss of lock while armed: STATUS 00000211 after the first start
+   loss of lock while armed: STATUS 0000061b in multiframe 1 after the first start
+   loss of lock while armed: STATUS 0000061b in multiframe 2 after the first start
+   loss of lock while armed: STATUS 0000031f in the multiframe after the rate word
+   switch back before a recentre: STATUS 0000020f in the restart multiframe
+   switch back before a breach: STATUS 0000020f in the restart multiframe
+   switch back before a misplace: STATUS 0000020f in the restart multiframe
+   loss of lock while pending: STATUS 00000201 after the first start
+   loss of lock while pending: STATUS 00000207 in the restart multiframe
+
+``make -j2 eco-bench-restart ECO_JOBS=1`` then passed the three runs
+with the figures of section 4 and refused ``take_boundary.start_late``
+(4 min 59 s with both builds).
+
+6 Runs where the revisions differ
 =================================
 
 The base run masks writes CTRL.MASK_SEL and expects the output to follow
@@ -329,16 +491,19 @@ The design files list at most twelve runs. They hold the base list
 without mixed1 and masks, plus resize and eco_cases. mixed1 drives the
 same logic as mixed10 with another mask, and the ECO form of masks
 repeats the select-and-resize sequence of resize. Both pass in
-``make eco-bench``. ``restart`` and ``empty`` run only there too,
-because the list is full, so the sign-off's coverage and mutants do not
-count them.
+``make eco-bench``. ``restart``, ``empty``, ``start_late``,
+``start_rate`` and ``restart_b`` run only there too, because the list
+is full, so the sign-off's coverage and mutants do not count them.
+``make eco-bench-restart`` runs the last three and case
+``take_boundary.start_late`` in CI.
 
-6 Refused cases
+7 Refused cases
 ===============
 
 ``make eco-bench-cases`` applies each patch in ``tests/cases/eco/`` to a
 copy of the ECO sources and expects the run that names it to fail with a
-mismatch. The result is below.
+mismatch. The result at 86b83e9 with the changes of section 4 is
+below.
 
 =================================== =============================================
 Case                                First mismatch
@@ -356,28 +521,35 @@ rate_rescale.resize                 resize rate word in the window: partition 1
                                     STATUS 0000031f after the switch
 follow_transport.resize             demux instance 0 lane 0: position 2 after 64514
                                     matched: error block, expected data at 86019
-pending_idle.eco_cases              breach while pending: partition 0 STATUS
-                                    0000020f after the restart, ACTIVE_SEL
-                                    expected 0
+pending_idle.eco_cases              loss of lock while armed: partition 1 STATUS
+                                    00000317 in multiframe 1 after the first
+                                    start, held with ACTIVE_SEL 1
 take_run.eco_cases                  breach while pending: partition 0 STATUS
-                                    0000020f after the restart, ACTIVE_SEL
-                                    expected 0
+                                    0000030b, ACTIVE_SEL expected 0
 report_run.eco_cases                loss of lock while armed: partition 1 STATUS
-                                    00000317 in the restart multiframe,
-                                    ACTIVE_SEL expected 1
+                                    00000317 in multiframe 1 after the first
+                                    start, held with ACTIVE_SEL 1
 model_restart.restart               demux instance 2 lane 0: position 17 after
                                     5196 matched: error block, expected data at
                                     37649
 pending_lock.restart                loss of lock while pending: partition 1
-                                    STATUS 0000060f in the restart multiframe,
+                                    STATUS 0000020f in the restart multiframe,
                                     ACTIVE_SEL expected 0
 base_select.empty                   empty calendar at its fill: partition 0
                                     STATUS 0000060b, ACTIVE_SEL expected 0
-report_ignored.empty                empty calendar at its fill: latency 275 after
-                                    the resize, 252 before
+report_ignored.empty                empty calendar at its fill: instance 0 made 0
+                                    switches, expected 1
 model_due.empty                     demux instance 2 lane 1: position 3 after
                                     32259 matched: overhead 2561, expected error
                                     block
+take_boundary.start_late            start_late: partition 3 latency 33 at the
+                                    start of RUN
+model_idle.restart_b                demux instance 3 lane 1: position 1 after
+                                    6607 matched: data at 83969, expected error
+                                    block
+rate_unheld.eco_cases               loss of lock while armed: partition 1 STATUS
+                                    0000071f in multiframe 2 after the first
+                                    start, held with ACTIVE_SEL 1
 =================================== =============================================
 
 ``base_select`` makes the active select follow the register again (the
@@ -389,10 +561,16 @@ RATE_HOLD falls. Its LATENCY then reads 380 positions against 255.
 ``follow_transport`` lets a report switch the output to the copy that
 its C bit names, armed or not. ``pending_idle`` clears a pending switch
 while the read side is in IDLE, and ``take_run`` takes the switch only
-at boundaries in RUN. Both also fail the misplace check
-(partition 3) and the RECENTRE check (partition 2) with the same line,
-because the mask select sees neither a breach nor a misplaced block, and
-all three restart the read side in the same way.
+at boundaries in RUN. Before fbc46bb both failed the breach, misplace
+and RECENTRE checks alike. On the mended RTL the read side is held
+within a cycle or two of leaving RUN and the switch is taken there, so
+``pending_idle`` no longer loses the switch at a breach, a misplace or a
+RECENTRE, and only the report that a relock makes in IDLE is lost. Its
+first mismatch is now the loss of lock, where the output restarts on
+the old copy (STATUS 00000317) and switches later in RUN. ``take_run``
+holds the read side in IDLE for good with the switch due, so the reads
+after the breach and the misplace find the old copy and no hold for a
+rate word, and the group never aligns again.
 
 The cases of the new checks are the last six rows. ``report_run`` counts
 a report only while the read side is in RUN, so after a loss of lock the
@@ -410,7 +588,10 @@ start, so calendar B drained the buffer of the empty calendar (fill 26
 blocks just after the start, against 37 in the passing run), the read
 side breached and the group fell. The demux showed none of the blocks
 in between, and the run refused the case by the latency, the fall and
-the BREACH count, at both resizes below 256 blocks. ``model_due`` keeps the model's switch at
+the BREACH count, at both resizes below 256 blocks. On the mended RTL
+the fill read just after the start was 4 blocks, and the first mismatch
+is the model's switch count, ahead of the same fall and BREACH count.
+``model_due`` keeps the model's switch at
 the reported start when the fill is above 256 blocks, while the RTL
 takes it one multiframe earlier. The model then expects error blocks
 in the unavailable slots of the empty calendar, where the output already
@@ -425,10 +606,32 @@ At 0a2c2d3 ``make -j7 eco-bench-cases ECO_JOBS=1`` refused all thirteen
 cases then in ``tests/cases/eco`` (34 min beside other jobs). The first
 mismatch of every earlier case was again as listed. At 7170b6f, which
 adds ``report_ignored``, ``make -j14 eco-bench-cases ECO_JOBS=1``
-refused all fourteen (24 min), each with the first mismatch listed
-above.
+refused all fourteen (24 min).
 
-7 Sign-off function checks
+The last three rows belong to the rule of section 4. ``take_boundary``
+puts back the take at the boundary and drops the hold, which is the RTL
+before fbc46bb. ``model_idle`` stops the model from taking a due switch
+in IDLE. The write of A in IDLE then disarms in the model the switch of
+instance 3 that the RTL has already taken, and the model expects mask A
+after the restart.
+``rate_unheld`` leaves RATE_HOLD out of the hold, so the read side
+restarts without a rate word after the switch. In the loss of lock of
+``eco_cases`` it still drops the relock start, but records the next one
+and reaches RUN with RATE_HOLD set (STATUS 0000071f), a multiframe
+before the rate word. The first mismatch of ``take_run``,
+``pending_idle``, ``report_run``, ``pending_lock`` and
+``report_ignored`` changed with the mended RTL and the checks of section
+4, and each is still refused for its own fault.
+
+At 86b83e9 with the changes of section 4, ``make -j4 -k eco-bench-cases
+ECO_JOBS=1`` refused 16 of the 17 cases (17 min 50 s beside other jobs).
+``follow_transport.resize`` stopped there before its build, because two
+sub-makes wrote the ECO sources' stamp file at once (``mv: cannot stat
+build/eco/src.sum.new``). It was refused when run again alone with
+``make eco-case-follow_transport.resize`` (4 min 15 s), with the first
+mismatch listed above.
+
+8 Sign-off function checks
 ==========================
 
 The sign-off command ran with ``--only lock,design,bench,coverage,mutants``
@@ -491,7 +694,7 @@ the bar of 40 s and ``bench_blocks_per_3_cycles`` from 5.000 to 5.001.
 The verdict was SIGNOFF PARTIAL, for the checks left out. Coverage and
 mutants were not run again, and the top's configuration was not run.
 
-8 Not checked
+9 Not checked
 =============
 
 - The disarm rule at a boundary (r <= m - 2 cancels) follows from the
@@ -514,5 +717,21 @@ mutants were not run again, and the top's configuration was not run.
   earlier boundary itself. Section 8.1 lets the read side return to IDLE
   at a breach or a misplaced overhead block, and the run saw and expects
   a breach only.
-- ``restart`` and ``empty`` are not in the sign-off's list of runs, so
-  no coverage or mutant figure counts them. Each ECO run uses one seed.
+- ``restart``, ``empty``, ``start_late``, ``start_rate`` and
+  ``restart_b`` are not in the sign-off's list of runs, so no coverage or
+  mutant figure counts them. Each ECO run uses one seed. The sign-off's
+  bench check was not run again after the changes of section 4.
+- Above 256 blocks at k = 0 the switch is taken in RUN, and the read side
+  returns to IDLE at the breach with RATE_HOLD still set. The RTL holds
+  the read side there until a rate word too, because its hold follows
+  RATE_HOLD in IDLE whatever restarted the divider. Section 8.1 of the
+  interface specification states the hold only for a restart of the
+  divider in IDLE and leaves this case open. The run sends the rate word
+  in IDLE, as section 8.3 asks, and checks neither outcome.
+- The IDLE take is read from STATUS about 300 cycles after a breach or a
+  misplace and right after a RECENTRE, not at the cycles that section
+  8.2 gives (q + 1, ACTIVE_SEL in q + 2). That RUN starts at the first
+  multiframe start after the rate word, and not at a start during the
+  hold, is checked only in the loss of lock of ``eco_cases`` (case
+  ``rate_unheld``). In the other IDLE takes the word comes well ahead of
+  the next start.
