@@ -115,10 +115,12 @@ flow_of = $(or $(FLOW_$(1)),$(1))
 # Files of the build folder are named build/ in the stamp whatever BUILD
 # is, so that the same folder reached by another path is not redone.
 # $(call stamp,file,inputs,words)
+# The new stamp is written under the shell's process number, since
+# sub-makes of make -j can stamp the same inputs at once.
 define stamp
 	+@mkdir -p $(dir $(1))
-	+@{ sha256sum $(2) | sed 's#  $(B)/#  build/#'; echo '$(3)'; } > $(1).new
-	+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+	+@{ sha256sum $(2) | sed 's#  $(B)/#  build/#'; echo '$(3)'; } > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); echo "changed: $(1)"; fi
 endef
 
 # A rule that reads a committed script or constraint file on its own

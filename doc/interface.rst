@@ -685,8 +685,10 @@ the new mask and a rate word has been received after the switch
 (STATUS.RATE_HOLD is 0). The read side then records the next multiframe
 start and centres on the new mask's ratio, so RUN begins at 256
 positions on the new mask, with an increment made from a rate word
-taken after the switch. The same hold follows every restart of the
-divider in IDLE, for a write of SPACING, MASK_A or MASK_B too. A switch
+taken after the switch. The read side is held in IDLE in the same way
+whenever STATUS.RATE_HOLD is 1, so a restart after a write of SPACING,
+MASK_A or MASK_B, or a return to IDLE before the rate word that follows
+a switch in RUN, also waits for a rate word. A switch
 that becomes pending in the cycle in which the read side starts is
 taken in RUN, at the boundary of the reported block.
 
