@@ -289,7 +289,7 @@ as ``FIGURE latency_run_end`` prints it, on the mended sources and with
 case ``take_boundary``, which puts back the take at the boundary and the
 centring on the old ratio. The mended figures come from ``make
 eco-bench`` and the case figures from ``make eco-bench-cases``, both at
-86b83e9 with the changes of this section (section 5).
+dc1ee54, whose ECO sources these runs used (section 5).
 
 ========= ========== =================== =================== ===================
 Partition Masks A, B start_late          start_rate          restart_b
@@ -453,7 +453,7 @@ and the README, and nothing in rtl/, model/, tb/, eco/ or
 tests/cases/eco. The ECO sources that ``make eco-src`` writes were
 compared after the move and are unchanged.
 
-At 86b83e9 with the changes of section 4, ``make eco-bench`` passed all
+On the ECO sources of dc1ee54, ``make eco-bench`` passed all
 19 runs (4 min 7 s with the build, on four threads beside other jobs).
 The runs simulate 171 us (eco_cases), 67 us (restart), 46 us (empty),
 52 us (start_late and start_rate) and 72 us (restart_b). The landings of
@@ -502,7 +502,7 @@ is full, so the sign-off's coverage and mutants do not count them.
 
 ``make eco-bench-cases`` applies each patch in ``tests/cases/eco/`` to a
 copy of the ECO sources and expects the run that names it to fail with a
-mismatch. The result at 86b83e9 with the changes of section 4 is
+mismatch. The result on the ECO sources of dc1ee54 is
 below.
 
 =================================== =============================================
@@ -623,13 +623,15 @@ before the rate word. The first mismatch of ``take_run``,
 ``report_ignored`` changed with the mended RTL and the checks of section
 4, and each is still refused for its own fault.
 
-At 86b83e9 with the changes of section 4, ``make -j4 -k eco-bench-cases
+On the ECO sources of dc1ee54, ``make -j4 -k eco-bench-cases
 ECO_JOBS=1`` refused 16 of the 17 cases (17 min 50 s beside other jobs).
 ``follow_transport.resize`` stopped there before its build, because two
 sub-makes wrote the ECO sources' stamp file at once (``mv: cannot stat
 build/eco/src.sum.new``). It was refused when run again alone with
 ``make eco-case-follow_transport.resize`` (4 min 15 s), with the first
-mismatch listed above.
+mismatch listed above. From de2c9ee each stamp is written to a file of
+its own process, and the whole set was not run again after that
+change.
 
 8 Sign-off function checks
 ==========================
