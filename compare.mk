@@ -4,7 +4,7 @@
 
 include tools/compare.mk
 
-REFERENCE_COMMIT ?= 338c2ef
+REFERENCE_COMMIT ?= ce7efa4
 REFERENCE_DIR    := ref/rtl
 COMPARE          := $(B)/compare
 COMPARE_SEEDS    ?= 1 2 3 4
