@@ -122,3 +122,12 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_recon_deep,signoff,34.8,0.0,2.9,0,0,24318,3828.0,58.3,1.7,deep_layout
 2026-12-27,13ef65e (release 1.5 run; sign-off slack),fxr_top_deep,signoff,163.1,0.0,7.8,0,0,26132,3943.1,70.5,0.3,deep_layout
 2026-12-27,13ef65e (release 1.5),block,release,,,,,,,,,,deep_layout
+2026-12-27,ce7efa4 (outline taken from the larger netlist),fxr_recon,route,,,,0,811,17135,2782.4,58.4,2.3,release_1_6
+2026-12-27,083fa01 (partition hold margin 7 ps; sign-off slack),fxr_recon,signoff,62.0,0.0,3.0,0,0,17265,2790.7,58.7,1.5,release_1_6
+2026-12-27,083fa01 (partition hold margin 7 ps; flat skew 103.8 ps),fxr_top,final,175.6,0.0,5.7,0,0,24318,3838.0,66.9,0.4,release_1_6
+2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_recon,signoff,61.8,0.0,4.9,0,0,17353,2796.0,58.8,1.5,release_1_6
+2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_top,signoff,222.3,0.0,6.2,0,0,23781,3790.2,66.8,0.6,release_1_6
+2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_recon_eco,signoff,62.0,0.0,4.4,0,0,17353,2796.0,58.8,1.5,release_1_6
+2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_top_eco,signoff,222.3,0.0,6.2,0,0,23781,3790.2,66.8,0.6,release_1_6
+2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_recon_deep,signoff,36.3,0.0,0.3,0,0,24596,3840.5,58.4,1.6,release_1_6
+2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_top_deep,signoff,195.3,0.0,7.0,0,0,25732,3914.2,70.4,0.4,release_1_6
