@@ -415,6 +415,19 @@ Repair and port buffers           820          1,733        5,013
 Placed cells                      16,968       24,098       91,970
 ================================= ============ ============ =============
 
+Release 1.6 lays both levels out again for the locator's mend (run
+record of release 1.6). The top repairs hold with 9 ps in hand instead
+of 10, which keeps the block within its goal of 6,500 hold and delay
+cells. Its routed layouts came out as listed below.
+
+================================= ============ ============ =============
+Measured, release 1.6             Partition    Top          Whole
+================================= ============ ============ =============
+Spare cells                       323          1,083        2,375
+Hold and delay cells              1,151        1,674        6,278
+Placed cells                      17,353       23,781       93,193
+================================= ============ ============ =============
+
 The unit estimates behind these sums are listed below.
 
 ==================== ========== ==================== ==========
