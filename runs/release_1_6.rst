@@ -70,9 +70,14 @@ both its macros. The router left 811 violations on their pin edges::
    and 93 um.
 
 Both partitions now keep the cores of their first releases (129.708 x
-51.84 um base, 163.566 x 64.26 um deep), so outlines, pins and the
-SRAMs' places stay as released. The floorplan stops if a kept core is
-more than a point off 54%. The base partition fills 54.2% of its core.
+51.84 um base, 163.566 x 64.26 um deep), so their outlines, the SRAMs'
+places and the tops' outlines and pins stay as released. The floorplan
+stops if a kept core is more than a point off 54%. The base partition
+fills 54.2% of its core. The partition's pins keep their edges and
+order, but the pin placer spaces them by the netlist, and ``make
+release-pins`` against release 1.5's base views (built again from
+7502776 on this machine) found 378 of the partition's 382 signal pins
+moved along their edges and none of the top's 1,282.
 
 The new placement of the base partition gave 979 failing hold ends at
 global route, against 861 in release 1.5, and the repair with 8 ps in
