@@ -34,8 +34,8 @@ set core_height [expr {$core_top - $margin_y}]
 set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 
 # A released outline (PARTITION_CORE, width and height in um) is kept
-# through later netlist changes, so that the top's outline and pins and
-# the SRAMs' places on the tracks stay as released. A change that takes
+# through later netlist changes, so that the top, its pins and the
+# SRAMs' places on the tracks stay as released. A change that takes
 # the utilization a point away from the target needs a new outline.
 if {[info exists ::env(PARTITION_CORE)]} {
     lassign $::env(PARTITION_CORE) core_width core_height
