@@ -16,10 +16,16 @@ into the top's GDS. The partition's own views are handed over as well,
 for flat timing and for review of the merged layout. Chip integration
 places only the top.
 
-The block ships in three revisions, the third being the deep-buffer derivative of section 13. The base revision is built from the
-frozen RTL. The ECO revision applies the deferred mask switch (the
-interface specification, section 8) as a metal-only change on the routed
-base partition, built on the partition's spare cells (section 12). Every
+The block ships in three revisions, the third being the deep-buffer
+derivative of section 13. The base revision is built from the frozen
+RTL. The ECO revision applies the deferred mask switch (the interface
+specification, section 8) as a metal-only change on the routed base
+partition, built on the partition's spare cells (section 12). In release
+1.6 the RTL was frozen again with the locator's mend of the multiframe
+start (the interface specification, section 4.2), and every level of the
+three revisions was laid out again inside the outlines of the earlier
+releases, with the tops' pins where they were (section 3.3). The ECO revision was then made again on the new base
+partition. Every
 cell of the base partition, fill included, keeps its master and place,
 and the two partitions differ only in the layers M1 to M6 and V1 to V5,
 the layers that sign-off's frozen check of the ECO partition finds
@@ -82,7 +88,8 @@ few ps (section 3.2).
 ----------------------------
 
 The databases from which each revision's views are taken are listed
-below.
+below. In the release 1.6 run all of them come from the layouts of that
+run.
 
 =================== ======================================= =======================================
 Level               Base                                    ECO
@@ -95,6 +102,11 @@ Top layout, GDS     routed top, with the base partition     the base's DEF strea
                                                             ECO partition's GDS
 Top netlist         routed top                              the base's (the top is unchanged)
 =================== ======================================= =======================================
+
+In the release 1.6 run the ECO top's netlist, SPEF, LEF view, SDC files
+and pin order are the base top's byte for byte (their sums in the two
+manifests are equal). Its GDS and timing models differ from the base's,
+because they take in the ECO partition.
 
 2 Clock
 =======
@@ -115,26 +127,25 @@ The insertion delay and skew of ``clk`` are listed below, so that the
 demapper and the demux can be balanced to the block. Insertion counts
 from the ``clk`` pin of the top to the clock pins of every register and
 SRAM of both levels. The flat figures come from the flat timing of
-``make checks`` on the layouts of the clean sign-off of release 1.3
-(commit 6f7db04), which gave the same figures as release 1.2. The mean
-arrivals come from the timing sessions of ``make handoff`` on the base
-revision at the same commit. The ECO revision's flat figures differ by
-less than 1 ps (skew 69.1 ps at SS, partition clock pin to its
-registers 175.8 ps).
+``make checks`` on the base layouts of the release 1.6 run, with
+sign-off's parasitics. The mean arrivals come from the timing sessions
+of ``make handoff`` on the base revision in the same run. The ECO
+revision's flat figures differ by less than 1 ps (skew 77.0 ps at SS,
+partition clock pin to its registers 181.2 ps).
 
 ============================================ ========= ========= ========= ===========
 Figure                                       SS        TT        FF        Limit
 ============================================ ========= ========= ========= ===========
-Insertion delay, flat, latest register       375.9 ps  not run   228.7 ps  600 ps
-Skew, flat, every register and SRAM          69.4 ps   not run   39.6 ps   100 ps
-Top ``clk`` pin to a partition's clock pin   199.0 ps  not run   121.9 ps  300 ps
-Partition clock pin to its registers         175.6 ps  not run   103.5 ps  250 ps
-Mean arrival at the top's registers          333.3 ps  248.7 ps  201.2 ps
-Mean arrival, ``ring_clk``                   98.8 ps   73.6 ps   59.2 ps
+Insertion delay, flat, latest register       362.5 ps  not run   216.9 ps  600 ps
+Skew, flat, every register and SRAM          77.4 ps   not run   44.5 ps   100 ps
+Top ``clk`` pin to a partition's clock pin   176.5 ps  not run   109.5 ps  300 ps
+Partition clock pin to its registers         180.8 ps  not run   108.5 ps  250 ps
+Mean arrival at the top's registers          332.1 ps  244.6 ps  195.0 ps
+Mean arrival, ``ring_clk``                   80.2 ps   59.2 ps   47.1 ps
 ============================================ ========= ========= ========= ===========
 
 The demapper's and the demux's registers should see ``clk`` about
-333 ps after the chip's clock point at SS (201 ps at FF), so that the
+332 ps after the chip's clock point at SS (195 ps at FF), so that the
 port budgets of section 3 hold as written. An offset between the three
 comes straight off the port budgets, since the budgets count from the
 block's own clock arrival.
@@ -176,27 +187,28 @@ assertion reaches both synchronizer flops within one ``clk`` period.
 The worst slack of the port paths of the top is listed below for both
 revisions, setup at SS and hold at the worst corner (FF for every
 group), from the project's constraints on the hand-off netlist and SPEF
-(``make handoff`` at commit 6f7db04 on the layouts of the clean sign-off
-of release 1.3, the sessions
-``work/REVISION/fxr_top/reference.func.CORNER.log``).
+(``make handoff`` in the release 1.6 run, the sessions
+``work/REVISION/fxr_top/reference.func.CORNER.log``). A bus group gives
+the worst of its ports.
 
 =================== ============ ============ ============ ============
 Ports               Setup, base  Setup, ECO   Hold, base   Hold, ECO
 =================== ============ ============ ============ ============
-``dmp_*``           +368.7 ps    +369.2 ps    +9.6 ps      +9.3 ps
-``dmx_*``           +265.8 ps    +265.8 ps    +44.5 ps     +44.5 ps
-``ring_in_*``       +5,222.0 ps  +5,222.0 ps  +11.5 ps     +11.5 ps
-``ring_out_*``      +5,323.8 ps  +5,323.8 ps  +47.6 ps     +47.6 ps
-``scan_in``         +266.3 ps    +266.9 ps    +7.5 ps      +7.5 ps
-``scan_out``        +261.2 ps    +261.2 ps    +44.5 ps     +44.6 ps
-``rst_n``           +637.4 ps    +637.4 ps    none         none
-``ring_rst_n``      +888.9 ps    +888.9 ps    none         none
+``dmp_*``           +324.6 ps    +324.9 ps    +22.2 ps     +22.0 ps
+``dmx_*``           +299.8 ps    +299.8 ps    +44.9 ps     +44.9 ps
+``ring_in_*``       +5,236.8 ps  +5,236.8 ps  +8.6 ps      +8.6 ps
+``ring_out_*``      +5,328.4 ps  +5,328.4 ps  +49.7 ps     +49.7 ps
+``scan_in``         +264.2 ps    +264.4 ps    +9.8 ps      +9.8 ps
+``scan_out``        +261.8 ps    +261.8 ps    +43.2 ps     +43.8 ps
+``rst_n``           +640.4 ps    +640.4 ps    none         none
+``ring_rst_n``      +910.1 ps    +910.1 ps    none         none
 =================== ============ ============ ============ ============
 
-The worst hold paths end at the first register behind a scan input and
-behind a demapper input. The resets have no hold check. The
-sign-off run of the top reported a worst setup slack of +214.3 ps at SS
-and a worst hold slack of +5.6 ps at FF on its own extraction.
+The worst hold paths at the ports start at ``ring_in_data`` and at a
+scan input. The resets have no hold check. Over all paths of the top the
+same sessions read +214.1 ps of setup at SS and +7.0 ps of hold at FF,
+and the sign-off run of the top read +222.3 ps and +6.2 ps on its own
+extraction.
 
 3.3 Stand-alone constraints
 ---------------------------
@@ -219,7 +231,7 @@ reports nothing (no unconstrained endpoint, no unclocked register), and
 the worst setup and hold slack of all paths, of the paths from the
 inputs, of the paths to the outputs and of each port bus equal those of
 the project's constraints on the same netlist and SPEF within 1 ps. The
-results are listed below.
+results of the release 1.6 run are listed below.
 
 ============ =========== ============== ============== ===========
 Revision     Level       func, largest  shift, largest Result
@@ -235,19 +247,27 @@ Every file read without a warning, and check_setup reported nothing in
 any session. Every signal pin of each LEF view lies on the layer and at
 the position that the final DEF gives it (382 and 1,282 signal pins).
 The pin orders of the ECO revision equal the base's at both levels (384
-and 1,284 pins with the supplies), and so do both levels' LEF views.
-Both levels' pins also stay as in release 1.1: ``make release-pins``
-against release 1.1's hand-off found the outline and every pin shape of
-both LEF views equal (382 and 1,282 signal pins), and the pin orders are
-equal too. The top places its pins from release 1.1's pin order
-(``constraints/fxr_top.pins.txt``).
-Each check was also run on broken input (``make handoff-cases``): an
-unmatched port, a missing output budget, an ideal clock, a 2 ps larger
-setup margin and an unknown option were each refused, and so were a LEF
-view and a pin order with one pin moved, the LEF view also by the
-release comparison. Note that check_setup does not report an output
-that has only a minimum delay. The missing budget was refused by its
-slack, which the comparison of each port bus catches.
+and 1,284 pins with the supplies). The top places its pins from release
+1.1's pin order (``constraints/fxr_top.pins.txt``), and from release 1.6
+the partition keeps the core of its first release, so that its outline
+stays as released. ``make release-pins``, which compares the outline and
+every pin shape of both LEF views with an earlier release's hand-off,
+found them equal to release 1.1's up to release 1.5. Against release
+1.5's base views, built again from its commit (7502776), it found the
+top's outline and 1,282 signal pins unchanged in the release 1.6 run,
+and the partition's outline unchanged but 378 of its 382 signal pins
+moved along their edges. Their edges and order stay, and the pin placer
+spaces them by the netlist, which the locator's mend changed. The
+partition is placed only inside the top, so chip integration sees no
+change. Each check was also run on broken input
+(``make handoff-cases``, which CI runs on its own build of the
+partition, and which passed at de2c9ee): an unmatched port, a
+missing output budget, an ideal clock, a 2 ps larger setup margin and an
+unknown option were each refused, and so were a LEF view and a pin order
+with one pin moved, the LEF view also by the release comparison. Note
+that check_setup does not report an output that has only a minimum
+delay. The missing budget was refused by its slack, which the
+comparison of each port bus catches.
 
 The kit's clock-gate cells carry a condition on their clock arc that
 makes the open timer pass no edge through a gate whose test enable is
@@ -321,30 +341,30 @@ least two consecutive empty slots in every 16 for responses.
 Every flop but the synchronizers is a scan flop, and the chains are
 inverting, since the kit's scan flop has only an inverted output. The
 chains are listed below, with their lengths from the chain lists of the
-final layouts.
+final layouts of the release 1.6 run.
 
 ========= ============ ===================== ================= =============
 Chains    Clock        Top ports             Length, base      Length, ECO
 ========= ============ ===================== ================= =============
-0 to 15   ``clk``      ``scan_in[4i+c]``,    1,008, 1,009,     as base
-          (partition   ``scan_out[4i+c]``    1,009 and 1,009
+0 to 15   ``clk``      ``scan_in[4i+c]``,    1,010, 1,011,     as base
+          (partition   ``scan_out[4i+c]``    1,010 and 1,011
           i, chain c)  for partition i       for c = 0 to 3
-16 to 18  ``clk``      bits 16 to 18         1,806, 1,806,     as base
-                                             1,807
+16 to 18  ``clk``      bits 16 to 18         1,807 each        as base
 19        ``ring_clk`` bit 19                170               as base
 ========= ============ ===================== ================= =============
 
 The chains hold the spare flops (section 12): 34 in each partition,
-110 in the top's ``clk`` chains and 2 in chain 19.
+112 in the top's ``clk`` chains and 2 in chain 19.
 
 Shift mode holds ``scan_en`` at 1, which opens every clock gate, with
 both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
-timed with the functional constraints. In the release 1.3 run the scan
+timed with the functional constraints. In the release 1.6 run the scan
 shift check of ``make checks`` flushed all 20 chains of the base
-netlists in 2,063 cycles (SCAN SHIFT PASS, longest chain 1,807). The
-ECO revision's three new registers are spare flops that were links of
-the chains in the base, so its chains and their order are the base's,
-and the same check flushed every chain of the ECO netlists (SCAN SHIFT
+netlists in 2,063 cycles (SCAN SHIFT PASS, longest chain 1,807), and
+the four chains of the partition alone in 1,267 cycles. The ECO
+revision's three new registers are spare flops that were links of the
+chains in the base, so its chains and their order are the base's, and
+the same check flushed every chain of the ECO netlists (SCAN SHIFT
 PASS). A chain list that leaves out one of those spare flops is refused
 (``make scan-shift-eco-cases``).
 
@@ -372,19 +392,20 @@ M5      0.12 um          5.4 um       straps; 2.7 um over the SRAMs, joined to
 ======= ================ ============ ==========================================
 
 The currents and the static drop of each level are listed below. The
-power comes from the sign-off runs of release 1.3, whose base figures
-are release 1.2's, with the sustained
-workload's activity at the typical corner (0.70 V), where sign-off judges the drop,
-and the current is that power over 0.70 V. The drop limit of 2% is
-shared between the levels because their drops add.
+power comes from the sign-off runs of the base levels in the release
+1.6 run, with the sustained workload's activity at the typical corner
+(0.70 V), where sign-off judges the drop, and the current is that power
+over 0.70 V. The drop limit of 2% is shared between the levels because
+their drops add.
 
 ================= =============== ============ ============= ======================
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         34.29 mW        49.0 mA      0.4%          0.25% (1.74 mV)
-Top, all          203.19 mW       290 mA       1.6%          1.48% VDD (10.4 mV),
-                                                             1.31% VSS (9.19 mV)
+Partition         34.37 mW        49.1 mA      0.4%          0.25% VDD (1.72 mV),
+                                                             0.25% VSS (1.74 mV)
+Top, all          203.34 mW       290 mA       1.6%          1.49% VDD (10.4 mV),
+                                                             1.32% VSS (9.21 mV)
 ================= =============== ============ ============= ======================
 
 Sign-off gives the drop as a share of 0.70 V, the supply of the corner
@@ -398,7 +419,7 @@ limit of 12.6 mV.
 The SRAMs draw 2 mW each at full access, 48 mW for the 24 of them. The
 top's worst drop lies at the centre column of the partitions' pins,
 where sign-off charges a partition's whole current. The top's own cells
-read at most 3.3 mV on VDD (run record top_power_grid). Current density
+read at most 3.3 mV on VDD (run record of the top power grid). Current density
 was not judged, because the kit's LEF gives no limit.
 
 8 SRAM model
@@ -421,9 +442,11 @@ which chip integration must replace with the real macro.
 9 Revisions at the registers
 ============================
 
-The two revisions differ only in when the active mask select follows
-CTRL.MASK_SEL. Their register maps, ports, pin orders and the top are
-the same. The difference is listed below.
+The two revisions differ in when the active mask select follows
+CTRL.MASK_SEL and, from release 1.6, in when the read side leaves IDLE
+after a switch. Their register maps, ports, pin orders and the top are
+the same. The differences are listed below (the interface
+specification, sections 4.3 and 8).
 
 ================================ ================================= ===================================
 Item                             Base                              ECO
@@ -431,48 +454,73 @@ Item                             Base                              ECO
 Write of CTRL.MASK_SEL           the predictor uses the new mask   arms the switch and leaves the
                                  from the third cycle after        active select alone
                                  ``reg_req``; the divider restarts
-Active select changes            at the write                      at the first multiframe boundary
-                                                                   after the overhead reports the
-                                                                   calendar switch in its C bit
+Active select changes            at the write                      in RUN, at the first multiframe
+                                                                   boundary after the overhead reports
+                                                                   the calendar switch in its C bit;
+                                                                   in IDLE, at once
 STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in the cycle after the
-                                                                   boundary (STATUS.MF_NEXT = 1)
+                                                                   boundary (STATUS.MF_NEXT = 1), or
+                                                                   two cycles after the switch becomes
+                                                                   pending in IDLE
+Read side in IDLE                records the next multiframe       held as by CTRL.RECENTRE while a
+                                 start once RATIO_READY is set     switch is pending or being taken,
+                                                                   and while STATUS.RATE_HOLD is 1,
+                                                                   so a restart after a switch waits
+                                                                   for a rate word
 Write of the active copy         no change                         disarms a pending switch
-Partition cells                  16,968 placed                     the same 16,968 in the same places;
-                                                                   19 spare gates and 3 spare flops
-                                                                   wired in, 1 gate retired, 38 nets
-                                                                   rewired and one deleted (section 12)
+Partition cells                  17,353 placed                     the same 17,353 in the same places;
+                                                                   48 spare gates and 3 spare flops
+                                                                   wired in, 2 gates retired, 95 nets
+                                                                   rerouted (section 12)
 ================================ ================================= ===================================
 
 Software that writes the mask and then CTRL.MASK_SEL works with both
 revisions. With the ECO revision the output changes mask at the block
 at which the crunched stream changed calendar, so a resize of the
-transport is hitless (the interface specification, section 8.3). The
-partition's ECO figures come from the ECO stage's report (``make eco``).
+transport is hitless (the interface specification, section 8.3). After
+a restart that takes a switch, the ECO revision starts RUN at 256
+positions on the new mask, with an increment made from a rate word
+taken after the switch. The partition's ECO figures come from the ECO
+stage's report (``make eco``) in the release 1.6 run.
 
 Both revisions are released in release 1.0, built from commit 4cd4037,
 in release 1.1, built from commit 589a962, in release 1.2, built from
 commit 202872d, and in release 1.3, built from commit 6f7db04 (the ECO
 revision by ``make eco`` from the same commit each time). Releases 1.4
 (commit 395549b) and 1.5 (commit 13ef65e) carry release 1.3's base and
-ECO views byte for byte. Up to release
-1.2 the ECO revision added its cells to the routed partition, so it
-needed base masks of its own. From release 1.3 it is made in metal on
-release 1.2's base, whose layout release 1.3 keeps. The registers behave
-the same in every release. They are listed below with their sign-off
-state from the clean sign-off at each commit (run records of the
-closure, the recovery, the spare cells and the metal-only change).
+ECO views byte for byte. Up to release 1.2 the ECO revision added its
+cells to the routed partition, so it needed base masks of its own. From
+release 1.3 it is made in metal on the base partition's spares. Release
+1.6 builds both revisions again in the release 1.6 run, the base from
+the RTL frozen again with the locator's mend and the ECO by ``make eco``
+on that base with the mended patch. The registers behave the same in
+releases 1.0 to 1.5. In release 1.6 the locator of both revisions
+reads the OMF bit of the previous frame at the expected position eight
+positions back, whatever its SF bit, so a lost SF bit no longer moves
+multiframe lock to another frame (the interface specification, section
+4.2). The ECO revision takes a pending switch at once in IDLE and holds the read
+side there until a rate word has followed the switch (section 8.1). The
+releases are listed below with their sign-off state, from the clean
+sign-off at each commit up to release 1.5 and from the six sign-off runs
+of the release 1.6 run, which were made in a working build (run records
+of the closure, the recovery, the spare cells, the metal-only change
+and release 1.6).
 
 ========== ================= ================================== =====================================
-Revision   Commit            At the registers                   Sign-off
+Revision   Release           At the registers                   Sign-off
 ========== ================= ================================== =====================================
 base       4cd4037 (1.0),    the A/B calendar mask switch at    signed off at both levels in every
            589a962 (1.1),    the register write                 release
            202872d (1.2),
-           6f7db04 (1.3)
+           6f7db04 (1.3),
+           release 1.6 run
 ECO        the same, with    the switch deferred to the         partition signed off; top not signed
            the patches in    multiframe at which the transport  off, its frozen check open as a fault
            ``eco/``          changes calendar (the interface    of the sign-off command
-                             specification, section 8)
+                             specification, section 8); from
+                             1.6 a pending switch is taken at
+                             once in IDLE, and the read side
+                             waits there for a rate word
 ========== ================= ================================== =====================================
 
 10 Not checked
@@ -484,28 +532,29 @@ The following items were not run or not judged for the hand-off:
   whose database is the base top's byte for byte, so that item stays
   open (``signoff/pending``), and a comparison of the two top GDS files
   (``make compare-top-eco``) stands in for it. It was tried again for
-  release 1.3, with version 1.6d, and refused in the same way. Every
-  other check of the ECO top passed (run record of the metal-only
-  change).
+  release 1.3, with version 1.6d, and refused in the same way. In the
+  release 1.6 run the check refused the start again, every other check
+  of the ECO top passed (29), and ``make compare-top-eco`` found the two
+  tops equal outside ``fxr_recon``.
 - Sign-off's rtl check rests part of each partition's compare points on
-  random runs rather than proof. In the clean sign-off of release 1.3
-  (commit 6f7db04), at the base partition 202 of 12,779 compare points
-  rest on 20,000 random cycles, all of them registers (3,821 of 4,023
-  register points proved, in sign-off's count). They lie in the phase
+  random runs rather than proof. In the release 1.6 run the recorded
+  sign-off of the base partition left 106 of 12,800 compare points on
+  20,000 random cycles, and its run of the release bars 197 of 12,800,
+  all of them registers (3,833 of 4,030 register points proved, in
+  sign-off's count). At the ECO partition both runs left 197 of 12,807
+  (3,834 of 4,031 register points proved in the release bars' run). In
+  the release bars' runs of both partitions they lie in the phase
   generator (``u_phase``, 107), the output assembler
-  (``u_assembler.out_block``, 58), ``u_period`` (33), ``u_input`` (2)
-  and ``u_ebuf`` (2), as in release 1.2. At the ECO partition the
-  figures are 183 of 12,786 points, in ``u_phase`` (107),
-  ``u_assembler.out_block`` (40), ``u_period`` (32), ``u_input`` (2)
-  and ``u_ebuf`` (2), and 3,841 of 4,024 register points proved. The 64
-  random runs of 20,000 cycles found no difference at either partition.
-  Which registers the proof settles changes from one layout to the
-  next: the release 1.2 ECO partition had 109 of 12,788 points,
-  release 1.1 had 109 of 12,757 at the base, and release 1.0 had 193.
-  Sign-off's equiv check proves every register of each final netlist,
-  and every output but the scan outputs, equal to the netlist
-  synthesized from the same RTL, with ``scan_en`` at 0 as in the rtl
-  check.
+  (``u_assembler.out_block``, 56), ``u_period`` (32) and ``u_input``
+  (2). The 64 random runs of 20,000 cycles found no difference at
+  either partition. Which registers the proof settles changes from one
+  run to the next, on the same netlist as well: release 1.3 had 202 of
+  12,779 points at the base and 183 of 12,786 at the ECO partition,
+  the release 1.2 ECO partition 109 of 12,788, release 1.1 109 of
+  12,757 at the base, and release 1.0 193. Sign-off's equiv check
+  proves every register of each final netlist, and every output but the
+  scan outputs, equal to the netlist synthesized from the same RTL, with
+  ``scan_en`` at 0 as in the rtl check.
 - The two partitions' GDS files were not compared layer by layer.
   Sign-off's frozen check compares the ECO partition's final layout
   with the base's: cells, places and fill, and the wiring of V0, V6 to
@@ -524,70 +573,85 @@ The following items were not run or not judged for the hand-off:
   GDS, and their obstructions were not checked. The merged GDS of the
   ECO top was not run through DRC or LVS.
 - Clock slew is not limited by any SDC, so none is handed over.
+- In the release 1.6 run the hand-off checks were run on broken input
+  only by CI, on its own build of the partition (``make
+  handoff-cases``), not on the release build.
 
 11 Closure decisions
 ====================
 
 The decisions that shaped the hand-off layouts are listed below, each
-with the record in which it was taken.
+with the run record in which it was taken.
 
 ========================================= ========================================= ===============================
-Decision                                  Effect                                    Record
+Decision                                  Effect                                    Run record
 ========================================= ========================================= ===============================
-Partition budgets from the top's first    ``dmp_`` 470 ps in, ``out_`` 400 ps out,  runs/top_first_placement.rst
+Partition budgets from the top's first    ``dmp_`` 470 ps in, ``out_`` 400 ps out,  port budgets from the top
 placement, not from an assumed wire cost  ``reg_`` 400 in and 450 out
-Synthesis with 40 ps of extra setup       placed partition from -5.0 to +4.7 ps     runs/partition_synthesis_margin.rst
+Synthesis with 40 ps of extra setup       placed partition from -5.0 to +4.7 ps     synthesis setup margin
 margin
-SRAM clock buffer one level up the        partition setup from -58.3 to +66.2 ps    runs/partition_clock_tree.rst
+SRAM clock buffer one level up the        partition setup from -58.3 to +66.2 ps    partition clock tree
 partition's tree                          at the tree
-SRAM pins clear of M3 tracks              430 router violations to 0                runs/partition_route.rst
-Partition M5 straps at 1.35 um            partition drop from 0.92% to 0.25%        runs/partition_power_grid.rst
-M5 obstruction on the top's SRAM pins     2,959 router violations to 0              runs/top_route.rst
-Partition views written one corner a      the fast view keeps its own               runs/top_route.rst
+SRAM pins clear of M3 tracks              430 router violations to 0                partition route
+Partition M5 straps at 1.35 um            partition drop from 0.92% to 0.25%        partition power grid
+M5 obstruction on the top's SRAM pins     2,959 router violations to 0              top clock tree and route
+Partition views written one corner a      the fast view keeps its own               top clock tree and route
 session                                   clock-to-output, so hold at the top is
                                           not hidden
-Top grid strengthened (M7 2.7 um over     top drop from 5.54% to 1.49%              runs/top_power_grid.rst
+Top grid strengthened (M7 2.7 um over     top drop from 5.54% to 1.49%              top power grid
 the partitions, M8 at 5 um)
-EB_DEPTH of 512 blocks                    four macros a partition; 1,024 would      runs/first_full_flow.rst
+EB_DEPTH of 512 blocks                    four macros a partition; 1,024 would      first full flow to placement
                                           need eight
-Latency trim and integral clamped to      the trim holds the latency band at low    runs/reference_compare.rst
+Latency trim and integral clamped to      the trim holds the latency band at low    reference comparison
 2^-8 emits a cycle                        slot counts
-One-cycle update kept as first written    routed timing met without restructuring   runs/reference_compare.rst
-Bench round with the spacing run and      top mutants from 25 to 27 of 30 (bar      runs/mutants.rst
+One-cycle update kept as first written    routed timing met without restructuring   reference comparison
+Bench round with the spacing run and      top mutants from 25 to 27 of 30 (bar      mutants of the base bench
 stricter checks, no design change         26), base top signed off
-ECO as a script on the routed partition,  18 cells added, none moved, clock tree    runs/eco.rst
+ECO as a script on the routed partition,  18 cells added, none moved, clock tree    partition ECO
 new flops on existing leaves and chain 1  unchanged, ECO netlist proved equal
 (releases 1.0 to 1.2)
-ECO top kept as the base top's database   top frozen item open as a sign-off tool   runs/closure.rst
+ECO top kept as the base top's database   top frozen item open as a sign-off tool   one clean sign-off of the block
                                           limit, GDS comparison stands in
-Hold repaired once at global route, on    block hold cells from 13,126 to 5,269     runs/recovery.rst
+Hold repaired once at global route, on    block hold cells from 13,126 to 5,269     recovery for release 1.1
 the failing ends, macros clocked early
-Spare groups on a 21.2 um lattice over    17 groups a partition, 56 at the top,     runs/spares.rst
-the rows near registers                   every register within 14.0 um
-SRAM feed moved down while more than      partition skew from 99.6 to 78.8 ps in    runs/spares.rst
+Spare groups on a 21.2 um lattice over    17 groups a partition, 56 at the top      spare cells, release 1.2
+the rows near registers                   (57 on the release 1.6 layouts), every
+                                          register within 14.0 um
+SRAM feed moved down while more than      partition skew from 99.6 to 78.8 ps in    spare cells, release 1.2
 75 ps ahead of the latest register        the flow, flat 69.4 ps
-24 ps more hold at repair on the top      flat hold -2.9 ps on ``scan_in[17]``,     runs/spares.rst
+24 ps more hold at repair on the top      flat hold -2.9 ps on ``scan_in[17]``,     spare cells, release 1.2
 chains' scan inputs                       met with 24 ps
-Top pins placed from release 1.1's pin    pin positions and order of release 1.1    runs/spares.rst
+Top pins placed from release 1.1's pin    pin positions and order of release 1.1    spare cells, release 1.2
 order                                     kept, 1,282 signal pins
-Top hold repaired with 10 ps in hand      flat hold from +2.3 to +2.9 ps            runs/spares.rst
-ECO in metal on the base's spares, cones  cells added from 18 to 0, base layers      runs/eco_metal.rst
+Top hold repaired with 10 ps in hand      flat hold from +2.3 to +2.9 ps            spare cells, release 1.2
+ECO in metal on the base's spares, cones  cells added from 18 to 0, base layers      metal-only ECO, release 1.3
 mapped onto the spare masters, other      kept, 38 nets rewired (39 counted by
 nets held as special wiring               sign-off); changed registers 586.0 ps
 (release 1.3)                             setup at SS, 36.7 ps hold at FF in the
                                           flow
-Latency target held at 256 positions at   every locked bench run passes at 1,024    runs/deep_burst.rst
+Latency target held at 256 positions at   every locked bench run passes at 1,024    deep-buffer bursts
 both depths (derivative)                  blocks, bursts of 760 more blocks ridden
-M5 keep-out over the deep partition's     809 router violations to 0                runs/deep_layout.rst
+M5 keep-out over the deep partition's     809 router violations to 0                deep-buffer derivative
 macro pin edges
-Deep top grid: M7 every 1.8 um centred    deep top drop from 2.96% to 1.44%         runs/deep_layout.rst
+Deep top grid: M7 every 1.8 um centred    deep top drop from 2.96% to 1.44%         deep-buffer derivative
 on each partition, M8 2 um, two M9
 straps of each net under each pad
-Deep top hold repaired with 16 ps in      hold at FF from -0.76 to +6.2 ps at       runs/deep_layout.rst
+Deep top hold repaired with 16 ps in      hold at FF from -0.76 to +6.2 ps at       deep-buffer derivative
 hand                                      sign-off, 1,899 more hold cells
-Deep partition margins of 0.54 um north   die area 11,507 to 10,970 um2 and 76,982  runs/deep_layout.rst
+Deep partition margins of 0.54 um north   die area 11,507 to 10,970 um2 and 76,982  deep-buffer derivative
 and south, core edge on a whole step,     to 73,005 um2, both within their goals
 10.26 um channels at the deep top
+Partition cores kept as released          outlines, pins and SRAM places of the     mends after layout, release 1.6
+through the locator's netlist change      earlier releases kept; 811 router
+(release 1.6)                             violations with the outline taken from
+                                          the new netlist, 0 with the kept core
+Base partition hold repaired with 8 ps    block hold and delay cells from 6,548 to  mends after layout, release 1.6
+in hand, base top with 9 (release 1.6)    6,278 (goal 6,500), flat skew 77.4 ps;
+                                          7 ps in the partition gave 103.8 ps
+ECO holds the read side in IDLE through   ECO cones from 147 to 48 gates, with 3    mends after layout, release 1.6
+the RECENTRE pulse register, not inside   spare flops in 9 groups; changed
+``fxr_centre`` (release 1.6)              registers 312.6 ps setup at SS, 37.9 ps
+                                          hold at FF in the flow
 ========================================= ========================================= ===============================
 
 12 Spare cells
@@ -619,28 +683,28 @@ Cell                Count   Connection
 
 Cells are named ``spare_NN_CELL_K``, group ``NN`` from 00. Gates, tie
 cells and tie nets are dont_touch, and every spare cell is placed fixed.
-The counts by level are listed below. The top's group 55 stands beside
-the ring stop and its flops are on ``ring_clk``, while every other
-group's flops are on ``clk``.
+The counts by level on the layouts of the release 1.6 run are listed
+below. The top's group 56 stands beside the ring stop and its flops are
+on ``ring_clk``, while every other group's flops are on ``clk``.
 
 ========================= ============ ============ =============
 Item                      Partition    Top          Whole block
 ========================= ============ ============ =============
-Groups                    17           56           124
-Spare cells               323          1,064        2,356
-Spare flops               34           112          248
-Largest distance from a   13.4 um      14.0 um      20 um bound
+Groups                    17           57           125
+Spare cells               323          1,083        2,375
+Spare flops               34           114          250
+Largest distance from a   13.0 um      14.0 um      20 um bound
 register to a group
 ========================= ============ ============ =============
 
 The groups sit on a lattice over the rows that hold logic, as drawn
 below for each level (red squares with the 20 um circle of the distance
 goal, registers in blue, macros in grey, from ``make images`` on the
-release 1.3 layouts, which are release 1.2's). In the partition they
-lie west and east of the macros, along the south rows and in the middle
-of the channel between the macro pairs. At the top they lie in the
-east column and in the channels near their registers. The west margin, which holds only input
-buffers and the clock trunk, has none.
+layouts of the release 1.6 run). In the partition they lie west and
+east of the macros, along the south rows and in the middle of the
+channel between the macro pairs. At the top they lie in the east column
+and in the channels near their registers. The west margin, which holds
+only input buffers and the clock trunk, has none.
 
 .. image:: images/spares_fxr_recon.svg
    :alt: spare groups of the partition
@@ -654,7 +718,7 @@ They make the chains longer than in release 1.1, as listed in section
 6. A change that uses a spare flop moves its D from the tie cell to new
 logic and adds loads to its QN, which stays in its chain. Neither the
 clock tree nor a chain needs an edit for a ``clk`` register, nor for a
-``ring_clk`` register in group 55.
+``ring_clk`` register in group 56.
 
 A metal-only change keeps every cell, tap, tie and filler in place and
 changes only routing. The cells' own layers, up to their Metal1 pins,
@@ -666,45 +730,58 @@ only power. Within those layers a change can use the kit's tracks: a
 The spare cells' pins are Metal1 shapes on the cells' 54 nm site grid,
 reached from M2 by V1, as for every other cell.
 
-The ECO revision of release 1.3 is such a change (the design plan,
-section 12). It keeps every cell and every wire of the other nets, and
-rewires 38 nets on M2 to M6 with new V1 landings on M1. Sign-off counts
-39 rerouted nets, since the retired gate's output net is deleted with
-its wiring.
+The ECO revision is such a change (the design plan, section 12). In the
+release 1.6 run it keeps every cell and every wire of the other nets,
+and reroutes 95 nets on M2 to M6 with new V1 landings on M1.
+Sign-off counts 97 rerouted nets, two more than the stage, because the
+output nets of the two retired gates are deleted with their wiring.
 
 12.1 Spares used by the ECO revision
 ------------------------------------
 
-The change takes 22 spares of four partition groups, listed below from
-the ECO stage's report (``eco.rpt``) of the release 1.3 run. The same
-spares are used in each of the four partitions, since they are copies
-of one layout.
+The change takes 48 spare gates and 3 spare flops of nine partition
+groups, listed below from the ECO stage's report (``eco.rpt``) of the
+release 1.6 run. The same spares are used in each of the four
+partitions, since they are copies of one layout.
 
 ========== =================================================== ==============================
 Group      Gates                                               Flops (register)
 ========== =================================================== ==============================
-00         ``nand2x1_0``, ``aoi21x1_0``                        none
-01         ``invx1_1``, ``invx1_3``, ``nand2x1_0``,            none
+00         ``nor2x1_1``                                        none
+01         ``invx1_0``, ``invx1_3``, ``nand2x1_0``,            none
            ``nand2x1_1``, ``nor2x1_0``, ``nor2x1_1``,
+           ``ao22x1_0``
+02         ``invx1_0``, ``invx1_1``, ``invx1_2``,              none
+           ``invx1_3``, ``nand2x1_0``, ``nor2x1_0``,
+           ``nor2x1_1``, ``aoi21x1_0``, ``ao22x1_0``,
+           ``ao22x1_1``
+03         ``invx1_0``, ``invx1_3``, ``nand2x1_0``,            ``sdfhx1_0`` (``report``),
+           ``nand2x1_1``, ``nor2x1_0``, ``nor2x1_1``,          ``sdfhx1_1`` (``pending``)
            ``aoi21x1_0``, ``oai21x1_0``
-02         ``invx1_0``, ``invx1_3``, ``ao22x1_1``,             ``sdfhx1_1`` (``report_c``)
-           ``aoi21x1_0``, ``oai21x1_0``
-08         ``invx1_2``, ``nor2x1_0``, ``nor2x1_1``,            ``sdfhx1_0`` (``pending``),
-           ``aoi21x1_0``                                       ``sdfhx1_1`` (``report``)
+04         ``nand2x1_0``, ``nand2x1_1``, ``nor2x1_0``,         none
+           ``nor2x1_1``, ``aoi21x1_0``
+05         ``nand2x1_0``, ``nand2x1_1``, ``nor2x1_1``          none
+08         ``invx1_2``, ``nor2x1_0``, ``nor2x1_1``,            none
+           ``aoi21x1_0``
+09         ``invx1_0``, ``invx1_1``, ``invx1_2``,              ``sdfhx1_0`` (``report_c``)
+           ``invx1_3``, ``nand2x1_1``, ``nor2x1_0``,
+           ``nor2x1_1``, ``aoi21x1_0``, ``ao22x1_1``
+14         ``nor2x1_0``                                        none
 ========== =================================================== ==============================
 
 Cell names are ``spare_NN_`` followed by the name in the table. The
-registers ``active_sel`` and ``select_changed`` of ``u_mask_select``
-keep their base flops, whose D nets the change rewires. The base gate
-``_25651_`` (AO32), which the change leaves without a load, stays in
-place with its inputs on group 02's tie-low net and its output open.
-The top's groups are not used.
+registers ``active_sel`` and ``select_changed`` of ``u_mask_select`` and
+the RECENTRE pulse register ``u_regs.recentre`` keep their base flops,
+whose D nets the change rewires. The base gates ``_25857_`` (AO32) and
+``_25862_`` (AND2), which the change leaves without a load, stay in
+place with their inputs on group 02's tie-low net and their outputs
+open. The top's groups are not used.
 
-The change is drawn below (``make images``, from the release 1.3 ECO
-layout): the spares used in red, the two kept registers in blue, the
-retired gate in black, free spares in pink, macros in grey, and the
-rewired nets by layer. The view covers x from 5 to 87 um and y from 3
-to 42 um of the partition's 134 by 56 um.
+The change is drawn below (``make images``, from the ECO layout of the
+release 1.6 run): the spares used in red, the three kept registers in
+blue, the two retired gates in black, free spares in pink, macros in
+grey, and the rerouted nets by layer. The view covers x from 5 to 129 um
+and y up to 51 um of the partition's 134 by 56 um.
 
 .. image:: images/eco_fxr_recon.svg
    :alt: spares used by the ECO revision and its rewired nets
@@ -713,36 +790,38 @@ to 42 um of the partition's 134 by 56 um.
 -----------------------------------
 
 The free spares of each level after the change are listed below
-(``make spare-inventory`` on the release 1.3 layouts). A spare counts as
-free while its output is open, and a spare flop while its D is on its
-group's tie net. The top's spares are the same in both revisions.
+(``make spare-inventory`` on the layouts of the release 1.6 run). A
+spare counts as free while its output is open, and a spare flop while
+its D is on its group's tie net. The top's spares are the same in both
+revisions.
 
 =============== ============ ============ ============ ==================
 Master          Partition,   Partition,   Top          Partition, ECO,
                 base         ECO                       within 20 um of
                                                        ``active_sel``
 =============== ============ ============ ============ ==================
-``INVx1``       68           63           224          4 of 8
-``BUFx2``       17           17           56           2 of 2
-``NAND2x1``     34           31           112          2 of 4
-``NOR2x1``      34           30           112          2 of 4
-``AOI21x1``     17           13           56           0 of 2
-``OAI21x1``     17           15           56           0 of 2
-``AO22x1``      34           33           112          2 of 3
-``XNOR2x1``     17           17           56           2 of 2
-``HB1xp67``     17           17           56           2 of 2
-``SDFHx1``      34           31           112          2 of 3
-In all          289          267          952          18 of 32
+``INVx1``       68           55           228          2 of 8
+``BUFx2``       17           17           57           2 of 2
+``NAND2x1``     34           24           114          1 of 4
+``NOR2x1``      34           19           114          0 of 4
+``AOI21x1``     17           12           57           1 of 2
+``OAI21x1``     17           16           57           2 of 2
+``AO22x1``      34           30           114          1 of 4
+``XNOR2x1``     17           17           57           2 of 2
+``HB1xp67``     17           17           57           3 of 3
+``SDFHx1``      34           31           114          4 of 4
+In all          289          238          969          18 of 35
 =============== ============ ============ ============ ==================
 
-Counted over the block, the ECO revision leaves 4 x 267 + 952 = 2,020
-free spares, against 2,108 in the base. Near the mask select a later
-change finds no AOI21 or OAI21 within 20 um and draws on groups farther
-out. The ECO stage starts from the base database. A second change on top
-of this one starts from the ECO database instead, where the binding
-script counts the spares that this change took as used, from their
-connections. Whether a change is made on spares or with new cells
-follows the design plan, section 12.7.
+Counted over the block, the ECO revision leaves 4 x 238 + 969 = 1,921
+free spares, against 2,125 in the base. Near the mask select a later
+change finds no NOR2 within 20 um of ``active_sel``, and one NAND2,
+AOI21 and AO22 each, so it draws on groups farther out. The ECO stage
+starts from the base database. A second change on top of this one
+starts from the ECO database instead, where the binding script counts
+the spares that this change took as used, from their connections.
+Whether a change is made on spares or with new cells follows the
+design plan, section 12.7.
 
 13 Deep-buffer derivative
 =========================
@@ -833,37 +912,37 @@ Pin                 Edge    Base         Derivative
 The partition's pins keep the base's edges and layers, with the clock
 pin at mid-width of the south edge (83.964 um). Their order along an
 edge is not the base's, because the pin placer orders each edge by the
-partition's own placement, and 298 of the 382 signal pins take another
-place in their edge's order. The partition is placed only inside the
-top, so its pin order does not reach the chip.
+partition's own placement. In the release 1.6 run 376 of its 384 pins
+(with the supplies) take another place in their edge's order. The
+partition is placed only inside the top, so its pin order does not
+reach the chip.
 
 13.3 Clock arrival
 ------------------
 
 The mean arrivals of both clocks at the top's registers are listed
-below, from the timing sessions of ``make handoff`` on each revision
-(``work/REVISION/LEVEL/arrivals.func.CORNER.txt``). The port budgets
-count from these arrivals (section 3.1), so the demapper's and the
-demux's registers should see ``clk`` about 333 ps after the chip's clock
-point at SS (199 ps at FF) when they border the derivative, as they do
-the base.
+below, from the timing sessions of ``make handoff`` on each revision in
+the release 1.6 run (``work/REVISION/LEVEL/arrivals.func.CORNER.txt``).
+The port budgets count from these arrivals (section 3.1), so the
+demapper's and the demux's registers should see ``clk`` about 348 ps
+after the chip's clock point at SS (211 ps at FF) when they border the
+derivative, 16 ps later than when they border the base.
 
 =================== ========= ========= =========
 Mean arrival        SS        TT        FF
 =================== ========= ========= =========
-``clk``, base       333.3 ps  248.7 ps  201.2 ps
-``clk``, deep       333.1 ps  247.2 ps  198.8 ps
-``ring_clk``, base  98.8 ps   73.6 ps   59.2 ps
-``ring_clk``, deep  76.8 ps   55.2 ps   43.2 ps
+``clk``, base       332.1 ps  244.6 ps  195.0 ps
+``clk``, deep       348.0 ps  260.6 ps  211.5 ps
+``ring_clk``, base  80.2 ps   59.2 ps   47.1 ps
+``ring_clk``, deep  77.6 ps   56.4 ps   44.7 ps
 =================== ========= ========= =========
 
 13.4 Power and drop
 -------------------
 
 The power and the static drop of each level are listed below, from the
-sign-off of both levels in the release 1.5 run (commit 13ef65e). As in
-section 7, sign-off
-takes the sustained workload's activity at the typical corner (0.70 V)
+sign-off of both levels in the release 1.6 run. As in section 7,
+sign-off takes the sustained workload's activity at the typical corner (0.70 V)
 and charges each macro the kit model's clock-pin energy and 2 mW of
 access, so the figures are estimates (section 8). The current is the
 power over 0.70 V.
@@ -872,15 +951,15 @@ power over 0.70 V.
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         64.23 mW        91.8 mA      0.4%          0.25% VDD (1.72 mV),
+Partition         64.11 mW        91.6 mA      0.4%          0.25% VDD (1.72 mV),
                                                              0.25% VSS (1.74 mV)
-Top, all          322.86 mW       461 mA       1.6%          1.45% VDD (10.1 mV),
+Top, all          322.28 mW       460 mA       1.6%          1.44% VDD (10.1 mV),
                                                              1.47% VSS (10.3 mV)
 ================= =============== ============ ============= ======================
 
 The partition's eight macros take 57.45 mW, about 7.2 mW each. The top
-counts each partition at its own run's 64.23 mW, its eight deskew macros
-at 57.55 mW and its own cells at 8.39 mW. The two levels together read
+counts each partition at its own run's 64.11 mW, its eight deskew macros
+at 57.54 mW and its own cells at 8.32 mW. The two levels together read
 12.0 mV on VSS, within the 2% limit of 14.0 mV at 0.70 V. The deep
 top's grid differs from the base top's over the partitions and on M8
 and M9 (design plan, section 13.7): the chip's bumps stand on the same
@@ -922,44 +1001,45 @@ cycles of the derivation (run record of the deep-buffer bursts).
 
 ``make handoff`` runs the checks of section 3.3 on the derivative's
 views, on the same layouts as the sign-off runs of section 13.4, and
-compares its pin orders with the base's. The top's must keep
-the base's edges and order, with the positions free. The partition's
-must keep the base's edges. The results are listed below.
+compares its pin orders with the base's. The top's must keep the base's
+edges and order, with the positions free. The partition's must keep the
+base's edges. The results of the release 1.6 run are listed below.
 
 =================== ============ ============ ================ ==========================
 Level               func, gap    shift, gap   LEF pins         Pin order against the base
 =================== ============ ============ ================ ==========================
-``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 298 pins in
-                                                               another order
+``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 376 of 384
+                                                               pins in another order
 ``fxr_top_deep``    0.00 ps      0.00 ps      1,282 equal      order by edge equal, 1,282
                                                                pins moved
 =================== ============ ============ ================ ==========================
 
 Every stand-alone SDC file read without a warning, and check_setup
 reported nothing in any session. On the hand-off netlist and SPEF the
-top's worst setup slack is +149.42 ps at SS and its worst hold slack
-+4.96 ps at FF. The order and edge
-comparisons each refused a broken pin order in ``make handoff-cases``
-(two pins swapped on one edge, one pin moved to another edge). The base's and the ECO's views written by ``make handoff`` in the clean
-run of 13ef65e are byte for byte those of release 1.3 (their manifests are
-equal), and ``make release-pins`` against release 1.3 found no
-difference at either level.
+top's worst setup slack is +185.7 ps at SS and its worst hold slack
++4.9 ps at FF. In releases before 1.6 the order and edge comparisons
+each refused a broken pin order in ``make handoff-cases`` (two pins
+swapped on one edge, one pin moved to another edge), which was not run
+again in the release 1.6 run.
 
 13.7 Not checked
 ----------------
 
 The following items were not run or not met for the derivative:
 
-- The own flat timing check fails on the derivative: timed flat over
-  both levels at SS, paths inside the partitions from
-  ``u_phase.feed_forward[4]`` to ``u_phase.increment`` read -14.1 ps at
-  worst, where the partition's sign-off reads +66.45 ps on the same
-  path. The router's timer adds a delay for inputs that switch together
-  on the path's full adders in the flat session alone (run record of the
-  derivative's layout, section 6). The cause is not settled, so the
-  core clock is not shown to be met over the flat derivative.
-- The block's standard-cell power (35.52 mW) and hold and delay cells
-  (9,309) miss the base's goals, as listed in ``signoff/pending``.
+- The own flat timing check passes on the derivative in the release 1.6
+  run, with +7.0 ps of setup at SS and +5.1 ps of hold at FF. Its worst
+  setup paths still run inside a partition from
+  ``u_phase.feed_forward[4]`` to ``u_phase.increment``, the paths on
+  which release 1.5 read -14.1 ps. The router's timer added a delay for
+  inputs that switch together on their full adders in the flat session
+  alone (run record of the derivative's layout, section 6). That delay
+  was not probed again on the new layouts, so whether it still applies,
+  and how much of the 7.0 ps it takes, is not known.
+- The deep partition meets hold by +0.3 ps at sign-off, at an input
+  (``dmp_rate[10]``, FF). Nothing was done to widen that margin.
+- The block's standard-cell power (34.95 mW) and hold and delay cells
+  (9,704) miss the base's goals, as listed in ``signoff/pending``.
 - The partition's pins do not keep the base's order along each edge
   (section 13.2).
 - CI runs no level of the derivative, so the early sign-off run is not
@@ -969,30 +1049,38 @@ The following items were not run or not met for the derivative:
   obstructions, the clock-gate Liberty change for shift mode) hold for
   the derivative as well.
 
-13.8 Changes from release 1.4
+13.8 Changes from release 1.5
 -----------------------------
 
-Release 1.4 handed over the derivative as not signed off, open on both
-die-area goals. Release 1.5 keeps 0.54 um of margin on the deep
-partition's north and south edges instead of 2.16 um, with the core's
-north edge on a whole 2.16 um step, and the deep top sets each
-partition on the whole step nearest to a 10.8 um channel above the one
-below, which leaves 10.26 um between partitions (design plan, sections
-13.6 and 13.9). Both levels are signed off. The outlines change as
-below, and with them every figure of sections 13.2 to 13.6.
+Release 1.6 changes the block in three ways (run record of release 1.6):
 
-=========================== ====================== ======================
-Item                        Release 1.4            Release 1.5
-=========================== ====================== ======================
-Partition outline           166.482 x 69.120 um    167.886 x 65.340 um
-Partition area              11,507 um2             10,970 um2
-Top outline                 237.600 x 324.000 um   237.600 x 307.260 um
-Top area                    76,982 um2             73,005 um2
-Channels between partitions 10.8 um                10.26 um
-=========================== ====================== ======================
+- The locator's multiframe-start rule is mended in the RTL that all
+  three revisions share (the interface specification, section 4.2), so
+  every level of the base, ECO and deep revisions was laid out again.
+  Both partitions keep the cores of their first releases, and both tops
+  keep their outlines and pins, so the outlines stay as in release 1.5.
+  The partition's pins keep their edges and order but moved along their
+  edges (section 3.3).
+- The ECO revision's patch now takes a pending switch at once in IDLE
+  and holds the read side there, through the RECENTRE pulse register,
+  until a rate word follows the switch (section 9). It is mapped onto
+  the spares of the new base partition (section 12.1).
+- The documents were corrected where they said less or other than the
+  design does.
 
-The pins keep the same edges and, at the top, the base's order by edge;
-the top's west and east pins move with the shorter edges, and its
-south pins stay where release 1.4 put them. The partition's macros
-stand flush with its core's north edge, as in release 1.4. The base and
-ECO revisions do not change.
+Sections 2 to 13 give the figures of the new layouts, and those that
+change most are listed below.
+
+=================================== ================== ==================
+Item                                Release 1.5        Release 1.6
+=================================== ================== ==================
+Base flat skew at SS                69.4 ps            77.4 ps
+Base top hold margin at repair      10 ps              9 ps
+ECO spares used                     19 gates, 3 flops  48 gates, 3 flops
+                                    in 4 groups        in 9 groups
+ECO gates retired                   1                  2
+ECO nets rerouted by the stage      38                 95
+Deep flat timing, setup at SS       -14.1 ps           +7.0 ps
+Deep top setup at SS, hand-off      +149.42 ps         +185.7 ps
+Deep ``clk`` mean arrival at SS     333.1 ps           348.0 ps
+=================================== ================== ==================

@@ -1089,7 +1089,7 @@ on the base layers, as the release 1.2 ECO was.
 -----------------
 
 After the release 1.6 change the partition keeps 238 of its 289 free
-spares in its 17 groups, and the top keeps all 952 of its 56 groups, as
+spares in its 17 groups, and the top keeps all 969 of its 57 groups, as
 listed in the integration notes. Near the select the change takes about
 half of what three groups held: within 20 um of ``active_sel`` 17 of 35
 spares are used, every NOR2 among them. A later change in the same unit draws on
