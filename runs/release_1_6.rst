@@ -2,9 +2,9 @@
 .. release_1_6.rst    Locator and ECO mends after layout, release 1.6
 .. ----------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run record: locator and ECO mends after layout, release 1.6
-==========================================================
+===========================================================
 
 1 Faults
 ========
@@ -39,19 +39,21 @@ rate word has followed the switch (interface specification, section
 Both faults have a test of the project's own that fails on the old
 design and passes on the mended one, and CI runs them.
 
-========================= =============================================== ===============================
-Test                      Input                                           Old design
-========================= =============================================== ===============================
-``make locator-bench``    the top with four partitions at SPACING 1 and   refused in all three runs
-                          k = 20: SF lost at three multiframe starts in   (``make locator-case``):
-                          lock, and at two starts after a core reset,     overhead index 8 marked as a
-                          before and after index sync                     start, MF_LOCK set while SF is
-                                                                          missing
-``make                    ECO runs ``start_late``, ``start_rate`` and     refused (``take_boundary``
-eco-bench-restart``       ``restart_b`` at SPACING 2: a start on          case): RUN began at 472
-                          calendar B without and with an early rate word, positions at (20, 11) and at
-                          and restarts that take a pending switch         2,309 at (13, 1)
-========================= =============================================== ===============================
+The tests are listed below.
+
+================================ =============================================== ===============================
+Test                             Input                                           Old design
+================================ =============================================== ===============================
+``make locator-bench``           the top with four partitions at SPACING 1 and   refused in all three runs
+                                 k = 20: SF lost at three multiframe starts in   (``make locator-case``):
+                                 lock, and at two starts after a core reset,     overhead index 8 marked as a
+                                 before and after index sync                     start, MF_LOCK set while SF is
+                                                                                 missing
+``make eco-bench-restart``       ECO runs ``start_late``, ``start_rate`` and     refused (``take_boundary``
+                                 ``restart_b`` at SPACING 2: a start on          case): RUN began at 472
+                                 calendar B without and with an early rate word, positions at (20, 11) and at
+                                 and restarts that take a pending switch         2,309 at (13, 1)
+================================ =============================================== ===============================
 
 3 Layout
 ========
