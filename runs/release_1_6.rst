@@ -170,6 +170,13 @@ listed in ``signoff/pending`` and tried again here with the same
 result. The own checks of the three revisions were OPEN, on the listed
 power and deep hold-cell goals alone.
 
+``make release`` at 82fa690 (63 minutes) passed every configuration
+with 29 or 30 items, except ``fxr_top_eco``, which failed on the frozen
+check alone. ``make handoff`` (7 minutes 27 seconds) passed every
+hand-off check. CI (``.ci/run`` in a clean clone with an empty HOME)
+passed at de2c9ee in 23.7 minutes beside the sign-off runs and at
+83e1457 in 16.9 minutes.
+
 6 Not checked
 =============
 

@@ -131,3 +131,4 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_top_eco,signoff,222.3,0.0,6.2,0,0,23781,3790.2,66.8,0.6,release_1_6
 2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_recon_deep,signoff,36.3,0.0,0.3,0,0,24596,3840.5,58.4,1.6,release_1_6
 2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_top_deep,signoff,195.3,0.0,7.0,0,0,25732,3914.2,70.4,0.4,release_1_6
+2026-12-27,82fa690 (release 1.6; make release),block,release,,,,,,,,,,release_1_6
