@@ -274,6 +274,13 @@ IDLE
    after the record, the read side starts at that block as overhead
    position 0 of a multiframe and enters RUN two cycles later.
 
+   While STATUS.RATE_HOLD is 1 (section 4.5) the read side is held in
+   IDLE as by CTRL.RECENTRE, so it drops a recorded multiframe start and
+   makes no start. After a restart of the divider in IDLE it therefore
+   records the next multiframe start only once a rate word has been
+   received after the restart, and RUN begins at 256 positions of the new
+   ratio, with an increment made from that rate word.
+
 RUN
    Output positions follow section 4.4. ``out_locked`` is 1 from the
    cycle whose lane carries that first overhead block.
@@ -329,8 +336,9 @@ In the base revision the active mask select follows CTRL.MASK_SEL: a
 write takes effect on the predictor from the third cycle after
 ``reg_req``. Writes of MASK_A and MASK_B reach the predictor from the
 second cycle after ``reg_req``. The following positions use the new mask. A write that
-changes the select also restarts the ratio divider. Section 8 gives the
-ECO revision's rule for the select.
+changes the select also restarts the ratio divider, and in IDLE the read
+side then waits for a rate word (section 4.3). Section 8 gives the ECO
+revision's rule for the select.
 
 4.5 Rate and phase
 ------------------
@@ -680,15 +688,12 @@ restarts the ratio divider, as a select change does in the base revision
 In IDLE a pending switch is taken at once. From the cycle after it
 becomes pending the read side is held in IDLE as by CTRL.RECENTRE, so it
 drops a recorded multiframe start and makes no start, and the switch is
-taken in that cycle. The hold lasts until the divider has finished for
-the new mask and a rate word has been received after the switch
-(STATUS.RATE_HOLD is 0). The read side then records the next multiframe
-start and centres on the new mask's ratio, so RUN begins at 256
-positions on the new mask, with an increment made from a rate word
-taken after the switch. The read side is held in IDLE in the same way
-whenever STATUS.RATE_HOLD is 1, so a restart after a write of SPACING,
-MASK_A or MASK_B, or a return to IDLE before the rate word that follows
-a switch in RUN, also waits for a rate word. A switch
+taken in that cycle. The hold then goes on as the hold of section 4.3
+until the divider has finished for the new mask and a rate word has
+been received after the switch (STATUS.RATE_HOLD is 0). The read side
+then records the next multiframe start and centres on the new mask's
+ratio, so RUN begins at 256 positions on the new mask, with an
+increment made from a rate word taken after the switch. A switch
 that becomes pending in the cycle in which the read side starts is
 taken in RUN, at the boundary of the reported block.
 
@@ -800,7 +805,7 @@ Write in the cycle of a boundary                Section 8.2: r <= m - 2 cancels,
 Write of MASK_A or MASK_B while armed           Arm and pending unchanged; the divider
                                                 restarts (section 4.5), and in IDLE the
                                                 read side waits for a rate word (section
-                                                8.1)
+                                                4.3)
 Loss of multiframe lock while armed             Pending cleared, arm kept; a multiframe
                                                 start found in lock whose C bit names the
                                                 armed copy makes it pending again, and

@@ -106,40 +106,21 @@
  
    fxr_position u_position (
      .clk           (clk),
-@@ -306,6 +315,7 @@
+@@ -293,6 +302,8 @@
+ 
+   assign status = {centre_fail, rate_hold, ratio_ready, tx_c, mf_next, rx_ca, rx_cr, rx_c, active_sel, out_locked, mf_lock, frame_lock};
+ 
++  // ECO revision: the hold in IDLE also covers a mask switch that is due
++  // or being taken there
+   fxr_regs u_regs (
+     .clk             (clk),
+     .rst_n           (rst_n),
+@@ -306,7 +317,7 @@
      .mask_sel        (mask_sel),
      .inject_parity   (inject_parity),
      .recentre        (recentre),
+-    .restart_hold    (!run_next && rate_hold),
 +    .restart_hold    (!run_next && (switch_due || select_changed || rate_hold)),
      .spacing         (spacing),
      .mask_a          (mask_a),
      .mask_b          (mask_b),
---- a/rtl/fxr_regs.sv
-+++ b/rtl/fxr_regs.sv
-@@ -19,6 +19,7 @@
-   output logic                    mask_sel,
-   output logic                    inject_parity,
-   output logic                    recentre,
-+  input  logic                    restart_hold,
-   output logic [SPACING_BITS-1:0] spacing,
-   output logic [SLOTS-1:0]        mask_a,
-   output logic [SLOTS-1:0]        mask_b,
-@@ -91,6 +92,9 @@
-   // Control registers
-   // ----------------------------------------------------------------------
- 
-+  // ECO revision: the read side is also held in IDLE, as by RECENTRE,
-+  // while a mask switch is due or being taken there and until a rate
-+  // word has followed the restart of the divider.
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       mask_sel        <= 1'b0;
-@@ -102,7 +106,7 @@
-     end else begin
-       mask_sel        <= write_ctrl ? wdata_q[0] : mask_sel;
-       inject_parity   <= write_ctrl && wdata_q[1];
--      recentre        <= write_ctrl && wdata_q[2];
-+      recentre        <= (write_ctrl && wdata_q[2]) || restart_hold;
-       spacing_written <= write_spacing;
-       mask_a_written  <= write_mask_a;
-       mask_b_written  <= write_mask_b;

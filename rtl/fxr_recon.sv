@@ -306,6 +306,7 @@ module fxr_recon
     .mask_sel        (mask_sel),
     .inject_parity   (inject_parity),
     .recentre        (recentre),
+    .restart_hold    (!run_next && rate_hold),
     .spacing         (spacing),
     .mask_a          (mask_a),
     .mask_b          (mask_b),

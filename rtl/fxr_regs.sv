@@ -19,6 +19,7 @@ module fxr_regs
   output logic                    mask_sel,
   output logic                    inject_parity,
   output logic                    recentre,
+  input  logic                    restart_hold,
   output logic [SPACING_BITS-1:0] spacing,
   output logic [SLOTS-1:0]        mask_a,
   output logic [SLOTS-1:0]        mask_b,
@@ -91,6 +92,9 @@ module fxr_regs
   // Control registers
   // ----------------------------------------------------------------------
 
+  // The read side is also held in IDLE, as by RECENTRE, until a rate word
+  // has followed a restart of the divider, so that a recorded multiframe
+  // start cannot centre on the old ratio or run on the old increment.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_sel        <= 1'b0;
@@ -102,7 +106,7 @@ module fxr_regs
     end else begin
       mask_sel        <= write_ctrl ? wdata_q[0] : mask_sel;
       inject_parity   <= write_ctrl && wdata_q[1];
-      recentre        <= write_ctrl && wdata_q[2];
+      recentre        <= (write_ctrl && wdata_q[2]) || restart_hold;
       spacing_written <= write_spacing;
       mask_a_written  <= write_mask_a;
       mask_b_written  <= write_mask_b;
