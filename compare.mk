@@ -4,7 +4,7 @@
 
 include tools/compare.mk
 
-REFERENCE_COMMIT ?= ce7efa4
+REFERENCE_COMMIT ?= 7d959f0
 REFERENCE_DIR    := ref/rtl
 COMPARE          := $(B)/compare
 COMPARE_SEEDS    ?= 1 2 3 4
