@@ -347,4 +347,5 @@ include handoff.mk
 include recovery.mk
 include burst.mk
 include locator.mk
+include restart.mk
 include deep.mk
