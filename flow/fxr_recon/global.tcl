@@ -44,7 +44,20 @@ repair_timing -setup -setup_margin 5
 # sign-off read the worst hold end 4.1 ps below the repair's target, and
 # flat timing 0.1 ps below that, so 8 ps leaves about 4 ps at sign-off.
 set hold_margin 8
+
+# A configuration can have the repair see the demapper and scan inputs
+# earlier by INPUT_HOLD_MARGIN (ps). Their budgets are put back after
+# the repair, so only the repair's target at those ends moves.
+set input_margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::env(INPUT_HOLD_MARGIN) : 0}]
+set input_ports  [get_ports {dmp_* scan_in*}]
+if {$input_margin > 0} {
+    set input_clock [at_mean_arrival clk]
+    set_input_delay {*}$input_clock -min [expr {-$input_margin}] $input_ports
+}
 source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+if {$input_margin > 0} {
+    set_input_delay {*}$input_clock -min 0 $input_ports
+}
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/global.congestion.repair.rpt
