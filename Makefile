@@ -85,9 +85,8 @@ PINS_fxr_top_deep          := $(PINS_fxr_top)
 # sections 7.1 and 13.6). The deep partition's die-area goal of 11,000
 # um2 leaves 0.54 um of margin on its north and south edges: 167.886 x
 # 65.34 um, 10,970 um2. At the base's hold margin of 8 ps the deep
-# partition's demapper and scan inputs ended up to 6.2 ps short at
-# sign-off, where its other ends kept 3.5 ps, so its repair takes those
-# inputs 10 ps earlier.
+# partition's input ends fell up to 6.2 ps short at sign-off, where its
+# other ends kept 3.5 ps, so its repair takes the inputs 10 ps earlier.
 ENV_fxr_recon      := PARTITION_CORE="129.708 51.84"
 ENV_fxr_recon_deep := PARTITION_MARGIN_Y=0.54 PARTITION_CORE="163.566 64.26" INPUT_HOLD_MARGIN=10
 

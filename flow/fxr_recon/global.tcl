@@ -45,11 +45,11 @@ repair_timing -setup -setup_margin 5
 # flat timing 0.1 ps below that, so 8 ps leaves about 4 ps at sign-off.
 set hold_margin 8
 
-# A configuration can have the repair see the demapper and scan inputs
-# earlier by INPUT_HOLD_MARGIN (ps). Their budgets are put back after
-# the repair, so only the repair's target at those ends moves.
+# A configuration can have the repair see the inputs earlier by
+# INPUT_HOLD_MARGIN (ps). Their budgets are put back after the repair,
+# so only the repair's target at the input ends moves.
 set input_margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::env(INPUT_HOLD_MARGIN) : 0}]
-set input_ports  [get_ports {dmp_* scan_in*}]
+set input_ports  [all_inputs -no_clocks]
 if {$input_margin > 0} {
     set input_clock [at_mean_arrival clk]
     set_input_delay {*}$input_clock -min [expr {-$input_margin}] $input_ports
