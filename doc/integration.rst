@@ -443,10 +443,10 @@ which chip integration must replace with the real macro.
 ============================
 
 The two revisions differ in when the active mask select follows
-CTRL.MASK_SEL and, from release 1.6, in when the read side leaves IDLE
-after a switch. Their register maps, ports, pin orders and the top are
-the same. The differences are listed below (the interface
-specification, sections 4.3 and 8).
+CTRL.MASK_SEL and in how long the read side is held in IDLE around a
+switch. Their register maps, ports, pin orders and the top are the
+same. The differences are listed below (the interface specification,
+sections 4.3 and 8).
 
 ================================ ================================= ===================================
 Item                             Base                              ECO
@@ -462,15 +462,14 @@ STATUS.ACTIVE_SEL                follows CTRL.MASK_SEL             changes in th
                                                                    boundary (STATUS.MF_NEXT = 1), or
                                                                    two cycles after the switch becomes
                                                                    pending in IDLE
-Read side in IDLE                records the next multiframe       held as by CTRL.RECENTRE while a
-                                 start once RATIO_READY is set     switch is pending or being taken,
-                                                                   and while STATUS.RATE_HOLD is 1,
-                                                                   so a restart after a switch waits
-                                                                   for a rate word
+Read side in IDLE                records the next multiframe       held as in the base, and also
+                                 start once RATIO_READY is set,    while a switch is pending or being
+                                 and is held as by CTRL.RECENTRE   taken
+                                 while STATUS.RATE_HOLD is 1
 Write of the active copy         no change                         disarms a pending switch
-Partition cells                  17,353 placed                     the same 17,353 in the same places;
+Partition cells                  16,995 placed                     the same 16,995 in the same places;
                                                                    48 spare gates and 3 spare flops
-                                                                   wired in, 2 gates retired, 95 nets
+                                                                   wired in, 3 gates retired, 96 nets
                                                                    rerouted (section 12)
 ================================ ================================= ===================================
 
@@ -478,10 +477,12 @@ Software that writes the mask and then CTRL.MASK_SEL works with both
 revisions. With the ECO revision the output changes mask at the block
 at which the crunched stream changed calendar, so a resize of the
 transport is hitless (the interface specification, section 8.3). After
-a restart that takes a switch, the ECO revision starts RUN at 256
-positions on the new mask, with an increment made from a rate word
-taken after the switch. The partition's ECO figures come from the ECO
-stage's report (``make eco``) in the release 1.6 run.
+a restart in IDLE that follows a change of the active select, either
+revision starts RUN at 256 positions on the new mask, with an increment
+made from a rate word taken after the change. The partition's ECO
+figures come from the ECO stage's report (``make eco``) in the release
+1.7 run, and its placed cells from the partition's sign-off in that
+run.
 
 Both revisions are released in release 1.0, built from commit 4cd4037,
 in release 1.1, built from commit 589a962, in release 1.2, built from
@@ -498,9 +499,11 @@ releases 1.0 to 1.5. In release 1.6 the locator of both revisions
 reads the OMF bit of the previous frame at the expected position eight
 positions back, whatever its SF bit, so a lost SF bit no longer moves
 multiframe lock to another frame (the interface specification, section
-4.2). The ECO revision takes a pending switch at once in IDLE and holds the read
-side there until a rate word has followed the switch (section 8.1). The
-releases are listed below with their sign-off state, from the clean
+4.2). In release 1.6 the ECO revision also takes a pending switch at
+once in IDLE and holds the read side there until a rate word has
+followed the switch (the interface specification, section 8.1), a wait
+for the rate word that the base revision also makes from release 1.7.
+The releases are listed below with their sign-off state, from the clean
 sign-off at each commit up to release 1.5 and from the six sign-off runs
 of the release 1.6 run, which were made in a working build (run records
 of the closure, the recovery, the spare cells, the metal-only change
@@ -683,17 +686,17 @@ Cell                Count   Connection
 
 Cells are named ``spare_NN_CELL_K``, group ``NN`` from 00. Gates, tie
 cells and tie nets are dont_touch, and every spare cell is placed fixed.
-The counts by level on the layouts of the release 1.6 run are listed
-below. The top's group 56 stands beside the ring stop and its flops are
+The counts by level on the layouts of the release 1.7 run are listed
+below. The top's group 55 stands beside the ring stop and its flops are
 on ``ring_clk``, while every other group's flops are on ``clk``.
 
 ========================= ============ ============ =============
 Item                      Partition    Top          Whole block
 ========================= ============ ============ =============
-Groups                    17           57           125
-Spare cells               323          1,083        2,375
-Spare flops               34           114          250
-Largest distance from a   13.0 um      14.0 um      20 um bound
+Groups                    17           56           124
+Spare cells               323          1,064        2,356
+Spare flops               34           112          248
+Largest distance from a   13.4 um      14.4 um      20 um bound
 register to a group
 ========================= ============ ============ =============
 
@@ -718,7 +721,7 @@ They make the chains longer than in release 1.1, as listed in section
 6. A change that uses a spare flop moves its D from the tie cell to new
 logic and adds loads to its QN, which stays in its chain. Neither the
 clock tree nor a chain needs an edit for a ``clk`` register, nor for a
-``ring_clk`` register in group 56.
+``ring_clk`` register in group 55.
 
 A metal-only change keeps every cell, tap, tie and filler in place and
 changes only routing. The cells' own layers, up to their Metal1 pins,
@@ -731,57 +734,58 @@ The spare cells' pins are Metal1 shapes on the cells' 54 nm site grid,
 reached from M2 by V1, as for every other cell.
 
 The ECO revision is such a change (the design plan, section 12). In the
-release 1.6 run it keeps every cell and every wire of the other nets,
-and reroutes 95 nets on M2 to M6 with new V1 landings on M1.
-Sign-off counts 97 rerouted nets, two more than the stage, because the
-output nets of the two retired gates are deleted with their wiring.
+release 1.7 run it keeps every cell and every wire of the other nets,
+and reroutes 96 nets on M2 to M6 with new V1 landings on M1. Sign-off
+counts 99 rerouted nets, three more than the stage, because the output
+nets of the three retired gates are deleted with their wiring.
 
 12.1 Spares used by the ECO revision
 ------------------------------------
 
 The change takes 48 spare gates and 3 spare flops of nine partition
 groups, listed below from the ECO stage's report (``eco.rpt``) of the
-release 1.6 run. The same spares are used in each of the four
+release 1.7 run. The same spares are used in each of the four
 partitions, since they are copies of one layout.
 
 ========== =================================================== ==============================
 Group      Gates                                               Flops (register)
 ========== =================================================== ==============================
-00         ``nor2x1_1``                                        none
-01         ``invx1_0``, ``invx1_3``, ``nand2x1_0``,            none
-           ``nand2x1_1``, ``nor2x1_0``, ``nor2x1_1``,
-           ``ao22x1_0``
-02         ``invx1_0``, ``invx1_1``, ``invx1_2``,              none
-           ``invx1_3``, ``nand2x1_0``, ``nor2x1_0``,
-           ``nor2x1_1``, ``aoi21x1_0``, ``ao22x1_0``,
-           ``ao22x1_1``
-03         ``invx1_0``, ``invx1_3``, ``nand2x1_0``,            ``sdfhx1_0`` (``report``),
-           ``nand2x1_1``, ``nor2x1_0``, ``nor2x1_1``,          ``sdfhx1_1`` (``pending``)
-           ``aoi21x1_0``, ``oai21x1_0``
-04         ``nand2x1_0``, ``nand2x1_1``, ``nor2x1_0``,         none
-           ``nor2x1_1``, ``aoi21x1_0``
-05         ``nand2x1_0``, ``nand2x1_1``, ``nor2x1_1``          none
-08         ``invx1_2``, ``nor2x1_0``, ``nor2x1_1``,            none
+01         ``invx1_1``, ``invx1_3``, ``nor2x1_1``,             none
+           ``aoi21x1_0``, ``ao22x1_0``
+02         ``invx1_0``, ``invx1_1``, ``invx1_2``, ``invx1_3``, ``sdfhx1_1`` (``report_c``)
+           ``nand2x1_0``, ``nand2x1_1``, ``nor2x1_0``,
+           ``nor2x1_1``, ``aoi21x1_0``, ``oai21x1_0``,
+           ``ao22x1_0``, ``ao22x1_1``
+03         ``invx1_0``, ``invx1_1``, ``invx1_2``, ``invx1_3``, ``sdfhx1_0`` (``report``),
+           ``nand2x1_0``, ``nor2x1_0``, ``nor2x1_1``,          ``sdfhx1_1`` (``pending``)
            ``aoi21x1_0``
-09         ``invx1_0``, ``invx1_1``, ``invx1_2``,              ``sdfhx1_0`` (``report_c``)
-           ``invx1_3``, ``nand2x1_1``, ``nor2x1_0``,
-           ``nor2x1_1``, ``aoi21x1_0``, ``ao22x1_1``
-14         ``nor2x1_0``                                        none
+04         ``invx1_0``, ``nand2x1_0``, ``nand2x1_1``,          none
+           ``nor2x1_0``, ``nor2x1_1``
+05         ``nand2x1_0``, ``nand2x1_1``, ``nor2x1_0``          none
+08         ``invx1_3``, ``nor2x1_0``, ``nor2x1_1``,            none
+           ``aoi21x1_0``
+09         ``invx1_3``, ``nand2x1_0``, ``nand2x1_1``,          none
+           ``nor2x1_0``, ``nor2x1_1``, ``aoi21x1_0``,
+           ``ao22x1_1``
+13         ``nor2x1_0``, ``nor2x1_1``                          none
+14         ``nand2x1_1``, ``nor2x1_0``                         none
 ========== =================================================== ==============================
 
 Cell names are ``spare_NN_`` followed by the name in the table. The
 registers ``active_sel`` and ``select_changed`` of ``u_mask_select`` and
 the RECENTRE pulse register ``u_regs.recentre`` keep their base flops,
-whose D nets the change rewires. The base gates ``_25857_`` (AO32) and
-``_25862_`` (AND2), which the change leaves without a load, stay in
-place with their inputs on group 02's tie-low net and their outputs
-open. The top's groups are not used.
+whose D nets the change rewires. The base gates ``_25701_`` (AO32),
+``_25707_`` (AO32) and ``_25706_`` (INVx1), which the change leaves
+without a load, stay in place with their outputs open and their inputs
+on the tie-low net of group 01 (``_25701_``) or group 02 (the other
+two). The top's groups are not used.
 
-The change is drawn below (``make images``, from the ECO layout of the
-release 1.6 run): the spares used in red, the three kept registers in
-blue, the two retired gates in black, free spares in pink, macros in
-grey, and the rerouted nets by layer. The view covers x from 5 to 129 um
-and y up to 51 um of the partition's 134 by 56 um.
+The drawing below is of the release 1.6 change and has not been made
+again for release 1.7 (``make images``, from the ECO layout of the
+release 1.6 run). It shows the spares used in red, the three kept
+registers in blue, the two gates retired then in black, free spares in
+pink, macros in grey, and the rerouted nets by layer. The view covers x
+from 5 to 129 um and y up to 51 um of the partition's 134 by 56 um.
 
 .. image:: images/eco_fxr_recon.svg
    :alt: spares used by the ECO revision and its rewired nets
@@ -790,7 +794,7 @@ and y up to 51 um of the partition's 134 by 56 um.
 -----------------------------------
 
 The free spares of each level after the change are listed below
-(``make spare-inventory`` on the layouts of the release 1.6 run). A
+(``make spare-inventory`` on the layouts of the release 1.7 run). A
 spare counts as free while its output is open, and a spare flop while
 its D is on its group's tie net. The top's spares are the same in both
 revisions.
@@ -800,28 +804,28 @@ Master          Partition,   Partition,   Top          Partition, ECO,
                 base         ECO                       within 20 um of
                                                        ``active_sel``
 =============== ============ ============ ============ ==================
-``INVx1``       68           55           228          2 of 8
-``BUFx2``       17           17           57           2 of 2
-``NAND2x1``     34           24           114          1 of 4
-``NOR2x1``      34           19           114          0 of 4
-``AOI21x1``     17           12           57           1 of 2
-``OAI21x1``     17           16           57           2 of 2
-``AO22x1``      34           30           114          1 of 4
-``XNOR2x1``     17           17           57           2 of 2
-``HB1xp67``     17           17           57           3 of 3
-``SDFHx1``      34           31           114          4 of 4
-In all          289          238          969          18 of 35
+``INVx1``       68           55           224          2 of 8
+``BUFx2``       17           17           56           2 of 2
+``NAND2x1``     34           24           112          2 of 4
+``NOR2x1``      34           19           112          1 of 4
+``AOI21x1``     17           12           56           0 of 2
+``OAI21x1``     17           16           56           1 of 2
+``AO22x1``      34           30           112          1 of 4
+``XNOR2x1``     17           17           56           2 of 2
+``HB1xp67``     17           17           56           2 of 2
+``SDFHx1``      34           31           112          3 of 4
+In all          289          238          952          16 of 34
 =============== ============ ============ ============ ==================
 
-Counted over the block, the ECO revision leaves 4 x 238 + 969 = 1,921
-free spares, against 2,125 in the base. Near the mask select a later
-change finds no NOR2 within 20 um of ``active_sel``, and one NAND2,
-AOI21 and AO22 each, so it draws on groups farther out. The ECO stage
-starts from the base database. A second change on top of this one
+Counted over the block, the ECO revision leaves 4 x 238 + 952 = 1,904
+free spares, against 2,108 in the base. Within 20 um of ``active_sel``
+lie groups 01 and 02, and a later change near the mask select finds one
+NOR2 and no AOI21 there, so it draws on groups farther out. The ECO
+stage starts from the base database. A second change on top of this one
 starts from the ECO database instead, where the binding script counts
 the spares that this change took as used, from their connections.
-Whether a change is made on spares or with new cells follows the
-design plan, section 12.7.
+Whether a change is made on spares or with new cells follows the design
+plan, section 12.7.
 
 13 Deep-buffer derivative
 =========================

@@ -613,8 +613,9 @@ points then left uncovered get a group of their own. Only rows within
 15 um of a register count, so that rows holding only buffers get none.
 The top's ``ring_clk`` registers get one more group beside them, whose
 flops are on ``ring_clk``. The counts are those of the placement script
-on the release 1.6 layouts (run record of release 1.6). Release 1.2's
-top placement left two rows uncovered, for 56 groups.
+on the release 1.7 layouts (run record of release 1.7). The top's
+placement leaves two or three rows uncovered, for 56 or 57 groups (56
+in releases 1.2 and 1.7, 57 in release 1.6).
 
 =============================== ================= ===================
 Item                            Partition         Top
@@ -622,15 +623,15 @@ Item                            Partition         Top
 Core                            129.7 x 51.8 um   205.2 x 268.0 um
 Lattice                         7 x 3             10 x 13
 Lattice points kept             17                53
-Groups added for uncovered rows 0                 3
+Groups added for uncovered rows 0                 2
 Groups for ``ring_clk``         0                 1
-Groups                          17                57
-Spare cells                     323               1,083
-Share of the placed cells       1.9% of 17,353    4.6% of 23,781
+Groups                          17                56
+Spare cells                     323               1,064
+Share of the placed cells       1.9% of 16,995    4.5% of 23,511
 =============================== ================= ===================
 
-The whole block carries 4 x 323 + 1,083 = 2,375 spare cells, 2.5% of
-its 93,463 placed cells in release 1.6. The top is over the usual 2%
+The whole block carries 4 x 323 + 1,064 = 2,356 spare cells, 2.6% of
+its 91,491 placed cells in release 1.7. The top is over the usual 2%
 because its logic lies in strips about as wide as the covered disc, so
 a disc covers less area there than in a square. In the partition the
 four lattice points over the macros are dropped, and the 18 um channel
@@ -878,11 +879,12 @@ notes the report where the locator marks the multiframe-start block and
 takes the switch on the read side, at the next multiframe start that the
 predictor flags (the interface specification, section 8.1). With the
 read side in IDLE the switch is taken at once, and the read side is held
-there until the divider has the new ratio and a rate word has followed
-the switch, so that a restart centres on the new mask. The hold reuses
-the RECENTRE pulse register, whose loads are the read side's stop,
-record and start, so no register of the read side gains logic. The
-signals are registers of the base netlist, listed below.
+there while the switch is pending or being taken. The hold widens the
+term on the hold input of the RECENTRE pulse register, which the base
+revision drives with its own hold (below). The register's loads are the
+read side's stop, record and start, so no register of the read side
+gains logic. The signals are registers of the base netlist, listed
+below.
 
 =================================== ==============================================
 Signal                              Meaning
@@ -926,7 +928,11 @@ multiframe boundary gets the new ratio (at n = 1023, from 1.0 to about
 finished and a rate word has been received for the new mask, the
 increment is held and the integral term frozen (STATUS.RATE_HOLD), so
 the output rate keeps its value from before the change (the interface
-specification, section 4.5).
+specification, section 4.5). From release 1.7 the base also holds the
+read side in IDLE, as by CTRL.RECENTRE, while RATE_HOLD is 1 (the
+interface specification, section 4.3). A restart after a switch taken
+by the change therefore centres on the new mask, with an increment made
+from a rate word taken after the switch.
 
 The change is delivered as an RTL patch applied to a copy of the frozen
 RTL, a script on the routed partition database, and a sign-off
@@ -953,11 +959,11 @@ and ports. The patched RTL is synthesized a second time with only the
 gates of a spare group allowed, together with the base's flop, clock
 gate and tie cells. The hold cell and the scan flop of the group are
 left out, since synthesis places neither. The cones then take 53 gates
-of six masters. Synthesis repeats gates on the same inputs and inverts
-some copies back, to share out fanout that these cones do not need, so
-the cone script keeps one gate of each kind on the same inputs and
-drops the inverter pairs. That leaves 48 gates, listed below with the
-flops, in the release 1.6 run.
+of six masters, 18 of them inverters. Synthesis repeats gates on the
+same inputs and inverts some copies back, to share out fanout that these
+cones do not need, so the cone script keeps one gate of each kind on the
+same inputs and drops the inverter pairs. That leaves 48 gates, listed
+below with the flops, in the release 1.7 run.
 
 ============== ========== ========= =================================
 Master         In cones   In group  Groups needed
@@ -972,8 +978,9 @@ Master         In cones   In group  Groups needed
 In all         51         14        8
 ============== ========== ========= =================================
 
-The NOR2, two in each group, sets the count: the change draws on at
-least eight of the partition's 17 groups, and the binding took nine.
+The NOR2, two in each group, sets the count, so the change draws on at
+least eight of the partition's 17 groups. The binding took nine (groups
+01 to 05, 08, 09, 13 and 14).
 
 12.2 Binding
 ------------
@@ -1006,18 +1013,32 @@ base layout, so neither the tree nor the chain order changes.
 12.4 Dead logic
 ---------------
 
-The patch leaves two gates of the base without a load, the AO32
-``_25857_`` that formed the old next state of ``select_changed`` and the
-AND2 ``_25862_`` that formed the RECENTRE pulse's (release 1.6 names).
+The patch leaves three gates of the base without a load. They are listed
+below by their names in the base netlist of the release 1.7 run.
+
+============ ============ ==============================================
+Gate         Master       Formed
+============ ============ ==============================================
+``_25701_``  ``AO32x1``   the next state of ``select_changed``
+``_25707_``  ``AO32x1``   the next state of the RECENTRE pulse, from its
+                          write term and the base's hold term
+``_25706_``  ``INVx1``    ``run_next`` inverted for that hold term, with
+                          ``_25707_`` as its only load
+============ ============ ==============================================
+
 The gates stay in place. Their outputs are left open and their inputs
-move to the nearest group's tie-low net, so that none floats and the
-gates no longer toggle. Removing them would change the base layers. A
-gate whose input nets then lose their last load is treated the same
-way, back to registers and ports. In this change there is none, since
-the inputs of both keep other loads. The spare inventory (``make
-spare-inventory``) lists both as retired. Their masters are not in a
-group's mix, so the binding script does not take them, and a later
-change that needs an AO32 or an AND2 there binds it by name.
+move to the nearest group's tie-low net (group 01 for ``_25701_``, group
+02 for the other two), so that none floats and the gates no longer
+toggle. Removing them would change the base layers. When a retired
+gate's input net loses its last load, the gate that drives it is retired
+the same way, back to registers and ports. In this change only the
+inverter's output loses its last load, so the inverter follows the
+AO32 that it fed. Its own input, ``run_next``, still feeds the D input
+of ``u_centre.read_run``, and every other input net of the three gates
+keeps other loads. The spare inventory (``make spare-inventory``) lists
+the three as retired. The binding script takes only cells of the groups,
+so it does not take them, and a later change that needs an AO32 or an
+inverter there binds it by name.
 
 12.5 Layers and routing
 -----------------------
@@ -1032,26 +1053,42 @@ routes only the changed nets. Special wiring is an obstacle that the
 router may not change. The changed nets' wiring is then spliced into the
 edited DEF, so every other net keeps its wires exactly.
 
-The changed nets are the cones' own nets, the nets that gain or lose a
-pin (the registers' outputs read by the cones, the spare flops' QN, the
-old D net of the two kept registers and the tie nets of the groups in
-use) and the ``rst_n`` copies that the cones read. The sign-off frozen
-table keeps ``base_layers`` and holds V0, V6 to V9, M7 to M9 and
+The changed nets are the cones' own nets and the nets that gain or lose
+a pin. In the release 1.7 run they are the 96 nets listed below.
+
+=============================================== =======
+Nets                                            Count
+=============================================== =======
+Cones' own nets                                 48
+Base registers' outputs read by the cones       26
+Spare flops' QN                                 3
+``rst_n`` copies read by the cones              3
+Old D net of ``active_sel``                     1
+Other input nets of the retired gates           6
+Tie-low nets of the groups in use               9
+In all                                          96
+=============================================== =======
+
+The old D nets of ``select_changed`` and the RECENTRE pulse, and the
+inverter's output, are driven only by retired gates. They are deleted
+with their wiring, so sign-off counts 99 changed nets. The sign-off
+frozen table keeps ``base_layers`` and holds V0, V6 to V9, M7 to M9 and
 Pad. M1 changes only by the landing of new V1 vias.
 
 12.6 Timing
 -----------
 
 Spares of one master lie in groups 21 um apart, and a cone spreads over
-several groups (nine in the release 1.6 change), so its nets run up to
-about 40 um and an ``rst_n`` copy up to about 110 um. The spare
-flops' QN nets, about 2 um long in the base, grow to about 40 um. Each
-spare stage then takes 20 to 43 ps at SS with its wire. In the release
-1.6 change the longest changed path runs from ``rst_n`` through the
-spares into the flop that holds ``report``, and the shortest for hold
-from the flop that holds ``pending`` back into itself. The figures at
-the changed registers are listed below (flow timing on extracted
-wires).
+several groups (nine in the release 1.7 change), so its nets run up to
+about 56 um and an ``rst_n`` copy up to about 110 um. The spare flops'
+QN nets, 1 to 5 um long in the base, grow to as much as 23 um, and the
+QN net of ``active_sel`` grows from 1.5 to 51.7 um. Each spare stage
+then takes 18 to 107 ps at SS with its wire. In the release 1.7 change the
+longest changed path runs from ``active_sel`` through six spare stages
+back into ``active_sel``, and the shortest for hold from
+``u_locator.rx_c`` through one spare NOR2 into the flop that holds
+``report_c``. The figures at the changed registers are listed below
+(flow timing on extracted wires).
 
 =================================== ============= =============
 Run                                 Setup at SS   Hold at FF
@@ -1059,6 +1096,7 @@ Run                                 Setup at SS   Hold at FF
 Release 1.2 ECO, new cells          501.2 ps      35.3 ps
 Release 1.3 ECO, spares             586.0 ps      36.7 ps
 Release 1.6 ECO, spares             312.6 ps      37.9 ps
+Release 1.7 ECO, spares             327.2 ps      45.5 ps
 =================================== ============= =============
 
 A setup miss would be met by binding the gate to a nearer spare, or by
@@ -1066,12 +1104,17 @@ a group's ``BUFx2`` ahead of a long wire. A hold miss would be met by
 the group's ``HB1xp67`` in series with the short path, or by a spare
 farther away. No new cell is added in either case.
 
-The change adds two loads to the QN of ``active_sel`` (an inverter and
-an AO22 in other groups), which starts the worst path of the one-cycle
-update loop (section 10), into ``u_position.emit_ptr[8]``. At sign-off
-(SS) that path had 155.5 ps in the release 1.2 base, 125.6 ps after the
-release 1.2 ECO and 132.1 ps after the release 1.3 change. Added load
-alone costs the loop 23 to 30 ps.
+The change adds three loads to the QN of ``active_sel`` (an inverter
+and two AO22s, in groups 02, 03 and 09), which starts paths of the
+one-cycle update loop (section 10) into ``u_position.emit_ptr[8]``. At
+sign-off (SS) the worst of them had 155.5 ps in the release 1.2 base,
+125.6 ps after the release 1.2 ECO and 132.1 ps after the release 1.3
+change, so added load alone cost the loop 23 to 30 ps in those runs. In
+the release 1.7 run the worst path into ``emit_ptr[8]`` has 175.4 ps
+in the base, from ``u_period.last_round[4]``, and 168.2 ps in the ECO
+revision, from ``active_sel``. The same loads cost the path from
+``active_sel`` into the ratio divider's ``divisor[14]`` 77.8 ps, from
+189.2 ps in the base to 111.4 ps.
 
 12.7 Spares or new cells
 ------------------------
@@ -1079,25 +1122,25 @@ alone costs the loop 23 to 30 ps.
 A change is made on spares when every changed path keeps at least 100
 ps of setup at SS after 43 ps for each spare stage that it gains and 30
 ps for each of its nets that gains spare loads. The changed registers
-keep over 300 ps, so the functional change is made on spares.
-The one-cycle update loop, whose worst path has 155 ps in the base,
-keeps 155 - 30 - 43 = 82 ps with one stage and no more than 125 ps with
-added loads alone, so a change inside the loop is made with new cells
-on the base layers, as the release 1.2 ECO was.
+keep over 300 ps, so the functional change is made on spares. The
+one-cycle update loop, whose worst path had 155 ps in the release 1.2
+base, keeps 155 - 30 - 43 = 82 ps with one stage and no more than 125 ps
+with added loads alone, so a change inside the loop is made with new
+cells on the base layers, as the release 1.2 ECO was.
 
 12.8 What is left
 -----------------
 
-After the release 1.6 change the partition keeps 238 of its 289 free
-spares in its 17 groups, and the top keeps all 969 of its 57 groups, as
+After the release 1.7 change the partition keeps 238 of its 289 free
+spares in its 17 groups, and the top keeps all 952 of its 56 groups, as
 listed in the integration notes. Near the select the change takes about
-half of what three groups held: within 20 um of ``active_sel`` 17 of 35
-spares are used, every NOR2 among them. A later change in the same unit draws on
-groups farther out, with longer nets, and is judged by section 12.7.
-The script starts from the base database, so a second change on top of
-this one needs the script to start from the ECO's database and count
-the spares that this change took as used, which it does from their
-connections.
+half of what two groups held. Within 20 um of ``active_sel`` 18 of 34
+spares are used, among them three of the four NOR2 and both AOI21. A
+later change in the same unit draws on groups farther out, with longer
+nets, and is judged by section 12.7. The script starts from the base
+database, so a second change on top of this one needs the script to
+start from the ECO's database and count the spares that this change
+took as used, which it does from their connections.
 
 13 Deep-buffer derivative
 =========================

@@ -45,7 +45,7 @@ HOLD_PREFIX = "hold"
 # Spare cells (design plan, section 7.3): the groups that the plan
 # derives for each level, the mix of one group, and the largest distance
 # from a placed register to the centre of its nearest group
-SPARE_GROUPS = {"fxr_recon": 17, "fxr_top": 57}
+SPARE_GROUPS = {"fxr_recon": 17, "fxr_top": 56}
 SPARE_MIX = {"TIELOx1": 1, "INVx1": 4, "BUFx2": 1, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 1, "OAI21x1": 1,
              "AO22x1": 2, "XNOR2x1": 1, "HB1xp67": 1, "SDFHx1": 2, "TIEHIx1": 1}
 SPARE_DISTANCE_MAX = 20.0

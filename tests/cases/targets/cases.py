@@ -92,7 +92,7 @@ def partition_spares(groups=17, short=()):
     return spares(places, short)
 
 
-def top_spares(groups=57, far=False):
+def top_spares(groups=56, far=False):
     places = [(155.0 + 12.0 * (index % 4), 8.0 + 19.0 * (index // 4)) for index in range(groups)]
     components = spares(places)
     if far:
