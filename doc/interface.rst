@@ -276,7 +276,8 @@ IDLE
 
    While STATUS.RATE_HOLD is 1 (section 4.5) the read side is held in
    IDLE as by CTRL.RECENTRE, so it drops a recorded multiframe start and
-   makes no start. After a restart of the divider in IDLE it therefore
+   makes no start. The hold begins and ends one cycle after RATE_HOLD
+   rises and falls. After a restart of the divider in IDLE it therefore
    records the next multiframe start only once a rate word has been
    received after the restart, and RUN begins at 256 positions of the new
    ratio, with an increment made from that rate word.
