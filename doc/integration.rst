@@ -21,11 +21,12 @@ derivative of section 13. The base revision is built from the frozen
 RTL. The ECO revision applies the deferred mask switch (the interface
 specification, section 8) as a metal-only change on the routed base
 partition, built on the partition's spare cells (section 12). In release
-1.6 the RTL was frozen again with the locator's mend of the multiframe
-start (the interface specification, section 4.2), and every level of the
-three revisions was laid out again inside the outlines of the earlier
-releases, with the tops' pins where they were (section 3.3). The ECO revision was then made again on the new base
-partition. Every
+1.7 the RTL was frozen again at commit 7d959f0, which holds the read
+side of every revision in IDLE while STATUS.RATE_HOLD is 1 (the
+interface specification, section 4.3). Every level of the three
+revisions was laid out again inside the outlines of the earlier
+releases, with the tops' pins where they were (section 3.3), and the ECO
+revision was made again on the new base partition. Every
 cell of the base partition, fill included, keeps its master and place,
 and the two partitions differ only in the layers M1 to M6 and V1 to V5,
 the layers that sign-off's frozen check of the ECO partition finds
@@ -88,8 +89,11 @@ few ps (section 3.2).
 ----------------------------
 
 The databases from which each revision's views are taken are listed
-below. In the release 1.6 run all of them come from the layouts of that
-run.
+below. In the release 1.7 run all of them come from the layouts of that
+run, made in one working build at commits e648e61 and 592424c. The
+inputs of the base partition and of the tops are those of the freeze at
+7d959f0, and the deep partition's differ only in its hold repair
+(section 11).
 
 =================== ======================================= =======================================
 Level               Base                                    ECO
@@ -103,7 +107,7 @@ Top layout, GDS     routed top, with the base partition     the base's DEF strea
 Top netlist         routed top                              the base's (the top is unchanged)
 =================== ======================================= =======================================
 
-In the release 1.6 run the ECO top's netlist, SPEF, LEF view, SDC files
+In the release 1.7 run the ECO top's netlist, SPEF, LEF view, SDC files
 and pin order are the base top's byte for byte (their sums in the two
 manifests are equal). Its GDS and timing models differ from the base's,
 because they take in the ECO partition.
@@ -127,25 +131,25 @@ The insertion delay and skew of ``clk`` are listed below, so that the
 demapper and the demux can be balanced to the block. Insertion counts
 from the ``clk`` pin of the top to the clock pins of every register and
 SRAM of both levels. The flat figures come from the flat timing of
-``make checks`` on the base layouts of the release 1.6 run, with
+``make checks`` on the base layouts of the release 1.7 run, with
 sign-off's parasitics. The mean arrivals come from the timing sessions
 of ``make handoff`` on the base revision in the same run. The ECO
-revision's flat figures differ by less than 1 ps (skew 77.0 ps at SS,
-partition clock pin to its registers 181.2 ps).
+revision's flat figures differ by less than 1.5 ps (skew 83.3 ps at SS,
+partition clock pin to its registers 183.5 ps).
 
 ============================================ ========= ========= ========= ===========
 Figure                                       SS        TT        FF        Limit
 ============================================ ========= ========= ========= ===========
-Insertion delay, flat, latest register       362.5 ps  not run   216.9 ps  600 ps
-Skew, flat, every register and SRAM          77.4 ps   not run   44.5 ps   100 ps
-Top ``clk`` pin to a partition's clock pin   176.5 ps  not run   109.5 ps  300 ps
-Partition clock pin to its registers         180.8 ps  not run   108.5 ps  250 ps
-Mean arrival at the top's registers          332.1 ps  244.6 ps  195.0 ps
-Mean arrival, ``ring_clk``                   80.2 ps   59.2 ps   47.1 ps
+Insertion delay, flat, latest register       379.0 ps  not run   230.5 ps  600 ps
+Skew, flat, every register and SRAM          83.7 ps   not run   45.7 ps   100 ps
+Top ``clk`` pin to a partition's clock pin   177.8 ps  not run   110.4 ps  300 ps
+Partition clock pin to its registers         182.1 ps  not run   110.0 ps  250 ps
+Mean arrival at the top's registers          335.8 ps  251.4 ps  203.7 ps
+Mean arrival, ``ring_clk``                   94.9 ps   70.5 ps   56.3 ps
 ============================================ ========= ========= ========= ===========
 
 The demapper's and the demux's registers should see ``clk`` about
-332 ps after the chip's clock point at SS (195 ps at FF), so that the
+336 ps after the chip's clock point at SS (204 ps at FF), so that the
 port budgets of section 3 hold as written. An offset between the three
 comes straight off the port budgets, since the budgets count from the
 block's own clock arrival.
@@ -187,28 +191,28 @@ assertion reaches both synchronizer flops within one ``clk`` period.
 The worst slack of the port paths of the top is listed below for both
 revisions, setup at SS and hold at the worst corner (FF for every
 group), from the project's constraints on the hand-off netlist and SPEF
-(``make handoff`` in the release 1.6 run, the sessions
+(``make handoff`` in the release 1.7 run, the sessions
 ``work/REVISION/fxr_top/reference.func.CORNER.log``). A bus group gives
 the worst of its ports.
 
 =================== ============ ============ ============ ============
 Ports               Setup, base  Setup, ECO   Hold, base   Hold, ECO
 =================== ============ ============ ============ ============
-``dmp_*``           +324.6 ps    +324.9 ps    +22.2 ps     +22.0 ps
-``dmx_*``           +299.8 ps    +299.8 ps    +44.9 ps     +44.9 ps
-``ring_in_*``       +5,236.8 ps  +5,236.8 ps  +8.6 ps      +8.6 ps
-``ring_out_*``      +5,328.4 ps  +5,328.4 ps  +49.7 ps     +49.7 ps
-``scan_in``         +264.2 ps    +264.4 ps    +9.8 ps      +9.8 ps
-``scan_out``        +261.8 ps    +261.8 ps    +43.2 ps     +43.8 ps
-``rst_n``           +640.4 ps    +640.4 ps    none         none
-``ring_rst_n``      +910.1 ps    +910.1 ps    none         none
+``dmp_*``           +366.4 ps    +366.9 ps    +22.3 ps     +22.1 ps
+``dmx_*``           +309.6 ps    +309.6 ps    +42.6 ps     +42.6 ps
+``ring_in_*``       +5,240.9 ps  +5,240.9 ps  +9.1 ps      +9.1 ps
+``ring_out_*``      +5,322.9 ps  +5,322.9 ps  +48.5 ps     +48.5 ps
+``scan_in``         +252.9 ps    +253.2 ps    +6.1 ps      +6.1 ps
+``scan_out``        +246.3 ps    +246.3 ps    +38.8 ps     +39.2 ps
+``rst_n``           +632.7 ps    +632.7 ps    none         none
+``ring_rst_n``      +894.1 ps    +894.1 ps    none         none
 =================== ============ ============ ============ ============
 
-The worst hold paths at the ports start at ``ring_in_data`` and at a
-scan input. The resets have no hold check. Over all paths of the top the
-same sessions read +214.1 ps of setup at SS and +7.0 ps of hold at FF,
-and the sign-off run of the top read +222.3 ps and +6.2 ps on its own
-extraction.
+The worst hold paths at the ports start at a scan input and at
+``ring_in_data``. The resets have no hold check. Over all paths of the
+top the same sessions read +196.4 ps of setup at SS and +6.1 ps of hold
+at FF, and the sign-off run of the top read +208.9 ps and +4.7 ps on its
+own extraction.
 
 3.3 Stand-alone constraints
 ---------------------------
@@ -231,7 +235,7 @@ reports nothing (no unconstrained endpoint, no unclocked register), and
 the worst setup and hold slack of all paths, of the paths from the
 inputs, of the paths to the outputs and of each port bus equal those of
 the project's constraints on the same netlist and SPEF within 1 ps. The
-results of the release 1.6 run are listed below.
+results of the release 1.7 run are listed below.
 
 ============ =========== ============== ============== ===========
 Revision     Level       func, largest  shift, largest Result
@@ -253,15 +257,18 @@ the partition keeps the core of its first release, so that its outline
 stays as released. ``make release-pins``, which compares the outline and
 every pin shape of both LEF views with an earlier release's hand-off,
 found them equal to release 1.1's up to release 1.5. Against release
-1.5's base views, built again from its commit (7502776), it found the
-top's outline and 1,282 signal pins unchanged in the release 1.6 run,
-and the partition's outline unchanged but 378 of its 382 signal pins
-moved along their edges. Their edges and order stay, and the pin placer
-spaces them by the netlist, which the locator's mend changed. The
-partition is placed only inside the top, so chip integration sees no
-change. Each check was also run on broken input
-(``make handoff-cases``, which CI runs on its own build of the
-partition, and which passed at de2c9ee): an unmatched port, a
+1.6's base views, built again from its commit (82fa690), it found the
+top's outline and 1,282 signal pins unchanged in the release 1.7 run.
+The partition's outline is unchanged, but 375 of its 382 signal pins
+moved, all of them along their own edges. The pin placer orders and
+spaces each edge by the partition's placement, which the new netlist
+changed, so 368 of the partition's 384 pins (with the supplies) also
+take another place in their edge's order (``scripts/pin_order.py
+compare --by-edge``). In release 1.6, against release 1.5, 378 pins had
+moved and their order had stayed. The partition is placed only inside
+the top, so chip integration sees no change. Each check was also run on
+broken input (``make handoff-cases``, which CI runs on its own build of
+the partition, and which last passed at 83e1457): an unmatched port, a
 missing output budget, an ideal clock, a 2 ps larger setup margin and an
 unknown option were each refused, and so were a LEF view and a pin order
 with one pin moved, the LEF view also by the release comparison. Note
@@ -341,7 +348,7 @@ least two consecutive empty slots in every 16 for responses.
 Every flop but the synchronizers is a scan flop, and the chains are
 inverting, since the kit's scan flop has only an inverted output. The
 chains are listed below, with their lengths from the chain lists of the
-final layouts of the release 1.6 run.
+final layouts of the release 1.7 run.
 
 ========= ============ ===================== ================= =============
 Chains    Clock        Top ports             Length, base      Length, ECO
@@ -349,16 +356,17 @@ Chains    Clock        Top ports             Length, base      Length, ECO
 0 to 15   ``clk``      ``scan_in[4i+c]``,    1,010, 1,011,     as base
           (partition   ``scan_out[4i+c]``    1,010 and 1,011
           i, chain c)  for partition i       for c = 0 to 3
-16 to 18  ``clk``      bits 16 to 18         1,807 each        as base
+16 to 18  ``clk``      bits 16 to 18         1,806, 1,806 and  as base
+                                             1,807
 19        ``ring_clk`` bit 19                170               as base
 ========= ============ ===================== ================= =============
 
 The chains hold the spare flops (section 12): 34 in each partition,
-112 in the top's ``clk`` chains and 2 in chain 19.
+110 in the top's ``clk`` chains and 2 in chain 19.
 
 Shift mode holds ``scan_en`` at 1, which opens every clock gate, with
 both clocks at 10 ns. ``scan_en`` has its own buffer tree. Capture is
-timed with the functional constraints. In the release 1.6 run the scan
+timed with the functional constraints. In the release 1.7 run the scan
 shift check of ``make checks`` flushed all 20 chains of the base
 netlists in 2,063 cycles (SCAN SHIFT PASS, longest chain 1,807), and
 the four chains of the partition alone in 1,267 cycles. The ECO
@@ -393,7 +401,7 @@ M5      0.12 um          5.4 um       straps; 2.7 um over the SRAMs, joined to
 
 The currents and the static drop of each level are listed below. The
 power comes from the sign-off runs of the base levels in the release
-1.6 run, with the sustained workload's activity at the typical corner
+1.7 run, with the sustained workload's activity at the typical corner
 (0.70 V), where sign-off judges the drop, and the current is that power
 over 0.70 V. The drop limit of 2% is shared between the levels because
 their drops add.
@@ -402,10 +410,10 @@ their drops add.
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         34.37 mW        49.1 mA      0.4%          0.25% VDD (1.72 mV),
+Partition         34.34 mW        49.1 mA      0.4%          0.25% VDD (1.72 mV),
                                                              0.25% VSS (1.74 mV)
-Top, all          203.34 mW       290 mA       1.6%          1.49% VDD (10.4 mV),
-                                                             1.32% VSS (9.21 mV)
+Top, all          203.43 mW       291 mA       1.6%          1.48% VDD (10.4 mV),
+                                                             1.31% VSS (9.20 mV)
 ================= =============== ============ ============= ======================
 
 Sign-off gives the drop as a share of 0.70 V, the supply of the corner
@@ -491,32 +499,35 @@ revision by ``make eco`` from the same commit each time). Releases 1.4
 (commit 395549b) and 1.5 (commit 13ef65e) carry release 1.3's base and
 ECO views byte for byte. Up to release 1.2 the ECO revision added its
 cells to the routed partition, so it needed base masks of its own. From
-release 1.3 it is made in metal on the base partition's spares. Release
-1.6 builds both revisions again in the release 1.6 run, the base from
-the RTL frozen again with the locator's mend and the ECO by ``make eco``
-on that base with the mended patch. The registers behave the same in
-releases 1.0 to 1.5. In release 1.6 the locator of both revisions
-reads the OMF bit of the previous frame at the expected position eight
-positions back, whatever its SF bit, so a lost SF bit no longer moves
-multiframe lock to another frame (the interface specification, section
-4.2). In release 1.6 the ECO revision also takes a pending switch at
-once in IDLE and holds the read side there until a rate word has
-followed the switch (the interface specification, section 8.1), a wait
-for the rate word that the base revision also makes from release 1.7.
-The releases are listed below with their sign-off state, from the clean
-sign-off at each commit up to release 1.5 and from the six sign-off runs
-of the release 1.6 run, which were made in a working build (run records
-of the closure, the recovery, the spare cells, the metal-only change
-and release 1.6).
+release 1.3 it is made in metal on the base partition's spares.
+Releases 1.6 and 1.7 build both revisions again, the base from the RTL
+frozen again and the ECO by ``make eco`` on that base with the patch of
+the release. The registers behave the same in releases 1.0 to 1.5. In
+release 1.6 the locator of both revisions reads the OMF bit of the
+previous frame at the expected position eight positions back, whatever
+its SF bit, so a lost SF bit no longer moves multiframe lock to another
+frame (the interface specification, section 4.2). In release 1.6 the
+ECO revision also takes a pending switch at once in IDLE and holds the
+read side there until a rate word has followed the switch (the
+interface specification, section 8.1). From release 1.7 the base holds
+the read side in IDLE while STATUS.RATE_HOLD is 1 as well, so in both
+revisions a restart after a divider restart in IDLE centres on the new
+ratio (the interface specification, section 4.3). The releases are
+listed below with their sign-off state, from the clean sign-off at each
+commit up to release 1.5 and from the six sign-off runs of the release
+1.6 and 1.7 runs, which were made in working builds (run records of the
+closure, the recovery, the spare cells, the metal-only change and
+releases 1.6 and 1.7).
 
 ========== ================= ================================== =====================================
 Revision   Release           At the registers                   Sign-off
 ========== ================= ================================== =====================================
 base       4cd4037 (1.0),    the A/B calendar mask switch at    signed off at both levels in every
-           589a962 (1.1),    the register write                 release
-           202872d (1.2),
-           6f7db04 (1.3),
-           release 1.6 run
+           589a962 (1.1),    the register write; from 1.7 the   release
+           202872d (1.2),    read side waits in IDLE for a rate
+           6f7db04 (1.3),    word after a divider restart
+           release 1.6 and
+           1.7 runs
 ECO        the same, with    the switch deferred to the         partition signed off; top not signed
            the patches in    multiframe at which the transport  off, its frozen check open as a fault
            ``eco/``          changes calendar (the interface    of the sign-off command
@@ -536,25 +547,26 @@ The following items were not run or not judged for the hand-off:
   open (``signoff/pending``), and a comparison of the two top GDS files
   (``make compare-top-eco``) stands in for it. It was tried again for
   release 1.3, with version 1.6d, and refused in the same way. In the
-  release 1.6 run the check refused the start again, every other check
+  release 1.7 run the check refused the start again, every other check
   of the ECO top passed (29), and ``make compare-top-eco`` found the two
   tops equal outside ``fxr_recon``.
 - Sign-off's rtl check rests part of each partition's compare points on
-  random runs rather than proof. In the release 1.6 run the recorded
-  sign-off of the base partition left 106 of 12,800 compare points on
-  20,000 random cycles, and its run of the release bars 197 of 12,800,
-  all of them registers (3,833 of 4,030 register points proved, in
-  sign-off's count). At the ECO partition both runs left 197 of 12,807
-  (3,834 of 4,031 register points proved in the release bars' run). In
-  the release bars' runs of both partitions they lie in the phase
-  generator (``u_phase``, 107), the output assembler
-  (``u_assembler.out_block``, 56), ``u_period`` (32) and ``u_input``
-  (2). The 64 random runs of 20,000 cycles found no difference at
-  either partition. Which registers the proof settles changes from one
-  run to the next, on the same netlist as well: release 1.3 had 202 of
-  12,779 points at the base and 183 of 12,786 at the ECO partition,
-  the release 1.2 ECO partition 109 of 12,788, release 1.1 109 of
-  12,757 at the base, and release 1.0 193. Sign-off's equiv check
+  random runs rather than proof. In the release 1.7 run the recorded
+  sign-off of the base partition left 191 of 12,800 compare points on
+  20,000 random cycles, and its run of the release bars 105 of 12,800,
+  all of them registers (3,925 of 4,030 register points proved, in
+  sign-off's count). At the ECO partition both runs left 108 of 12,808
+  (3,924 of 4,032 register points proved in the release bars' run). In
+  the release bars' runs they lie in the phase generator's multiplier
+  (``u_phase.u_multiplier``, 96 at the base and 98 at the ECO
+  partition) and in ``u_period`` (9 and 10). The 64 random runs of
+  20,000 cycles found no difference at either partition. Which
+  registers the proof settles changes from one run to the next, on the
+  same netlist as well: release 1.6 had 106 and 197 of 12,800 points at
+  the base and 197 of 12,807 at the ECO partition, release 1.3 202 of
+  12,779 at the base and 183 of 12,786 at the ECO partition, the
+  release 1.2 ECO partition 109 of 12,788, release 1.1 109 of 12,757 at
+  the base, and release 1.0 193. Sign-off's equiv check
   proves every register of each final netlist, and every output but the
   scan outputs, equal to the netlist synthesized from the same RTL, with
   ``scan_en`` at 0 as in the rtl check.
@@ -576,9 +588,10 @@ The following items were not run or not judged for the hand-off:
   GDS, and their obstructions were not checked. The merged GDS of the
   ECO top was not run through DRC or LVS.
 - Clock slew is not limited by any SDC, so none is handed over.
-- In the release 1.6 run the hand-off checks were run on broken input
-  only by CI, on its own build of the partition (``make
-  handoff-cases``), not on the release build.
+- The hand-off checks were not run on broken input in the release 1.7
+  run. CI runs them on its own build of the partition (``make
+  handoff-cases``), where they last passed at 83e1457, before the RTL
+  was frozen again.
 
 11 Closure decisions
 ====================
@@ -655,6 +668,11 @@ ECO holds the read side in IDLE through   ECO cones from 147 to 48 gates, with 3
 the RECENTRE pulse register, not inside   spare flops in 9 groups; changed
 ``fxr_centre`` (release 1.6)              registers 312.6 ps setup at SS, 37.9 ps
                                           hold at FF in the flow
+Deep partition's inputs but the clock     hold at FF at sign-off from -6.2 ps on    run record of release 1.7
+taken 10 ps earlier for the hold repair   ``scan_in[3]`` (121 ends below zero) to
+(release 1.7)                             +4.8 ps, with 24,659 placed cells; the
+                                          demapper and scan inputs alone left
+                                          -0.4 ps on ``reg_wdata[18]``
 ========================================= ========================================= ===============================
 
 12 Spare cells
@@ -703,7 +721,7 @@ register to a group
 The groups sit on a lattice over the rows that hold logic, as drawn
 below for each level (red squares with the 20 um circle of the distance
 goal, registers in blue, macros in grey, from ``make images`` on the
-layouts of the release 1.6 run). In the partition they lie west and
+layouts of the release 1.7 run). In the partition they lie west and
 east of the macros, along the south rows and in the middle of the
 channel between the macro pairs. At the top they lie in the east column
 and in the channels near their registers. The west margin, which holds
@@ -780,12 +798,12 @@ without a load, stay in place with their outputs open and their inputs
 on the tie-low net of group 01 (``_25701_``) or group 02 (the other
 two). The top's groups are not used.
 
-The drawing below is of the release 1.6 change and has not been made
-again for release 1.7 (``make images``, from the ECO layout of the
-release 1.6 run). It shows the spares used in red, the three kept
-registers in blue, the two gates retired then in black, free spares in
-pink, macros in grey, and the rerouted nets by layer. The view covers x
-from 5 to 129 um and y up to 51 um of the partition's 134 by 56 um.
+The drawing below is of the release 1.7 change (``make images``, from
+the ECO layout of the release 1.7 run). It shows the 51 spares used in
+red, the three kept registers in blue, the three retired gates in
+black, free spares in pink, macros in grey, and the 96 rerouted nets by
+layer. The view covers x from 17 to 119 um and y up to 51 um of the
+partition's 134 by 56 um.
 
 .. image:: images/eco_fxr_recon.svg
    :alt: spares used by the ECO revision and its rewired nets
@@ -916,7 +934,7 @@ Pin                 Edge    Base         Derivative
 The partition's pins keep the base's edges and layers, with the clock
 pin at mid-width of the south edge (83.964 um). Their order along an
 edge is not the base's, because the pin placer orders each edge by the
-partition's own placement. In the release 1.6 run 376 of its 384 pins
+partition's own placement. In the release 1.7 run 283 of its 384 pins
 (with the supplies) take another place in their edge's order. The
 partition is placed only inside the top, so its pin order does not
 reach the chip.
@@ -926,26 +944,32 @@ reach the chip.
 
 The mean arrivals of both clocks at the top's registers are listed
 below, from the timing sessions of ``make handoff`` on each revision in
-the release 1.6 run (``work/REVISION/LEVEL/arrivals.func.CORNER.txt``).
+the release 1.7 run (``work/REVISION/LEVEL/arrivals.func.CORNER.txt``).
 The port budgets count from these arrivals (section 3.1), so the
-demapper's and the demux's registers should see ``clk`` about 348 ps
-after the chip's clock point at SS (211 ps at FF) when they border the
-derivative, 16 ps later than when they border the base.
+demapper's and the demux's registers should see ``clk`` about 440 ps
+after the chip's clock point at SS (257 ps at FF) when they border the
+derivative, 104 ps later than when they border the base.
 
 =================== ========= ========= =========
 Mean arrival        SS        TT        FF
 =================== ========= ========= =========
-``clk``, base       332.1 ps  244.6 ps  195.0 ps
-``clk``, deep       348.0 ps  260.6 ps  211.5 ps
-``ring_clk``, base  80.2 ps   59.2 ps   47.1 ps
-``ring_clk``, deep  77.6 ps   56.4 ps   44.7 ps
+``clk``, base       335.8 ps  251.4 ps  203.7 ps
+``clk``, deep       440.2 ps  323.9 ps  257.3 ps
+``ring_clk``, base  94.9 ps   70.5 ps   56.3 ps
+``ring_clk``, deep  90.9 ps   66.9 ps   53.5 ps
 =================== ========= ========= =========
+
+The flat timing of ``make checks`` on the derivative's layouts reads
+485.9 ps of insertion to the latest register at SS (284.7 ps at FF),
+within the limit of 600 ps, and 84.0 ps of skew (50.1 ps at FF). The
+top's tree reaches the deep partitions' clock pins 251.3 ps after its
+own ``clk`` pin at SS, against 177.8 ps in the base.
 
 13.4 Power and drop
 -------------------
 
 The power and the static drop of each level are listed below, from the
-sign-off of both levels in the release 1.6 run. As in section 7,
+sign-off of both levels in the release 1.7 run. As in section 7,
 sign-off takes the sustained workload's activity at the typical corner (0.70 V)
 and charges each macro the kit model's clock-pin energy and 2 mW of
 access, so the figures are estimates (section 8). The current is the
@@ -955,15 +979,15 @@ power over 0.70 V.
 Level             Power           Current a    Drop share    Drop measured
                                   rail
 ================= =============== ============ ============= ======================
-Partition         64.11 mW        91.6 mA      0.4%          0.25% VDD (1.72 mV),
+Partition         64.04 mW        91.5 mA      0.4%          0.25% VDD (1.72 mV),
                                                              0.25% VSS (1.74 mV)
-Top, all          322.28 mW       460 mA       1.6%          1.44% VDD (10.1 mV),
+Top, all          322.52 mW       461 mA       1.6%          1.44% VDD (10.1 mV),
                                                              1.47% VSS (10.3 mV)
 ================= =============== ============ ============= ======================
 
 The partition's eight macros take 57.45 mW, about 7.2 mW each. The top
-counts each partition at its own run's 64.11 mW, its eight deskew macros
-at 57.54 mW and its own cells at 8.32 mW. The two levels together read
+counts each partition at its own run's 64.04 mW, its eight deskew macros
+at 57.54 mW and its own cells at 8.83 mW. The two levels together read
 12.0 mV on VSS, within the 2% limit of 14.0 mV at 0.70 V. The deep
 top's grid differs from the base top's over the partitions and on M8
 and M9 (design plan, section 13.7): the chip's bumps stand on the same
@@ -1007,12 +1031,12 @@ cycles of the derivation (run record of the deep-buffer bursts).
 views, on the same layouts as the sign-off runs of section 13.4, and
 compares its pin orders with the base's. The top's must keep the base's
 edges and order, with the positions free. The partition's must keep the
-base's edges. The results of the release 1.6 run are listed below.
+base's edges. The results of the release 1.7 run are listed below.
 
 =================== ============ ============ ================ ==========================
 Level               func, gap    shift, gap   LEF pins         Pin order against the base
 =================== ============ ============ ================ ==========================
-``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 376 of 384
+``fxr_recon_deep``  0.00 ps      0.00 ps      382 equal        edges equal, 283 of 384
                                                                pins in another order
 ``fxr_top_deep``    0.00 ps      0.00 ps      1,282 equal      order by edge equal, 1,282
                                                                pins moved
@@ -1020,30 +1044,36 @@ Level               func, gap    shift, gap   LEF pins         Pin order against
 
 Every stand-alone SDC file read without a warning, and check_setup
 reported nothing in any session. On the hand-off netlist and SPEF the
-top's worst setup slack is +185.7 ps at SS and its worst hold slack
-+4.9 ps at FF. In releases before 1.6 the order and edge comparisons
-each refused a broken pin order in ``make handoff-cases`` (two pins
-swapped on one edge, one pin moved to another edge), which was not run
-again in the release 1.6 run.
+top's worst setup slack is +166.8 ps at SS and its worst hold slack
++0.6 ps at FF, at a scan input. Sign-off reads +184.2 ps and +1.5 ps on
+its own extraction (section 13.7). In releases before 1.6 the order and
+edge comparisons each refused a broken pin order in ``make
+handoff-cases`` (two pins swapped on one edge, one pin moved to another
+edge), which was not run again in the release 1.6 and 1.7 runs.
 
 13.7 Not checked
 ----------------
 
 The following items were not run or not met for the derivative:
 
-- The own flat timing check passes on the derivative in the release 1.6
-  run, with +7.0 ps of setup at SS and +5.1 ps of hold at FF. Its worst
-  setup paths still run inside a partition from
-  ``u_phase.feed_forward[4]`` to ``u_phase.increment``, the paths on
-  which release 1.5 read -14.1 ps. The router's timer added a delay for
-  inputs that switch together on their full adders in the flat session
-  alone (run record of the derivative's layout, section 6). That delay
-  was not probed again on the new layouts, so whether it still applies,
-  and how much of the 7.0 ps it takes, is not known.
-- The deep partition meets hold by +0.3 ps at sign-off, at an input
-  (``dmp_rate[10]``, FF). Nothing was done to widen that margin.
-- The block's standard-cell power (34.95 mW) and hold and delay cells
-  (9,704) miss the base's goals, as listed in ``signoff/pending``.
+- The own flat timing check passes on the derivative in the release 1.7
+  run, with +50.5 ps of setup at SS and +1.7 ps of hold at FF. Its worst
+  setup paths run inside a partition's multiplier, from
+  ``u_phase.u_multiplier.part_3[0]`` to
+  ``u_phase.u_multiplier.sum_high[35]``. The paths from
+  ``u_phase.feed_forward[4]`` to ``u_phase.increment``, on which release
+  1.5 read -14.1 ps, are not among the worst paths that the session
+  lists. The router's timer added a delay for inputs that switch
+  together on their full adders in the flat session alone (run record
+  of the derivative's layout, section 6). That delay was not probed
+  again on the new layouts, so whether it still applies is not known.
+- The deep top meets hold by +1.5 ps at sign-off, from ``scan_in[19]``
+  to the scan input of ``u_ring_stop.u_ring_side.in_data[23]`` at FF,
+  and the flat timing finds its worst hold end there too (+1.7 ps).
+  Release 1.6 read +7.0 ps at sign-off. The top's repair was not
+  changed to widen that margin.
+- The block's standard-cell power (35.19 mW) and hold and delay cells
+  (10,262) miss the base's goals, as listed in ``signoff/pending``.
 - The partition's pins do not keep the base's order along each edge
   (section 13.2).
 - CI runs no level of the derivative, so the early sign-off run is not
@@ -1053,38 +1083,59 @@ The following items were not run or not met for the derivative:
   obstructions, the clock-gate Liberty change for shift mode) hold for
   the derivative as well.
 
-13.8 Changes from release 1.5
+13.8 Changes from release 1.6
 -----------------------------
 
-Release 1.6 changes the block in three ways (run record of release 1.6):
+Release 1.7 changes the block in the following ways (run record of
+release 1.7):
 
-- The locator's multiframe-start rule is mended in the RTL that all
-  three revisions share (the interface specification, section 4.2), so
-  every level of the base, ECO and deep revisions was laid out again.
-  Both partitions keep the cores of their first releases, and both tops
-  keep their outlines and pins, so the outlines stay as in release 1.5.
-  The partition's pins keep their edges and order but moved along their
-  edges (section 3.3).
-- The ECO revision's patch now takes a pending switch at once in IDLE
-  and holds the read side there, through the RECENTRE pulse register,
-  until a rate word follows the switch (section 9). It is mapped onto
-  the spares of the new base partition (section 12.1).
-- The documents were corrected where they said less or other than the
-  design does.
+- The read side of every revision is held in IDLE, as by CTRL.RECENTRE,
+  while STATUS.RATE_HOLD is 1 (the interface specification, section
+  4.3). A divider restart in IDLE (a CTRL.MASK_SEL write in the base, or
+  a write of SPACING, MASK_A or MASK_B) therefore leaves no recorded
+  multiframe start behind, and the restart centres on the new ratio.
+  The RTL was frozen again at 7d959f0, and every level of the base, ECO
+  and deep revisions was laid out again. Both partitions keep their
+  cores and both tops their outlines and pins, so the outlines stay as
+  in release 1.6.
+- The ECO patch now adds only its own terms (a switch due or being
+  taken) to the base's hold of the RECENTRE pulse register. It is mapped
+  onto the spares of the new base partition (section 12.1).
+- The deep partition's hold repair takes every input but the clock
+  10 ps earlier, because at the base's 8 ps its input ends missed hold at
+  sign-off (section 11).
+- The partition's pins keep their edges, but 375 of its 382 signal pins
+  moved, and 368 of its 384 pins take another place in their edge's
+  order (section 3.3). The top's pins are unchanged.
+- The top's placement leaves two rows uncovered by the spare lattice, so
+  the top takes 56 spare groups, against 57 in release 1.6 (section 12).
 
 Sections 2 to 13 give the figures of the new layouts, and those that
 change most are listed below.
 
 =================================== ================== ==================
-Item                                Release 1.5        Release 1.6
+Item                                Release 1.6        Release 1.7
 =================================== ================== ==================
-Base flat skew at SS                69.4 ps            77.4 ps
-Base top hold margin at repair      10 ps              9 ps
-ECO spares used                     19 gates, 3 flops  48 gates, 3 flops
-                                    in 4 groups        in 9 groups
-ECO gates retired                   1                  2
-ECO nets rerouted by the stage      38                 95
-Deep flat timing, setup at SS       -14.1 ps           +7.0 ps
-Deep top setup at SS, hand-off      +149.42 ps         +185.7 ps
-Deep ``clk`` mean arrival at SS     333.1 ps           348.0 ps
+Base flat insertion at SS           362.5 ps           379.0 ps
+Base flat skew at SS                77.4 ps            83.7 ps
+Base ``clk`` mean arrival at SS     332.1 ps           335.8 ps
+Base partition placed cells         17,353             16,995
+Base block placed cells             93,193             91,491
+Block hold and delay cells          6,278              5,158
+Top spare groups                    57                 56
+Partition pins moved against the    378 of 382         375 of 382
+previous release
+Partition pins in another order     none               368 of 384
+along their edge
+Partition power, base               34.37 mW           34.34 mW
+Top power, all                      203.34 mW          203.43 mW
+Block standard-cell power           30.82 mW           30.92 mW
+ECO gates retired                   2                  3
+ECO nets rerouted by the stage      95                 96
+Deep partition hold at sign-off     +0.3 ps            +4.8 ps
+Deep hold and delay cells           9,704              10,262
+Deep standard-cell power            34.95 mW           35.19 mW
+Deep flat timing, setup at SS       +7.0 ps            +50.5 ps
+Deep top setup at SS, hand-off      +185.7 ps          +166.8 ps
+Deep ``clk`` mean arrival at SS     348.0 ps           440.2 ps
 =================================== ================== ==================

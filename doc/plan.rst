@@ -428,6 +428,18 @@ Hold and delay cells              1,151        1,674        6,278
 Placed cells                      17,353       23,781       93,193
 ================================= ============ ============ =============
 
+Release 1.7 lays both levels out again for the read side's hold in IDLE,
+with the same margins (run record of release 1.7). Its routed layouts
+came out as listed below.
+
+================================= ============ ============ =============
+Measured, release 1.7             Partition    Top          Whole
+================================= ============ ============ =============
+Spare cells                       323          1,064        2,356
+Hold and delay cells              958          1,326        5,158
+Placed cells                      16,995       23,511       91,491
+================================= ============ ============ =============
+
 The unit estimates behind these sums are listed below.
 
 ==================== ========== ==================== ==========
@@ -1568,34 +1580,29 @@ the one that sign-off read.
 13.11 Open items
 ----------------
 
-The derivative's open items are listed below.
+The derivative's open items are listed below, with the figures of the
+release 1.7 run.
 
 =================================== ============== ============== ==============================
 Item                                Goal           Figure         Cause
 =================================== ============== ============== ==============================
-Block standard-cell power           28.5 mW        35.52 mW       the base's miss (30.68 mW) and
-                                                                  about 1.2 mW more in each
+Block standard-cell power           28.5 mW        35.19 mW       the base's miss (30.92 mW) and
+                                                                  about 1 mW more in each
                                                                   partition (section 13.7)
-Block hold and delay cells          6,500          9,309          1,551 more flops a partition,
-                                                                  16 ps of hold margin at the
-                                                                  top, no recovery tried
-Flat setup slack at SS over both    at least 0     -14.1 ps       the router's timer adds delay
-levels (section 8)                                                for inputs that switch
-                                                                  together on the phase
-                                                                  generator's adder chain in
-                                                                  the flat session alone
+Block hold and delay cells          6,500          10,262         1,551 more flops a partition,
+                                                                  the partition's inputs
+                                                                  repaired 10 ps earlier, 16 ps
+                                                                  of hold margin at the top, no
+                                                                  recovery tried
 =================================== ============== ============== ==============================
 
-The first two are the base's own goals, which the derivative takes
-over. Their figures come from the own targets check of the deep
-layouts with both levels' sign-off outputs (34.89 mW and 9,048 in
-release 1.4), and both stand in ``signoff/pending``. The flat reading
-is the own flat timing check's, on the layouts of sections 13.6 and
-13.9. Sign-off's timing of the partition reads +66.45 ps on the same
-path, and the timer's added delay appears only with the functional
-mode's constant on ``scan_en`` set at the top's port (run record of the
-derivative's layout, section 6). It is a miss of the own check, not
-listed as pending. The die-area goals of both levels, open
-in release 1.4, are met by the outline of sections 13.6 and 13.9, which
-also keeps the plan's rules for flush macros and the gap north of the
-top's last partition.
+Both are the base's own goals, which the derivative takes over. Their
+figures come from the own targets check of the deep layouts with both
+levels' sign-off outputs (34.95 mW and 9,704 in release 1.6, 34.89 mW
+and 9,048 in release 1.4), and both stand in ``signoff/pending``. The
+flat setup miss of release 1.5 (-14.1 ps, run record of the
+derivative's layout, section 6) is gone on the layouts of release 1.6
+and 1.7 (+50.5 ps in release 1.7). The die-area goals of both levels,
+open in release 1.4, are met by the outline of sections 13.6 and 13.9,
+which also keeps the plan's rules for flush macros and the gap north of
+the top's last partition.

@@ -132,3 +132,12 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_recon_deep,signoff,36.3,0.0,0.3,0,0,24596,3840.5,58.4,1.6,release_1_6
 2026-12-27,7401a31 (release 1.6 run; sign-off slack),fxr_top_deep,signoff,195.3,0.0,7.0,0,0,25732,3914.2,70.4,0.4,release_1_6
 2026-12-27,82fa690 (release 1.6; make release),block,release,,,,,,,,,,release_1_6
+2026-12-27,7d959f0 (deep partition at the base's 8 ps hold margin; sign-off hold),fxr_recon_deep,signoff,,,-6.2,0,0,24453,3841.4,58.4,1.5,release_1_7
+2026-12-27,16e6a76 with the deep partition's hold margin at 18 ps (trial; the flow's final timing),fxr_recon_deep,final,34.7,0.0,14.5,0,0,27762,4051.9,60.4,1.3,release_1_7
+2026-12-27,e648e61 (deep partition demapper and scan inputs 10 ps earlier; sign-off hold),fxr_recon_deep,signoff,,,-0.4,0,0,24615,3854.0,58.6,1.5,release_1_7
+2026-12-27,7d959f0 (release 1.7 run; sign-off slack),fxr_recon,signoff,57.2,0.0,3.5,0,0,16995,2771.2,58.4,2.2,release_1_7
+2026-12-27,7d959f0 (release 1.7 run; sign-off slack),fxr_top,signoff,208.9,0.0,4.7,0,0,23511,3788.7,66.8,0.5,release_1_7
+2026-12-27,7d959f0 (release 1.7 run; sign-off slack),fxr_recon_eco,signoff,47.8,0.0,3.5,0,0,16995,2771.2,58.4,2.2,release_1_7
+2026-12-27,7d959f0 (release 1.7 run; sign-off slack),fxr_top_eco,signoff,208.9,0.0,4.7,0,0,23511,3788.7,66.8,0.5,release_1_7
+2026-12-27,592424c (release 1.7 run; sign-off slack),fxr_recon_deep,signoff,37.5,0.0,4.8,0,0,24659,3857.6,58.6,1.5,release_1_7
+2026-12-27,592424c (release 1.7 run; sign-off slack),fxr_top_deep,signoff,184.2,0.0,1.5,0,0,26040,3976.2,70.5,0.5,release_1_7
