@@ -141,3 +141,4 @@ date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_u
 2026-12-27,7d959f0 (release 1.7 run; sign-off slack),fxr_top_eco,signoff,208.9,0.0,4.7,0,0,23511,3788.7,66.8,0.5,release_1_7
 2026-12-27,592424c (release 1.7 run; sign-off slack),fxr_recon_deep,signoff,37.5,0.0,4.8,0,0,24659,3857.6,58.6,1.5,release_1_7
 2026-12-27,592424c (release 1.7 run; sign-off slack),fxr_top_deep,signoff,184.2,0.0,1.5,0,0,26040,3976.2,70.5,0.5,release_1_7
+2026-12-27,f6a6bd6 (release 1.7; make release),block,release,,,,,,,,,,release_1_7
