@@ -191,6 +191,9 @@ order there::
    compare_lef_pins FAIL: fxr_recon, 382 signal pins, 382 shapes, 375 differences
    compare_lef_pins PASS: fxr_top, 1282 signal pins, 1282 shapes, 0 differences
 
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at e8e3f21
+in 13.4 minutes, with the restart bench and its refused case.
+
 7 Not checked
 =============
 
