@@ -328,8 +328,12 @@ and MISPLACE both count where both apply. Lane 1 of a cycle with
 
 ``out_mf_start[i]`` is 1 when lane i carries overhead position 0 of a
 multiframe. The multiframe start predictor flag (STATUS.MF_NEXT) is 1 in
-the cycle before that, when either the next cycle's lane 0 or this
-cycle's lane 1 will carry it. STATUS.TX_C holds the C bit of the last
+one cycle for each multiframe start in RUN, the start at which RUN
+begins included. This is the predictor's cycle before the start, in
+which either the next cycle's lane 0 or this cycle's lane 1 will carry
+it, and the output follows the predictor by three cycles. For a start
+on lane 1 of cycle s the flag is 1 in cycle s - 3, and for a start on
+lane 0 of cycle s in cycle s - 4. STATUS.TX_C holds the C bit of the last
 overhead block emitted intact. ``out_mf_start`` stays 1 on a
 multiframe-start block that fails parity.
 
@@ -384,6 +388,7 @@ reset ends, and RATE_HOLD stays 0.
 
 ``reg_req`` is a one-cycle request. ``reg_ack`` rises exactly two cycles
 later, with read data on ``reg_rdata`` for a read and zero for a write.
+A read returns the register's value in the cycle after ``reg_req``.
 A request may come in every cycle. A read returns the value after every
 earlier write. A write to a read-only register, and a request to an
 address not listed, are acknowledged and change nothing; a read of such
