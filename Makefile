@@ -350,4 +350,5 @@ include recovery.mk
 include burst.mk
 include locator.mk
 include restart.mk
+include mf_next_recon.mk
 include deep.mk
