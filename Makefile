@@ -351,4 +351,5 @@ include burst.mk
 include locator.mk
 include restart.mk
 include mf_next_recon.mk
+include mf_next.mk
 include deep.mk

@@ -8,7 +8,7 @@ CI_JOBS ?= 8
 .PHONY: ci ci-lock ci-function ci-early ci-handoff-cases ci-handoff-eco check-depth-cases
 
 ci: ci-lock check-depth-cases locator-bench locator-case restart-bench restart-case \
-    mf-next-recon-bench mf-next-recon-case eco-bench-restart \
+    mf-next-recon-bench mf-next-recon-case mf-next-bench mf-next-case eco-bench-restart \
     check-targets-cases check-summary-cases flat-timing-cases xprop-cases xprop-eco-cases \
     ci-function ci-flow equivalence ci-early scan-shift-cases ci-handoff-cases ci-handoff-eco check-floorplan-cases check-ci-cases
 	$(MAKE) --no-print-directory check-floorplan LEVEL=fxr_top
