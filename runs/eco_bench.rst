@@ -550,6 +550,8 @@ model_idle.restart_b                demux instance 3 lane 1: position 1 after
 rate_unheld.eco_cases               loss of lock while armed: partition 1 STATUS
                                     0000071f in multiframe 2 after the first
                                     start, held with ACTIVE_SEL 1
+ahead_two.empty                     empty calendar at its fill: instance 0 made 0
+                                    switches, expected 1
 =================================== =============================================
 
 ``base_select`` makes the active select follow the register again (the
@@ -622,6 +624,14 @@ before the rate word. The first mismatch of ``take_run``,
 ``pending_idle``, ``report_run``, ``pending_lock`` and
 ``report_ignored`` changed with the mended RTL and the checks of section
 4, and each is still refused for its own fault.
+
+``ahead_two`` is the predictor fault that the base's multiframe start
+flag benches refuse (``tests/cases/mf_next``). In the ECO revision
+MF_NEXT also times the switch, so the fault takes it in the wrong
+cycle. On the ECO sources of ac15363 with the fault, ``eco_cases``,
+``empty``, ``resize`` and ``restart`` failed and the other fifteen runs
+of ``make eco-bench`` passed. ``make eco-case-ahead_two.empty`` refused
+it there, with the mismatch listed (2 min 31 s).
 
 On the ECO sources of dc1ee54, ``make -j4 -k eco-bench-cases
 ECO_JOBS=1`` refused 16 of the 17 cases (17 min 50 s beside other jobs).
