@@ -102,9 +102,11 @@ and cover.
      - The base netlist keeps read-side registers (STATUS.MF_NEXT and
        STATUS.TX_C). The active select is one flop in
        ``fxr_mask_select``, and the change's gates sit on its D input.
-     - read-side registers in the base RTL, STATUS.MF_NEXT checked by the
-       long bench's buffer run (pass); the functional change and its
-       bench are not built yet (open)
+     - read-side registers in the base RTL; STATUS.MF_NEXT read in every
+       cycle by ``make mf-next-recon-bench`` and over the ring by
+       ``make mf-next-bench``, both in CI (pass); the ECO revision takes
+       the switch at the flag, and ``make eco-bench`` passes its
+       ``resize``, ``eco_cases`` and ``empty`` runs
    * - DR-06
      - Two facing macro pairs in the partition left channels of about
        6 um, 2 um of rows after halos. Rows under 14 um beside a macro

@@ -118,3 +118,54 @@ partition: recorded_age reset bit stuck at 1    as in the base
 partition: integral frozen while running        as in the base
 partition: MISPLACE counter gate always on      as in the base
 =============================================== =========================================
+
+5 Multiframe start flag
+=======================
+
+A fault of the position predictor passed every CI step at ac15363. It
+compares the slot with 16 for inequality in the two-lane arm of
+``ahead_two`` (``tests/cases/mf_next/ahead_two.patch``), so STATUS.MF_NEXT
+is 1 in most two-lane cycles of the last round before a multiframe
+start, not only in the cycle that interface specification section 4.4
+names. In the base revision the flag drives only the STATUS bit, and no
+bench in CI read STATUS near a start. The partition bench
+``tests/fxr_recon_long_tb.sv`` has such a read, but no target builds or
+runs it.
+
+Two benches were added for the fault and run in CI. Each runs once on
+the sources and once on the fault, and the fault's run must fail. The
+results at 12459ab are below.
+
+========================= ============================= ===================================
+Target                    Sources                       Fault
+========================= ============================= ===================================
+``mf-next-recon-bench``,  six runs, 48 starts, each     refused in all six runs, five
+``mf-next-recon-case``    with its one flag at the      flagged reads a start (offsets 12,
+                          specified offset, 14 s        9, 6, 4 and 3), 15 s
+``mf-next-bench``,        two runs, bands of 3 cycles   refused in both runs, bands of 13
+``mf-next-case``          (limit 7), 8 hits each, 70 s  and 12 cycles, 70 s
+========================= ============================= ===================================
+
+The partition bench reads STATUS in every cycle and checks the flag's
+exact cycle, which sections 4.4 and 5.1 now give: a read returns the
+value of the cycle after ``reg_req``, and the flag leads a start on
+lane 1 of ``out_mf_start`` by three cycles and one on lane 0 by four.
+Its runs cover k = 20, 14 and 1 at SPACING 1, k = 20 and 9 at SPACING
+2 and k = 17 at SPACING 3, two of them recentred.
+
+At the top the flag can only be read over the ring, whose crossing and
+the deskew leave the read's phase against ``dmx_mf_start`` open by a
+few cycles. The top bench therefore sweeps the read's phase over about
+300 multiframes and bounds the width of the band of phases that return
+the flag. It does not fix where the band lies.
+
+On the ECO revision the flag also times the deferred switch, and
+``make eco-bench`` with the fault failed ``eco_cases``, ``empty``,
+``resize`` and ``restart`` (run record of the ECO bench, section 7).
+
+These limits remain. The top bench sweeps partitions 2 and 0 only, at
+k = 20 with no unavailable slot, with one seed. About a fifth of a
+multiframe's phases are read by neither aimed nor filler reads, so a
+stray flag far from a start could pass it, though not the partition
+bench. Neither bench runs a mask or SPACING change in RUN, a breach or a
+misplaced start block, and neither runs on the derivative.
