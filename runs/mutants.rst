@@ -134,7 +134,9 @@ runs it.
 
 Two benches were added for the fault and run in CI. Each runs once on
 the sources and once on the fault, and the fault's run must fail. The
-results at 12459ab are below.
+results at 12459ab are below. A local ``.ci/run`` in a clean clone with
+an empty HOME passed at ba188cd in 19.5 minutes, against 13.4 at
+e8e3f21 without these four steps.
 
 ========================= ============================= ===================================
 Target                    Sources                       Fault
