@@ -71,6 +71,12 @@ pins, as in release 1.6. The base partition places 16,995 cells and the
 base top 23,511. Their hold repair took 958 and 1,326 hold and delay
 cells, 5,158 for the block against 6,278 in release 1.6, with the
 margins of that release (8 ps in the partition, 9 ps at the top).
+The partition's global placement script changed after 7d959f0 for the
+deep partition's input margin (e648e61 and 592424c). The base
+partition's global stage, run again for it, wrote the same database,
+and the base's final DEF and GDS were byte-equal to those of 7d959f0
+(``cmp``). No input of the ECO's stages changed in those commits, so the
+ECO layouts are also those of 7d959f0.
 
 The deep partition was laid out four times, as listed below (sign-off
 slack at FF, and the flow's count of placed cells).
